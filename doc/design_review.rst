@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work, and a second set of cases was
+worked through it later. Each finding below gives the failing case, its
+severity, what the design does about it, and the test or run that covers it.
+Test names are runs of the top-level testbench (``+test=NAME``) or the
+protocol models of the specification (section Protocol models).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back traffic and a NAK: frames numbered just before the NAK
+       reach the bank while replay reads hold its port, a two-entry write
+       buffer overflows and a later replay sends a frame from 256 sequences
+       earlier.
+     - serious
+     - The framer numbers nothing from the request on, and a four-entry
+       write buffer is searched by every replay read. An assertion in
+       ``replay_bank`` checks that the buffer never overflows and that each
+       replayed sequence has arrived.
+     - ``crc_errors`` (NAK under back-to-back traffic, replayed frames
+       checked by the scoreboard), the pipeline model
+   * - R2
+     - New frames already on ``txq_`` are numbered after the NAK and sent
+       ahead of the replay. The module drops them, and the link never leaves
+       the replay loop; with a full window it deadlocks.
+     - serious
+     - No new frame is numbered from the registered request until the replay
+       has passed the framer. New frames wait in the park queue and the top
+       stops sending them.
+     - both models (no loss, no deadlock, exact range), ``crc_errors``
+       (repeated NAKs, full window of 255 frames)
+   * - R3
+     - The turnaround, counted with its boundary registers and at line rate,
+       reaches ten to twelve cycles against eleven.
+     - serious
+     - Boundary registers are the stages themselves, replayed frames pass the
+       parked new frames, and the FIFO has room. The specification counts
+       seven cycles stage by stage.
+     - the turnaround assertion in ``llr_channel``, fired at line rate by
+       ``turnaround``; the pipeline model's bound of eleven
+   * - R4
+     - A reset of one channel's lanes or transmit clock alone leaves pointers
+       jumping under running synchronizers, stale laps and no retraining.
+     - serious
+     - Lane and transmit resets reach ``core_clk`` through synchronizers, the
+       core side holds the buffer, and only the held signal resets the far
+       pointers. The link trains again and restarts without losing frames.
+     - ``reset_core``, ``reset_rx``, ``reset_tx``, ``reset_ring``, each in
+       mid-traffic with a transfer in the first cycle after release
+   * - R5
+     - The locked cell counts are twice the estimate, so the size check
+       passes a netlist of 1.5 times that.
+     - serious
+     - None: the locked figure is a ceiling. The partition is sized by
+       ``EB_DEPTH`` against 22,000 cells, the top is compared with 16,000,
+       and the floorplan check holds the partition to 58% utilization.
+     - the cell counts in the run records and the README, the floorplan
+       check in CI
+   * - R6
+     - Scheduler port registers spread along the north edge can sit 50 ps
+       from the mean clock arrival, where sign-off allows 44 ps.
+     - minor
+     - The scheduler registers hang on one north-edge branch of the
+       ``core_clk`` tree, within 40 ps of their mean.
+     - the clock skew script and sign-off's clock check, from the first
+       routed pass
+   * - R7
+     - Scan flops have no reset pin, so a transfer in the cycle that
+       ``core_rst_n`` falls is accepted and lost.
+     - minor
+     - Every port's valid and ready are gated directly by the synchronized
+       reset.
+     - the reset runs and the four-state reset simulation
+
+The first review named areas it did not cover: ring access across the eight
+partitions (covered by ``ring``), link training into ``sched_link_up``
+(every run trains, ``skew`` and the reset runs train again), the IR-drop
+share at the partition's M5 pins (specification, section Power), the M7
+tracks over the partitions (floorplan check) and same-address requests in
+the tag table and response buffer (interface, section Requests that meet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An idle link with everything acknowledged: a frame numbered one cycle
+       before the NAK has not reached the bank when the first replay read
+       returns, so the SRAM gives the frame from 256 sequences earlier with a
+       fresh CRC.
+     - serious
+     - ``bank_`` is loaded with the framer register, so a frame numbered in
+       cycle -1 is in the write buffer by cycle 2, when the first read
+       returns data. An assertion checks that each replayed sequence has
+       arrived.
+     - the pipeline model (NAK right after a frame is numbered),
+       ``turnaround``
+   * - S2
+     - A NAK with nothing outstanding gives first = last + 1: read as a full
+       range it replays 256 stale frames, read as empty it stops the framer.
+     - serious
+     - An empty range raises no request, and the framer keeps numbering.
+     - ``crc_errors`` (a corrupted idle frame with nothing outstanding), the
+       pipeline model
+   * - S3
+     - New and replayed frames share one ready: with 255 frames outstanding
+       and the park queue full the replay can't start; a top that ignores
+       ready overflows the transmit FIFO.
+     - serious
+     - Replayed frames have their own ``txq_replay_ready`` and a six-entry
+       replay queue; ``txq_ready`` stops new frames only.
+     - ``crc_errors`` (full window), the pipeline model
+   * - S4
+     - A lane or transmit reset asserted asynchronously into running core
+       logic splits one cycle's update: the sequence advances but the bank
+       write is lost.
+     - serious
+     - ``rx_rst_n`` and ``tx_rst_n`` reach ``core_clk`` through two-flop
+       synchronizers on both edges, and only the core's held signal resets
+       the far pointers.
+     - ``reset_rx``, ``reset_tx`` (no frame lost); the structure of the
+       crossings in sign-off
+   * - S5
+     - After a core or lane reset alone the two ends disagree on sequences,
+       or nothing asks the module to train, so the link never comes up.
+     - serious
+     - The restart exchange of the specification: training with a lock
+       flag, then restart frames with a reset flag and the acknowledge. The
+       testbench's partner reacts only to the line.
+     - ``reset_core``, ``reset_rx``, ``reset_tx``

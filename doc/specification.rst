@@ -1,0 +1,403 @@
+Lebrija-LLR specification
+=========================
+
+Lebrija-LLR is the link-level retry layer between the memory schedulers of a
+server processor and eight serial memory channels. For each channel it
+receives eight lanes of 16-bit PHY words, each lane on its own recovered
+clock, deskews them into 128-bit frames and checks each frame's CRC-16,
+sequence and acknowledge fields. In the other direction it numbers the
+scheduler's frames, keeps each one in a replay bank until the memory module
+acknowledges it, and sends it through a transmit FIFO into the PHY transmit
+clock. On a NAK or an acknowledge timeout the channel replays from the last
+acknowledged frame. Read data returns to the scheduler in issue order. Ports,
+frame format, ring registers and the outcome of requests that meet on one
+resource are in the interface document.
+
+The block is built in ASAP7 as one top level and eight copies of one hardened
+partition.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``llr_top``
+     - 1
+     - 16,000 of its own
+     - 32
+   * - partition
+     - ``llr_channel``
+     - 8, ``u_channel_0`` to ``u_channel_7``
+     - 22,000 each
+     - none
+
+The partition's only sizing parameter is the elastic buffer depth
+``EB_DEPTH``, in words, from 12 to 24. It is set by editing its default, never
+by an override at an instance.
+
+Normal operation
+----------------
+
+Each channel moves at most one frame per ``core_clk`` cycle each way inside
+the block. The line carries one frame per line cycle (1.0 ns), so it limits a
+channel to 128 Gb/s each way, and the core side has 12.5% in hand.
+
+Transmit path
+~~~~~~~~~~~~~
+
+A frame accepted on ``sched_tx`` passes ``sched_port`` to the channel's
+``replay_bank``, which sends it to the partition on ``txq_``. In the
+partition it waits in the park queue (four entries) until the framer takes
+it. The framer gives each new sequenced frame the next transmit sequence,
+fills in the acknowledge field, copies the frame onto ``bank_`` and hands it
+to the CRC stage. The frame is then written into the transmit FIFO (eight
+entries), whose read side sends one frame per ``tx_clk`` cycle on
+``phy_tx_data``. When the FIFO is empty, its read side sends the filler frame.
+
+The framer writes into the FIFO only when the FIFO has room for the frame
+together with every frame already in the framer and CRC stages. The core side
+counts the FIFO's occupancy from the synchronized read pointer, so it sees
+the FIFO fuller than it is and never overflows it. In each cycle the framer
+takes at most one frame, in this order:
+
+#. a NAK, when the sequence tracker asks for one;
+#. a replayed frame from the replay queue;
+#. a new frame from the park queue, unless a replay is in progress or the
+   window of 255 outstanding frames is full;
+#. an idle frame, when the FIFO and the stages ahead of it hold at most two
+   frames.
+
+In the training and restart states the framer sends only training words or
+restart frames, and holds new and replayed frames.
+
+Every frame that leaves the framer carries the current acknowledge, so a
+replayed frame gets a fresh acknowledge and CRC and keeps its sequence.
+
+Receive path
+~~~~~~~~~~~~
+
+Each ``rx_lane`` registers its PHY word at the pin on its own ``rx_clk`` and
+writes it into its elastic buffer of ``EB_DEPTH`` words. Each word slot has
+its own clock gate, so a write clocks only one slot. The write pointer
+crosses into ``core_clk`` in Gray code through a two-flop synchronizer, and
+the read pointer crosses back the same way. A lane that finds its buffer full
+drops the word and sets its overflow bit in STATUS.
+
+Once the lanes are aligned, ``lane_deskew`` reads all eight lanes together
+whenever every lane holds a word, and passes the 128-bit frame to
+``frame_checker``. Since ``core_clk`` is faster than the line, the buffers run
+nearly empty and the reads follow the slowest lane.
+
+``frame_checker`` computes the CRC in two stages and decodes the opcode,
+sequence and acknowledge. ``sequence_tracker`` then decides what the frame
+means:
+
+* A filler frame is discarded.
+* A frame with a bad CRC or a reserved opcode counts in CRC_ERRORS and is
+  discarded. If no NAK is pending, the tracker sends a NAK and marks one
+  pending.
+* Any other frame updates the far end's acknowledge, if its acknowledge lies
+  between the current one and the last sequence numbered. Each change is
+  sent to the top on ``acked_``.
+* A sequenced frame with the expected sequence is accepted: it goes to the top
+  on ``rxq_``, the expected sequence advances and a pending NAK is cleared.
+* A sequenced frame in the 128 sequences before the expected one is a
+  duplicate from a replay by the module. It goes to the top with
+  ``rxq_duplicate`` set, and nothing else changes.
+* A sequenced frame beyond the expected one leaves a gap. It is discarded,
+  and the tracker sends a NAK unless one is pending.
+* A NAK starts a replay (section Replay).
+* A restart request moves the link to the restart state, and a training word
+  moves it to the training state (section Link states).
+
+The acknowledge that the block sends is the expected receive sequence minus
+one.
+
+Read ordering
+~~~~~~~~~~~~~
+
+``read_order`` watches the top's ``bank_`` register. For each read command it
+writes the frame's sequence and address bits 69:32 into the tag table row of
+its tag, and appends the tag to the issue queue. Read data frames from
+``rxq_`` are written into the response buffer at ``tag*4 + beat`` and mark
+that beat valid. The head of the issue queue is returned on ``sched_rx`` beat
+by beat, in beat order, as each beat becomes valid.
+
+A response is dropped when it is flagged as a duplicate, when its tag is not
+outstanding, or when its beat is already valid. The last two are unexpected,
+so their tag, beat and the address read back from the tag table row go to the
+partition's error log registers.
+
+After its fourth beat has been transferred, a tag waits in order for its read
+command to be acknowledged. The tag's row gives the command's sequence ``s``,
+and the command is acknowledged when ``s`` no longer lies between the far end's
+acknowledge plus one and the last sequence seen on ``bank_``. The tag is then
+returned on ``sched_tag_free``.
+
+Replay
+------
+
+A replay resends every frame from the far end's acknowledge plus one to the
+last sequence numbered, in sequence order.
+
+Start
+~~~~~
+
+A replay starts when a NAK arrives, or when the acknowledge timer expires.
+The timer counts ``core_clk`` cycles while the link is up, no replay is in
+progress and at least one frame is outstanding. It restarts whenever the far
+end's acknowledge advances and whenever a replay starts. It expires at the
+CONTROL timeout.
+
+The NAK's acknowledge is applied first. If the range is then empty (first
+equals last plus one), no replay starts and the framer keeps numbering: a NAK
+of a corrupted idle frame with nothing outstanding changes nothing.
+
+Otherwise ``sequence_tracker`` registers the request (cycle 0), which drives
+``replay_valid``, ``replay_first`` and ``replay_last`` for one cycle. From
+cycle 0 the framer numbers no new frame, so the range is exact. New frames on
+their way wait in the park queue, and the partition lowers ``txq_ready`` in
+time for every frame in flight to find a place.
+
+A NAK or timeout that arrives during a replay is recorded. When the current
+replay has passed the framer, a new replay starts from the far end's
+acknowledge at that time, if the range is not empty.
+
+Turnaround
+~~~~~~~~~~
+
+The replay turnaround runs from the registered request to the first replayed
+frame written into the transmit FIFO. It is seven cycles, against a limit of
+eleven. Every stage is a register, and those on the partition boundary sit at
+the pins.
+
+.. list-table:: Replay turnaround
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request registered in ``sequence_tracker``, driving the ``replay_`` pins
+   * - 1
+     - ``replay_`` register at the top; the bank address of ``first`` is driven
+   * - 2
+     - the SRAM samples the address; its data and the write buffer search
+       meet in this cycle
+   * - 3
+     - bank read data register, driving the ``txq_`` pins with ``txq_replay``
+   * - 4
+     - ``txq_`` register in the partition
+   * - 5
+     - framer register: acknowledge inserted
+   * - 6
+     - CRC register
+   * - 7
+     - FIFO write
+
+The FIFO has room at cycle 7 even at line rate. From cycle 0 no new frame is
+numbered and idle frames go only into a nearly empty FIFO, while the FIFO
+drains one frame every 1.125 core cycles. An assertion in ``llr_channel``
+fails if a replay's first frame is not written into the FIFO within eleven
+cycles of its request.
+
+Replay bank
+~~~~~~~~~~~
+
+The bank is one ``fakeram_256x128`` indexed by sequence. Each frame on
+``bank_`` is registered at the top (one cycle after it was numbered) and
+enters the four-entry write buffer the cycle after. The buffer writes one
+entry into the SRAM in every cycle in which no replay read uses the port.
+Every replay read compares its sequence with the buffer entries in the cycle
+that the SRAM returns data, and the newest match replaces the SRAM data.
+
+A frame numbered in cycle -1 (the last before a request in cycle 0) is in
+the write buffer by cycle 2, when the first read returns data, so every
+sequence of the range is either in the SRAM or in the buffer. The buffer
+never holds more than four frames: the port is free until cycle 2, at most
+two frames numbered before cycle 0 are still on their way, and no frame is
+numbered during the replay. An assertion checks both facts.
+
+The replay sequencer issues one read per cycle while its registered copy of
+``txq_replay_ready`` is high. The partition receives replayed frames in a
+replay queue of six entries that the framer empties ahead of new frames, and
+holds ``txq_replay_ready`` low whenever the queue could not take every frame
+already requested. The top stops sending new frames from the cycle it
+registers a request until the last replayed frame has left. A replay request
+is only raised while the link is up, and the sequencer abandons a replay when
+its registered ``link_up`` falls.
+
+Link states
+-----------
+
+Each channel's link is in one of three states, which STATUS shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves when
+   * - training
+     - training words, with the lock flag set once the lanes are aligned
+     - the lanes are aligned and a training word with the lock flag set, or
+       a restart frame, has been received
+   * - restart
+     - restart requests until a restart frame arrives, then restart confirms
+     - a restart confirm has been received and at least one confirm sent
+   * - up
+     - frames
+     - a training word or a restart request arrives, a reset, or a retrain
+       request in CONTROL
+
+The lock flag of a training word is bit 8 of every lane word (``8'hBD`` in
+place of ``8'hBC``), so the peer knows when to stop training. A link that
+stays in the restart state for 4096 cycles returns to training. Bad frames
+are discarded without a NAK in the training and restart states.
+``sched_link_up`` is high in the up state only.
+
+Restart exchange
+~~~~~~~~~~~~~~~~
+
+A restart frame carries the sender's acknowledge and a reset flag. The block
+sets the reset flag after a core reset, until the link is next up. When
+either side sends the reset flag, both sides restart both directions at
+sequence 0 and the block discards what was outstanding. A reset flag from the
+module while the block kept its state sets STATUS bit 12. The scheduler must
+then reset the block, since the module has lost its reads.
+
+Without a reset flag the sequences are kept in both directions. The block
+takes the module's acknowledge from the restart frames, and when the link is
+up it replays from that acknowledge plus one, like a NAK. The module does
+likewise from the block's acknowledge. So a reset of one channel's lanes or
+transmit clock loses no frame.
+
+Lane deskew
+~~~~~~~~~~~
+
+In the training state ``lane_deskew`` reads each lane on its own. It discards
+words that are not training words (top seven bits other than 7'b1011110).
+Once every lane shows a training word, it compares the counts. It holds
+every lane whose count is newer than the oldest one and reads on the lanes
+that show the oldest count, until all counts are equal. The lanes are then aligned and are read together from then on.
+
+The difference between the newest and oldest count at the first comparison
+is the skew, which STATUS and SKEW show. A skew of more than ``EB_DEPTH - 8``
+words sets the skew error bit and restarts the search, so the link stays in
+training. Up to ``EB_DEPTH - 8`` words of skew the buffers never fill, since
+the earliest lane holds the skew plus the four words of synchronizer and
+read latency, and the throughput is unchanged.
+
+Resets
+------
+
+Each reset asserts at once and is released on its own clock. The functional
+flops are scan flops without a reset pin, so they take the synchronized reset
+at their next edge. Every port's valid and ready are gated directly by the
+synchronized reset, so that no port accepts a transfer from the moment its
+reset asserts.
+
+``rx_rst_n`` and ``tx_rst_n`` reach ``core_clk`` through a two-flop
+synchronizer on both edges, so the core logic sees them change only at a
+clock edge. The core side of the channel's elastic buffers or transmit FIFO
+is then held in reset, and only that held signal resets the lane or
+transmit pointers, through a reset synchronizer in each lane and in the
+``tx_clk`` domain. A buffer's two sides therefore restart together and no
+running synchronizer sees a pointer jump.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What follows
+   * - ``core_rst_n``
+     - all core logic of the top and the partitions, every buffer and FIFO
+       from both sides, the ring's handshake, the ring registers
+     - every link trains and restarts with the reset flag; sequences restart
+       at 0
+   * - ``rx_rst_n_c``
+     - channel ``c``'s eight lanes and the core side of their buffers
+     - the link drops to training, the block sends training, the lanes are
+       aligned again, and the restart exchange without the reset flag replays
+       what was lost both ways
+   * - ``tx_rst_n_c``
+     - channel ``c``'s transmit FIFO and ``tx_clk`` logic; frames in the FIFO
+       are lost
+     - as for ``rx_rst_n_c``
+   * - ``ring_rst_n``
+     - the ring side of every ``ring_node``; a ring packet in flight is lost
+     - the registers keep their values and the links are not disturbed
+
+``scan_mode`` holds every synchronized reset released.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 0.8889 ns
+     - chip PLL, north edge
+   * - ``rx_clk_0`` to ``rx_clk_63``
+     - 1.0 ns
+     - recovered, one per lane, south edge
+   * - ``tx_clk_0`` to ``tx_clk_7``
+     - 1.0 ns
+     - PHY transmit PLL, south edge
+   * - ``ring_clk``
+     - 5.0 ns
+     - west edge
+   * - ``scan_clk``
+     - 10 ns
+     - west edge, scan shift only
+
+Every clock pair is asynchronous, the lane clocks among themselves too. The
+lanes of one channel carry one transmitter's data, so their clocks share one
+frequency over time and differ in phase. Every clock passes a ``clock_mux``
+that selects ``scan_clk`` in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - elastic buffer pointers, ``rx_clk_N`` and ``core_clk``
+     - Gray code, two-flop synchronizer, at most 700 ps delay and 150 ps
+       spread between bits
+   * - transmit FIFO pointers, ``core_clk`` and ``tx_clk``
+     - as above
+   * - buffer and FIFO words
+     - qualified by the synchronized pointer
+   * - ring registers and ``core_clk``
+     - toggle handshake with held data
+   * - overflow bits into ``core_clk``
+     - two-flop synchronizer of a level
+   * - resets
+     - as in section Resets
+
+Ring node
+---------
+
+Each ``ring_node`` delays the ring stream by eight ``ring_clk`` cycles. When
+the header byte shows a hop count of zero and done clear, the node serves the
+packet: it sets done, passes a toggle request with the address (and, for a
+write, the data) into ``core_clk``, and the core side answers with a toggle
+and the read value, which the node puts into the data bytes before they
+leave. Otherwise it decrements the hop count, unless done is set.
+
+Scan
+----
+
+Flops are scan flops (SDFH) and are stitched by location after placement,
+two chains in each partition and two at the top. The ASAP7 scan flop has only
+an inverted output, so the chains invert. A chain that changes clock domain
+passes a lockup latch, and no chain ends on a synchronizer's first stage.
+Reset synchronizers keep their asynchronous flops and stay out of the chains.
