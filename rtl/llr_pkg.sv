@@ -41,4 +41,14 @@ package llr_pkg;
   localparam logic [1:0] LINK_RESTART  = 2'd1;
   localparam logic [1:0] LINK_UP       = 2'd2;
 
+  // CRC-16/CCITT of frame bits 127:16, bit 127 first, initial value 0xFFFF
+  function automatic logic [15:0] crc16(input logic [111:0] data);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 111; i >= 0; i--) begin
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+    end
+    return crc;
+  endfunction
+
 endpackage

@@ -1,0 +1,225 @@
+// Lane deskew
+
+module lane_deskew #(
+  parameter int EB_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         restart,
+  input  logic         link_training,
+  input  logic [7:0]   head_valid,
+  input  logic [127:0] head_word,
+  output logic [7:0]   pop,
+  output logic         frame_valid,
+  output logic [127:0] frame_data,
+  output logic         aligned,
+  output logic         skew_error,
+  output logic [4:0]   skew
+);
+
+  localparam logic [7:0] SKEW_LIMIT = 8'(EB_DEPTH - 8);
+
+  typedef enum logic [2:0] {
+    FLUSH,
+    FIND,
+    MEASURE,
+    CATCH_UP,
+    ALIGNED
+  } search_state_t;
+
+  search_state_t state;
+
+  // Decode lane words
+
+  logic [7:0]       lane_training;
+  logic [7:0][7:0]  lane_count;
+  logic [7:0]       lane_found;
+  logic             all_valid;
+
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign lane_training[k] = (head_word[16*k+9 +: 7] == llr_pkg::TRAINING_MARK);
+    assign lane_count[k]    = head_word[16*k +: 8];
+  end
+
+  assign lane_found = head_valid & lane_training;
+  assign all_valid  = &head_valid;
+
+  // Hold the measurement
+
+  logic [7:0]             flushed;
+  logic [7:0]             recent_training;
+  logic signed [7:0]      count_offset [8];
+  logic signed [7:0]      offset_newest;
+  logic signed [7:0]      offset_oldest;
+  logic [2:0]             measure_lane;
+  logic [1:0]             measure_step;
+  logic [7:0]             measured_skew;
+  logic [7:0][7:0]        words_behind;
+  logic                   misaligned;
+  logic                   search_again;
+
+  // Choose lane reads
+
+  always_comb begin
+    pop = '0;
+    case (state)
+      FLUSH:    pop = head_valid;
+      FIND:     pop = head_valid & ~lane_training;
+      MEASURE:  pop = {8{all_valid}};
+      CATCH_UP: begin
+        for (int k = 0; k < 8; k++) begin
+          pop[k] = head_valid[k] && (words_behind[k] != 8'd0);
+        end
+      end
+      ALIGNED:  pop = {8{all_valid}};
+      default:  pop = '0;
+    endcase
+  end
+
+  // Step through the search
+
+  assign search_again = restart || (misaligned && link_training);
+
+  always_ff @(posedge clk) begin
+    if (reset || search_again) begin
+      state           <= FLUSH;
+      flushed         <= '0;
+      recent_training <= '0;
+      aligned         <= 1'b0;
+      skew_error      <= 1'b0;
+      measure_lane    <= '0;
+      measure_step    <= '0;
+    end else begin
+      skew_error <= 1'b0;
+      case (state)
+        // Drain every lane until all run nearly empty on training words, so
+        // that the first counts compared reflect the lanes' arrival times.
+        FLUSH: begin
+          flushed         <= flushed | ~head_valid;
+          recent_training <= (recent_training & ~head_valid) | lane_found;
+          if ((&flushed) && (&recent_training)) begin
+            state <= FIND;
+          end
+        end
+
+        FIND: begin
+          if (&lane_found) begin
+            state        <= MEASURE;
+            measure_lane <= 3'd1;
+            measure_step <= 2'd0;
+          end
+        end
+
+        // Counts move in step while the offsets are compared, so the
+        // buffers do not fill during the measurement.
+        MEASURE: begin
+          if (measure_step == 2'd0) begin
+            if (measure_lane == 3'd7) begin
+              measure_step <= 2'd1;
+            end else begin
+              measure_lane <= measure_lane + 3'd1;
+            end
+          end else if (measure_step == 2'd1) begin
+            measure_step <= 2'd2;
+          end else begin
+            measure_step <= 2'd0;
+            if (measured_skew > SKEW_LIMIT) begin
+              state           <= FLUSH;
+              flushed         <= '0;
+              recent_training <= '0;
+              skew_error      <= 1'b1;
+            end else begin
+              state <= CATCH_UP;
+            end
+          end
+        end
+
+        CATCH_UP: begin
+          if (words_behind == '0) begin
+            state   <= ALIGNED;
+            aligned <= 1'b1;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Measure count offsets from lane 0
+  always_ff @(posedge clk) begin
+    if (state == FIND) begin
+      for (int k = 0; k < 8; k++) begin
+        count_offset[k] <= signed'(lane_count[k] - lane_count[0]);
+      end
+      offset_newest <= '0;
+      offset_oldest <= '0;
+    end else if (state == MEASURE && measure_step == 2'd0) begin
+      if (count_offset[measure_lane] > offset_newest) begin
+        offset_newest <= count_offset[measure_lane];
+      end
+      if (count_offset[measure_lane] < offset_oldest) begin
+        offset_oldest <= count_offset[measure_lane];
+      end
+    end
+  end
+
+  // Derive skew and reads per lane
+  always_ff @(posedge clk) begin
+    if (state == MEASURE && measure_step == 2'd1) begin
+      measured_skew <= unsigned'(offset_newest - offset_oldest);
+      for (int k = 0; k < 8; k++) begin
+        words_behind[k] <= unsigned'(offset_newest - count_offset[k]);
+      end
+    end else if (state == CATCH_UP) begin
+      for (int k = 0; k < 8; k++) begin
+        if (pop[k]) begin
+          words_behind[k] <= words_behind[k] - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skew <= '0;
+    end else if (state == MEASURE && measure_step == 2'd2) begin
+      skew <= (measured_skew > 8'd31) ? 5'd31 : measured_skew[4:0];
+    end
+  end
+
+  // Send aligned frames
+
+  always_ff @(posedge clk) begin
+    if (reset || search_again) begin
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= (state == ALIGNED) && all_valid;
+    end
+  end
+
+  // frame_valid qualifies the frame, so the register loads every cycle
+  always_ff @(posedge clk) begin
+    frame_data <= head_word;
+  end
+
+  // Check that a training word on lane 7 shows one count on every lane
+  logic [7:0] lane_mismatch;
+
+  for (genvar k = 0; k < 8; k++) begin : g_check
+    assign lane_mismatch[k] = (frame_data[16*k+9 +: 7] != llr_pkg::TRAINING_MARK)
+                           || (frame_data[16*k +: 8] != frame_data[7:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || search_again) begin
+      misaligned <= 1'b0;
+    end else begin
+      misaligned <= frame_valid
+                 && (frame_data[121 +: 7] == llr_pkg::TRAINING_MARK)
+                 && (lane_mismatch != 8'd0);
+    end
+  end
+
+endmodule
