@@ -309,7 +309,8 @@ them is registered at the pin on both sides.
    * - ``rxq_valid``, ``rxq_duplicate``, ``rxq_data``
      - out
      - 1, 1, 128
-     - received read data frames in sequence order, with the duplicate flag
+     - received read data frames in sequence order as received (bits 31:0
+       included), and duplicates with the flag set
    * - ``acked_valid``, ``acked_seq``
      - out
      - 1, 8
@@ -409,8 +410,9 @@ and a read of an unused address returns zero.
 Ring registers
 ~~~~~~~~~~~~~~
 
-Each partition has the registers below. Counters saturate at their maximum,
-and a write of any value clears them.
+Each partition has the registers below. Counters are 16 bits wide, read in
+bits 15:0 with bits 31:16 zero, saturate at 0xFFFF, and a write of any value
+clears them.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +426,8 @@ and a write of any value clears them.
      - CONTROL
      - read/write
      - 0x0000_0400
-     - 15:0 acknowledge timeout in core cycles (0 is read as 1); 16 retrain
+     - 15:0 acknowledge timeout in core cycles (0 acts as 1 and reads back
+       as 0); 16 retrain
        request, cleared by hardware when training starts
    * - 0x01
      - STATUS

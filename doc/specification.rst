@@ -85,7 +85,9 @@ writes it into its elastic buffer of ``EB_DEPTH`` words. Each word slot has
 its own clock gate, so a write clocks only one slot. The write pointer
 crosses into ``core_clk`` in Gray code through a two-flop synchronizer, and
 the read pointer crosses back the same way. A lane that finds its buffer full
-drops the word and sets its overflow bit in STATUS.
+drops the word and raises its overflow level for at least three ``rx_clk``
+cycles. The level crosses into ``core_clk`` through a synchronizer and sets
+the lane's sticky bit in STATUS.
 
 Once the lanes are aligned, ``lane_deskew`` reads all eight lanes together
 whenever every lane holds a word, and passes the 128-bit frame to
@@ -101,10 +103,14 @@ means:
   discarded. If no NAK is pending, the tracker sends a NAK and marks one
   pending.
 * Any other frame updates the far end's acknowledge, if its acknowledge lies
-  between the current one and the last sequence numbered. Each change is
-  sent to the top on ``acked_``.
-* A sequenced frame with the expected sequence is accepted: it goes to the top
-  on ``rxq_``, the expected sequence advances and a pending NAK is cleared.
+  between the current one and the last sequence numbered. The window check
+  uses the acknowledge register one cycle old, so a far end whose acknowledge
+  moves backwards inside the window can move it back by one update, which
+  only replays more. Each change is sent to the top on ``acked_``.
+* A sequenced frame with the expected sequence is accepted: the expected
+  sequence advances and a pending NAK is cleared. A read data frame goes to
+  the top on ``rxq_`` as received, bits 31:0 included. Other opcodes from the
+  module are not passed on.
 * A sequenced frame in the 128 sequences before the expected one is a
   duplicate from a replay by the module. It goes to the top with
   ``rxq_duplicate`` set, and nothing else changes.
@@ -148,18 +154,21 @@ Start
 ~~~~~
 
 A replay starts when a NAK arrives, or when the acknowledge timer expires.
-The timer counts ``core_clk`` cycles while the link is up, no replay is in
-progress and at least one frame is outstanding. It restarts whenever the far
-end's acknowledge advances and whenever a replay starts. It expires at the
-CONTROL timeout.
+The timer counts ``core_clk`` cycles while the link is up, no replay is
+armed, requested or in progress, and at least one frame is outstanding. It
+restarts whenever it is not counting, whenever the far end's acknowledge
+advances and whenever a request registers. It expires at the CONTROL
+timeout. The window is full when 255 frames are outstanding.
 
-The NAK's acknowledge is applied first. If the range is then empty (first
-equals last plus one), no replay starts and the framer keeps numbering: a NAK
-of a corrupted idle frame with nothing outstanding changes nothing.
+A NAK takes one cycle after the checker for its acknowledge check, and then
+arms the request (cycle -1), which stops the numbering. If the range is then
+empty (first equals last plus one), the arm is dropped and numbering resumes
+after a pause of one cycle: a NAK of a corrupted idle frame with nothing
+outstanding sends nothing and stalls nothing.
 
 Otherwise ``sequence_tracker`` registers the request (cycle 0), which drives
-``replay_valid``, ``replay_first`` and ``replay_last`` for one cycle. From
-cycle 0 the framer numbers no new frame, so the range is exact. New frames on
+``replay_valid``, ``replay_first`` and ``replay_last`` for one cycle. No new
+frame is numbered from the arm on, so the range is exact. New frames on
 their way wait in the park queue, and the partition lowers ``txq_ready`` in
 time for every frame in flight to find a place.
 
@@ -223,12 +232,19 @@ numbered during the replay. An assertion checks both facts.
 
 The replay sequencer issues one read per cycle while its registered copy of
 ``txq_replay_ready`` is high. The partition receives replayed frames in a
-replay queue of six entries that the framer empties ahead of new frames, and
-holds ``txq_replay_ready`` low whenever the queue could not take every frame
-already requested. The top stops sending new frames from the cycle it
+replay queue of six entries that the framer empties ahead of new frames.
+Both readies come from credit counters in the partition, of four slots for
+new frames and six for replayed ones. A slot is taken in each cycle that
+ready is high, and returned when the framer takes the frame, when a
+permitted frame does not arrive three (new) or four (replayed) cycles later,
+or when a replayed frame is discarded. The count is exact, so new frames
+flow at the full core rate and no queue can overflow. The top stops sending new frames from the cycle it
 registers a request until the last replayed frame has left. A replay request
 is only raised while the link is up, and the sequencer abandons a replay when
-its registered ``link_up`` falls.
+its registered ``link_up`` falls. The partition discards replayed frames that
+arrive while it expects none, and empties its replay queue when the link
+drops. Parked new frames survive a link drop and are numbered once the link
+is up again.
 
 Link states
 -----------
@@ -256,8 +272,14 @@ Each channel's link is in one of three states, which STATUS shows.
 The lock flag of a training word is bit 8 of every lane word (``8'hBD`` in
 place of ``8'hBC``), so the peer knows when to stop training. A link that
 stays in the restart state for 4096 cycles returns to training. Bad frames
-are discarded without a NAK in the training and restart states.
-``sched_link_up`` is high in the up state only.
+are discarded without a NAK in the training and restart states, and count in
+CRC_ERRORS in every state. Training is recognized from lane 7 alone (bits
+127:121). ``sched_link_up`` is high in the up state only.
+
+The framer sends training words and restart frames whenever the FIFO has
+room. Restart frames and NAKs carry the next transmit sequence and the
+expected receive sequence minus one. A retrain request in CONTROL is taken in
+any state, and clears when training starts.
 
 Restart exchange
 ~~~~~~~~~~~~~~~~
@@ -267,7 +289,13 @@ sets the reset flag after a core reset, until the link is next up. When
 either side sends the reset flag, both sides restart both directions at
 sequence 0 and the block discards what was outstanding. A reset flag from the
 module while the block kept its state sets STATUS bit 12. The scheduler must
-then reset the block, since the module has lost its reads.
+then reset the block, since the module has lost its reads. When the reset
+flag restarts the sequences, ``acked_`` carries 255.
+
+The block honours the reset flag of a restart frame received in the training
+state once its lanes are aligned, in the restart state, and of a restart
+request in the up state. It ignores a restart confirm in the up state and
+training words in the restart state.
 
 Without a reset flag the sequences are kept in both directions. The block
 takes the module's acknowledge from the restart frames, and when the link is
@@ -278,14 +306,26 @@ transmit clock loses no frame.
 Lane deskew
 ~~~~~~~~~~~
 
-In the training state ``lane_deskew`` reads each lane on its own. It discards
-words that are not training words (top seven bits other than 7'b1011110).
-Once every lane shows a training word, it compares the counts. It holds
-every lane whose count is newer than the oldest one and reads on the lanes
-that show the oldest count, until all counts are equal. The lanes are then aligned and are read together from then on.
+In the training state ``lane_deskew`` reads each lane on its own. It goes
+through these steps:
 
-The difference between the newest and oldest count at the first comparison
-is the skew, which STATUS and SKEW show. A skew of more than ``EB_DEPTH - 8``
+#. Flush: read every lane until each has been seen empty with a training
+   word last, so that the counts that follow reflect arrival time.
+#. Find: hold each lane on its next training word.
+#. Measure: read all lanes in step for seven cycles and take each lane's
+   count offset from lane 0, and the newest and oldest.
+#. Catch up: read each lane until it shows the newest count less its own
+   offset, so that all lanes show one count.
+#. Aligned: read all lanes together from then on.
+
+The search starts again on every entry into the training state, after a
+skew error, and when an aligned frame in the training state shows the
+training mark on lane 7 but not the same count on every lane.
+
+The difference between the newest and oldest count is the skew, in whole
+words, which SKEW shows (saturating at 31). A lane whose phase puts it
+between ``EB_DEPTH - 8`` and ``EB_DEPTH - 7`` words can give a skew error on
+some searches. A skew of more than ``EB_DEPTH - 8``
 words sets the skew error bit and restarts the search, so the link stays in
 training. Up to ``EB_DEPTH - 8`` words of skew the buffers never fill, since
 the earliest lane holds the skew plus the four words of synchronizer and
@@ -305,8 +345,17 @@ synchronizer on both edges, so the core logic sees them change only at a
 clock edge. The core side of the channel's elastic buffers or transmit FIFO
 is then held in reset, and only that held signal resets the lane or
 transmit pointers, through a reset synchronizer in each lane and in the
-``tx_clk`` domain. A buffer's two sides therefore restart together and no
-running synchronizer sees a pointer jump.
+``tx_clk`` domain. The held signals stay asserted for eight core cycles after their
+last source drops, so that the far side has cleared its pointers and the
+synchronizers are flushed before the core side runs. A buffer's two sides
+therefore restart together and no running synchronizer sees a pointer jump.
+
+A pulse on ``rx_rst_n`` or ``tx_rst_n`` must last at least two core cycles,
+and one on ``ring_rst_n`` or ``core_rst_n`` at least two ``ring_clk`` cycles,
+to be seen. At the partition boundary, each valid and ready output is a
+register ANDed with the synchronized core reset, so it drops without a clock
+edge. While either side of the ring handshake is in reset, the core side
+follows the request toggle without acting on it.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -391,7 +440,9 @@ the header byte shows a hop count of zero and done clear, the node serves the
 packet: it sets done, passes a toggle request with the address (and, for a
 write, the data) into ``core_clk``, and the core side answers with a toggle
 and the read value, which the node puts into the data bytes before they
-leave. Otherwise it decrements the hop count, unless done is set.
+leave. A read request leaves when byte 3 passes the node's second stage, a
+write when byte 5 does. The answer is needed within one ring cycle, and the
+core side takes three core cycles. Otherwise it decrements the hop count, unless done is set.
 
 Scan
 ----
