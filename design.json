@@ -489,7 +489,7 @@
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -97,7 +97,7 @@
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -365,7 +365,8 @@ follows the request toggle without acting on it.
      - What follows
    * - ``core_rst_n``
      - all core logic of the top and the partitions, every buffer and FIFO
-       from both sides, the ring's handshake, the ring registers
+       from both sides, the core side of the ring handshake, the ring
+       registers; the ring stream itself passes on
      - every link trains and restarts with the reset flag; sequences restart
        at 0
    * - ``rx_rst_n_c``
@@ -378,8 +379,20 @@ follows the request toggle without acting on it.
        are lost
      - as for ``rx_rst_n_c``
    * - ``ring_rst_n``
-     - the ring side of every ``ring_node``; a ring packet in flight is lost
-     - the registers keep their values and the links are not disturbed
+     - the ring side of every ``ring_node`` and the core side of its
+       handshake; a ring packet in flight is lost
+     - the registers keep their values and the links are not disturbed; the
+       ring takes a packet from the first ``ring_clk`` edge after the
+       release
+
+``ring_rst_n`` is the one reset that is released synchronously: the ring
+master releases it on a ``ring_clk`` edge, and the ring side uses it without a
+synchronizer, so that the first packet after the release is taken. It still
+crosses into ``core_clk`` through a synchronizer.
+
+After a retrain request, or any other entry into the training state, the
+block sends training words without the lock flag until its lanes are aligned
+again, so the peer never leaves training on a stale lock flag.
 
 ``scan_mode`` holds every synchronized reset released.
 
