@@ -3,7 +3,7 @@
 package llr_pkg;
 
   // elastic buffer depth in words, 12 to 24, set from the measured cell count
-  localparam int EB_DEPTH = 16;
+  localparam int EB_DEPTH = 17;
 
   // frame opcodes
   localparam logic [3:0] OP_IDLE            = 4'h0;
