@@ -266,8 +266,9 @@ No port accepts a transfer while the logic behind it is in reset. From the
 moment ``core_rst_n`` falls, ``sched_tx_ready``, ``sched_rx_valid``,
 ``sched_tag_free_valid`` and ``sched_link_up`` are low, without waiting for a
 clock edge, and they stay low until the reset has been released on
-``core_clk``. While ``ring_rst_n`` is low, ``ring_in_valid`` is ignored and
-``ring_out_valid`` is low. The first ``core_clk`` edge after the release may
+``core_clk``. At every ``ring_clk`` edge at which ``ring_rst_n`` is low,
+``ring_in_valid`` is ignored, and ``ring_out_valid`` is low from that edge
+until the release. The first ``core_clk`` edge after the release may
 carry a transfer, which is accepted whenever ready is high.
 
 Ports of llr_channel
@@ -407,10 +408,11 @@ register's value. Hop counts 0 to 7 name ``u_channel_0`` to ``u_channel_7``,
 so every packet is served once. A write to a read-only or unused address is
 ignored, and a read of an unused address returns zero.
 
-``ring_rst_n`` asserts at once and is released on a ``ring_clk`` edge, like
-``ring_in_valid``. The ring side counts packet bytes from the first valid byte
-after the release, and it takes a byte presented at the first ``ring_clk``
-edge at which ``ring_rst_n`` is high. A core reset leaves the ring stream
+``ring_rst_n`` is synchronous to ``ring_clk``: the ring master asserts and
+releases it on ``ring_clk`` edges, with the timing of ``ring_in_valid``. The
+ring side counts packet bytes from the first valid byte after the release,
+and it takes a byte presented at the first ``ring_clk`` edge at which
+``ring_rst_n`` is high. A core reset leaves the ring stream
 alone: a packet served while the partition's core logic is in reset returns
 zero data for a read, and a write is lost.
 

@@ -385,8 +385,8 @@ follows the request toggle without acting on it.
        ring takes a packet from the first ``ring_clk`` edge after the
        release
 
-``ring_rst_n`` is the one reset that is released synchronously: the ring
-master releases it on a ``ring_clk`` edge, and the ring side uses it without a
+``ring_rst_n`` is the one synchronous reset: the ring master asserts and
+releases it on ``ring_clk`` edges, and the ring side uses it without a
 synchronizer, so that the first packet after the release is taken. It still
 crosses into ``core_clk`` through a synchronizer.
 
