@@ -28,6 +28,7 @@ module lane_deskew #(
   } search_state_t;
 
   search_state_t state;
+  logic          search_aligned;
 
   // Decode lane words
 
@@ -85,7 +86,7 @@ module lane_deskew #(
       state           <= FLUSH;
       flushed         <= '0;
       recent_training <= '0;
-      aligned         <= 1'b0;
+      search_aligned  <= 1'b0;
       skew_error      <= 1'b0;
       measure_lane    <= '0;
       measure_step    <= '0;
@@ -136,8 +137,8 @@ module lane_deskew #(
 
         CATCH_UP: begin
           if (words_behind == '0) begin
-            state   <= ALIGNED;
-            aligned <= 1'b1;
+            state          <= ALIGNED;
+            search_aligned <= 1'b1;
           end
         end
 
@@ -188,6 +189,11 @@ module lane_deskew #(
       skew <= (measured_skew > 8'd31) ? 5'd31 : measured_skew[4:0];
     end
   end
+
+  // Drop aligned in the cycle that the search restarts, so that the first
+  // training word after an entry into training never carries a stale lock
+  // flag and the tracker never leaves training on the old alignment.
+  assign aligned = search_aligned && !restart;
 
   // Send aligned frames
 

@@ -346,7 +346,6 @@ module llr_channel #(
   ring_node u_ring (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
-    .core_rst_n        (core_rst_n),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
     .ring_in_data      (ring_in_data),

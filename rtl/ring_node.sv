@@ -3,7 +3,6 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        core_rst_n,
   input  logic        scan_clk,
   input  logic        scan_mode,
   input  logic [7:0]  ring_in_data,
@@ -57,14 +56,12 @@ module ring_node (
     .clk_out   (ring_clock)
   );
 
-  reset_sync u_reset_sync_ring (
-    .clk        (ring_clock),
-    .reset_in_n (ring_rst_n & core_rst_n),
-    .scan_mode  (scan_mode),
-    .reset_n    (ring_reset_n)
-  );
-
-  assign ring_reset = ~ring_reset_n;
+  // Use ring_rst_n as a synchronous reset without a synchronizer. The ring
+  // master drives it on ring_clk edges, and a synchronizer would drop the
+  // first bytes after the release and misframe the stream. A core reset
+  // leaves this side alone for the same reason.
+  assign ring_reset_n = ring_rst_n | scan_mode;
+  assign ring_reset   = ~ring_reset_n;
 
   // Declare the handshake
 
@@ -167,7 +164,7 @@ module ring_node (
   end
 
   assign ring_out_data  = stage_byte[STAGES-1];
-  assign ring_out_valid = stage_valid[STAGES-1] & ring_reset_n;
+  assign ring_out_valid = stage_valid[STAGES-1];
 
   // Request to the core clock. A read is sent once its address has passed,
   // late enough that a write just before it has been answered and early
@@ -387,9 +384,13 @@ module ring_node (
     end
   end
 
-  // Read a register as it was before this cycle's update
+  // Read a register as it was before this cycle's update. A request served
+  // in reset answers zero, and the data changes only with the answer toggle
+  // because the ring side samples it without a synchronizer.
   always_ff @(posedge core_clk) begin
-    if (request_new && !request_write) begin
+    if (handshake_reset && request_synced != request_seen) begin
+      response_data <= '0;
+    end else if (request_new && !request_write) begin
       case (request_address)
         ADDRESS_CONTROL:        response_data <= {15'd0, retrain_request, ack_timeout};
         ADDRESS_STATUS:         response_data <= {19'd0, module_reset_flag, overflow_seen,

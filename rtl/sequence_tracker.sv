@@ -343,26 +343,22 @@ module sequence_tracker (
 
   // Request replays
 
-  logic up_entered;
+  logic up_entering;
   logic replay_trigger;
   logic replay_busy;
   logic replay_deferred;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      up_entered <= 1'b0;
-    end else begin
-      up_entered <= (state_next == LINK_UP) && (link_state != LINK_UP);
-    end
-  end
-
-  assign replay_trigger = nak_received || timeout_expired || up_entered;
+  // Arm the replay of a restart in the edge that the link goes up. Armed any
+  // later, the framer would number a new frame in the first up cycle and
+  // send it ahead of the replay, which the far end sees as a gap.
+  assign up_entering    = (state_next == LINK_UP) && !link_is_up;
+  assign replay_trigger = nak_received || timeout_expired || up_entering;
   assign replay_busy    = replay_arm || replay_valid || replaying;
 
   // The framer numbers no new frame while the request is armed, so the
   // range taken in the next cycle is exact.
   always_ff @(posedge clk) begin
-    if (reset || !link_is_up) begin
+    if (reset || (!link_is_up && !up_entering)) begin
       replay_arm      <= 1'b0;
       replay_deferred <= 1'b0;
     end else if (replay_busy) begin
