@@ -298,8 +298,9 @@ request in the up state. It ignores a restart confirm in the up state and
 training words in the restart state.
 
 Without a reset flag the sequences are kept in both directions. The block
-takes the module's acknowledge from the restart frames, and when the link is
-up it replays from that acknowledge plus one, like a NAK. The module does
+takes the module's acknowledge from the restart frames, and it arms the
+replay from that acknowledge plus one in the edge that the link goes up, so
+no new frame goes out ahead of it. The module does
 likewise from the block's acknowledge. So a reset of one channel's lanes or
 transmit clock loses no frame.
 
@@ -317,6 +318,9 @@ through these steps:
 #. Catch up: read each lane until it shows the newest count less its own
    offset, so that all lanes show one count.
 #. Aligned: read all lanes together from then on.
+
+STATUS bit 2 (lanes aligned) reads 0 from the first cycle of the training
+state until the search ends.
 
 The search starts again on every entry into the training state, after a
 skew error, and when an aligned frame in the training state shows the
@@ -394,7 +398,9 @@ After a retrain request, or any other entry into the training state, the
 block sends training words without the lock flag until its lanes are aligned
 again, so the peer never leaves training on a stale lock flag.
 
-``scan_mode`` holds every synchronized reset released.
+``scan_mode`` holds every synchronized reset released, and the ring reset
+too. Since a core reset leaves the ring side alone, ``ring_rst_n`` must be
+asserted at power-up.
 
 Clocks and crossings
 --------------------
