@@ -136,10 +136,17 @@ by beat, in beat order, as each beat becomes valid.
 A response is dropped when it is flagged as a duplicate, when its tag is not
 outstanding, or when its beat is already valid. The last two are unexpected,
 so their tag, beat and the address read back from the tag table row go to the
-partition's error log registers.
+partition's error log registers. One error can wait for its tag table read,
+and a newer one replaces it until that read is issued. The tag table is not
+reset, so the address logged for a tag never used since power-up is unknown.
+Frames on ``rxq_`` with an opcode other than read data are dropped.
 
-After its fourth beat has been transferred, a tag waits in order for its read
-command to be acknowledged. The tag's row gives the command's sequence ``s``,
+``sched_rx`` has no skid register. When the scheduler refuses a beat, the
+output register keeps it and the next beat is read again from the response
+buffer.
+
+After its fourth beat has been transferred on ``sched_rx``, a tag waits in
+order for its read command to be acknowledged. The tag's row gives the command's sequence ``s``,
 and the command is acknowledged when ``s`` no longer lies between the far end's
 acknowledge plus one and the last sequence seen on ``bank_``. The tag is then
 returned on ``sched_tag_free``.
@@ -219,7 +226,9 @@ Replay bank
 The bank is one ``fakeram_256x128`` indexed by sequence. Each frame on
 ``bank_`` is registered at the top (one cycle after it was numbered) and
 enters the four-entry write buffer the cycle after. The buffer writes one
-entry into the SRAM in every cycle in which no replay read uses the port.
+entry into the SRAM in every cycle in which no replay read uses the port and
+no read returns data, since the search and the write share one entry
+multiplexer.
 Every replay read compares its sequence with the buffer entries in the cycle
 that the SRAM returns data, and the newest match replaces the SRAM data.
 
@@ -239,7 +248,10 @@ ready is high, and returned when the framer takes the frame, when a
 permitted frame does not arrive three (new) or four (replayed) cycles later,
 or when a replayed frame is discarded. The count is exact, so new frames
 flow at the full core rate and no queue can overflow. The top stops sending new frames from the cycle it
-registers a request until the last replayed frame has left. A replay request
+registers a request until the last replayed frame has left. ``txq_data``
+carries zero in bits 31:24 and 15:0, and the sequence in bits 23:16 only on
+replayed frames. ``sched_tx_ready`` falls in the same cycle as
+``sched_link_up``. A replay request
 is only raised while the link is up, and the sequencer abandons a replay when
 its registered ``link_up`` falls. The partition discards replayed frames that
 arrive while it expects none, and empties its replay queue when the link
