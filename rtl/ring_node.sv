@@ -63,6 +63,14 @@ module ring_node (
   assign ring_reset_n = ring_rst_n | scan_mode;
   assign ring_reset   = ~ring_reset_n;
 
+  // Register the ring reset before it crosses into the core clock, so that
+  // the crossing starts at a ring_clk flop and not at the pin's budget.
+  logic ring_reset_registered_n;
+
+  always_ff @(posedge ring_clock) begin
+    ring_reset_registered_n <= ring_reset_n;
+  end
+
   // Declare the handshake
 
   logic        request_toggle;
@@ -181,6 +189,8 @@ module ring_node (
   end
 
   always_ff @(posedge ring_clock) begin
+    // A ring reset clears request_write with the toggle, so a toggle that the
+    // core sees ahead of the reset is taken as a read, which changes nothing.
     if (ring_reset) begin
       request_toggle <= 1'b0;
       request_write  <= 1'b0;
@@ -231,7 +241,7 @@ module ring_node (
   sync_cell u_sync_ring_reset (
     .clk      (core_clk),
     .clear    (1'b0),
-    .data_in  (ring_rst_n),
+    .data_in  (ring_reset_registered_n),
     .data_out (ring_reset_released)
   );
 

@@ -32,3 +32,37 @@ name = "llr_channel"
 lef = "build/llr_channel/views/llr_channel.lef"
 gds = "build/llr_channel/final.gds"
 lib = { slow = "build/llr_channel/views/llr_channel_slow.lib", typical = "build/llr_channel/views/llr_channel_typical.lib", fast = "build/llr_channel/views/llr_channel_fast.lib" }
+
+# The ring reset is synchronous to ring_clk, with the timing of ring_in_valid
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan chains start and end on core_clk flops, so in the functional mode they are timed like the scheduler ports
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
