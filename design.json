@@ -495,6 +495,7 @@
   "bench": {
     "top": "llr_tb",
     "files": [
+      "tb/llr_tb_pkg.sv",
       "tb/llr_ref_model.sv",
       "tb/link_partner.sv",
       "tb/scheduler_agent.sv",
@@ -506,7 +507,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=window",
+      "+test=timeout",
+      "+test=skew",
+      "+test=tags",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=tx_reset",
+      "+test=retrain"
     ]
   },
   "spec": "doc/specification.rst",
@@ -514,7 +525,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_32x46",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "llr_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -110,6 +110,7 @@
       "rtl/read_order.sv",
       "rtl/sched_port.sv",
       "rtl/llr_top.sv",
+      "tb/llr_tb_pkg.sv",
       "tb/llr_ref_model.sv",
       "tb/link_partner.sv",
       "tb/scheduler_agent.sv",
@@ -122,7 +123,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=window",
+      "+test=timeout",
+      "+test=skew",
+      "+test=tags",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=tx_reset",
+      "+test=retrain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1229 @@
+// Lebrija-LLR top-level testbench
+
+`timescale 1ns/1ps
+
+module llr_tb;
+
+  import llr_tb_pkg::*;
+  import llr_ref_model::*;
+
+  localparam int SKEW_LIMIT = llr_pkg::EB_DEPTH - 8;
+
+  // Register addresses
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h02;
+  localparam logic [7:0] REG_NAKS_SENT = 8'h03;
+  localparam logic [7:0] REG_REPLAYS = 8'h04;
+  localparam logic [7:0] REG_TIMEOUTS = 8'h05;
+  localparam logic [7:0] REG_ERRLOG_TAG = 8'h06;
+  localparam logic [7:0] REG_ERRLOG_ADDRESS = 8'h07;
+  localparam logic [7:0] REG_ERRLOG_ADDRESS_HIGH = 8'h08;
+  localparam logic [7:0] REG_SKEW = 8'h09;
+
+  localparam logic [31:0] STATUS_UP = 32'h0000_0006;
+
+  // Clocks, resets and test inputs
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic [63:0] rx_clk;
+  logic [7:0] rx_rst_n = '0;
+  logic [7:0] tx_clk;
+  logic [7:0] tx_rst_n = '0;
+  logic ring_clk = 0;
+  logic ring_rst_n = 0;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  // Scheduler, PHY and ring
+  logic [7:0] sched_tx_valid;
+  logic [7:0] sched_tx_ready;
+  logic [1023:0] sched_tx_data;
+  logic [7:0] sched_rx_valid;
+  logic [7:0] sched_rx_ready;
+  logic [1023:0] sched_rx_data;
+  logic [7:0] sched_tag_free_valid;
+  logic [39:0] sched_tag_free_tag;
+  logic [7:0] sched_link_up;
+  logic [1023:0] phy_rx_data;
+  logic [1023:0] phy_tx_data;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+
+  string test = "workload";
+  int seed = 1;
+  real core_period_ns = 0.8889;
+  int core_high_ps = 444;
+  int core_low_ps = 445;
+  logic [7:0] expect_up = '0;
+  bit replaying = 0;
+  int running = 0;
+  bit timeout_set = 0;
+  int skew_plan [CHANNELS];
+
+  llr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sched_tx_valid(sched_tx_valid),
+    .sched_tx_ready(sched_tx_ready),
+    .sched_tx_data(sched_tx_data),
+    .sched_rx_valid(sched_rx_valid),
+    .sched_rx_ready(sched_rx_ready),
+    .sched_rx_data(sched_rx_data),
+    .sched_tag_free_valid(sched_tag_free_valid),
+    .sched_tag_free_tag(sched_tag_free_tag),
+    .sched_link_up(sched_link_up),
+    .rx_clk_0 (rx_clk[0]),
+    .rx_clk_1 (rx_clk[1]),
+    .rx_clk_2 (rx_clk[2]),
+    .rx_clk_3 (rx_clk[3]),
+    .rx_clk_4 (rx_clk[4]),
+    .rx_clk_5 (rx_clk[5]),
+    .rx_clk_6 (rx_clk[6]),
+    .rx_clk_7 (rx_clk[7]),
+    .rx_clk_8 (rx_clk[8]),
+    .rx_clk_9 (rx_clk[9]),
+    .rx_clk_10(rx_clk[10]),
+    .rx_clk_11(rx_clk[11]),
+    .rx_clk_12(rx_clk[12]),
+    .rx_clk_13(rx_clk[13]),
+    .rx_clk_14(rx_clk[14]),
+    .rx_clk_15(rx_clk[15]),
+    .rx_clk_16(rx_clk[16]),
+    .rx_clk_17(rx_clk[17]),
+    .rx_clk_18(rx_clk[18]),
+    .rx_clk_19(rx_clk[19]),
+    .rx_clk_20(rx_clk[20]),
+    .rx_clk_21(rx_clk[21]),
+    .rx_clk_22(rx_clk[22]),
+    .rx_clk_23(rx_clk[23]),
+    .rx_clk_24(rx_clk[24]),
+    .rx_clk_25(rx_clk[25]),
+    .rx_clk_26(rx_clk[26]),
+    .rx_clk_27(rx_clk[27]),
+    .rx_clk_28(rx_clk[28]),
+    .rx_clk_29(rx_clk[29]),
+    .rx_clk_30(rx_clk[30]),
+    .rx_clk_31(rx_clk[31]),
+    .rx_clk_32(rx_clk[32]),
+    .rx_clk_33(rx_clk[33]),
+    .rx_clk_34(rx_clk[34]),
+    .rx_clk_35(rx_clk[35]),
+    .rx_clk_36(rx_clk[36]),
+    .rx_clk_37(rx_clk[37]),
+    .rx_clk_38(rx_clk[38]),
+    .rx_clk_39(rx_clk[39]),
+    .rx_clk_40(rx_clk[40]),
+    .rx_clk_41(rx_clk[41]),
+    .rx_clk_42(rx_clk[42]),
+    .rx_clk_43(rx_clk[43]),
+    .rx_clk_44(rx_clk[44]),
+    .rx_clk_45(rx_clk[45]),
+    .rx_clk_46(rx_clk[46]),
+    .rx_clk_47(rx_clk[47]),
+    .rx_clk_48(rx_clk[48]),
+    .rx_clk_49(rx_clk[49]),
+    .rx_clk_50(rx_clk[50]),
+    .rx_clk_51(rx_clk[51]),
+    .rx_clk_52(rx_clk[52]),
+    .rx_clk_53(rx_clk[53]),
+    .rx_clk_54(rx_clk[54]),
+    .rx_clk_55(rx_clk[55]),
+    .rx_clk_56(rx_clk[56]),
+    .rx_clk_57(rx_clk[57]),
+    .rx_clk_58(rx_clk[58]),
+    .rx_clk_59(rx_clk[59]),
+    .rx_clk_60(rx_clk[60]),
+    .rx_clk_61(rx_clk[61]),
+    .rx_clk_62(rx_clk[62]),
+    .rx_clk_63(rx_clk[63]),
+    .rx_rst_n_0(rx_rst_n[0]),
+    .rx_rst_n_1(rx_rst_n[1]),
+    .rx_rst_n_2(rx_rst_n[2]),
+    .rx_rst_n_3(rx_rst_n[3]),
+    .rx_rst_n_4(rx_rst_n[4]),
+    .rx_rst_n_5(rx_rst_n[5]),
+    .rx_rst_n_6(rx_rst_n[6]),
+    .rx_rst_n_7(rx_rst_n[7]),
+    .tx_clk_0(tx_clk[0]),
+    .tx_clk_1(tx_clk[1]),
+    .tx_clk_2(tx_clk[2]),
+    .tx_clk_3(tx_clk[3]),
+    .tx_clk_4(tx_clk[4]),
+    .tx_clk_5(tx_clk[5]),
+    .tx_clk_6(tx_clk[6]),
+    .tx_clk_7(tx_clk[7]),
+    .tx_rst_n_0(tx_rst_n[0]),
+    .tx_rst_n_1(tx_rst_n[1]),
+    .tx_rst_n_2(tx_rst_n[2]),
+    .tx_rst_n_3(tx_rst_n[3]),
+    .tx_rst_n_4(tx_rst_n[4]),
+    .tx_rst_n_5(tx_rst_n[5]),
+    .tx_rst_n_6(tx_rst_n[6]),
+    .tx_rst_n_7(tx_rst_n[7]),
+    .phy_rx_data(phy_rx_data),
+    .phy_tx_data(phy_tx_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Agents and link partners, one per channel
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    scheduler_agent #(.CHANNEL(channel)) u_scheduler (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .tx_valid(sched_tx_valid[channel]),
+      .tx_ready(sched_tx_ready[channel]),
+      .tx_data(sched_tx_data[128*channel +: 128]),
+      .rx_valid(sched_rx_valid[channel]),
+      .rx_ready(sched_rx_ready[channel]),
+      .rx_data(sched_rx_data[128*channel +: 128]),
+      .free_valid(sched_tag_free_valid[channel]),
+      .free_tag(sched_tag_free_tag[5*channel +: 5]),
+      .link_up(sched_link_up[channel])
+    );
+
+    link_partner #(.CHANNEL(channel)) u_partner (
+      .lane_clk(rx_clk[8*channel +: 8]),
+      .lane_data(phy_rx_data[128*channel +: 128]),
+      .tx_clk(tx_clk[channel]),
+      .tx_data(phy_tx_data[128*channel +: 128]),
+      .link_up(sched_link_up[channel])
+    );
+  end
+
+  ring_agent u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_data(ring_in_data),
+    .in_valid(ring_in_valid),
+    .out_data(ring_out_data),
+    .out_valid(ring_out_valid)
+  );
+
+  // Core clock from +period_ns
+  initial begin
+    #(1.0);
+    forever begin
+      core_clk = 1;
+      #(core_high_ps / 1000.0);
+      core_clk = 0;
+      #(core_low_ps / 1000.0);
+    end
+  end
+
+  // Ring and scan clocks
+  initial begin
+    #(1.3);
+    forever begin
+      ring_clk = 1;
+      #(2.5);
+      ring_clk = 0;
+      #(2.5);
+    end
+  end
+
+  initial begin
+    #(1.7);
+    forever begin
+      scan_clk = 1;
+      #(5.0);
+      scan_clk = 0;
+      #(5.0);
+    end
+  end
+
+  // Links that must stay up
+  always @(posedge core_clk)
+    if ((sched_link_up & expect_up) != expect_up) begin
+      fail($sformatf("sched_link_up fell to %08b while %08b must stay up", sched_link_up, expect_up));
+      expect_up = '0;
+    end
+
+  // Stop soon after the first error
+  initial begin
+    if (!$test$plusargs("keep_going")) begin
+      wait (error_count > 0);
+      #(100.0);
+      finish_run();
+    end
+  end
+
+  // Clock plan: channel frequencies within 0.5% of 1 GHz. Lane phases are 0
+  // or 420 ps, so that edges and launches of one channel share time slots.
+  function automatic void plan_clocks();
+    int periods [CHANNELS] = '{996, 1003, 998, 1004, 1002, 997, 1001, 1000};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      rx_period_ps[channel] = periods[channel];
+      for (int lane = 0; lane < LANES; lane++)
+        lane_phase_ps[LANES*channel + lane] = (lane == earliest_lane(channel) || lane == widest_lane(channel)) ? 0
+                                              : 420 * rand_range(0, 1);
+    end
+    core_high_ps = $rtoi(core_period_ns * 500.0 + 0.5);
+    core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
+  endfunction
+
+  // The lanes that carry the smallest and the largest skew share a phase, so
+  // the skew in time equals the skew in words
+  function automatic int earliest_lane(int channel);
+    return (5 * channel + 2) % LANES;
+  endfunction
+
+  function automatic int widest_lane(int channel);
+    return (earliest_lane(channel) + 1 + (3 * channel) % 7) % LANES;
+  endfunction
+
+  // Skew of one channel: one lane earliest, another latest, the rest between
+  function automatic void plan_skew(int channel, int words);
+    skew_plan[channel] = words;
+    for (int lane = 0; lane < LANES; lane++)
+      skew[channel][lane] = (lane == earliest_lane(channel)) ? 0 : (lane == widest_lane(channel)) ? words
+                            : (words > 0) ? rand_range(0, words - 1) : 0;
+  endfunction
+
+  // Check the CRC table against the bit-serial form and the standard check value
+  function automatic void check_crc();
+    logic [15:0] crc;
+    byte message [9] = '{"1", "2", "3", "4", "5", "6", "7", "8", "9"};
+    crc = 16'hFFFF;
+    foreach (message[index])
+      crc = {crc[7:0], 8'h00} ^ crc_table[crc[15:8] ^ message[index]];
+    if (crc != 16'h29B1)
+      fail($sformatf("CRC table gives %04h for the check string, expected 29b1", crc));
+    for (int trial = 0; trial < 32; trial++) begin
+      frame_t frame;
+      frame = {rand32(), rand32(), rand32(), rand32()};
+      if (crc16(frame) != crc16_serial(frame))
+        fail($sformatf("CRC table and bit-serial CRC differ on %032h: %04h, %04h", frame, crc16(frame), crc16_serial(frame)));
+    end
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Release every reset at its own time
+  task automatic bring_up(logic [7:0] channels);
+    #(12.0);
+    ring_rst_n = 1;
+    #(1.37);
+    rx_rst_n = '1;
+    #(0.61);
+    tx_rst_n = '1;
+    #(2.23);
+    core_rst_n = 1;
+    note("resets released, links training");
+    wait_links(channels, 4000.0, "start");
+  endtask
+
+  task automatic wait_links(logic [7:0] channels, real limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while ((sched_link_up & channels) != channels || !partners_up(channels)) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("links %08b not up %0.0f ns after %s (sched_link_up %08b, partner states %0d%0d%0d%0d%0d%0d%0d%0d)",
+                       channels, limit_ns, what, sched_link_up, partner_state[7], partner_state[6], partner_state[5],
+                       partner_state[4], partner_state[3], partner_state[2], partner_state[1], partner_state[0]));
+        return;
+      end
+      cycles(4);
+    end
+    note($sformatf("links %08b up after %s, %0.1f ns", channels, what, $realtime - start));
+  endtask
+
+  function automatic bit partners_up(logic [7:0] channels);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel] && partner_state[channel] != STATE_UP)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void traffic_on(logic [7:0] channels);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel])
+        traffic[channel] = 1;
+  endfunction
+
+  function automatic bit channel_idle(int channel);
+    return models[channel].idle() && !tx_pending[channel] && directed[channel].size() == 0
+           && partner_outstanding[channel] == 0 && partner_jobs[channel] == 0 && block_outstanding[channel] == 0;
+  endfunction
+
+  // Stop new traffic and wait until every frame, beat and tag has come home
+  task automatic drain(logic [7:0] channels, real limit_ns);
+    realtime start;
+    bit settled;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel])
+        traffic[channel] = 0;
+    start = $realtime;
+    settled = 0;
+    while (!settled) begin
+      settled = 1;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (channels[channel] && !channel_idle(channel))
+          settled = 0;
+      if (!settled && $realtime - start > limit_ns) begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (channels[channel] && !channel_idle(channel))
+            fail($sformatf("drain timed out: %s; partner has %0d unacknowledged and %0d reads to answer, block has %0d frames unaccepted",
+                           models[channel].summary(), partner_outstanding[channel], partner_jobs[channel],
+                           block_outstanding[channel]));
+        return;
+      end
+      cycles(8);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel] && tags_busy[channel] != 0)
+        fail($sformatf("channel %0d: %0d tags never came back", channel, tags_busy[channel]));
+    note($sformatf("channels %08b drained in %0.1f ns", channels, $realtime - start));
+  endtask
+
+  // Register checks, posted back to back and compared when they return
+  typedef struct {
+    longint id;
+    int channel;
+    logic [7:0] address;
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    string what;
+  } check_t;
+
+  check_t checks [$];
+
+  function automatic void queue_check(int channel, logic [7:0] address, logic [31:0] wanted, logic [31:0] mask,
+                                      string what);
+    check_t check;
+    check.id = u_ring.post(0, channel, address, 32'h0);
+    check.channel = channel;
+    check.address = address;
+    check.wanted = wanted;
+    check.mask = mask;
+    check.what = what;
+    checks.push_back(check);
+  endfunction
+
+  // SKEW of a channel; with no word skew, lanes whose phases differ can still
+  // be read one word apart
+  function automatic void queue_skew_check(int channel, int words);
+    queue_check(channel, REG_SKEW, words, words == 0 ? 32'h0000_001E : 32'h0000_001F, "SKEW");
+  endfunction
+
+  function automatic void queue_write(int channel, logic [7:0] address, logic [31:0] value);
+    void'(u_ring.post(1, channel, address, value));
+  endfunction
+
+  // Counters of one channel against the partner's own count; -1 skips one
+  function automatic void queue_counters(int channel, longint crc_errors, longint naks, longint replays, longint timeouts);
+    logic [7:0] addresses [4] = '{REG_CRC_ERRORS, REG_NAKS_SENT, REG_REPLAYS, REG_TIMEOUTS};
+    string names [4] = '{"CRC_ERRORS", "NAKS_SENT", "REPLAYS", "TIMEOUTS"};
+    longint wanted [4];
+    wanted = '{crc_errors, naks, replays, timeouts};
+    for (int index = 0; index < 4; index++)
+      if (wanted[index] >= 0)
+        queue_check(channel, addresses[index], 32'(wanted[index]), '1, names[index]);
+  endfunction
+
+  task automatic run_checks();
+    int count;
+    count = checks.size();
+    while (checks.size() > 0) begin
+      check_t check;
+      logic [31:0] value;
+      bit lost;
+      check = checks.pop_front();
+      u_ring.wait_for(check.id, value, lost);
+      if (lost)
+        fail($sformatf("channel %0d: ring read of %s (address %02h) was lost", check.channel, check.what, check.address));
+      else if ((value & check.mask) != (check.wanted & check.mask))
+        fail($sformatf("channel %0d: %s (address %02h) reads %08h, expected %08h under mask %08h", check.channel,
+                       check.what, check.address, value, check.wanted, check.mask));
+    end
+    note($sformatf("%0d register reads checked", count));
+  endtask
+
+  // Sustained rate of every channel and direction: frames the partner
+  // accepted in order, and new frames the partner sent. The block takes the
+  // latter at that rate when it neither NAKs nor replays and acknowledges them
+  // all, which the runs check; its acknowledge lags by a varying number of
+  // frames, so it is printed but not used. The share is the lower of the two
+  // rates against the line rate.
+  task automatic measure(real window_ns, output real lowest, output real lowest_share);
+    longint delivered_before [CHANNELS];
+    longint acked_before [CHANNELS];
+    longint beats_before [CHANNELS];
+    longint sent_before [CHANNELS];
+    realtime start;
+    lowest = 1.0e9;
+    lowest_share = 1.0e9;
+    start = $realtime;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      delivered_before[channel] = partner_delivered[channel];
+      acked_before[channel] = partner_acked[channel];
+      beats_before[channel] = beats_received[channel];
+      sent_before[channel] = partner_new_sent[channel];
+    end
+    #(window_ns);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      real to_module;
+      real to_block;
+      real acked;
+      real to_scheduler;
+      real line;
+      if (!traffic[channel])
+        continue;
+      to_module = (partner_delivered[channel] - delivered_before[channel]) * 128.0 / ($realtime - start);
+      to_block = (partner_new_sent[channel] - sent_before[channel]) * 128.0 / ($realtime - start);
+      acked = (partner_acked[channel] - acked_before[channel]) * 128.0 / ($realtime - start);
+      to_scheduler = (beats_received[channel] - beats_before[channel]) * 128.0 / ($realtime - start);
+      line = 128000.0 / rx_period_ps[channel];
+      note($sformatf("channel %0d: line %0.2f Gb/s, to the module %0.2f, to the block %0.2f (acknowledged %0.2f, on sched_rx %0.2f), skew %0d words",
+                     channel, line, to_module, to_block, acked, to_scheduler, skew_plan[channel]));
+      if (to_module < lowest)
+        lowest = to_module;
+      if (to_block < lowest)
+        lowest = to_block;
+      if (to_module / line < lowest_share)
+        lowest_share = to_module / line;
+      if (to_block / line < lowest_share)
+        lowest_share = to_block / line;
+    end
+  endtask
+
+  // Release a reset between clock edges
+  task automatic off_edge();
+    #(rand_range(50, 400) / 1000.0);
+  endtask
+
+  // Check that a transfer is offered at the first core_clk edge after a reset ends
+  task automatic first_edge_attempt(logic [7:0] channels, string what);
+    @(posedge core_clk);
+    if ((sched_tx_valid & channels) != channels)
+      fail($sformatf("bench did not offer sched_tx at the first core_clk edge after %s", what));
+    else
+      note($sformatf("sched_tx offered at the first core_clk edge after %s", what));
+  endtask
+
+  task automatic finish_run();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      $display("channel %0d: %0d frames sent, %0d delivered, %0d beats, %0d tags freed, %0d NAKs and %0d replays from the block, %0d corrupted by the partner, turnaround %0d measured, longest %0.1f ns",
+               channel, frames_accepted[channel], partner_delivered[channel], beats_received[channel], tags_freed[channel],
+               naks_seen[channel], replays_seen[channel], corruptions_sent[channel], turnaround_count[channel],
+               turnaround_max_ns[channel]);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test);
+    $finish;
+  endtask
+
+  // Traffic that keeps both directions of the line busy: enough reads that
+  // their four beats fill the return direction, short write bursts
+  function automatic void full_mix(logic [7:0] channels);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel]) begin
+        read_percent[channel] = 60;
+        burst_max[channel] = 2;
+        latency_max_ns[channel] = 4;
+        answer_window[channel] = 2;
+      end
+  endfunction
+
+  task automatic wait_injections(int channel, real limit_ns);
+    realtime start;
+    start = $realtime;
+    while ((corrupt_tx_left[channel] > 0 || corrupt_rx_left[channel] > 0) && $realtime - start < limit_ns)
+      cycles(8);
+    if (corrupt_tx_left[channel] > 0 || corrupt_rx_left[channel] > 0)
+      fail($sformatf("channel %0d: the partner could not place every corrupted frame", channel));
+  endtask
+
+  // Sustained mixed traffic on every channel
+  task automatic test_workload();
+    real lowest;
+    real share;
+    int plan [CHANNELS] = '{SKEW_LIMIT, 0, 3, SKEW_LIMIT, 5, 1, SKEW_LIMIT, 2};
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, plan[channel] > SKEW_LIMIT ? SKEW_LIMIT : plan[channel]);
+    full_mix('1);
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    note("workload: mixed reads and writes on every channel at full rate");
+    #(200.0);
+    fork
+      measure(1000.0, lowest, share);
+      begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS under traffic");
+          queue_skew_check(channel, skew_plan[channel]);
+        end
+        run_checks();
+      end
+    join
+    for (int channel = 0; channel < CHANNELS; channel++)
+      note(models[channel].latency_report());
+    $display("FIGURE line_gbps %0.2f", lowest);
+    note($sformatf("workload: lowest rate %0.2f Gb/s, lowest share of the line %0.2f%%", lowest, 100.0 * share));
+    drain('1, 2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (naks_seen[channel] != 0 || replays_seen[channel] != 0 || partner_replays[channel] != 0)
+        fail($sformatf("channel %0d: %0d NAKs, %0d block replays and %0d partner replays with no error injected",
+                       channel, naks_seen[channel], replays_seen[channel], partner_replays[channel]));
+  endtask
+
+  // Corrupted frames each way on one channel: single errors, NAK bursts,
+  // rejections closer than a replay takes, and both directions at once
+  task automatic crc_channel(int channel);
+    #(15.0 * channel);
+    corrupt_spacing[channel] = 40 + 5 * channel;
+    corrupt_tx_kind[channel] = (channel % 2 == 0) ? KIND_ANY : KIND_SEQUENCED;
+    corrupt_tx_left[channel] = 4;
+    wait_injections(channel, 1000.0);
+
+    nak_burst[channel] = (channel % 2 == 0) ? 1 : 3;
+    corrupt_rx_kind[channel] = (channel % 3 == 0) ? KIND_ANY : KIND_SEQUENCED;
+    corrupt_rx_left[channel] = 4;
+    wait_injections(channel, 1000.0);
+    nak_burst[channel] = 1;
+
+    corrupt_spacing[channel] = 6 + channel;
+    corrupt_rx_kind[channel] = KIND_SEQUENCED;
+    corrupt_tx_kind[channel] = KIND_SEQUENCED;
+    corrupt_rx_left[channel] = 3;
+    corrupt_tx_left[channel] = 3;
+    wait_injections(channel, 1000.0);
+
+    // A NAK that reaches the block during its replay
+    reject_replayed_left[channel] = 2;
+    corrupt_spacing[channel] = 40;
+    corrupt_rx_left[channel] = 2;
+    wait_injections(channel, 1000.0);
+    #(100.0);
+    if (reject_replayed_left[channel] != 0)
+      fail($sformatf("channel %0d: no replayed frame to reject", channel));
+  endtask
+
+  // CRC errors each way, NAK bursts and the replay turnaround at line rate
+  task automatic test_crc_errors();
+    int timed;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, channel % (SKEW_LIMIT + 1));
+    full_mix('1);
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    #(100.0);
+    note("crc_errors: corrupted frames in both directions under full traffic on every channel");
+    running = CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      fork
+        automatic int index = channel;
+        begin
+          crc_channel(index);
+          running--;
+        end
+      join_none
+    wait (running == 0);
+    note("crc_errors: every error injected, draining");
+    #(100.0);
+    drain('1, 2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], replays_seen[channel], -1);
+
+    // Counters clear on a write of any value
+    queue_write(0, REG_CRC_ERRORS, 32'h0000_1234);
+    queue_write(0, REG_NAKS_SENT, 32'h0);
+    queue_counters(0, 0, 0, -1, -1);
+    run_checks();
+    timed = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (replays_seen[channel] == 0)
+        fail($sformatf("channel %0d: the block never replayed", channel));
+      if (turnaround_count[channel] > 0)
+        timed++;
+    end
+    if (timed < 4)
+      fail($sformatf("crc_errors: replay turnaround timed on only %0d channels", timed));
+  endtask
+
+  // Corrupted idle frames each way with nothing outstanding, then a full
+  // window replayed after one NAK
+  task automatic window_channel(int channel);
+    realtime start;
+    longint naks_before;
+    longint partner_replays_before;
+    longint replays_before;
+    longint delivered_before;
+    logic [7:0] last;
+    int low_cycles;
+
+    // Nothing outstanding
+    traffic[channel] = 0;
+    start = $realtime;
+    while (!channel_idle(channel) && $realtime - start < 1000.0)
+      cycles(4);
+    #(50.0);
+    naks_before = naks_seen[channel];
+    partner_replays_before = partner_replays[channel];
+    last = partner_last_seq[channel];
+    corrupt_tx_kind[channel] = KIND_IDLE;
+    corrupt_tx_left[channel] = 1;
+    #(80.0);
+    if (naks_seen[channel] != naks_before + 1)
+      fail($sformatf("channel %0d: %0d NAKs after one corrupted idle frame", channel, naks_seen[channel] - naks_before));
+    else if (last_nak_ack[channel] != last)
+      fail($sformatf("channel %0d: NAK acknowledges %0d, the partner's last frame was %0d", channel,
+                     last_nak_ack[channel], last));
+    if (partner_replays[channel] != partner_replays_before)
+      fail($sformatf("channel %0d: partner replayed on a NAK with nothing outstanding", channel));
+    replays_before = replays_seen[channel];
+    corrupt_rx_kind[channel] = KIND_IDLE;
+    corrupt_rx_left[channel] = 1;
+    #(80.0);
+    if (corrupt_rx_left[channel] != 0)
+      fail($sformatf("channel %0d: no idle frame to reject", channel));
+    if (replays_seen[channel] != replays_before || duplicate_frames[channel] != 0)
+      fail($sformatf("channel %0d: block replayed on a NAK with nothing outstanding", channel));
+
+    // No stall: frames offered now go straight through
+    delivered_before = partner_delivered[channel];
+    directed[channel].push_back({OP_WRITE, 7'h15, 85'h1_2345_6789_ABCD_EF01_2345, 32'h0});
+    directed[channel].push_back({OP_WRITE_DATA, 7'h00, 85'h0_0FED_CBA9_8765_4321_0FED, 32'h0});
+    start = $realtime;
+    while (partner_delivered[channel] - delivered_before < 2 && $realtime - start < 100.0)
+      cycles(1);
+    if (partner_delivered[channel] - delivered_before < 2)
+      fail($sformatf("channel %0d: frames stalled after a NAK with nothing outstanding", channel));
+    traffic[channel] = 1;
+    #(100.0);
+
+    // 255 frames outstanding, then one NAK replays them all
+    deaf[channel] = 1;
+    start = $realtime;
+    low_cycles = 0;
+    while (low_cycles < 100 && $realtime - start < 2000.0) begin
+      cycles(1);
+      low_cycles = sched_tx_ready[channel] ? 0 : low_cycles + 1;
+    end
+    if (block_outstanding[channel] != 255)
+      fail($sformatf("channel %0d: block stopped with %0d frames outstanding, expected 255", channel,
+                     block_outstanding[channel]));
+    delivered_before = partner_delivered[channel];
+    deaf[channel] = 0;
+    force_nak[channel] = 1;
+    start = $realtime;
+    while (partner_delivered[channel] - delivered_before < 255 && $realtime - start < 1000.0)
+      cycles(4);
+    if (partner_delivered[channel] - delivered_before < 255)
+      fail($sformatf("channel %0d: only %0d of 255 frames delivered after the NAK", channel,
+                     partner_delivered[channel] - delivered_before));
+    note($sformatf("window: channel %0d idle NAKs each way and a full window replayed", channel));
+  endtask
+
+  task automatic test_window();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 5) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+
+    // No acknowledge timeout while the windows fill
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_write(channel, REG_CONTROL, 32'h0000_FFFF);
+    traffic_on('1);
+    #(100.0);
+    running = CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      fork
+        automatic int index = channel;
+        begin
+          window_channel(index);
+          running--;
+        end
+      join_none
+    wait (running == 0);
+    drain('1, 2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (replays_seen[channel] != 1)
+        fail($sformatf("channel %0d: %0d replays seen, expected 1", channel, replays_seen[channel]));
+      queue_counters(channel, 1, 1, 1, -1);
+    end
+    run_checks();
+  endtask
+
+  // Acknowledges held while read data returns, then dropped until the
+  // block's timeout replays. New frames stop soon after the drop, so that
+  // fewer than 128 frames are replayed and the partner takes them all as
+  // duplicates.
+  task automatic timeout_channel(int channel);
+    longint replays_before;
+    #(25.0 * channel);
+    replays_before = replays_seen[channel];
+    ack_freeze[channel] = 1;
+    #(150.0);
+    ack_freeze[channel] = 0;
+    if (replays_seen[channel] != replays_before)
+      fail($sformatf("channel %0d: replay during a 150 ns acknowledge hold", channel));
+    #(100.0);
+    wait (timeout_set);
+    for (int round = 0; round < 2; round++) begin
+      realtime start;
+      ack_freeze[channel] = 1;
+      #(20.0);
+      traffic[channel] = 0;
+      start = $realtime;
+      while (ack_freeze[channel] && $realtime - start < 1500.0)
+        cycles(4);
+      if (ack_freeze[channel]) begin
+        fail($sformatf("channel %0d: no replay after the acknowledges stopped", channel));
+        ack_freeze[channel] = 0;
+      end
+      #(50.0);
+      traffic[channel] = 1;
+      #(50.0);
+    end
+    note($sformatf("timeout: channel %0d held and dropped acknowledges", channel));
+  endtask
+
+  task automatic test_timeout();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 2) % (SKEW_LIMIT + 1));
+    full_mix('1);
+    bring_up('1);
+    expect_up = '1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_write(channel, REG_CONTROL, 32'h0000_012C);
+    queue_check(7, REG_CONTROL, 32'h0000_012C, '1, "CONTROL after a write");
+    traffic_on('1);
+    note("timeout: acknowledge timeout of 300 cycles, acknowledges held and dropped on every channel");
+    running = CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      fork
+        automatic int index = channel;
+        begin
+          timeout_channel(index);
+          running--;
+        end
+      join_none
+
+    // The last partition's write is in place once its read returns
+    run_checks();
+    timeout_set = 1;
+    wait (running == 0);
+    drain('1, 2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (replays_seen[channel] != 2)
+        fail($sformatf("channel %0d: %0d replays seen, expected 2", channel, replays_seen[channel]));
+      queue_counters(channel, -1, -1, 2, 2);
+    end
+
+    // The timer stands still with nothing outstanding: TIMEOUTS is read
+    // again more than the 300-cycle timeout after the drain
+    queue_counters(0, -1, -1, -1, 2);
+    queue_counters(7, -1, -1, -1, 2);
+    run_checks();
+  endtask
+
+  // Skew one beyond the limit keeps the link down; at the limit it runs at full rate
+  task automatic test_skew();
+    real lowest;
+    real share;
+    plan_skew(0, SKEW_LIMIT + 1);
+    for (int channel = 1; channel < CHANNELS; channel++)
+      plan_skew(channel, SKEW_LIMIT);
+    full_mix('1);
+    bring_up(8'b1111_1110);
+    expect_up = 8'b1111_1110;
+    traffic_on(8'b1111_1110);
+    note($sformatf("skew: channel 0 lanes skewed by %0d words, the rest by %0d", SKEW_LIMIT + 1, SKEW_LIMIT));
+    queue_check(0, REG_STATUS, 32'h0000_0008, 32'h0000_000F, "STATUS with skew beyond the limit");
+    queue_check(0, REG_SKEW, SKEW_LIMIT + 1, 32'h0000_001F, "SKEW beyond the limit");
+    queue_check(3, REG_STATUS, STATUS_UP, '1, "STATUS at the skew limit");
+    queue_check(3, REG_SKEW, SKEW_LIMIT, 32'h0000_001F, "SKEW at the skew limit");
+    fork
+      begin
+        #(150.0);
+        measure(600.0, lowest, share);
+        if (share < 0.99)
+          fail($sformatf("skew: a channel at %0d words of skew ran at %0.1f%% of its line rate", SKEW_LIMIT, 100.0 * share));
+      end
+      run_checks();
+    join
+    if (sched_link_up[0] || partner_state[0] == STATE_UP)
+      fail("channel 0: link came up with skew beyond the limit");
+
+    note("skew: channel 0 skew brought back to the limit");
+    plan_skew(0, SKEW_LIMIT);
+    wait_links(8'b0000_0001, 1500.0, "the skew fell to the limit");
+    expect_up = '1;
+    traffic_on(8'b0000_0001);
+    queue_check(0, REG_STATUS, 32'h0000_000E, '1, "STATUS after the link came up");
+    queue_check(0, REG_SKEW, SKEW_LIMIT, 32'h0000_001F, "SKEW after the link came up");
+    queue_write(0, REG_STATUS, 32'h0);
+    queue_check(0, REG_STATUS, STATUS_UP, '1, "STATUS after a write");
+    run_checks();
+    drain('1, 2000.0);
+  endtask
+
+  // Tag reuse, duplicated and unexpected responses, back-pressure, on every
+  // channel. Random traffic keeps off tag 31, which the error log checks use.
+  task automatic test_tags();
+    int limits [CHANNELS] = '{2, 1, 31, 4, 1, 31, 2, 8};
+    int ready [CHANNELS] = '{100, 70, 30, 100, 50, 100, 80, 40};
+    int latency [CHANNELS] = '{12, 200, 50, 0, 100, 12, 300, 30};
+    int gaps [CHANNELS] = '{0, 0, 20, 0, 0, 40, 0, 0};
+    logic [84:0] address [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      plan_skew(channel, (channel * 3) % (SKEW_LIMIT + 1));
+      tag_limit[channel] = limits[channel];
+      read_percent[channel] = limits[channel] < 4 ? 90 : 60;
+      burst_max[channel] = 2;
+      latency_max_ns[channel] = latency[channel];
+      gap_percent[channel] = gaps[channel];
+      interleave_reads[channel] = channel % 2 == 0;
+      shuffle_beats[channel] = channel % 3 != 0;
+      address[channel] = {47'h0, 6'(channel + 40), 32'hC0DE_0000 + 32'(channel * 4099)};
+    end
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    note("tags: tag reuse, duplicated responses and back-pressure on every channel");
+
+    // Keep the partners replaying on their own
+    replaying = 1;
+    fork
+      for (int round = 0; replaying; round++) begin
+        #(100.0);
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if ((round + channel) % 3 == 0)
+            duplicate_replays[channel] = 1;
+      end
+    join_none
+
+    // A duplicated last beat, held in the response buffer by back-pressure
+    #(100.0);
+    note("tags: read on tag 31 whose last beat the partner sends twice, on every channel");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic[channel] = 0;
+      ready_percent[channel] = 0;
+      duplicate_beat_tag[channel] = 5'd31;
+      duplicate_beat_request[channel] = 1;
+      directed[channel].push_back({OP_READ, 5'd31, 2'd0, address[channel], 32'h0});
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      wait (duplicate_beat_done[channel]);
+    #(100.0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      queue_check(channel, REG_ERRLOG_TAG, 32'h8000_0000 | (3 << 5) | 31, '1, "ERRLOG_TAG after a duplicated beat");
+      queue_check(channel, REG_ERRLOG_ADDRESS, address[channel][31:0], '1, "ERRLOG_ADDRESS after a duplicated beat");
+    end
+    queue_check(2, REG_ERRLOG_ADDRESS_HIGH, 32'(address[2][37:32]), '1, "ERRLOG_ADDRESS_HIGH after a duplicated beat");
+    queue_check(7, REG_ERRLOG_ADDRESS_HIGH, 32'(address[7][37:32]), '1, "ERRLOG_ADDRESS_HIGH after a duplicated beat");
+    run_checks();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      ready_percent[channel] = ready[channel];
+    traffic_on('1);
+
+    // A response to tag 31 once it is free again
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      realtime start;
+      start = $realtime;
+      while (models[channel].tag_outstanding[31] && $realtime - start < 1000.0)
+        cycles(4);
+      if (models[channel].tag_outstanding[31])
+        fail($sformatf("channel %0d: tag 31 not freed", channel));
+      stray_tag[channel] = 5'd31;
+      stray_beat[channel] = 2'd1;
+      stray_request[channel] = 1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      wait (stray_done[channel]);
+    #(100.0);
+    note("tags: response to a free tag on every channel");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_ERRLOG_TAG, 32'h8000_0000 | (1 << 5) | 31, '1, "ERRLOG_TAG after a stray response");
+    for (int channel = 0; channel < CHANNELS; channel += 2) begin
+      queue_write(channel, REG_ERRLOG_TAG, 32'hFFFF_FFFF);
+      queue_check(channel, REG_ERRLOG_TAG, 32'h0, 32'h8000_0000, "ERRLOG_TAG valid after a write");
+    end
+    run_checks();
+    replaying = 0;
+    drain('1, 3000.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (partner_replays[channel] == 0)
+        fail($sformatf("channel %0d: the partner never replayed on its own", channel));
+  endtask
+
+  // Ring access to every partition and a ring reset
+  task automatic test_ring();
+    logic [31:0] value;
+    bit lost;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 7) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+
+    note("ring: back-to-back reads and writes on all eight partitions");
+    queue_check(0, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after reset");
+    queue_check(7, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after reset");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_write(channel, REG_CONTROL, 32'h0000_0500 + channel);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_CONTROL, 32'h0000_0500 + channel, '1, "CONTROL after a write");
+
+    // Unused and read-only addresses, and a packet already served
+    queue_check(3, 8'h0A, 32'h0, '1, "unused address 0x0a");
+    queue_check(5, 8'hFF, 32'h0, '1, "unused address 0xff");
+    queue_write(2, REG_SKEW, 32'h0000_001F);
+    queue_skew_check(2, skew_plan[2]);
+    queue_write(4, REG_ERRLOG_ADDRESS, 32'hFFFF_FFFF);
+    queue_check(4, REG_ERRLOG_ADDRESS, 32'h0, '1, "ERRLOG_ADDRESS after a write");
+    void'(u_ring.post(1, 4, REG_CONTROL, 32'h0000_1234, 1));
+    queue_check(4, REG_CONTROL, 32'h0000_0504, '1, "CONTROL after a packet with done set passed");
+    run_checks();
+
+    note("ring: ring reset in the middle of a packet, then a read in the first ring_clk cycle after it");
+    begin
+      longint id;
+      id = u_ring.post(0, 6, REG_CONTROL, 32'h0);
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      #(1.1);
+      ring_rst_n = 0;
+      #(23.0);
+      id = u_ring.post(0, 6, REG_CONTROL, 32'h0);
+      #(1.9);
+      ring_rst_n = 1;
+      u_ring.wait_for(id, value, lost);
+      if (lost || value != 32'h0000_0506)
+        fail($sformatf("channel 6: ring read in the first ring_clk cycle after the ring reset gave %08h", value));
+      else
+        note("ring: read in the first ring_clk cycle after the ring reset served");
+    end
+
+    // Registers keep their values and the links stay up through a ring reset
+    for (int channel = 1; channel < CHANNELS; channel += 2)
+      queue_check(channel, REG_CONTROL, 32'h0000_0500 + channel, '1, "CONTROL after the ring reset");
+    run_checks();
+    drain('1, 2000.0);
+  endtask
+
+  // Module reset on every channel, then a core reset in mid-traffic
+  task automatic test_core_reset();
+    longint flags_before [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 3 + 1) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    #(100.0);
+
+    note("core_reset: every module restarts with the reset flag");
+    drain('1, 2000.0);
+    expect_up = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reset_window[channel] = 1;
+      module_reset_request[channel] = 1;
+    end
+    #(50.0);
+    wait_links('1, 1500.0, "the module resets");
+    expect_up = '1;
+    traffic_on('1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_STATUS, 32'h0000_1006, 32'h0000_100F, "STATUS after a module reset");
+    queue_write(4, REG_CONTROL, 32'h0000_0321);
+    queue_check(4, REG_CONTROL, 32'h0000_0321, '1, "CONTROL before the core reset");
+    run_checks();
+
+    note("core_reset: core_rst_n asserted in mid-traffic, with replays under way");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      corrupt_rx_kind[channel] = KIND_SEQUENCED;
+      corrupt_spacing[channel] = 8;
+      corrupt_rx_left[channel] = 2;
+    end
+    #(30.0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      corrupt_rx_left[channel] = 0;
+      flags_before[channel] = block_reset_flags[channel];
+      reset_window[channel] = 1;
+      garbage_window[channel] = 1;
+    end
+    expect_up = '0;
+    off_edge();
+    core_rst_n = 0;
+    #(20.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      directed[channel].push_back({OP_WRITE, 7'h01, 85'(channel), 32'h0});
+    off_edge();
+    core_rst_n = 1;
+    first_edge_attempt('1, "core_rst_n");
+    queue_check(4, REG_CONTROL, 32'h0000_0400, '1, "CONTROL read right after a core reset");
+    queue_check(6, REG_STATUS, 32'h0, 32'h0000_1000, "STATUS module reset bit after a core reset");
+    wait_links('1, 1500.0, "the core reset");
+    expect_up = '1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (block_reset_flags[channel] == flags_before[channel])
+        fail($sformatf("channel %0d: no reset flag from the block after a core reset", channel));
+    run_checks();
+    drain('1, 2000.0);
+  endtask
+
+  // Reset of one channel's lanes or transmit domain in mid-traffic
+  task automatic channel_reset(bit lanes, int channel);
+    longint flags_before;
+    string what;
+    int waited;
+    what = lanes ? $sformatf("rx_rst_n_%0d", channel) : $sformatf("tx_rst_n_%0d", channel);
+    #(60.0 * channel);
+    flags_before = block_reset_flags[channel];
+    reset_window[channel] = 1;
+    garbage_window[channel] = !lanes;
+    expect_up[channel] = 0;
+    off_edge();
+    if (lanes)
+      rx_rst_n[channel] = 0;
+    else
+      tx_rst_n[channel] = 0;
+    waited = 0;
+    while (sched_link_up[channel] && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (sched_link_up[channel])
+      fail($sformatf("channel %0d: sched_link_up still high 20 core cycles after %s fell", channel, what));
+    repeat (25) begin
+      cycles(1);
+      if (sched_link_up[channel])
+        fail($sformatf("channel %0d: sched_link_up high while %s is low", channel, what));
+    end
+    off_edge();
+    if (lanes)
+      rx_rst_n[channel] = 1;
+    else
+      tx_rst_n[channel] = 1;
+    first_edge_attempt(8'(1 << channel), what);
+    wait_links(8'(1 << channel), 1500.0, what);
+    expect_up[channel] = 1;
+    if (block_reset_flags[channel] != flags_before)
+      fail($sformatf("channel %0d: the block restarted with the reset flag after %s", channel, what));
+  endtask
+
+  // Each channel's lanes or transmit domain reset in turn, in mid-traffic,
+  // while the other channels must stay up
+  task automatic test_channel_reset(bit lanes);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 5 + 2) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    #(200.0);
+    note($sformatf("%s of every channel in turn in mid-traffic", lanes ? "rx_rst_n" : "tx_rst_n"));
+    running = CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      fork
+        automatic int index = channel;
+        begin
+          channel_reset(lanes, index);
+          running--;
+        end
+      join_none
+    wait (running == 0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after its reset");
+    run_checks();
+    drain('1, 2000.0);
+  endtask
+
+  // Retrain request through CONTROL in mid-traffic, on every channel. The
+  // writes follow each other on the ring, so each channel retrains at its own
+  // moment in its traffic.
+  task automatic test_retrain();
+    longint flags_before [CHANNELS];
+    logic [7:0] dropped;
+    realtime start;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 5 + 2) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    #(100.0);
+    note("retrain: request on every channel in mid-traffic");
+    expect_up = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      flags_before[channel] = block_reset_flags[channel];
+      queue_write(channel, REG_CONTROL, 32'h0001_0400);
+    end
+    dropped = '0;
+    start = $realtime;
+    while (dropped != '1 && $realtime - start < 800.0) begin
+      cycles(1);
+      dropped = dropped | ~sched_link_up;
+    end
+    if (dropped != '1)
+      fail($sformatf("links %08b stayed up after a retrain request", ~dropped));
+    wait_links('1, 1500.0, "the retrain requests");
+    expect_up = '1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (block_reset_flags[channel] != flags_before[channel])
+        fail($sformatf("channel %0d: the block restarted with the reset flag after a retrain request", channel));
+      queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after the retrain");
+    end
+    run_checks();
+    drain('1, 2000.0);
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    verbose = $test$plusargs("verbose");
+    crc_build();
+    random_seed(seed);
+    set_defaults();
+    build();
+    check_crc();
+    plan_clocks();
+    note($sformatf("test %s, seed %0d, core_clk %0d ps, EB_DEPTH %0d", test, seed, core_high_ps + core_low_ps,
+                   llr_pkg::EB_DEPTH));
+    case (test)
+      "workload": test_workload();
+      "crc_errors": test_crc_errors();
+      "window": test_window();
+      "timeout": test_timeout();
+      "skew": test_skew();
+      "tags": test_tags();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "rx_reset": test_channel_reset(1);
+      "tx_reset": test_channel_reset(0);
+      "retrain": test_retrain();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(10000.0);
+    fail("watchdog: the run did not finish in 10 us");
+    finish_run();
+  end
+
+endmodule
