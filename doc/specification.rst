@@ -114,6 +114,13 @@ means:
 * A sequenced frame in the 128 sequences before the expected one is a
   duplicate from a replay by the module. It goes to the top with
   ``rxq_duplicate`` set, and nothing else changes.
+
+The 128-sequence split between duplicates and gaps is exact while fewer than
+128 frames are outstanding. With more outstanding, two cases are slower but
+lose nothing: a replay after lost acknowledges resends frames that the far
+end takes for a gap, so it NAKs once and the NAK's acknowledge ends the
+replay, and a lost replayed frame can leave the far end dropping new frames
+as duplicates until the acknowledge timer replays again.
 * A sequenced frame beyond the expected one leaves a gap. It is discarded,
   and the tracker sends a NAK unless one is pending.
 * A NAK starts a replay (section Replay).
@@ -134,7 +141,9 @@ that beat valid. The head of the issue queue is returned on ``sched_rx`` beat
 by beat, in beat order, as each beat becomes valid.
 
 A response is dropped when it is flagged as a duplicate, when its tag is not
-outstanding, or when its beat is already valid. The last two are unexpected,
+outstanding, or when its beat is already valid. A beat stays marked until its
+tag is issued again, so a repeat of a beat that has already left on
+``sched_rx`` is dropped too. The last two are unexpected,
 so their tag, beat and the address read back from the tag table row go to the
 partition's error log registers. One error can wait for its tag table read,
 and a newer one replaces it until that read is issued. The tag table is not
