@@ -40,7 +40,7 @@ First review
        has passed the framer. New frames wait in the park queue and the top
        stops sending them.
      - both models (no loss, no deadlock, exact range), ``crc_errors``
-       (repeated NAKs, full window of 255 frames)
+       (repeated NAKs), ``window`` (a full window of 255 frames)
    * - R3
      - The turnaround, counted with its boundary registers and at line rate,
        reaches ten to twelve cycles against eleven.
@@ -48,8 +48,9 @@ First review
      - Boundary registers are the stages themselves, replayed frames pass the
        parked new frames, and the FIFO has room. The specification counts
        seven cycles stage by stage.
-     - the turnaround assertion in ``llr_channel``, fired at line rate by
-       ``turnaround``; the pipeline model's bound of eleven
+     - the turnaround assertion in ``tx_framer``, fired at line rate by
+       ``crc_errors``, which also times each turnaround on the line; the
+       pipeline model's bound of eleven
    * - R4
      - A reset of one channel's lanes or transmit clock alone leaves pointers
        jumping under running synchronizers, stale laps and no retraining.
@@ -57,8 +58,9 @@ First review
      - Lane and transmit resets reach ``core_clk`` through synchronizers, the
        core side holds the buffer, and only the held signal resets the far
        pointers. The link trains again and restarts without losing frames.
-     - ``reset_core``, ``reset_rx``, ``reset_tx``, ``reset_ring``, each in
-       mid-traffic with a transfer in the first cycle after release
+     - ``core_reset``, ``rx_reset``, ``tx_reset``, and ``ring`` for the ring
+       reset, each in mid-traffic with a transfer in the first cycle after
+       release
    * - R5
      - The locked cell counts are twice the estimate, so the size check
        passes a netlist of 1.5 times that.
@@ -114,14 +116,15 @@ Second review
        returns data. An assertion checks that each replayed sequence has
        arrived.
      - the pipeline model (NAK right after a frame is numbered),
-       ``turnaround``
+       ``crc_errors`` (turnaround timed on every NAK)
    * - S2
      - A NAK with nothing outstanding gives first = last + 1: read as a full
        range it replays 256 stale frames, read as empty it stops the framer.
      - serious
-     - An empty range raises no request, and the framer keeps numbering.
-     - ``crc_errors`` (a corrupted idle frame with nothing outstanding), the
-       pipeline model
+     - An empty range raises no request, and numbering resumes after a
+       pause of one cycle.
+     - ``window`` (a corrupted idle frame each way with nothing outstanding),
+       the pipeline model
    * - S3
      - New and replayed frames share one ready: with 255 frames outstanding
        and the park queue full the replay can't start; a top that ignores
@@ -129,7 +132,7 @@ Second review
      - serious
      - Replayed frames have their own ``txq_replay_ready`` and a six-entry
        replay queue; ``txq_ready`` stops new frames only.
-     - ``crc_errors`` (full window), the pipeline model
+     - ``window`` (full window), the pipeline model
    * - S4
      - A lane or transmit reset asserted asynchronously into running core
        logic splits one cycle's update: the sequence advances but the bank
@@ -138,7 +141,7 @@ Second review
      - ``rx_rst_n`` and ``tx_rst_n`` reach ``core_clk`` through two-flop
        synchronizers on both edges, and only the core's held signal resets
        the far pointers.
-     - ``reset_rx``, ``reset_tx`` (no frame lost); the structure of the
+     - ``rx_reset``, ``tx_reset`` (no frame lost); the structure of the
        crossings in sign-off
    * - S5
      - After a core or lane reset alone the two ends disagree on sequences,
@@ -147,4 +150,4 @@ Second review
      - The restart exchange of the specification: training with a lock
        flag, then restart frames with a reset flag and the acknowledge. The
        testbench's partner reacts only to the line.
-     - ``reset_core``, ``reset_rx``, ``reset_tx``
+     - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``
