@@ -1,0 +1,111 @@
+# Stages of one block
+
+export BLOCK
+include flow/$(BLOCK).mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_THREADS ?= 4
+export BUILD_DIR = build/$(BLOCK)
+export SDC_DIR = constraints
+export TMPDIR = /tmp
+
+B := $(BUILD_DIR)
+LOG := $(B)/logs
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export RTL_FILES
+
+COMMON := flow/setup.tcl
+SESSION := $(COMMON) flow/openroad.tcl
+# The stages time the functional mode only; the checks read both modes.
+FUNC_SDC := constraints/$(BLOCK).func.sdc
+
+# Hardened partition views read by the top
+ifneq ($(PARTITION),)
+PARTITION_DIR := build/$(PARTITION)/views
+PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef \
+  $(PARTITION_DIR)/$(PARTITION)_slow.lib $(PARTITION_DIR)/$(PARTITION)_typical.lib $(PARTITION_DIR)/$(PARTITION)_fast.lib
+export BLOCK_VIEWS = lef=$(PARTITION_DIR)/$(PARTITION).lef \
+  lib_SS=$(PARTITION_DIR)/$(PARTITION)_slow.lib lib_TT=$(PARTITION_DIR)/$(PARTITION)_typical.lib \
+  lib_FF=$(PARTITION_DIR)/$(PARTITION)_fast.lib
+endif
+
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# The values of one stage's settings, so that a changed setting redoes only its own stage onwards
+settings = '$(foreach name,$($(1)_SETTINGS),$(name)=$($(name)))'
+
+# Run one tool into its log, and show the log's end when it fails
+define run
+	@mkdir -p $(LOG) $(B)/reports
+	@echo "[$(BLOCK)] $(1) started"
+	@$(2) > $(LOG)/$(1).log 2>&1 || { tail -30 $(LOG)/$(1).log; echo "[$(BLOCK)] $(1) failed, log $(LOG)/$(1).log"; exit 1; }
+	@echo "[$(BLOCK)] $(1) done"
+endef
+
+.PHONY: synth floorplan pdn place_global place_detail place views check check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+synth: $(B)/synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+place_global: $(B)/4_place_global.odb
+place_detail: $(B)/5_place_detail.odb
+place: place_detail
+views: $(B)/views/$(BLOCK).lef
+
+# Synthesis
+# Each stage depends on a hash of its inputs' content, so a touched but unchanged file redoes nothing.
+$(B)/1_synth.inputs: $(RTL_FILES) FORCE
+	@flow/input_hash $@ $(call settings,SYNTH) flow/synth.tcl $(COMMON) $(RTL_FILES)
+$(B)/synth.v: $(B)/1_synth.inputs
+	$(call run,1_synth,OUTPUT=$@ yosys -c flow/synth.tcl)
+	@cat $(B)/reports/synth_cells.txt
+	@grep "Chip area for top module" $(B)/reports/synth_stat.txt | tail -1
+
+# Floorplan, pins, fences, taps and scan flops
+$(B)/2_floorplan.inputs: $(B)/synth.v $(PARTITION_VIEWS) FORCE
+	@flow/input_hash $@ $(call settings,FLOORPLAN) flow/$(BLOCK)/floorplan.tcl flow/scan_swap.tcl $(SESSION) $(FUNC_SDC) $(B)/synth.v $(PARTITION_VIEWS)
+$(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
+	$(call run,2_floorplan,$(OPENROAD) flow/$(BLOCK)/floorplan.tcl)
+
+# Power grid
+$(B)/3_pdn.inputs: $(B)/2_floorplan.odb FORCE
+	@flow/input_hash $@ $(call settings,PDN) flow/$(BLOCK)/pdn.tcl $(SESSION) $(B)/2_floorplan.odb
+$(B)/3_pdn.odb: $(B)/3_pdn.inputs
+	$(call run,3_pdn,$(OPENROAD) flow/$(BLOCK)/pdn.tcl)
+
+# Global placement and scan stitching
+$(B)/4_place_global.inputs: $(B)/3_pdn.odb FORCE
+	@flow/input_hash $@ $(call settings,PLACE_GLOBAL) flow/place_global.tcl flow/scan_stitch.tcl $(SESSION) $(FUNC_SDC) $(B)/3_pdn.odb $(PARTITION_VIEWS)
+$(B)/4_place_global.odb: $(B)/4_place_global.inputs
+	$(call run,4_place_global,$(OPENROAD) flow/place_global.tcl)
+
+# Repair, detailed placement and placed timing
+$(B)/5_place_detail.inputs: $(B)/4_place_global.odb FORCE
+	@flow/input_hash $@ $(call settings,PLACE_DETAIL) flow/place_detail.tcl flow/report_timing.tcl $(SESSION) $(FUNC_SDC) $(B)/4_place_global.odb $(PARTITION_VIEWS)
+$(B)/5_place_detail.odb: $(B)/5_place_detail.inputs
+	$(call run,5_place_detail,$(OPENROAD) flow/place_detail.tcl)
+	@cat $(B)/reports/placed_timing.summary.txt
+
+# Abstract and timing views, one session per corner
+export ABSTRACT_SOURCE ?= 5_place_detail
+$(B)/views.inputs: $(B)/$(ABSTRACT_SOURCE).odb FORCE
+	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(B)/$(ABSTRACT_SOURCE).odb
+$(B)/views/$(BLOCK).lef: $(B)/views.inputs
+	$(call run,views_slow,CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_typical,CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_fast,CORNER=FF $(OPENROAD) flow/abstract.tcl)
+
+# Design checks on a stage database, in both modes
+CHECK_STAGE ?= 4_place_global
+check: $(B)/$(CHECK_STAGE).odb
+	$(call run,check_design_func,MODE=func STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_design.tcl)
+	$(call run,check_design_shift,MODE=shift STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_design.tcl)
+	@cat $(B)/reports/check_design.func.txt $(B)/reports/check_design.shift.txt
+
+# Floorplan and scan targets on the floorplan and a placed database
+check-floorplan: $(B)/2_floorplan.odb $(B)/$(CHECK_STAGE).odb
+	$(call run,check_floorplan,PLACED_ODB=$(B)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E "^(pass|FAIL) " $(LOG)/check_floorplan.log
+
+FORCE:

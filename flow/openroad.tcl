@@ -1,0 +1,291 @@
+# OpenROAD session helpers
+
+source [file dirname [info script]]/setup.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the physical views, then the timing views of one corner
+proc read_views {{corner SS}} {
+  global tech_lef cell_lefs macro_lefs cell_libs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lef [extra_views lef] {
+    read_lef $lef
+  }
+  read_timing_views $corner
+}
+
+proc read_timing_views {corner} {
+  global cell_libs macro_libs
+  # The kit's Liberty has timing groups on output pins, reported once per flavour
+  suppress_message STA 1212
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty $lib
+  }
+  foreach lib [extra_views lib_$corner] {
+    read_liberty $lib
+  }
+}
+
+# Views of hardened blocks, from BLOCK_VIEWS as kind=path pairs
+proc extra_views {kind} {
+  set found {}
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach pair $::env(BLOCK_VIEWS) {
+      lassign [split $pair =] name path
+      if {$name eq $kind} { lappend found $path }
+    }
+  }
+  return $found
+}
+
+proc open_stage {odb {corner SS}} {
+  read_views $corner
+  read_db $odb
+}
+
+proc save_stage {odb} {
+  write_db $odb
+  puts "Saved [file tail $odb]"
+}
+
+# Constraints of a mode, failing on any warning such as a name that matches nothing
+proc read_constraints {mode} {
+  set sdc $::env(SDC_DIR)/$::env(DESIGN).$mode.sdc
+  set ::scan_en_free [expr {$mode eq "shift"}]
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+# Instance name without the escapes that the netlist reader puts before brackets
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db] getDbuPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db] getDbuPerMicron])}]
+}
+
+# Snap a length in microns down onto a pitch
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Put each cell made since 'known' into the fenced region that all its neighbours share
+# Repair and placement buffers join no region, and would otherwise be legalized outside the fence they serve.
+proc join_regions {known} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]] || [$inst getRegion] ne "NULL"} continue
+    set regions {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set region [$neighbour getRegion]
+        lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
+      }
+    }
+    set regions [lsort -unique $regions]
+    if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
+      set region [$block findRegion [lindex $regions 0]]
+      $region addInst $inst
+      foreach group [$region getGroups] {
+        $group addInst $inst
+      }
+      incr joined
+    }
+  }
+  puts "Moved $joined new cells into their fenced regions"
+}
+
+# Legalize with the fences kept by hand
+# The detailed placer scatters the members of a fence (moving them rows away and raising wire length by
+# a third), so each side is legalized on its own with the groups taken away: first the other cells with
+# blockages over the fences, then the members with blockages over everything else.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set fences {}
+  set groups {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach group [$region getGroups] {
+      lappend groups [list $region [$group getName] [$group getInsts]]
+      odb::dbGroup_destroy $group
+    }
+  }
+  keep_fences $fences
+
+  # Cells outside the fences, with the members held
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [$inst getRegion] eq "NULL"} {
+      lappend others $inst
+    }
+  }
+  set fence_boxes [lmap fence $fences {lrange $fence 1 end}]
+  legalize_part $others $fence_boxes
+
+  # Each fence's members, with every other cell held
+  foreach fence $fences {
+    lassign $fence region left bottom right top
+    set outside [uncovered [$core xMin] [$core yMin] [$core xMax] [$core yMax] [list [lrange $fence 1 end]]]
+    legalize_part [$region getRegionInsts] $outside
+  }
+
+  foreach entry $groups {
+    lassign $entry region name insts
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+  }
+  set wrong [keep_fences $fences 0]
+  if {[llength $wrong]} {
+    error "legalization left [llength $wrong] cells on the wrong side of a fence: [lrange $wrong 0 5]"
+  }
+}
+
+proc legalize_part {movable boxes} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  foreach inst $movable {
+    $inst setPlacementStatus PLACED
+  }
+  set blockages [lmap box $boxes {odb::dbBlockage_create $block {*}$box}]
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Rectangles of the core outside every box, in vertical slabs
+proc uncovered {left bottom right top boxes} {
+  set edges [list $left $right]
+  foreach box $boxes {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set free {}
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    set covered {}
+    foreach box $boxes {
+      lassign $box box_left box_bottom box_right box_top
+      if {$box_left <= $x0 && $box_right >= $x1} {
+        lappend covered [list $box_bottom $box_top]
+      }
+    }
+    set y $bottom
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        lappend free [list $x0 $y $x1 $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $top} {
+      lappend free [list $x0 $y $x1 $top]
+    }
+  }
+  return $free
+}
+
+# Clamp members into their fence and move other cells out of it, returning those that were out of place
+proc keep_fences {fences {move 1}} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set own [$inst getRegion]
+    foreach fence $fences {
+      lassign $fence region left bottom right top
+      if {$own eq $region} {
+        set inside_x [expr {min(max($x, $left), $right - $width)}]
+        set inside_y [expr {min(max($y, $bottom), $top - $height)}]
+        if {$inside_x != $x || $inside_y != $y} {
+          if {$move} { $inst setLocation $inside_x $inside_y }
+          lappend moved "[plain_name $inst] outside [$region getName]"
+        }
+      } elseif {$x + $width > $left && $x < $right && $y + $height > $bottom && $y < $top} {
+        # Leave through the nearer of the fence's lower and upper edges that stays in the core
+        set core [[ord::get_db_block] getCoreArea]
+        set below [expr {$bottom - $height}]
+        set exit_y [expr {$below >= [$core yMin] && $y - $below < $top - $y ? $below : $top}]
+        if {$move} { $inst setLocation $x $exit_y }
+        lappend moved "[plain_name $inst] inside [$region getName]"
+      }
+    }
+  }
+  return $moved
+}
+
+# Take regions out of the database and put them back
+# Global placement counts every fixed macro against each region's own area, so a top with macros gets a
+# negative region utilization and diverges. There the regions are left out of global placement and
+# enforced by the legalization that follows.
+proc stash_regions {} {
+  set stash {}
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend stash [list [$region getName] [$region getRegionType] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$region getRegionInsts]]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  return $stash
+}
+
+proc restore_regions {stash} {
+  set block [ord::get_db_block]
+  foreach entry $stash {
+    lassign $entry name type box insts
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $region addInst $inst
+      $group addInst $inst
+    }
+  }
+}

@@ -1,0 +1,33 @@
+# Repair, detailed placement and placed timing
+
+source [file dirname [info script]]/openroad.tcl
+
+open_stage $::env(BUILD_DIR)/4_place_global.odb
+read_constraints func
+source $rc_script
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $repair_dont_use
+
+# Repair slew, capacitance and long wires
+set before [instance_names]
+estimate_parasitics -placement
+repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -skip_last_gasp -max_utilization 80
+}
+
+# Put each new buffer that serves only one fenced region into that region
+join_regions $before
+global_connect
+
+# Legalize
+legalize
+optimize_mirroring
+check_placement -verbose
+
+# Timing at the slow corner with ideal clocks and placement parasitics
+estimate_parasitics -placement
+set ::env(TIMING_REPORT) placed_timing
+source $flow_dir/report_timing.tcl
+
+save_stage $::env(BUILD_DIR)/5_place_detail.odb

@@ -1,0 +1,42 @@
+# Channel partition settings with a routing layer above the partition limit and the wrong starting utilization
+
+export DESIGN = llr_channel
+export DESIGN_JSON = designs/llr_channel.json
+
+# Synthesis
+export SYNTH_KEEP = rx_lane lane_deskew frame_checker sequence_tracker tx_framer tx_fifo ring_node \
+  sync_cell reset_sync clock_gate clock_mux
+export SYNTH_BLACKBOX =
+export ABC_PERIOD_PS = 889
+SYNTH_SETTINGS = DESIGN SYNTH_KEEP SYNTH_BLACKBOX ABC_PERIOD_PS
+
+# Floorplan
+export CORE_UTILIZATION = 65
+export UTILIZATION_TOLERANCE = 1.5
+export CORE_ASPECT = 2.2
+export CORE_MARGIN = 1.08
+export LANE_UTILIZATION = 60
+export TX_READ_UTILIZATION = 60
+export FENCE_GAP = 0.54
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN LANE_UTILIZATION TX_READ_UTILIZATION FENCE_GAP \
+  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+
+# Power grid
+export SUPPLY_PIN_LAYER = M5
+export STRAP_PITCH = 5.4
+PDN_SETTINGS = SUPPLY_PIN_LAYER STRAP_PITCH
+
+# Placement
+export PLACE_DENSITY = 0.70
+export CHAINS = 2
+export SCAN_FIRST_PORT = 0
+export PLACE_REPAIR_TIMING = 1
+PLACE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CHAINS SCAN_FIRST_PORT
+PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING
+
+# Views
+VIEWS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
