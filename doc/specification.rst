@@ -492,3 +492,66 @@ two chains in each partition and two at the top. The ASAP7 scan flop has only
 an inverted output, so the chains invert. A chain that changes clock domain
 passes a lockup latch, and no chain ends on a synchronizer's first stage.
 Reset synchronizers keep their asynchronous flops and stay out of the chains.
+
+Floorplan
+---------
+
+The block is about 2.5 times as wide as it is tall, with the eight
+partitions in one row along the south edge and each channel's top logic and
+macros in a column directly north of its partition.
+
+The partition's core is sized from its measured cell area after the scan
+flops are swapped in, at a starting utilization of 58%. Its core is 2.2 times
+as tall as it is wide, which makes the whole block come out near 2.5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - die
+     - 59.1 by 127.7 um
+     - 570.7 by 229.0 um (2.49:1)
+   * - starting utilization
+     - 57.9%
+     - 26% of the free column area
+   * - placement pitch
+     -
+     - 70.0 um, leaving 10.9 um channels between partitions
+
+Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
+row against the south edge in lane order, each with its ``rx_clk`` and
+``phy_rx_data`` pins below it. The transmit FIFO's read side (``tx_clk``) sits
+beside lane 7 with ``phy_tx_data``. The buses to the top and ``core_clk`` are
+on the north edge, the ring enters on the west edge and leaves on the east
+edge.
+
+In each top column the replay bank is mirrored so that its pins face a
+15.1 um logic channel, and the two response buffer macros and the tag table
+stand on the other side of it. The scheduler port registers fill a strip
+along the north edge.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every ``core_clk`` bus between a partition and the top is registered at both
+pins, so one crossing is one register-to-register path. The partition keeps
+30% of the period (267 ps) for its clock-to-output and its wire to the pin,
+and the top takes 70% (622 ps) for its wire over the partition and its own
+register. The partition is therefore timed with 622 ps of input and output
+delay on these buses. The PHY, ring and scan budgets of the partition equal
+the top's.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.5% at the top and 1.5% inside each partition. The
+partition's grid is M1 and M2 rails with straps up to M5, and its supply
+pins are on M5. The top's grid is M1 and M2 rails, M5 straps, M6 straps that
+also land on the partitions' M5 pins, and M7 straps in the two thirds of the
+M7 tracks that the chip fabric leaves. The top is fed where its M7 straps
+cross the chip's M8 straps, about every 20 um. The macros draw 3 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and 0.5 mW for each
+``fakeregfile_32x46``.

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, placement parasitics, 5% OCV
+and the specification's uncertainties, scan flops and clock gates in. Hold,
+global-route overflow and DRC are not reached before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ps)
+     - Other clocks
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - llr_channel
+     - ``baa917b``, ``EB_DEPTH`` 16
+     - detailed placement, no timing repair
+     - -148.9
+     - -21,815
+     - met
+     - not run
+     - not run
+     - not run
+     - 3,494 (synthesis)
+   * - P2
+     - llr_channel
+     - ``cd4334a``, ``EB_DEPTH`` 17
+     - detailed placement, repair, scan flops held at size
+     - -49.9
+     - not recorded
+     - met
+     - not run
+     - not run
+     - not run
+     - 3,611 (synthesis)
+   * - P3
+     - llr_channel
+     - ``9322939``
+     - detailed placement, repair
+     - -0.0
+     - -0.0
+     - crossing from ``ring_rst_n``: -1,866
+     - not run
+     - not run
+     - not run
+     - 3,615 (synthesis)
+   * - P4
+     - llr_channel
+     - ``f0d67b5``
+     - detailed placement, repair, views
+     - -24.8
+     - -66.9
+     - met (crossings +137)
+     - not run
+     - not run
+     - not run
+     - 3,615 (synthesis)
+   * - T1
+     - llr_top
+     - ``f0d67b5``
+     - global placement on the partition's views
+     - -5,261
+     - -2,049,274
+     - met
+     - not run
+     - not run
+     - not run
+     - 7,171 (synthesis, own logic)
+
+The records below give the cause and fix of each step.
+
+* Elastic buffer depth from the first synthesis (run record ``eb_depth``).
+* Partition placement, P1 to P4 (run record ``llr_channel_placement``).
+* Top placement, T1 (run record ``llr_top_placement``).
