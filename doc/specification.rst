@@ -256,7 +256,9 @@ new frames and six for replayed ones. A slot is taken in each cycle that
 ready is high, and returned when the framer takes the frame, when a
 permitted frame does not arrive three (new) or four (replayed) cycles later,
 or when a replayed frame is discarded. The count is exact, so new frames
-flow at the full core rate and no queue can overflow. The top stops sending new frames from the cycle it
+flow at the full core rate and no queue can overflow. A replay runs at line
+rate: once it has written eight frames into the transmit FIFO, no filler or
+idle frame goes out on the line until its last frame has been sent. The top stops sending new frames from the cycle it
 registers a request until the last replayed frame has left. ``txq_data``
 carries zero in bits 31:24 and 15:0, and the sequence in bits 23:16 only on
 replayed frames. ``sched_tx_ready`` falls in the same cycle as
