@@ -312,7 +312,9 @@ sets the reset flag after a core reset, until the link is next up. When
 either side sends the reset flag, both sides restart both directions at
 sequence 0 and the block discards what was outstanding. A reset flag from the
 module while the block kept its state sets STATUS bit 12. The scheduler must
-then reset the block, since the module has lost its reads. When the reset
+then reset the block, since the module has lost its reads. A module that
+sees the reset flag must discard every read that it has not answered, since
+the block no longer has those tags outstanding. When the reset
 flag restarts the sequences, ``acked_`` carries 255.
 
 The block honours the reset flag of a restart frame received in the training
