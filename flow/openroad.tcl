@@ -1,4 +1,4 @@
-# OpenROAD session helpers
+# OpenROAD session procedures
 
 source [file dirname [info script]]/setup.tcl
 set flow_dir [file dirname [file normalize [info script]]]
@@ -124,6 +124,18 @@ proc join_regions {known} {
   puts "Moved $joined new cells into their fenced regions"
 }
 
+# Members of a region, found from the instances
+# A region's own member list lost most of its instances once thousands were added, so it isn't used.
+proc region_members {region} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getRegion] eq $region} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
 # Legalize with the fences kept by hand
 # The detailed placer scatters the members of a fence (moving them rows away and raising wire length by
 # a third), so each side is legalized on its own with the groups taken away: first the other cells with
@@ -157,7 +169,7 @@ proc legalize {} {
   foreach fence $fences {
     lassign $fence region left bottom right top
     set outside [uncovered [$core xMin] [$core yMin] [$core xMax] [$core yMax] [list [lrange $fence 1 end]]]
-    legalize_part [$region getRegionInsts] $outside
+    legalize_part [region_members $region] $outside
   }
 
   foreach entry $groups {
@@ -260,13 +272,13 @@ proc keep_fences {fences {move 1}} {
 # Take regions out of the database and put them back
 # Global placement counts every fixed macro against each region's own area, so a top with macros gets a
 # negative region utilization and diverges. There the regions are left out of global placement and
-# enforced by the legalization that follows.
+# enforced by the legalization that follows. A region without a group is invisible to the placers anyway.
 proc stash_regions {} {
   set stash {}
   foreach region [[ord::get_db_block] getRegions] {
     set box [lindex [$region getBoundaries] 0]
     lappend stash [list [$region getName] [$region getRegionType] \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$region getRegionInsts]]
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [region_members $region] [llength [$region getGroups]]]
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }
@@ -278,14 +290,18 @@ proc stash_regions {} {
 proc restore_regions {stash} {
   set block [ord::get_db_block]
   foreach entry $stash {
-    lassign $entry name type box insts
+    lassign $entry name type box insts grouped
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $type
     odb::dbBox_create $region {*}$box
-    set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
       $region addInst $inst
-      $group addInst $inst
+    }
+    if {$grouped} {
+      set group [odb::dbGroup_create $region $name]
+      foreach inst $insts {
+        $group addInst $inst
+      }
     }
   }
 }

@@ -126,13 +126,13 @@ foreach inst $macros {
 }
 
 # Scheduler ports in a strip along the north edge
+# The strip is a region without a placement group: the placers don't see it, and the flow's own
+# legalization keeps its members in and every other cell out.
 set region [odb::dbRegion_create $block scheduler]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [dbu $side] [dbu $strip_bottom] [dbu [expr {$die_width - $side}]] [dbu [expr {$strip_bottom + $strip_height}]]
-set group [odb::dbGroup_create $region scheduler]
 foreach inst $scheduler_insts {
   $region addInst $inst
-  $group addInst $inst
 }
 puts [format "Scheduler strip %.3f um deep from y %.3f" $strip_height $strip_bottom]
 
