@@ -62,10 +62,11 @@ set_output_delay {*}$core_outside -max 400.0 $scheduler_outputs
 set_output_delay {*}$core_outside -min 0.0 $scheduler_outputs
 
 # Scan ports, idle in this mode
-# Every chain starts and ends on core_clk flops, so the ports take the scheduler budget.
-set_input_delay {*}$core_outside -max 400.0 [get_ports scan_in[*]]
+# Every chain starts and ends on core_clk flops. The ports carry nothing in this mode and the
+# partitions' chains run up to 500 um to the west edge, so the outside keeps only 100 ps.
+set_input_delay {*}$core_outside -max 100.0 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 400.0 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 100.0 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
 
 # PHY receive, launched 420 ps after the lane clock at the pin

@@ -41,18 +41,18 @@ input_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan chains start and end on core_clk flops, so in the functional mode they are timed like the scheduler ports
+# Scan chains start and end on core_clk flops; the ports carry nothing in the functional mode, so the outside keeps 100 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
