@@ -66,7 +66,7 @@ global-route overflow and DRC are not reached before routing.
      - 3,615 (synthesis)
    * - T1
      - llr_top
-     - ``f0d67b5``
+     - ``f0d67b5``, views without a clock tree
      - global placement on the partition's views
      - -5,261
      - -2,049,274
@@ -74,10 +74,21 @@ global-route overflow and DRC are not reached before routing.
      - not run
      - not run
      - not run
-     - 7,171 (synthesis, own logic)
+     - 7,170 (synthesis, own logic)
+   * - T2
+     - llr_top
+     - ``cdbf633``
+     - detailed placement, repair
+     - -100.4
+     - -4,286
+     - met
+     - not run
+     - not run
+     - not run
+     - 7,170 (synthesis, own logic)
 
 The records below give the cause and fix of each step.
 
 * Elastic buffer depth from the first synthesis (run record ``eb_depth``).
 * Partition placement, P1 to P4 (run record ``llr_channel_placement``).
-* Top placement, T1 (run record ``llr_top_placement``).
+* Top placement, T1 and T2 (run record ``llr_top_placement``).
