@@ -10,20 +10,21 @@ acknowledged frame, and it returns read data to the scheduler in issue order.
 The block is one top level, `llr_top`, with 32 SRAMs, and eight copies of one
 hardened channel partition, `llr_channel`.
 
-![The channel partition after detailed placement, coloured by unit: the eight
-lane regions in one row on the south edge, the transmit FIFO beside lane 7,
-and the checker, tracker, deskew, framer and ring node
-above](runs/llr_channel_placed.png)
+![The block after placement: eight partitions in a row on the south edge,
+each with its replay bank, response buffers and tag table in a column to the
+north, and the scheduler strip along the north edge](runs/llr_top_placed.png)
 
-The picture is the partition after detailed placement (run P4, made by
-`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`).
+The picture is the top after detailed placement (run T2): partitions grey,
+SRAM macros dark, replay banks red, read ordering blue, scheduler ports
+green. `runs/llr_channel_placed.png` shows one partition (run P4). Both were
+drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
 **The design is not signed off.** It has been taken through placement at both
 levels. Clock trees, routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit `f0d67b5` unless the run says otherwise. Timing is at
+Figures come from commit `cdbf633` unless the run says otherwise. Timing is at
 the slow corner with ideal clocks, placement parasitics and 5% OCV; runs are
 described in `runs/`.
 
@@ -32,17 +33,20 @@ described in `runs/`.
 | core_clk, placed, partition | WNS no worse than -44 ps before the clock tree | -24.8 ps (TNS -66.9 ps) | P4 |
 | rx_clk, tx_clk, ring_clk, placed, partition | met | +244 ps or more | P4 |
 | Crossing bound (set_max_delay) | 700 ps | 137 ps in hand | P4 |
-| core_clk, placed, top | WNS no worse than -44 ps | not reached, see Open | T1 |
+| core_clk, placed, top | WNS no worse than -44 ps | -100.4 ps (TNS -4,286 ps), missed | T2 |
+| rx_clk, tx_clk, ring_clk, placed, top | met | +234 ps or more | T2 |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Replay turnaround | at most 11 core cycles | 7 cycles (RTL assertion in every run) | testbench |
 | Partition cells | about 22,000 | 22,253 at `EB_DEPTH` 17 | flow synthesis |
 | Top cells of its own | 16,000 planned, 48,000 logic cells locked ceiling | 42,376 (37,146 logic) | flow synthesis |
 | SLVT share | at most 25% per level | 6.8% partition, 5.8% top | flow synthesis |
 | Partition starting utilization | 58% | 57.9% | P4 |
-| Channels between partitions | at most 12 um | 10.9 um | T1 |
-| Outline | about 2.5:1 | 570.7 by 229.0 um, 2.49:1 | T1 |
+| Channels between partitions | at most 12 um | 10.9 um | T2 |
+| Outline | about 2.5:1 | 570.7 by 229.0 um, 2.49:1 | T2 |
+| M7 tracks left to the chip fabric | one third | 33.4% in 20 stripes | T2 |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words up, 10 rejected | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 25 of 30 at `f0d67b5`, see Open | signoff mutants |
 | Coverage | 90% of lines and branches | 98.9% and 97.6% (not yet in CI) | signoff coverage |
 
 Not measured yet: clock skew and insertion, Gray-bus delay and spread per
@@ -51,7 +55,7 @@ routing of the first full pass.
 
 ## Closed and open
 
-Closed at commit `f0d67b5`:
+Closed at commit `cdbf633`:
 
 - The specification, interface and review table (`doc/`), with the replay,
   restart and reset rules of both design reviews.
@@ -64,9 +68,10 @@ Closed at commit `f0d67b5`:
 
 Open:
 
-- The top's placed timing: run T1 placed the top on partition views without
-  a clock tree, which put 2.3 to 4.1 ns of core_clk insertion into every
-  boundary path. The views now carry a trial tree (292 to 347 ps).
+- The top's placed timing misses by 100 ps (run T2): the replay bank's
+  sequence select and write buffer search from `link_up_q`, and
+  `sched_rx_ready` from the scheduler port into read ordering. Both need an
+  RTL change.
 - The top's shift mode through the partitions: the partition's timing views
   are written in the functional mode, so in shift mode the top's early
   sign-off finds the partitions' functional clock pins unclocked.
