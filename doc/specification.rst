@@ -196,8 +196,8 @@ Turnaround
 ~~~~~~~~~~
 
 The replay turnaround runs from the registered request to the first replayed
-frame written into the transmit FIFO. It is seven cycles, against a limit of
-eleven. Every stage is a register, and those on the partition boundary sit at
+frame written into the transmit FIFO. It is seven cycles, or eight when the
+framer sends a NAK of its own in cycle 4, against a limit of eleven. Every stage is a register, and those on the partition boundary sit at
 the pins.
 
 .. list-table:: Replay turnaround
@@ -559,3 +559,231 @@ M7 tracks that the chip fabric leaves. The top is fed where its M7 straps
 cross the chip's M8 straps, about every 20 um. The macros draw 3 mW for each
 ``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and 0.5 mW for each
 ``fakeregfile_32x46``.
+
+Protocol models
+---------------
+
+The replay and read-ordering protocol is checked by two Murphi models in
+``model/``. ``link_messages.m`` follows the frames between the block and the
+memory module, and ``replay_pipeline.m`` follows the replay bank, the sequence
+tracker and the read-ordering unit cycle by cycle. You run both with
+``make model``, which needs the ``rumur`` package and is not part of CI. Each
+model is built at the smallest size at which requests collide, and each must
+finish within five minutes on four threads. ``make model`` fails on any error,
+deadlock or overrun.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - States
+     - Check time
+     - Result
+   * - ``link_messages``
+     - 3 sequences, window 2, 2 tags of 1 beat, one frame in flight each way
+     - 2,036,360
+     - 127 s
+     - no error
+   * - ``replay_pipeline``
+     - 8 sequences, window 7, the block's buffer and queue depths, 2 tags of
+       2 beats
+     - 5,159,604
+     - 164 s
+     - no error
+
+Check times are from one run of the verifiers on four threads of a shared
+machine, and other runs took up to 183 s. Generating and compiling the two
+verifiers takes about two more minutes. Copies of the
+models with one rule broken on purpose fail as they should: a replay that
+starts one frame late, a frame one ahead taken as in order, a replay read
+that skips the write buffer search, a framer that numbers in the armed
+cycle, and a park credit of five slots.
+
+Both models keep every sequence number as its offset from the oldest
+unacknowledged frame and shift the whole state when the acknowledge moves, so
+the state does not repeat once per lap of the sequence space. The protocol
+logic sees only the offset modulo the sequence space, as the hardware does,
+and the exact offset lets a model tell a frame of the current lap from one of
+the lap before. Fields that hold nothing are left undefined.
+
+Link messages
+~~~~~~~~~~~~~
+
+The block and the module each number their own frames, keep them until they
+are acknowledged, and replay from the far end's acknowledge plus one on a NAK
+or an acknowledge timeout. The block sends read commands, the module answers
+each with read data, and the block returns the data to the scheduler in issue
+order and frees each tag once its command is acknowledged and its data has
+left. Each direction has one line that holds one frame. A line can corrupt
+the frame at its head, which the receiver then sees as a bad CRC, but it never
+reorders or drops one. The model also carries the link states and the restart
+exchange, with and without the reset flag.
+
+One corruption is allowed between two frames accepted in order, and one reset
+in a run: a lane reset or a transmit reset of the block, a core reset of the
+block, or a reset of the module. A reset loses the frames in flight on the
+lines that it clears. After a module reset, the model lets the scheduler
+reset the block once STATUS bit 12 is set.
+
+The model checks the following, and treats any frame that a state does not
+expect as an error.
+
+* Every frame reaches the module and the scheduler once, in order, and from
+  the right lap.
+* A tag is never reused while outstanding and never freed twice, and never
+  freed before its command is acknowledged.
+* Read data delivered for a tag belongs to that tag's current read.
+* Every acknowledge lies in the sender's window.
+* From every reachable state the link can come to rest, with nothing
+  outstanding, every tag free and both sides up.
+
+The last check is a bounded-progress invariant rather than a rumur liveness
+property. For every reachable state, the model runs a fixed schedule on a copy
+of the state for at most 80 steps. The schedule adds no work, corrupts
+nothing, resets nothing, and lets a timer expire only when nothing else can
+move. Rumur's own liveness check did not finish within a minute on an
+earlier version of the model with four million states, while the fixed
+schedule gives a short witness for every state at little cost.
+
+The model leaves out write commands and write data, which travel as
+sequenced frames like a read command, reads of more than one beat, a second
+reset in one run, an acknowledge timeout while a frame is in flight,
+corrupted training words and the retrain request. Idle frames, training words
+and restart frames are sent only when they can change the far end, since
+their repeats on a real line change nothing.
+
+Replay pipeline
+~~~~~~~~~~~~~~~
+
+One rule firing is one ``core_clk`` cycle. The model holds every register of
+the replay path, from the sequence tracker's request through the ``replay_``
+pins, the top's sequencer, the SRAM, the write buffer and its search, the
+``txq_`` pins, the park and replay queues, the framer and CRC stages to the
+transmit FIFO. The FIFO drains eight frames in nine cycles, and the core side
+sees each drain three cycles late. It also holds the read-ordering tables: the
+tag table, the issue queue, the response buffer valid bits and the release
+order. Each cycle can bring an acknowledge of one frame or of every frame
+sent, a NAK, a bad frame, or a read data beat, and the scheduler offers a
+frame in every cycle or in none. A bad frame asks for a NAK whenever none is
+waiting to be sent, which gives at least as many NAKs as the pending rule.
+
+The model checks the following.
+
+* Every replayed frame equals the frame last numbered with its sequence.
+* Replayed frames reach the framer in order and only during a replay, and a
+  replay covers exactly the frames numbered before it was armed.
+* No write buffer, park queue, replay queue or FIFO overflows.
+* The first replayed frame is written into the FIFO within 11 cycles of the
+  request, and a replay never waits 12 cycles without a frame passing the
+  framer.
+* A tag table row is written only for a free tag, read data arrives only for
+  an outstanding tag and a beat not yet valid, beats leave in issue and beat
+  order, and a tag is freed only after its command is acknowledged.
+
+Receive events come at least three cycles apart. The read-ordering tables are
+checked with no replays and the replays with writes only, because a replay
+changes none of ``bank_``, ``acked_`` and ``rxq_``. ``sched_rx`` is always
+ready, and the far end may acknowledge a frame as soon as it is written into
+the FIFO. The model leaves out the link states, the receive path and the
+error log.
+
+Results
+~~~~~~~
+
+Neither model finds a lost, duplicated, reordered or stale frame, a tag used
+twice, a queue overflow or a turnaround over eleven cycles under the rules
+below. The pipeline model reaches these largest values.
+
+.. list-table:: Largest values reached in the pipeline model
+   :header-rows: 1
+
+   * - Quantity
+     - Largest value
+     - Size
+   * - write buffer entries in use
+     - 1
+     - 4
+   * - park queue entries in use
+     - 4
+     - 4
+   * - replay queue entries in use
+     - 3
+     - 6
+   * - transmit FIFO entries in use
+     - 4
+     - 8
+   * - replay turnaround
+     - 8 cycles
+     - limit 11
+
+The turnaround is seven cycles, and eight when the framer sends a NAK in
+cycle 4, since a NAK goes ahead of a replayed frame. A copy of the model that
+issues the first replay read one cycle early, from the partition's request
+register, still passes, because the arm cycle stops the numbering one cycle
+before the request.
+
+The link model shows three gaps in the link states and the restart exchange.
+
+#. The restart state does not say what it does with an idle frame, a NAK or
+   a sequenced frame. If it drops them, one corrupted restart confirm leaves
+   that side in the restart state until its 4096-cycle timeout, since the far
+   end is already up and ignores restart confirms, and both sides then train
+   again. The fix is that, once a side has sent a confirm, such a frame shows
+   that the far end is up. The side moves to the up state and handles the
+   frame there. The model uses this rule. The block does not have it yet: it
+   drops such frames and recovers through the restart timeout.
+#. The restart state ignores every training word. A side that goes back to
+   training while the far end is in the restart state is therefore followed
+   only after the far end's own 4096-cycle timeout. This happens, for
+   example, when the scheduler resets the block after STATUS bit 12 while the
+   module is still in the restart state. The fix is that a
+   training word without the lock flag moves the restart state to training,
+   while training words with the lock flag are still ignored. Training words
+   without the lock flag come only from a side that trains again. The model
+   follows the specification as written here, as the block does, and
+   reaches rest through the timeout. With both fixes, a copy of the model with no restart timeout
+   still reaches rest from every state.
+#. The specification did not say what the module does with reads it has
+   not answered when it sees the reset flag. If it keeps them, their data
+   comes back after the restart for tags that the reset block no longer has
+   outstanding, or for a new read that reuses the tag. Section Restart
+   exchange now requires the module to discard such reads, and the model
+   uses this rule.
+
+The model also confirms the note on the duplicate span in section Receive
+path. A frame 128 or more sequences ahead of the expected one falls in the
+duplicate span and is dropped, but it can only arrive after a bad frame or a
+gap has left a NAK pending, so the drop loses nothing. The model checks that
+a NAK is pending in every such case.
+
+Decisions
+~~~~~~~~~
+
+The models fix these points, which the specification leaves open or states
+only in words.
+
+* Cycle ``0`` is the cycle in which ``sequence_tracker``'s request register
+  holds the request. A NAK is checked against the acknowledge in the cycle it
+  arrives and arms the replay in the next (cycle -1), which stops the
+  numbering. The armed range runs from the acknowledge plus one to the last
+  frame numbered before cycle -1. When it is empty, the arm is dropped.
+* An acknowledge timeout acts as a NAK that leaves the acknowledge where it
+  is.
+* A NAK or timeout during an armed, requested or running replay is recorded.
+  The new replay arms in the cycle after the framer takes the last replayed
+  frame, so no new frame is numbered between the two replays.
+* The ``txq_`` register feeds the framer directly while the queue for its
+  kind of frame is empty. The turnaround table needs this bypass, since the
+  frame in the ``txq_`` register in cycle 4 is in the framer register in
+  cycle 5.
+* ``txq_ready`` for cycle ``e`` is computed in cycle ``e-1``. It is high when
+  the new frames in the park queue after that cycle, plus the cycles among ``e-3`` to ``e-1`` in which ``txq_ready`` was
+  high, come to at most 3. ``txq_replay_ready`` uses the replay queue and the
+  cycles ``e-4`` to ``e-1``, with a limit of 5. These are the credit counters
+  of section Replay bank.
+* The top stops loading new frames into its ``txq_`` register while its
+  ``replay_`` register, its sequencer or an SRAM read holds a replay.
+* When either side sends the reset flag, the model renumbers both sides at
+  once, because frames of the old numbering are all discarded while a side is
+  out of the up state.
