@@ -114,6 +114,11 @@ means:
 * A sequenced frame in the 128 sequences before the expected one is a
   duplicate from a replay by the module. It goes to the top with
   ``rxq_duplicate`` set, and nothing else changes.
+* A sequenced frame beyond the expected one leaves a gap. It is discarded,
+  and the tracker sends a NAK unless one is pending.
+* A NAK starts a replay (section Replay).
+* A restart request moves the link to the restart state, and a training word
+  moves it to the training state (section Link states).
 
 The 128-sequence split between duplicates and gaps is exact while fewer than
 128 frames are outstanding. With more outstanding, two cases are slower but
@@ -121,11 +126,6 @@ lose nothing: a replay after lost acknowledges resends frames that the far
 end takes for a gap, so it NAKs once and the NAK's acknowledge ends the
 replay, and a lost replayed frame can leave the far end dropping new frames
 as duplicates until the acknowledge timer replays again.
-* A sequenced frame beyond the expected one leaves a gap. It is discarded,
-  and the tracker sends a NAK unless one is pending.
-* A NAK starts a replay (section Replay).
-* A restart request moves the link to the restart state, and a training word
-  moves it to the training state (section Link states).
 
 The acknowledge that the block sends is the expected receive sequence minus
 one.
