@@ -20,6 +20,7 @@ module link_partner #(
   localparam int RESTART_LIMIT = 4096;
   localparam int LAUNCH_PS = 420;
   localparam int ACK_TIMEOUT = 400;
+  localparam int CAUSE_GAP = 4;
 
   typedef struct {
     logic [4:0] tag;
@@ -46,6 +47,7 @@ module link_partner #(
   int restart_timer = 0;
   bit reset_flag_out = 0;
   logic [7:0] train_count = '0;
+  int training_wait = 0;
 
   // Receive sequence state
   logic [7:0] expected = '0;
@@ -90,6 +92,30 @@ module link_partner #(
   realtime last_nak_sent = -1000.0;
   realtime last_replay_seen = -1000.0;
   realtime link_down_seen = 0.0;
+
+  // Whether the block may still hold a NAK pending: a bad frame or a gap was
+  // sent, and the block has not yet acknowledged a frame numbered after it
+  bit cause_open = 1;
+  longint clear_count = 0;
+
+  // A NAK the block owes for a bad frame or gap sent while none was pending
+  bit nak_owed = 0;
+  int nak_owed_kind = 0;
+  logic [7:0] nak_owed_ack = '0;
+  bit nak_owed_exact = 0;
+  realtime nak_owed_from = 0.0;
+  bit gap_armed = 0;
+  logic [7:0] gap_ack = '0;
+
+  // Replay at line rate
+  int replay_run = 0;
+  bit streaming = 0;
+
+  // Paced acknowledge
+  int pace_step = -1;
+  logic [7:0] pace_ack = '0;
+  longint pace_next_line = 0;
+  bit pace_filler = 0;
 
   initial begin
     for (int index = 0; index < HISTORY; index++)
@@ -184,6 +210,7 @@ module link_partner #(
     partner_jobs[CHANNEL] = jobs.size() + pending_stray;
     partner_last_seq[CHANNEL] = next_seq - 8'd1;
     block_outstanding[CHANNEL] = int'(8'(block_next_new - expected));
+    nak_settled[CHANNEL] = !cause_open && !replay_active && nak_to_send == 0 && !nak_owed;
   endfunction
 
   function automatic int outstanding();
@@ -212,12 +239,15 @@ module link_partner #(
     resend_wanted = 0;
     freeze_held = 0;
     last_ack_reported = 8'hFF;
+    clear_watch();
     for (int index = 0; index < 256; index++)
       block_seen[index] = 0;
   endfunction
 
   function automatic void enter_train();
     detail($sformatf("channel %0d: partner enters training", CHANNEL));
+    if (state == STATE_UP)
+      training_wait = training_delay[CHANNEL];
     state = STATE_TRAIN;
     train_seen = 0;
     rx_aligned = 0;
@@ -231,7 +261,19 @@ module link_partner #(
     measuring = 0;
     resend_wanted = 0;
     previous_valid = 0;
+    clear_watch();
     report_state();
+  endfunction
+
+  function automatic void clear_watch();
+    nak_owed = 0;
+    gap_armed = 0;
+    replay_run = 0;
+    streaming = 0;
+    if (pace_step >= 0) begin
+      pace_step = -1;
+      pace_done[CHANNEL] = 1;
+    end
   endfunction
 
   function automatic void enter_restart();
@@ -240,6 +282,7 @@ module link_partner #(
     restart_timer = 0;
     got_confirm = 0;
     sent_confirm = 0;
+    clear_watch();
     report_state();
   endfunction
 
@@ -259,6 +302,8 @@ module link_partner #(
     skip_allowed = 1;
     reset_window[CHANNEL] = 0;
     garbage_window[CHANNEL] = 0;
+    clear_watch();
+    open_cause();
     models[CHANNEL].partner_up();
     if (outstanding() > 0)
       start_replay();
@@ -274,6 +319,58 @@ module link_partner #(
     replay_pointer = far_ack + 8'd1;
     ack_timer = 0;
     partner_replays[CHANNEL]++;
+    if (outstanding() > 127)
+      open_cause();
+  endfunction
+
+  // Time at which the block holds every lane word of the frame sent now
+  function automatic realtime arrival_time();
+    int latest;
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (skew[CHANNEL][lane] > latest)
+        latest = skew[CHANNEL][lane];
+    return $realtime + 0.420 + (latest + 1) * rx_period_ps[CHANNEL] / 1000.0;
+  endfunction
+
+  // Mark a bad frame or gap sent now; it is settled once the block
+  // acknowledges the next frame numbered
+  function automatic void open_cause();
+    cause_open = 1;
+    clear_count = partner_acked[CHANNEL] + outstanding() + 1;
+  endfunction
+
+  // The block must NAK a bad frame or gap that it sees with no NAK pending.
+  // The NAK acknowledges the last frame before a gap or a bad new frame,
+  // since the frames behind them are gaps, and at least that frame otherwise.
+  function automatic void owe_nak(int kind, logic [7:0] ack, bit exact);
+    if (nak_owed || state != STATE_UP || !link_up || reset_window[CHANNEL] || garbage_window[CHANNEL])
+      return;
+    nak_owed = 1;
+    nak_owed_kind = kind;
+    nak_owed_ack = ack;
+    nak_owed_exact = exact;
+    nak_owed_from = arrival_time();
+    naks_owed[CHANNEL]++;
+  endfunction
+
+  function automatic string cause_name(int kind);
+    case (kind)
+      KIND_FILLER: return "corrupted filler";
+      KIND_IDLE: return "corrupted idle frame";
+      CAUSE_GAP: return "gap";
+      default: return "corrupted sequenced frame";
+    endcase
+  endfunction
+
+  // Once a replay has put eight frames on the line, no filler or idle frame
+  // may come before its last frame
+  function automatic void check_streaming(string what);
+    if (streaming && state == STATE_UP && !reset_window[CHANNEL] && !garbage_window[CHANNEL]) begin
+      fail($sformatf("channel %0d: %s on phy_tx after %0d frames of a replay that runs up to %0d", CHANNEL, what,
+                     replay_run, block_next_new - 8'd1));
+      streaming = 0;
+    end
   endfunction
 
   // Far-end acknowledge, which must name a frame already sent
@@ -294,6 +391,8 @@ module link_partner #(
         replay_pointer = far_ack + 8'd1;
       if (outstanding() == 0)
         replay_active = 0;
+      if (cause_open && partner_acked[CHANNEL] >= clear_count)
+        cause_open = 0;
     end
   endfunction
 
@@ -315,7 +414,13 @@ module link_partner #(
     end
     case (state)
       STATE_TRAIN: begin
-        word = training_frame(rx_aligned, train_count);
+        // A transmitter that takes its time to start training sends fillers
+        if (training_wait > 0) begin
+          training_wait--;
+          word = filler_frame();
+        end else begin
+          word = training_frame(rx_aligned, train_count);
+        end
       end
       STATE_RESTART: begin
         restart_timer++;
@@ -384,10 +489,16 @@ module link_partner #(
   function automatic frame_t up_frame();
     frame_t word;
     logic [7:0] ack;
+    logic [7:0] numbered_before;
     int kind;
     bit numbered;
+    bit storm;
+    bit forced;
     numbered = 0;
+    storm = 0;
+    forced = 0;
     kind = KIND_IDLE;
+    numbered_before = next_seq - 8'd1;
 
     // Spontaneous replay, which duplicates responses at the block
     if (duplicate_replays[CHANNEL] > 0 && !replay_active && outstanding() > 0 && nak_to_send == 0) begin
@@ -410,19 +521,40 @@ module link_partner #(
       force_nak[CHANNEL] = 0;
     end
 
-    // Choose the frame
-    if (nak_to_send > 0) begin
+    // Choose the frame. A step of the paced acknowledge is followed by a
+    // filler, because the block checks the acknowledge against its register
+    // one cycle old and would take a second frame right behind the step as
+    // another advance.
+    if (pace_filler) begin
+      pace_filler = 0;
+      word = filler_frame();
+      kind = KIND_FILLER;
+    end else if (nak_to_send > 0) begin
       nak_to_send--;
       detail($sformatf("channel %0d: partner sends a NAK acknowledging %0d", CHANNEL, ack_out()));
       word = control_frame(OP_NAK, 8'h00, next_seq, 1'b0, 1'b0);
       kind = -1;
       time_nak();
+    end else if (filler_wanted()) begin
+      word = filler_frame();
+      kind = KIND_FILLER;
+      forced = 1;
+    end else if (filler_storm[CHANNEL] > 0 && state == STATE_UP && line_count - last_injection >= 2) begin
+      // Every other slot a corrupted filler, each NAKed once the frame
+      // between has cleared the NAK before it
+      filler_storm[CHANNEL]--;
+      word = filler_frame();
+      kind = KIND_FILLER;
+      storm = 1;
     end else if (replay_active) begin
       word = sent[replay_pointer];
       replay_pointer++;
       if (replay_pointer == next_seq)
         replay_active = 0;
       kind = KIND_SEQUENCED;
+
+      // A replay that starts right after a lost frame resends it, so no gap shows
+      gap_armed = 0;
     end else if (outstanding() < 255 && pending_stray > 0) begin
       word = read_data_frame(pending_stray_tag, pending_stray_beat, pending_stray_payload);
       pending_stray--;
@@ -450,6 +582,10 @@ module link_partner #(
           pending_stray_beat = beat;
           pending_stray_payload = ~read_payload(address, tag, beat);
         end
+      end else if (filler_percent[CHANNEL] > 0 && pace_step < 0 && rand_range(0, 99) < filler_percent[CHANNEL]) begin
+        // Filler in place of an idle frame, as from a PHY whose FIFO ran empty
+        word = filler_frame();
+        kind = KIND_FILLER;
       end else begin
         word = control_frame(OP_IDLE, 8'h00, next_seq, 1'b0, 1'b0);
       end
@@ -461,16 +597,68 @@ module link_partner #(
       sent[next_seq] = word;
       next_seq++;
       partner_new_sent[CHANNEL]++;
+
+      if (drop_wanted()) begin
+        // Lose the frame on the line: an idle or a filler goes out in its
+        // place, and the next frame numbered shows the gap
+        drop_left[CHANNEL]--;
+        drops_sent[CHANNEL]++;
+        last_injection = line_count;
+        nak_credits++;
+        gap_armed = !cause_open;
+        gap_ack = numbered_before;
+        open_cause();
+        detail($sformatf("channel %0d: partner loses sequence %0d on the line", CHANNEL, next_seq - 8'd1));
+        if (drops_sent[CHANNEL] % 2 == 0) begin
+          word = filler_frame();
+          kind = KIND_FILLER;
+        end else begin
+          word = control_frame(OP_IDLE, 8'h00, next_seq, 1'b0, 1'b0);
+          kind = KIND_IDLE;
+        end
+        numbered = 0;
+      end else if (gap_armed) begin
+        gap_armed = 0;
+        owe_nak(CAUSE_GAP, gap_ack, 1'b1);
+      end
     end
 
-    // Acknowledge, frozen while acknowledges are dropped
+    // A filler carries no acknowledge, sequence or CRC
+    if (kind == KIND_FILLER) begin
+      fillers_sent[CHANNEL]++;
+      if (storm || forced || (corrupt_tx_left[CHANNEL] > 0 && corrupt_tx_kind[CHANNEL] == KIND_ANY
+                              && line_count - last_injection >= corrupt_spacing[CHANNEL])) begin
+        int position;
+
+        // Set one bit below the opcode, choosing again in the rare case that
+        // the result passes the CRC check
+        do begin
+          word = filler_frame();
+          position = rand_range(0, 123);
+          word[position] = 1'b1;
+        end while (crc_good(word));
+        detail($sformatf("channel %0d: partner sends a filler with bit %0d set", CHANNEL, position));
+        if (!storm)
+          corrupt_tx_left[CHANNEL]--;
+        corruptions_sent[CHANNEL]++;
+        nak_credits++;
+        last_injection = line_count;
+        if (!cause_open)
+          owe_nak(KIND_FILLER, numbered_before, 1'b0);
+        open_cause();
+      end
+      return word;
+    end
+
+    // Acknowledge, paced by the bench or frozen while acknowledges are dropped
+    pace_acknowledge();
     if (ack_freeze[CHANNEL] && !freeze_held) begin
       freeze_held = 1;
       frozen_ack = ack_out();
     end
     if (!ack_freeze[CHANNEL])
       freeze_held = 0;
-    ack = freeze_held ? frozen_ack : ack_out();
+    ack = (pace_step >= 0) ? pace_ack + 8'(pace_step) : freeze_held ? frozen_ack : ack_out();
     word[ACK_MSB:ACK_LSB] = ack;
     if (kind == -1 || kind == KIND_IDLE)
       word[SEQ_MSB:SEQ_LSB] = next_seq;
@@ -486,10 +674,66 @@ module link_partner #(
       corruptions_sent[CHANNEL]++;
       nak_credits++;
       last_injection = line_count;
+      if (!cause_open)
+        owe_nak(kind, numbered_before, kind == KIND_SEQUENCED && numbered);
+      open_cause();
     end else begin
       report_ack(ack);
     end
     return word;
+  endfunction
+
+  function automatic frame_t filler_frame();
+    frame_t word;
+    word = '0;
+    word[OPCODE_MSB:OPCODE_LSB] = OP_FILLER;
+    return word;
+  endfunction
+
+  // Nothing may be pending at the block when a corrupted filler or a lost
+  // frame is placed on purpose, so that its NAK is owed
+  function automatic bit quiet();
+    return !cause_open && !replay_active && nak_to_send == 0 && !gap_armed && state == STATE_UP && link_up
+           && line_count - last_injection >= corrupt_spacing[CHANNEL];
+  endfunction
+
+  function automatic bit filler_wanted();
+    return corrupt_tx_left[CHANNEL] > 0 && corrupt_tx_kind[CHANNEL] == KIND_FILLER && quiet();
+  endfunction
+
+  function automatic bit drop_wanted();
+    return drop_left[CHANNEL] > 0 && !replay_active && quiet();
+  endfunction
+
+  // Hold the acknowledge, step it by one once it can, then step it twice
+  // more at exact line cycle distances, and release it
+  function automatic void pace_acknowledge();
+    if (pace_request[CHANNEL]) begin
+      pace_request[CHANNEL] = 0;
+      pace_done[CHANNEL] = 0;
+      pace_step = 0;
+      pace_ack = last_ack_reported;
+      pace_next_line = line_count + 8;
+    end
+    if (pace_step < 0 || line_count < pace_next_line)
+      return;
+    if (pace_step == 3) begin
+      pace_step = -1;
+      pace_done[CHANNEL] = 1;
+      return;
+    end
+    if (int'(8'(ack_out() - pace_ack)) <= pace_step) begin
+      if (pace_step > 0) begin
+        fail($sformatf("channel %0d: too few frames received to step the acknowledge", CHANNEL));
+        pace_step = -1;
+        pace_done[CHANNEL] = 1;
+      end
+      return;
+    end
+    pace_time[CHANNEL][pace_step] = arrival_time();
+    pace_step++;
+    pace_filler = 1;
+    pace_next_line = line_count + ((pace_step == 1) ? pace_first[CHANNEL] : (pace_step == 2) ? pace_second[CHANNEL] : 1);
   endfunction
 
   // Time the turnaround of a NAK sent into a quiet link
@@ -523,11 +767,17 @@ module link_partner #(
       fail($sformatf("channel %0d: sequence %0d not resent within %0.0f ns of its NAK", CHANNEL, resend_seq, RESEND_LIMIT_NS));
       resend_wanted = 0;
     end
+    if (nak_owed && $realtime - LAUNCH_PS / 1000.0 - nak_owed_from > NAK_LIMIT_NS) begin
+      fail($sformatf("channel %0d: no NAK on phy_tx within %0.1f ns of a %s", CHANNEL, NAK_LIMIT_NS,
+                     cause_name(nak_owed_kind)));
+      nak_owed = 0;
+    end
 
     // Filler
     if (opcode == OP_FILLER) begin
       if (frame[123:0] != '0 && !garbage_window[CHANNEL] && state != STATE_TRAIN)
         fail($sformatf("channel %0d: filler frame with bits set: %032h", CHANNEL, frame));
+      check_streaming("filler frame");
       return;
     end
 
@@ -687,11 +937,14 @@ module link_partner #(
       OP_IDLE: begin
         if (frame[123:32] != '0)
           fail($sformatf("channel %0d: idle frame with bits set: %032h", CHANNEL, frame));
+        check_streaming("idle frame");
       end
       OP_NAK: begin
         if (frame[123:32] != '0)
           fail($sformatf("channel %0d: NAK frame with bits set: %032h", CHANNEL, frame));
         last_nak_ack[CHANNEL] = frame[ACK_MSB:ACK_LSB];
+        if (nak_owed)
+          nak_arrived(frame[ACK_MSB:ACK_LSB]);
         if (nak_credits > 0)
           nak_credits--;
         else if (!reset_window[CHANNEL])
@@ -702,6 +955,24 @@ module link_partner #(
         sequenced(frame, replayed);
       end
     endcase
+  endfunction
+
+  // NAK that the block owed
+  function automatic void nak_arrived(logic [7:0] ack);
+    realtime took;
+    took = $realtime - LAUNCH_PS / 1000.0 - nak_owed_from;
+    nak_owed = 0;
+    naks_in_time[CHANNEL]++;
+    if (took > nak_latency_max_ns[CHANNEL])
+      nak_latency_max_ns[CHANNEL] = took;
+    if (nak_owed_kind == KIND_FILLER)
+      filler_naks[CHANNEL]++;
+    if (nak_owed_kind == CAUSE_GAP)
+      drop_naks[CHANNEL]++;
+    detail($sformatf("channel %0d: NAK for a %s after %0.1f ns", CHANNEL, cause_name(nak_owed_kind), took));
+    if (nak_owed_exact ? ack != nak_owed_ack : int'(8'(ack - nak_owed_ack)) >= 128)
+      fail($sformatf("channel %0d: NAK for a %s acknowledges %0d, the last frame before it was %0d", CHANNEL,
+                     cause_name(nak_owed_kind), ack, nak_owed_ack));
   endfunction
 
   // Track what the block numbers and count its replays; return whether the
@@ -736,6 +1007,7 @@ module link_partner #(
       replays_seen[CHANNEL]++;
       detail($sformatf("channel %0d: block replays from %0d, it has numbered up to %0d", CHANNEL, number, block_next_new - 8'd1));
       last_replay_seen = $realtime;
+      replay_time[CHANNEL] = $realtime;
       if (measuring) begin
         realtime took;
         took = $realtime - LAUNCH_PS / 1000.0 - nak_time;
@@ -749,6 +1021,23 @@ module link_partner #(
         detail($sformatf("channel %0d: replay seen, acknowledges resume", CHANNEL));
       end
     end
+
+    // Length of the replay so far, and whether more of it is to come
+    if (replayed) begin
+      if (previous_valid && previous_replayed && number == previous_seq + 8'd1)
+        replay_run++;
+      else
+        replay_run = 1;
+      if (replay_run == 17)
+        long_replays[CHANNEL]++;
+      if (replay_run > replay_frames_max[CHANNEL])
+        replay_frames_max[CHANNEL] = replay_run;
+      streaming = replay_run >= 8 && number != block_next_new - 8'd1;
+    end else begin
+      replay_run = 0;
+      streaming = 0;
+    end
+
     previous_valid = 1;
     previous_replayed = replayed;
     previous_seq = number;

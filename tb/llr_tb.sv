@@ -278,13 +278,14 @@ module llr_tb;
   endfunction
 
   // The lanes that carry the smallest and the largest skew share a phase, so
-  // the skew in time equals the skew in words
+  // the skew in time equals the skew in words. Every lane is the latest one on
+  // exactly one channel.
   function automatic int earliest_lane(int channel);
     return (5 * channel + 2) % LANES;
   endfunction
 
   function automatic int widest_lane(int channel);
-    return (earliest_lane(channel) + 1 + (3 * channel) % 7) % LANES;
+    return (3 * channel + 5) % LANES;
   endfunction
 
   // Skew of one channel: one lane earliest, another latest, the rest between
@@ -524,6 +525,10 @@ module llr_tb;
                channel, frames_accepted[channel], partner_delivered[channel], beats_received[channel], tags_freed[channel],
                naks_seen[channel], replays_seen[channel], corruptions_sent[channel], turnaround_count[channel],
                turnaround_max_ns[channel]);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      $display("channel %0d: %0d fillers and %0d lost frames from the partner, %0d NAKs owed and %0d seen in time (longest %0.1f ns), %0d replays longer than 16 frames (longest %0d)",
+               channel, fillers_sent[channel], drops_sent[channel], naks_owed[channel], naks_in_time[channel],
+               nak_latency_max_ns[channel], long_replays[channel], replay_frames_max[channel]);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -589,6 +594,10 @@ module llr_tb;
   // Corrupted frames each way on one channel: single errors, NAK bursts,
   // rejections closer than a replay takes, and both directions at once
   task automatic crc_channel(int channel);
+    longint naks_before;
+    longint filler_naks_before;
+    longint drop_naks_before;
+    realtime start;
     #(15.0 * channel);
     corrupt_spacing[channel] = 40 + 5 * channel;
     corrupt_tx_kind[channel] = (channel % 2 == 0) ? KIND_ANY : KIND_SEQUENCED;
@@ -616,6 +625,33 @@ module llr_tb;
     #(100.0);
     if (reject_replayed_left[channel] != 0)
       fail($sformatf("channel %0d: no replayed frame to reject", channel));
+
+    // Corrupted fillers and lost frames, each placed while the block has no
+    // NAK pending, so that each must bring exactly one prompt NAK
+    start = $realtime;
+    while (!nak_settled[channel] && $realtime - start < 1000.0)
+      cycles(4);
+    if (!nak_settled[channel])
+      fail($sformatf("channel %0d: the link did not settle after the replays", channel));
+    naks_before = naks_seen[channel];
+    filler_naks_before = filler_naks[channel];
+    drop_naks_before = drop_naks[channel];
+    corrupt_spacing[channel] = 30;
+    corrupt_tx_kind[channel] = KIND_FILLER;
+    corrupt_tx_left[channel] = 2;
+    wait_injections(channel, 1000.0);
+    drop_left[channel] = 3;
+    start = $realtime;
+    while (drop_left[channel] > 0 && $realtime - start < 1000.0)
+      cycles(8);
+    if (drop_left[channel] > 0)
+      fail($sformatf("channel %0d: the partner could not lose every frame", channel));
+    #(NAK_LIMIT_NS + 10.0);
+    if (filler_naks[channel] - filler_naks_before != 2 || drop_naks[channel] - drop_naks_before != 3
+        || naks_seen[channel] - naks_before != 5)
+      fail($sformatf("channel %0d: %0d NAKs (%0d for fillers, %0d for gaps) after 2 corrupted fillers and 3 lost frames",
+                     channel, naks_seen[channel] - naks_before, filler_naks[channel] - filler_naks_before,
+                     drop_naks[channel] - drop_naks_before));
   endtask
 
   // CRC errors each way, NAK bursts and the replay turnaround at line rate
@@ -726,6 +762,12 @@ module llr_tb;
     delivered_before = partner_delivered[channel];
     deaf[channel] = 0;
     force_nak[channel] = 1;
+
+    // Corrupted fillers every other line cycle during the replay: their NAKs
+    // go out ahead of replayed frames, and the replay must still keep the
+    // line busy to its last frame
+    #(80.0);
+    filler_storm[channel] = 40;
     start = $realtime;
     while (partner_delivered[channel] - delivered_before < 255 && $realtime - start < 1000.0)
       cycles(4);
@@ -760,17 +802,48 @@ module llr_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (replays_seen[channel] != 1)
         fail($sformatf("channel %0d: %0d replays seen, expected 1", channel, replays_seen[channel]));
-      queue_counters(channel, 1, 1, 1, -1);
+      if (replay_frames_max[channel] < 255)
+        fail($sformatf("channel %0d: the full-window replay showed only %0d frames in a row", channel,
+                       replay_frames_max[channel]));
+      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], 1, -1);
     end
     run_checks();
   endtask
 
+  // The timer expires T core cycles after the acknowledge advance that
+  // restarted it. Two advances K line cycles apart reach the timer floor or
+  // ceil of K line periods over the core period apart, so K is chosen where
+  // that ratio lies just above a whole number F, and T is set to F - 1.
+  int pace_distance [CHANNELS];
+  int pace_timeout [CHANNELS];
+
+  function automatic void plan_timeout(int channel);
+    int core_ps;
+    int best;
+    core_ps = core_high_ps + core_low_ps;
+    best = core_ps;
+    for (int lines = 250; lines <= 300; lines++) begin
+      int remainder;
+      remainder = (lines * rx_period_ps[channel]) % core_ps;
+      if (remainder < best) begin
+        best = remainder;
+        pace_distance[channel] = lines;
+        pace_timeout[channel] = (lines * rx_period_ps[channel]) / core_ps - 1;
+      end
+    end
+    if (best > core_ps / 5)
+      fail($sformatf("channel %0d: no acknowledge distance lies close above a whole number of core cycles", channel));
+    note($sformatf("channel %0d: timeout %0d cycles, acknowledge distances %0d and %0d line cycles (%0d ps beyond a whole number of core cycles)",
+                   channel, pace_timeout[channel], pace_distance[channel] - 2, pace_distance[channel], best));
+  endfunction
+
   // Acknowledges held while read data returns, then dropped until the
   // block's timeout replays. New frames stop soon after the drop, so that
   // fewer than 128 frames are replayed and the partner takes them all as
-  // duplicates.
+  // duplicates. Paced acknowledges then time the timeout to the cycle.
   task automatic timeout_channel(int channel);
     longint replays_before;
+    realtime start;
     #(25.0 * channel);
     replays_before = replays_seen[channel];
     ack_freeze[channel] = 1;
@@ -797,6 +870,33 @@ module llr_tb;
       #(50.0);
     end
     note($sformatf("timeout: channel %0d held and dropped acknowledges", channel));
+
+    // Acknowledge advances K - 2 and then K line cycles apart: the first
+    // distance is at least one core cycle short of the timeout and the second
+    // at least one beyond it, so exactly one timeout fires, in the second
+    gap_percent[channel] = 90;
+    #(100.0);
+    replays_before = replays_seen[channel];
+    pace_first[channel] = pace_distance[channel] - 2;
+    pace_second[channel] = pace_distance[channel];
+    pace_request[channel] = 1;
+    start = $realtime;
+    while (!pace_done[channel] && $realtime - start < 1500.0)
+      cycles(4);
+    if (!pace_done[channel])
+      fail($sformatf("channel %0d: paced acknowledges did not finish", channel));
+    #(50.0);
+    gap_percent[channel] = 0;
+    if (replays_seen[channel] - replays_before != 1)
+      fail($sformatf("channel %0d: %0d replays with acknowledges %0d and %0d line cycles apart and a timeout of %0d cycles, expected one",
+                     channel, replays_seen[channel] - replays_before, pace_first[channel], pace_second[channel],
+                     pace_timeout[channel]));
+    else if (replay_time[channel] < (pace_time[channel][1] + pace_time[channel][2]) / 2.0
+             || replay_time[channel] > pace_time[channel][2] + TURNAROUND_LIMIT_NS)
+      fail($sformatf("channel %0d: timeout replay on the line at %0.1f ns, not late in the second distance (%0.1f to %0.1f ns)",
+                     channel, replay_time[channel], pace_time[channel][1], pace_time[channel][2]));
+    else
+      note($sformatf("timeout: channel %0d timed out only on the longer acknowledge distance", channel));
   endtask
 
   task automatic test_timeout();
@@ -805,11 +905,13 @@ module llr_tb;
     full_mix('1);
     bring_up('1);
     expect_up = '1;
-    for (int channel = 0; channel < CHANNELS; channel++)
-      queue_write(channel, REG_CONTROL, 32'h0000_012C);
-    queue_check(7, REG_CONTROL, 32'h0000_012C, '1, "CONTROL after a write");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      plan_timeout(channel);
+      queue_write(channel, REG_CONTROL, pace_timeout[channel]);
+    end
+    queue_check(7, REG_CONTROL, pace_timeout[7], '1, "CONTROL after a write");
     traffic_on('1);
-    note("timeout: acknowledge timeout of 300 cycles, acknowledges held and dropped on every channel");
+    note("timeout: acknowledge timeouts near 300 cycles, acknowledges held, dropped and paced on every channel");
     running = CHANNELS;
     for (int channel = 0; channel < CHANNELS; channel++)
       fork
@@ -826,15 +928,15 @@ module llr_tb;
     wait (running == 0);
     drain('1, 2000.0);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (replays_seen[channel] != 2)
-        fail($sformatf("channel %0d: %0d replays seen, expected 2", channel, replays_seen[channel]));
-      queue_counters(channel, -1, -1, 2, 2);
+      if (replays_seen[channel] != 3)
+        fail($sformatf("channel %0d: %0d replays seen, expected 3", channel, replays_seen[channel]));
+      queue_counters(channel, -1, -1, 3, 3);
     end
 
     // The timer stands still with nothing outstanding: TIMEOUTS is read
-    // again more than the 300-cycle timeout after the drain
-    queue_counters(0, -1, -1, -1, 2);
-    queue_counters(7, -1, -1, -1, 2);
+    // again more than the timeout after the drain. No filler counts as an error.
+    queue_counters(0, 0, 0, -1, 3);
+    queue_counters(7, 0, 0, -1, 3);
     run_checks();
   endtask
 
@@ -1128,7 +1230,7 @@ module llr_tb;
   // while the other channels must stay up
   task automatic test_channel_reset(bit lanes);
     for (int channel = 0; channel < CHANNELS; channel++)
-      plan_skew(channel, (channel * 5 + 2) % (SKEW_LIMIT + 1));
+      plan_skew(channel, (channel * 7 + 6) % (SKEW_LIMIT + 1));
     bring_up('1);
     expect_up = '1;
     traffic_on('1);
@@ -1144,8 +1246,10 @@ module llr_tb;
         end
       join_none
     wait (running == 0);
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after its reset");
+      queue_skew_check(channel, skew_plan[channel]);
+    end
     run_checks();
     drain('1, 2000.0);
   endtask
@@ -1157,13 +1261,23 @@ module llr_tb;
     longint flags_before [CHANNELS];
     logic [7:0] dropped;
     realtime start;
-    for (int channel = 0; channel < CHANNELS; channel++)
-      plan_skew(channel, (channel * 5 + 2) % (SKEW_LIMIT + 1));
+    // The latest lane trails every other by half the skew or more, so that
+    // training reaches it last by several words
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      plan_skew(channel, (channel * 5 + 4) % (SKEW_LIMIT + 1));
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != widest_lane(channel) && skew[channel][lane] > skew_plan[channel] / 2)
+          skew[channel][lane] = skew_plan[channel] / 2;
+    end
     bring_up('1);
     expect_up = '1;
     traffic_on('1);
     #(100.0);
-    note("retrain: request on every channel in mid-traffic");
+    // The partners start training only after the block has emptied its lane
+    // buffers, so that the search is under way before training arrives
+    note("retrain: request on every channel in mid-traffic, the partners starting training 100 line cycles late");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      training_delay[channel] = 100;
     expect_up = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       flags_before[channel] = block_reset_flags[channel];
@@ -1183,6 +1297,8 @@ module llr_tb;
       if (block_reset_flags[channel] != flags_before[channel])
         fail($sformatf("channel %0d: the block restarted with the reset flag after a retrain request", channel));
       queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after the retrain");
+      queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after the retrain");
+      queue_skew_check(channel, skew_plan[channel]);
     end
     run_checks();
     drain('1, 2000.0);

@@ -45,6 +45,7 @@ package llr_tb_pkg;
   localparam int KIND_ANY = 0;
   localparam int KIND_SEQUENCED = 1;
   localparam int KIND_IDLE = 2;
+  localparam int KIND_FILLER = 3;
 
   // Payload of discarded scheduler frames and of stray responses
   localparam logic [84:0] DISCARD_MARK = 85'h0_D15C_A4D0_D15C_A4D0_D15C;
@@ -56,6 +57,11 @@ package llr_tb_pkg;
   // eight frames ahead in the transmit FIFO and four tx_clk cycles of pointer
   // synchronizer and output register.
   localparam real TURNAROUND_LIMIT_NS = 2.0 + 14 * 0.8889 + 11 * 0.8889 + 8.0 + 4.0;
+
+  // A NAK for a bad frame or a gap shares that path up to the framer, where it
+  // goes ahead of any replayed frame, so it must reach phy_tx within the same
+  // time of the frame that caused it
+  localparam real NAK_LIMIT_NS = TURNAROUND_LIMIT_NS;
 
   // A rejected frame must come back within the turnaround and a full window
   // being replayed ahead of it
@@ -224,6 +230,13 @@ package llr_tb_pkg;
   bit module_reset_request [CHANNELS];
   bit reset_window [CHANNELS];
   bit garbage_window [CHANNELS];
+  int filler_percent [CHANNELS];
+  int drop_left [CHANNELS];
+  int filler_storm [CHANNELS];
+  int training_delay [CHANNELS];
+  int pace_first [CHANNELS];
+  int pace_second [CHANNELS];
+  bit pace_request [CHANNELS];
 
   // Link partner status
   int partner_state [CHANNELS];
@@ -245,6 +258,19 @@ package llr_tb_pkg;
   logic [7:0] last_nak_ack [CHANNELS];
   bit duplicate_beat_done [CHANNELS];
   bit stray_done [CHANNELS];
+  longint fillers_sent [CHANNELS];
+  longint drops_sent [CHANNELS];
+  longint naks_owed [CHANNELS];
+  longint naks_in_time [CHANNELS];
+  longint filler_naks [CHANNELS];
+  longint drop_naks [CHANNELS];
+  real nak_latency_max_ns [CHANNELS];
+  longint long_replays [CHANNELS];
+  longint replay_frames_max [CHANNELS];
+  bit pace_done [CHANNELS];
+  realtime pace_time [CHANNELS][3];
+  realtime replay_time [CHANNELS];
+  bit nak_settled [CHANNELS];
 
   // Scheduler controls
   bit traffic [CHANNELS];
@@ -289,6 +315,13 @@ package llr_tb_pkg;
       module_reset_request[channel] = 0;
       reset_window[channel] = 0;
       garbage_window[channel] = 0;
+      filler_percent[channel] = 10;
+      drop_left[channel] = 0;
+      filler_storm[channel] = 0;
+      training_delay[channel] = 0;
+      pace_first[channel] = 0;
+      pace_second[channel] = 0;
+      pace_request[channel] = 0;
       partner_state[channel] = STATE_TRAIN;
       partner_delivered[channel] = 0;
       partner_new_sent[channel] = 0;
@@ -309,6 +342,20 @@ package llr_tb_pkg;
       duplicate_beat_tag[channel] = '0;
       duplicate_beat_done[channel] = 0;
       stray_done[channel] = 0;
+      fillers_sent[channel] = 0;
+      drops_sent[channel] = 0;
+      naks_owed[channel] = 0;
+      naks_in_time[channel] = 0;
+      filler_naks[channel] = 0;
+      drop_naks[channel] = 0;
+      nak_latency_max_ns[channel] = 0.0;
+      long_replays[channel] = 0;
+      replay_frames_max[channel] = 0;
+      pace_done[channel] = 0;
+      for (int step = 0; step < 3; step++)
+        pace_time[channel][step] = 0.0;
+      replay_time[channel] = 0.0;
+      nak_settled[channel] = 0;
       traffic[channel] = 0;
       read_percent[channel] = 40;
       discard_percent[channel] = 2;
