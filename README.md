@@ -46,7 +46,8 @@ described in `runs/`.
 | M7 tracks left to the chip fabric | one third | 33.4% in 20 stripes | T2 |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words up, 10 rejected | testbench `skew` |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 25 of 30 at `f0d67b5`, see Open | signoff mutants |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at `9c48835` | signoff mutants |
+| Protocol models | no error, under five minutes each | no error; 2.0 and 5.2 million states in 127 and 164 s | `make model` |
 | Coverage | 90% of lines and branches | 98.9% and 97.6% (not yet in CI) | signoff coverage |
 
 Not measured yet: clock skew and insertion, Gray-bus delay and spread per
@@ -55,7 +56,7 @@ routing of the first full pass.
 
 ## Closed and open
 
-Closed at commit `cdbf633`:
+Closed at commit `9c48835`:
 
 - The specification, interface and review table (`doc/`), with the replay,
   restart and reset rules of both design reviews.
@@ -63,6 +64,8 @@ Closed at commit `cdbf633`:
   17 from a measured cell count.
 - The reference model and the self-checking testbench with eleven runs, which
   pass at both levels with mutants.
+- The two Murphi protocol models, which pass and fail on each deliberately
+  broken rule.
 - The constraints of both modes and the flow through placement at both
   levels; the partition passes the early sign-off.
 
@@ -79,6 +82,10 @@ Open:
   below the locked ceiling of 48,000 logic cells.
 - The lane read decision is the partition's longest path and moves by about
   50 ps between placements.
+- Two gaps in the restart state that the link model found (a lost restart
+  confirm, and a far end that trains again during the restart state): the
+  block recovers from both only through its 4096-cycle restart timeout. The
+  fixes are in the specification, section Protocol models.
 - Clock trees, routing, GDS, hand-off views, the project's own checks (scan
   shift, four-state reset simulation, flat timing, Gray-bus report,
   turnaround, SLVT share, channel width, M7 reservation) and the full
