@@ -93,8 +93,8 @@ module link_partner #(
   realtime last_replay_seen = -1000.0;
   realtime link_down_seen = 0.0;
 
-  // Whether the block may still hold a NAK pending: a bad frame or a gap was
-  // sent, and the block has not yet acknowledged a frame numbered after it
+  // The block may hold a NAK pending until it acknowledges a frame numbered
+  // after the last bad frame or gap sent
   bit cause_open = 1;
   longint clear_count = 0;
 
@@ -333,8 +333,8 @@ module link_partner #(
     return $realtime + 0.420 + (latest + 1) * rx_period_ps[CHANNEL] / 1000.0;
   endfunction
 
-  // Mark a bad frame or gap sent now; it is settled once the block
-  // acknowledges the next frame numbered
+  // Mark a bad frame or gap sent now. It is settled once the block
+  // acknowledges the next frame numbered.
   function automatic void open_cause();
     cause_open = 1;
     clear_count = partner_acked[CHANNEL] + outstanding() + 1;
@@ -599,8 +599,8 @@ module link_partner #(
       partner_new_sent[CHANNEL]++;
 
       if (drop_wanted()) begin
-        // Lose the frame on the line: an idle or a filler goes out in its
-        // place, and the next frame numbered shows the gap
+        // Lose the frame on the line. An idle or a filler goes out in its
+        // place, so the next frame numbered shows the gap.
         drop_left[CHANNEL]--;
         drops_sent[CHANNEL]++;
         last_injection = line_count;

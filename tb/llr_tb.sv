@@ -285,7 +285,8 @@ module llr_tb;
   endfunction
 
   function automatic int widest_lane(int channel);
-    return (3 * channel + 5) % LANES;
+    int lanes [CHANNELS] = '{3, 0, 1, 4, 2, 5, 7, 6};
+    return lanes[channel];
   endfunction
 
   // Skew of one channel: one lane earliest, another latest, the rest between
@@ -763,9 +764,9 @@ module llr_tb;
     deaf[channel] = 0;
     force_nak[channel] = 1;
 
-    // Corrupted fillers every other line cycle during the replay: their NAKs
+    // Corrupted fillers every other line cycle during the replay. Their NAKs
     // go out ahead of replayed frames, and the replay must still keep the
-    // line busy to its last frame
+    // line busy to its last frame.
     #(80.0);
     filler_storm[channel] = 40;
     start = $realtime;
@@ -871,9 +872,9 @@ module llr_tb;
     end
     note($sformatf("timeout: channel %0d held and dropped acknowledges", channel));
 
-    // Acknowledge advances K - 2 and then K line cycles apart: the first
+    // Acknowledge advances K - 2 and then K line cycles apart. The first
     // distance is at least one core cycle short of the timeout and the second
-    // at least one beyond it, so exactly one timeout fires, in the second
+    // at least one beyond it, so exactly one timeout fires, in the second.
     gap_percent[channel] = 90;
     #(100.0);
     replays_before = replays_seen[channel];

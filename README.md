@@ -45,8 +45,8 @@ described in `runs/`.
 | Outline | about 2.5:1 | 570.7 by 229.0 um, 2.49:1 | T2 |
 | M7 tracks left to the chip fabric | one third | 33.4% in 20 stripes | T2 |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words up, 10 rejected | testbench `skew` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 at `9c48835` | signoff mutants |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at `9c48835` | signoff mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at the final commit | signoff mutants |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at the final commit | signoff mutants |
 | Protocol models | no error, under five minutes each | no error; 2.0 and 5.2 million states in 127 and 164 s | `make model` |
 | Coverage | 90% of lines and branches | 98.9% and 97.6% (not yet in CI) | signoff coverage |
 
