@@ -137,8 +137,10 @@ Read ordering
 writes the frame's sequence and address bits 69:32 into the tag table row of
 its tag, and appends the tag to the issue queue. Read data frames from
 ``rxq_`` are written into the response buffer at ``tag*4 + beat`` and mark
-that beat valid. The head of the issue queue is returned on ``sched_rx`` beat
-by beat, in beat order, as each beat becomes valid.
+that beat valid. Each response is checked and written one cycle after the
+top's ``rxq_`` register, in the cycle that sets its valid bit. The head of the
+issue queue is returned on ``sched_rx`` beat by beat, in beat order, as each
+beat becomes valid.
 
 A response is dropped when it is flagged as a duplicate, when its tag is not
 outstanding, or when its beat is already valid. A beat stays marked until its
@@ -263,8 +265,9 @@ registers a request until the last replayed frame has left. ``txq_data``
 carries zero in bits 31:24 and 15:0, and the sequence in bits 23:16 only on
 replayed frames. ``sched_tx_ready`` falls in the same cycle as
 ``sched_link_up``. A replay request
-is only raised while the link is up, and the sequencer abandons a replay when
-its registered ``link_up`` falls. The partition discards replayed frames that
+is only raised while the link is up, and the sequencer abandons a replay one
+cycle after its registered ``link_up`` falls. The read that it issues in that
+cycle is not sent. The partition discards replayed frames that
 arrive while it expects none, and empties its replay queue when the link
 drops. Parked new frames survive a link drop and are numbered once the link
 is up again.
@@ -342,7 +345,17 @@ through these steps:
    count offset from lane 0, and the newest and oldest.
 #. Catch up: read each lane until it shows the newest count less its own
    offset, so that all lanes show one count.
-#. Aligned: read all lanes together from then on.
+#. Aligned: pass a frame whenever every lane has a word, from then on.
+
+From the measurement on, each lane has a stage register of one word in
+``lane_deskew``. A lane moves its head word into its stage whenever the stage
+is empty or is emptied in the same cycle. While catching up, a lane discards
+words from its stage. Otherwise the eight stages are emptied together once
+all are full, and in the aligned step the eight stage words are the frame.
+Whether all stages are full is held in a register, so no lane read waits for
+a decision across the lanes. A frame leaves in the cycle after its last word
+reaches the head of its lane, as it would without the stages, and the stage
+word sits outside the elastic buffer, so the skew margin below is unchanged.
 
 STATUS bit 2 (lanes aligned) reads 0 from the first cycle of the training
 state until the search ends.
@@ -365,7 +378,9 @@ Resets
 
 Each reset asserts at once and is released on its own clock. The functional
 flops are scan flops without a reset pin, so they take the synchronized reset
-at their next edge. Every port's valid and ready are gated directly by the
+at their next edge. At the top, each column has a reset synchronizer of its
+own behind the top's, so that the reset net stays inside the column. It
+asserts with the top's reset and releases two cycles after it. Every port's valid and ready are gated directly by the
 synchronized reset, so that no port accepts a transfer from the moment its
 reset asserts.
 
@@ -526,10 +541,13 @@ as tall as it is wide, which makes the whole block come out near 2.5:1.
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and
-``phy_rx_data`` pins below it. The transmit FIFO's read side (``tx_clk``) sits
-beside lane 7 with ``phy_tx_data``. The buses to the top and ``core_clk`` are
-on the north edge, the ring enters on the west edge and leaves on the east
-edge.
+``phy_rx_data`` pins below it. The transmit FIFO's ``tx_clk`` registers sit
+in a region beside lane 7, as deep as the lane row, with ``phy_tx_data`` below
+them. The FIFO's slot storage and its 8-to-1 read multiplexer stay outside
+that region, north of it, so that only the 128 selected bits enter it. With
+the multiplexer inside, its 1,024 inputs overflowed global routing at the
+region's edge. The buses to the top and ``core_clk`` are on the north edge,
+the ring enters on the west edge and leaves on the east edge.
 
 In each top column the replay bank is mirrored so that its pins face a
 15.1 um logic channel, and the two response buffer macros and the tag table

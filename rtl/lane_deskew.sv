@@ -35,7 +35,6 @@ module lane_deskew #(
   logic [7:0]       lane_training;
   logic [7:0][7:0]  lane_count;
   logic [7:0]       lane_found;
-  logic             all_valid;
 
   for (genvar k = 0; k < 8; k++) begin : g_word
     assign lane_training[k] = (head_word[16*k+9 +: 7] == llr_pkg::TRAINING_MARK);
@@ -43,7 +42,6 @@ module lane_deskew #(
   end
 
   assign lane_found = head_valid & lane_training;
-  assign all_valid  = &head_valid;
 
   // Hold the measurement
 
@@ -56,25 +54,62 @@ module lane_deskew #(
   logic [1:0]             measure_step;
   logic [7:0]             measured_skew;
   logic [7:0][7:0]        words_behind;
+  logic [7:0][7:0]        words_behind_next;
+  logic [7:0]             lane_behind;
   logic                   misaligned;
   logic                   search_again;
 
-  // Choose lane reads
+  // Lane stages. From the measurement on, each lane moves its head word
+  // into a stage register of its own as soon as the stage is free, and a
+  // frame leaves when all eight stages are full. The all-full decision is a
+  // register, so no lane read waits for an AND across the lanes.
 
+  logic             stepped;
+  logic [7:0]       stage_valid;
+  logic [7:0]       stage_next;
+  logic [7:0][15:0] stage_word;
+  logic             stage_full;
+  logic [7:0]       stage_leave;
+
+  assign stepped = (state == MEASURE) || (state == CATCH_UP) || (state == ALIGNED);
+
+  // Empty the stages together, or one lane at a time while catching up
   always_comb begin
-    pop = '0;
     case (state)
-      FLUSH:    pop = head_valid;
-      FIND:     pop = head_valid & ~lane_training;
-      MEASURE:  pop = {8{all_valid}};
-      CATCH_UP: begin
-        for (int k = 0; k < 8; k++) begin
-          pop[k] = head_valid[k] && (words_behind[k] != 8'd0);
-        end
-      end
-      ALIGNED:  pop = {8{all_valid}};
-      default:  pop = '0;
+      MEASURE:  stage_leave = {8{stage_full}};
+      CATCH_UP: stage_leave = stage_valid & lane_behind;
+      ALIGNED:  stage_leave = {8{stage_full}};
+      default:  stage_leave = '0;
     endcase
+  end
+
+  // Choose lane reads
+  always_comb begin
+    case (state)
+      FLUSH:   pop = head_valid;
+      FIND:    pop = head_valid & ~lane_training;
+      default: pop = head_valid & (~stage_valid | stage_leave) & {8{stepped}};
+    endcase
+  end
+
+  assign stage_next = (pop | (stage_valid & ~stage_leave)) & {8{stepped}};
+
+  always_ff @(posedge clk) begin
+    if (reset || search_again) begin
+      stage_valid <= '0;
+      stage_full  <= 1'b0;
+    end else begin
+      stage_valid <= stage_next;
+      stage_full  <= &stage_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (pop[k]) begin
+        stage_word[k] <= head_word[16*k +: 16];
+      end
+    end
   end
 
   // Step through the search
@@ -166,19 +201,26 @@ module lane_deskew #(
     end
   end
 
-  // Derive skew and reads per lane
+  // Derive skew and reads per lane. Each word that leaves a stage while
+  // catching up counts.
+  always_comb begin
+    words_behind_next = words_behind;
+    for (int k = 0; k < 8; k++) begin
+      if (state == MEASURE && measure_step == 2'd1) begin
+        words_behind_next[k] = unsigned'(offset_newest - count_offset[k]);
+      end else if (state == CATCH_UP && stage_leave[k]) begin
+        words_behind_next[k] = words_behind[k] - 8'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == MEASURE && measure_step == 2'd1) begin
       measured_skew <= unsigned'(offset_newest - offset_oldest);
-      for (int k = 0; k < 8; k++) begin
-        words_behind[k] <= unsigned'(offset_newest - count_offset[k]);
-      end
-    end else if (state == CATCH_UP) begin
-      for (int k = 0; k < 8; k++) begin
-        if (pop[k]) begin
-          words_behind[k] <= words_behind[k] - 8'd1;
-        end
-      end
+    end
+    words_behind <= words_behind_next;
+    for (int k = 0; k < 8; k++) begin
+      lane_behind[k] <= (words_behind_next[k] != 8'd0);
     end
   end
 
@@ -195,20 +237,9 @@ module lane_deskew #(
   // flag and the tracker never leaves training on the old alignment.
   assign aligned = search_aligned && !restart;
 
-  // Send aligned frames
-
-  always_ff @(posedge clk) begin
-    if (reset || search_again) begin
-      frame_valid <= 1'b0;
-    end else begin
-      frame_valid <= (state == ALIGNED) && all_valid;
-    end
-  end
-
-  // frame_valid qualifies the frame, so the register loads every cycle
-  always_ff @(posedge clk) begin
-    frame_data <= head_word;
-  end
+  // Send aligned frames from the stages
+  assign frame_valid = stage_full && (state == ALIGNED);
+  assign frame_data  = stage_word;
 
   // Check that a training word on lane 7 shows one count on every lane
   logic [7:0] lane_mismatch;

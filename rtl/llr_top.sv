@@ -127,7 +127,6 @@ module llr_top (
 
   logic core_clock;
   logic core_reset_n;
-  logic core_reset;
 
   clock_mux u_clock_mux_core (
     .clk       (core_clk),
@@ -142,8 +141,6 @@ module llr_top (
     .scan_mode  (scan_mode),
     .reset_n    (core_reset_n)
   );
-
-  assign core_reset = ~core_reset_n;
 
   // Partition buses, one slice per channel
 
@@ -574,6 +571,20 @@ module llr_top (
 
   for (genvar c = 0; c < 8; c++) begin : g_column
 
+    // Column reset. Each column releases two cycles after the top's reset,
+    // so that the reset net stays inside the column.
+    logic column_reset_n;
+    logic column_reset;
+
+    reset_sync u_reset_sync_column (
+      .clk        (core_clock),
+      .reset_in_n (core_reset_n),
+      .scan_mode  (scan_mode),
+      .reset_n    (column_reset_n)
+    );
+
+    assign column_reset = ~column_reset_n;
+
     logic          link_up_register;
     logic          frame_valid;
     logic [127:32] frame_data;
@@ -592,7 +603,7 @@ module llr_top (
 
     replay_bank u_replay_bank (
       .clk              (core_clock),
-      .reset            (core_reset),
+      .reset            (column_reset),
       .scan_en          (scan_en),
       .txq_valid        (txq_valid[c]),
       .txq_replay       (txq_replay[c]),
@@ -618,7 +629,7 @@ module llr_top (
 
     read_order u_read_order (
       .clk              (core_clock),
-      .reset            (core_reset),
+      .reset            (column_reset),
       .scan_en          (scan_en),
       .bank_frame_valid (bank_frame_valid),
       .bank_opcode      (bank_opcode),
@@ -644,7 +655,7 @@ module llr_top (
 
     sched_port u_sched_port (
       .clk                  (core_clock),
-      .reset                (core_reset),
+      .reset                (column_reset),
       .scan_en              (scan_en),
       .sched_tx_valid       (sched_tx_valid[c]),
       .sched_tx_ready       (sched_tx_ready[c]),

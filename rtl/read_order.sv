@@ -112,7 +112,8 @@ module read_order
   logic        release_now;
   logic [4:0]  release_tag_q;
   logic        fetch_sequence;
-  logic [4:0]  queue_tag;
+  logic [4:0]  fetch_queue_tag;
+  logic [4:0]  release_queue_tag;
   logic        errlog_read;
   logic [4:0]  errlog_pending_tag_q;
   logic        table_read;
@@ -120,7 +121,7 @@ module read_order
   logic [45:0] table_row;
 
   assign table_read     = fetch_sequence | errlog_read;
-  assign table_read_tag = fetch_sequence ? queue_tag : errlog_pending_tag_q;
+  assign table_read_tag = fetch_sequence ? release_queue_tag : errlog_pending_tag_q;
 
   regfile_32x46 u_tag_table (
     .clk           (clk),
@@ -134,28 +135,32 @@ module read_order
 
   // Outstanding tags and received beats
 
-  logic [31:0] outstanding;
-  logic [3:0]  beat_valid [32];
-  logic        fill_q;
-  logic        unexpected_q;
-  logic [4:0]  response_tag_q;
-  logic [1:0]  response_beat_q;
+  logic [31:0]   outstanding;
+  logic [3:0]    beat_valid [32];
+  logic          fill;
+  logic          unexpected;
+  logic [31:0]   response_tag_hit_q;
+  logic [4:0]    response_tag_q;
+  logic [1:0]    response_beat_q;
 
   // A command clears the beats of its tag before any of them is looked at,
-  // so the beat bits need no reset.
+  // so the beat bits need no reset. A response marks its beat whether or
+  // not the beat is valid already, so that the mark needs no look-up. Since
+  // a tag is reused only once it is free, a command never meets a response
+  // that marks its tag.
   logic [31:0] command_hit;
   logic [31:0] release_hit;
-  logic [31:0] fill_tag_hit;
-  logic [3:0]  fill_beat_hit;
+  logic [31:0] mark_tag_hit;
+  logic [3:0]  mark_beat_hit;
 
   always_comb begin
     for (int tag = 0; tag < 32; tag++) begin
       command_hit[tag]  = command && (bank_tag == 5'(tag));
       release_hit[tag]  = release_now && (release_tag_q == 5'(tag));
-      fill_tag_hit[tag] = (response_tag_q == 5'(tag));
+      mark_tag_hit[tag] = response_frame_q && response_tag_hit_q[tag] && outstanding[tag];
     end
     for (int beat = 0; beat < 4; beat++) begin
-      fill_beat_hit[beat] = fill_q && (response_beat_q == 2'(beat));
+      mark_beat_hit[beat] = (response_beat_q == 2'(beat));
     end
   end
 
@@ -169,54 +174,73 @@ module read_order
 
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < 32; tag++) begin
-      beat_valid[tag] <= ({4{fill_tag_hit[tag]}} & fill_beat_hit) |
+      beat_valid[tag] <= ({4{mark_tag_hit[tag]}} & mark_beat_hit) |
                          (beat_valid[tag] & {4{!command_hit[tag]}});
     end
   end
 
-  // Response check
+  // Response check, one cycle after the rxq_ register, with the tag held
+  // one-hot for the look-up. The beat is written into the response buffer
+  // in the cycle that marks it valid.
 
-  logic [4:0] response_tag;
-  logic [1:0] response_beat;
-  logic       response_frame;
-  logic       beat_seen;
-  logic       fill;
+  logic          response_frame;
+  logic          response_frame_q;
+  logic          response_clock;
+  logic [127:32] response_data_q;
+  logic [3:0]    tag_beats;
+  logic          tag_outstanding;
 
-  assign response_tag   = rxq_data_q[TAG_MSB:TAG_LSB];
-  assign response_beat  = rxq_data_q[BEAT_MSB:BEAT_LSB];
   assign response_frame = rxq_valid_q && !rxq_duplicate_q &&
                           (rxq_data_q[OPCODE_MSB:OPCODE_LSB] == OP_READ_DATA);
 
-  // The beat of the previous response is marked one cycle late, so compare
-  // against it directly.
-  assign beat_seen = beat_valid[response_tag][response_beat] ||
-                     (fill_q && response_tag_q == response_tag && response_beat_q == response_beat);
-  assign fill      = response_frame && outstanding[response_tag] && !beat_seen;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_q       <= 1'b0;
-      unexpected_q <= 1'b0;
+      response_frame_q <= 1'b0;
     end else begin
-      fill_q       <= fill;
-      unexpected_q <= response_frame && !fill;
+      response_frame_q <= response_frame;
     end
   end
 
-  always_ff @(posedge clk) begin
-    response_tag_q  <= response_tag;
-    response_beat_q <= response_beat;
+  clock_gate u_clock_gate_response (
+    .clk       (clk),
+    .enable    (response_frame),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data_q <= rxq_data_q;
+    response_tag_q  <= rxq_data_q[TAG_MSB:TAG_LSB];
+    response_beat_q <= rxq_data_q[BEAT_MSB:BEAT_LSB];
+    for (int tag = 0; tag < 32; tag++) begin
+      response_tag_hit_q[tag] <= (rxq_data_q[TAG_MSB:TAG_LSB] == 5'(tag));
+    end
   end
 
-  // Queue reads for the prefetch, or else for the release
+  // Look up the tag's state
+  always_comb begin
+    tag_beats       = 4'b0000;
+    tag_outstanding = 1'b0;
+    for (int tag = 0; tag < 32; tag++) begin
+      tag_beats       = tag_beats | (beat_valid[tag] & {4{response_tag_hit_q[tag]}});
+      tag_outstanding = tag_outstanding | (outstanding[tag] & response_tag_hit_q[tag]);
+    end
+  end
+
+  assign fill       = response_frame_q && tag_outstanding && !tag_beats[response_beat_q];
+  assign unexpected = response_frame_q && !fill;
+
+  // Queue reads for the prefetch, or else for the release. Each place has
+  // its own read, so that the late fetch decision only enables.
 
   logic fetch_tag;
   logic fetch_wanted;
   logic release_wanted;
 
-  assign fetch_tag      = fetch_wanted;
-  assign fetch_sequence = release_wanted && !fetch_wanted;
-  assign queue_tag      = order_tag[fetch_wanted ? fetch_place[4:0] : release_place[4:0]];
+  assign fetch_tag         = fetch_wanted;
+  assign fetch_sequence    = release_wanted && !fetch_wanted;
+  assign fetch_queue_tag   = order_tag[fetch_place[4:0]];
+  assign release_queue_tag = order_tag[release_place[4:0]];
 
   // Delivery positions count beats from slot 0 beat 0 to slot 1 beat 3
 
@@ -289,12 +313,12 @@ module read_order
 
   always_ff @(posedge clk) begin
     if (fetch_tag && fill_position == 2'd0) begin
-      slot_tag[0] <= queue_tag;
+      slot_tag[0] <= fetch_queue_tag;
     end else if (slot_done) begin
       slot_tag[0] <= slot_tag[1];
     end
     if (fetch_tag && fill_position == 2'd1) begin
-      slot_tag[1] <= queue_tag;
+      slot_tag[1] <= fetch_queue_tag;
     end
   end
 
@@ -302,16 +326,22 @@ module read_order
   // at most two beats ahead, so slot 1 keeps beats 0 and 1. A slot that is
   // filled or moved up shows no beats for one cycle, which costs nothing in
   // steady flow since slot 1 is needed only from slot 0 beat 2 on.
+  // Look up both slots ahead of slot_done, which comes late.
+  logic [3:0] slot_beats [2];
+
+  assign slot_beats[0] = beat_valid[slot_tag[0]];
+  assign slot_beats[1] = beat_valid[slot_tag[1]];
+
   always_ff @(posedge clk) begin
     if (fetch_tag && fill_position == 2'd0) begin
       slot_beats_q <= 4'b0000;
     end else begin
-      slot_beats_q <= beat_valid[slot_done ? slot_tag[1] : slot_tag[0]];
+      slot_beats_q <= slot_done ? slot_beats[1] : slot_beats[0];
     end
     if (slot_done || (fetch_tag && fill_position == 2'd1)) begin
       next_slot_beats_q <= 2'b00;
     end else begin
-      next_slot_beats_q <= beat_valid[slot_tag[1]][1:0];
+      next_slot_beats_q <= slot_beats[1][1:0];
     end
   end
 
@@ -329,8 +359,8 @@ module read_order
     .read_address  ({issue_tag, issue_position[1:0]}),
     .read_data     (buffer_read_low),
     .write_enable  (fill),
-    .write_address ({response_tag, response_beat}),
-    .write_data    ({rxq_data_q[63:32], 32'h0000_0000})
+    .write_address ({response_tag_q, response_beat_q}),
+    .write_data    ({response_data_q[63:32], 32'h0000_0000})
   );
 
   regfile_128x64 u_response_high (
@@ -339,8 +369,8 @@ module read_order
     .read_address  ({issue_tag, issue_position[1:0]}),
     .read_data     (buffer_read_high),
     .write_enable  (fill),
-    .write_address ({response_tag, response_beat}),
-    .write_data    (rxq_data_q[127:64])
+    .write_address ({response_tag_q, response_beat_q}),
+    .write_data    (response_data_q[127:64])
   );
 
   assign response_data = {buffer_read_high, buffer_read_low[63:32]};
@@ -391,7 +421,7 @@ module read_order
 
   always_ff @(posedge clk) begin
     if (fetch_sequence) begin
-      release_tag_q <= queue_tag;
+      release_tag_q <= release_queue_tag;
     end
     if (sequence_pending_q) begin
       release_sequence_q <= table_row[45:38];
@@ -445,14 +475,14 @@ module read_order
       errlog_reading_q <= 1'b0;
       errlog_valid_q   <= 1'b0;
     end else begin
-      errlog_pending_q <= unexpected_q || (errlog_pending_q && !errlog_read);
+      errlog_pending_q <= unexpected || (errlog_pending_q && !errlog_read);
       errlog_reading_q <= errlog_read;
       errlog_valid_q   <= errlog_reading_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unexpected_q) begin
+    if (unexpected) begin
       errlog_pending_tag_q  <= response_tag_q;
       errlog_pending_beat_q <= response_beat_q;
     end

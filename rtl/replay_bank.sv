@@ -87,8 +87,11 @@ module replay_bank
   logic [7:0] next_sequence;
   logic [7:0] last_sequence;
 
-  assign replay_start  = replay_valid_q & link_up_q;
-  assign read_issue    = link_up_q & replay_ready_q & (replay_start | replay_active);
+  // The read decision ignores link_up_q, whose fanout is too slow for the
+  // sequence select. A read issued in the cycle that the link falls is not
+  // sent, and the replay stops one cycle later.
+  assign replay_start  = replay_valid_q;
+  assign read_issue    = replay_ready_q & (replay_start | replay_active);
   assign read_sequence = replay_start ? replay_first_q : next_sequence;
   assign read_last     = replay_start ? replay_last_q : last_sequence;
 
@@ -122,7 +125,8 @@ module replay_bank
   logic [127:32] buffer_data [4];
   logic [7:0]   buffer_sequence [4];
   logic [3:0]   entry_full;
-  logic [3:0]   entry_match;
+  logic [3:0]   start_match;
+  logic [3:0]   next_match;
 
   assign buffer_push = bank_valid_q;
 
@@ -145,19 +149,23 @@ module replay_bank
 
     assign buffer_data[entry]     = data_q;
     assign buffer_sequence[entry] = sequence_q;
-    assign entry_match[entry]     = entry_full[entry] && (sequence_q == read_sequence);
+    assign start_match[entry]     = entry_full[entry] && (sequence_q == replay_first_q);
+    assign next_match[entry]      = entry_full[entry] && (sequence_q == next_sequence);
   end
 
   // Buffer search. Nothing leaves the buffer in a read cycle, so the
   // entries that the read meets when the bank returns data are the present
   // ones and the frame now in the bank register. Compare them in the read
-  // cycle and keep a one-hot pick of the newest match.
+  // cycle against both candidate sequences, so that the sequence select
+  // only picks a result, and keep a one-hot pick of the newest match.
 
   logic          search_valid;
   logic [7:0]   search_sequence;
-  logic         incoming_match;
-  logic         any_match;
-  logic [1:0]   newest_entry;
+  logic         start_incoming;
+  logic [3:0]   start_pick;
+  logic [3:0]   next_pick;
+  logic [3:0]   search_pick;
+  logic         search_hit;
   logic [1:0]   next_head;
   logic [3:0]   entry_pick_q;
   logic         buffer_hit_q;
@@ -176,31 +184,43 @@ module replay_bank
     search_sequence <= read_sequence;
   end
 
-  // Newest match: the matching entry that sits furthest from the head
-  always_comb begin
-    newest_entry = buffer_head;
+  // Newest match: the frame in the bank register, or else the matching
+  // entry that sits furthest from the head
+  function automatic logic [3:0] newest_pick(input logic [3:0] match, input logic incoming,
+                                             input logic [1:0] head, input logic [1:0] tail);
+    logic [3:0] pick;
+    pick = 4'b0000;
     for (int age = 0; age < 4; age++) begin
-      if (entry_match[2'(buffer_head + 2'(age))]) begin
-        newest_entry = 2'(buffer_head + 2'(age));
+      if (match[2'(head + 2'(age))]) begin
+        pick = 4'b0001 << 2'(head + 2'(age));
       end
     end
-  end
+    if (incoming) begin
+      pick = 4'b0001 << tail;
+    end
+    return pick;
+  endfunction
 
-  assign incoming_match = bank_valid_q && (bank_sequence_q == read_sequence);
-  assign any_match      = incoming_match || (entry_match != 4'b0000);
+  // Only the first read can meet its frame in the bank register, since no
+  // frame is numbered from the arm on.
+  assign start_incoming = bank_valid_q && (bank_sequence_q == replay_first_q);
+  assign start_pick     = newest_pick(start_match, start_incoming, buffer_head, buffer_tail);
+  assign next_pick      = newest_pick(next_match, 1'b0, buffer_head, buffer_tail);
+  assign search_pick    = replay_start ? start_pick : next_pick;
+  assign search_hit     = replay_start ? (start_incoming || start_match != 4'b0000) :
+                                         (next_match != 4'b0000);
   assign next_head      = buffer_head + {1'b0, port_write};
 
   // Pick the match for a search, or else the head for the next write
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
       if (read_issue) begin
-        entry_pick_q[entry] <= incoming_match ? (buffer_tail == 2'(entry)) :
-                                                entry_match[entry] && (newest_entry == 2'(entry));
+        entry_pick_q[entry] <= search_pick[entry];
       end else begin
         entry_pick_q[entry] <= (next_head == 2'(entry));
       end
     end
-    buffer_hit_q <= read_issue && any_match;
+    buffer_hit_q <= read_issue && search_hit;
   end
 
   // The entry multiplexer serves the search or else the bank write, so a

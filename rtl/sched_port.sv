@@ -130,17 +130,25 @@ module sched_port
 
   // Offer ready only if a frame that arrives now and one that arrives next
   // cycle both fit into the two registers. Ready follows the next link
-  // value so that it falls together with sched_link_up.
-  logic [1:0] frames_known;
-
-  assign frames_known = {1'b0, move_to_skid | (skid_live_q & !take_skid)} +
-                        {1'b0, capture_held};
+  // value so that it falls together with sched_link_up. It is worked out
+  // for a taken and for a kept frame, so that frame_take, which comes late
+  // from the replay bank, only selects.
+  function automatic logic ready_after(input logic taken);
+    logic       kept_capture;
+    logic       kept_skid;
+    logic [1:0] frames_known;
+    kept_capture = capture_live && !(taken && !skid_live_q);
+    kept_skid    = skid_live_q && !taken;
+    frames_known = {1'b0, (tx_ready_q && kept_capture) || kept_skid} +
+                   {1'b0, !tx_ready_q && kept_capture};
+    return link_up && ({1'b0, frames_known} + {2'd0, tx_ready_q} <= 3'd1);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_ready_q <= 1'b0;
     end else begin
-      tx_ready_q <= link_up && ({1'b0, frames_known} + {2'd0, tx_ready_q} <= 3'd1);
+      tx_ready_q <= frame_take ? ready_after(1'b1) : ready_after(1'b0);
     end
   end
 
@@ -183,7 +191,7 @@ module sched_port
 
   // Every register behind the reset gating is still low in the first cycle
   // after the release, so the gates need the released reset only one cycle
-  // later. This supports a two-cycle path from the reset synchronizer to the
+  // later. This supports a two-cycle path from the column's reset synchronizer to the
   // sched_* valid, ready and link outputs.
   logic reset_q;
 
