@@ -7,12 +7,14 @@ BUILD := build
 SIGNOFF := signoff
 LEVELS := llr_channel llr_top
 
-.PHONY: all bench ci ci-function ci-early clean
+.PHONY: all bench ci ci-function ci-early handoff signoff signoff-llr_channel signoff-llr_top own-checks clean
 
-all: place
+all: flow
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/sim_checks.mk
+-include scripts/layout_checks.mk
 
 # Lock, design and testbench at both levels
 bench:
@@ -22,7 +24,7 @@ bench:
 
 # Function checks of one level for CI, with mutants
 ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.ci
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.ci
 
 # Constraints and taps of each level before routing
 ci-early: ci-flow
@@ -32,3 +34,37 @@ ci-early: ci-flow
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+HANDOFF := $(BUILD)/handoff
+handoff: flow
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# Every level from its RTL to GDS, the sign-off command at both levels, then the project's own checks
+# Run it as 'make -k signoff', so that one failure leaves the other checks running.
+# The partition's run stays in its default folder, where the top's check of its levels finds it.
+signoff: signoff-llr_channel signoff-llr_top own-checks
+
+signoff-llr_channel: handoff
+	$(SIGNOFF) run signoff/llr_channel.toml
+
+signoff-llr_top: handoff signoff-llr_channel
+	$(SIGNOFF) run signoff/llr_top.toml
+
+# The project's own checks on the final netlists and layouts
+own-checks: own-scan-llr_channel own-scan-llr_top own-reset-llr_channel own-reset-llr_top check-turnaround
+	$(MAKE) --no-print-directory -j3 layout-checks
+
+own-scan-%: flow
+	$(MAKE) --no-print-directory check-scan-shift BLOCK=$*
+
+own-reset-%:
+	$(MAKE) --no-print-directory check-reset-x BLOCK=$*

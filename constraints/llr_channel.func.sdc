@@ -27,10 +27,18 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 150.0 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks ring_clk]
 
-# Every clock mux passes its functional clock and every scan flop its D input in this mode.
-set_case_analysis 0 [get_ports scan_mode]
-# Shift is off in the functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan controls
+# The timing view serves both modes of the top, so it leaves them free and times every path of either.
+if {![info exists ::timing_view] || !$::timing_view} {
+  # Every clock mux passes its functional clock and every scan flop its D input in this mode.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+# The flow's own sessions set ::scan_en_free, so that repair buffers the enable and mends hold along the
+# chains in the same pass. Every other reader holds it as the mode has it.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  # Shift is off in the functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -39,9 +47,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The timing views are written without a clock driver, which would otherwise be counted into every arc.
+# The timing view is written without drivers, which would otherwise be counted into every arc.
 if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk_* tx_clk ring_clk}]
 }
 set_load 5.0 [all_outputs]

@@ -21,7 +21,10 @@ FUNC_SDC := constraints/$(BLOCK).func.sdc
 
 # Hardened partition views read by the top
 ifneq ($(PARTITION),)
-PARTITION_DIR := build/$(PARTITION)/views
+# PARTITION_VIEW_SOURCE names an earlier stage of the partition, so that the top can start before the
+# partition is routed; its views then come from that stage with estimated wires.
+PARTITION_VIEW_SOURCE ?= final
+PARTITION_DIR := build/$(PARTITION)/$(if $(filter final,$(PARTITION_VIEW_SOURCE)),views,views_$(PARTITION_VIEW_SOURCE))
 PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef \
   $(PARTITION_DIR)/$(PARTITION)_slow.lib $(PARTITION_DIR)/$(PARTITION)_typical.lib $(PARTITION_DIR)/$(PARTITION)_fast.lib
 export BLOCK_VIEWS = lef=$(PARTITION_DIR)/$(PARTITION).lef \
@@ -42,7 +45,7 @@ define run
 	@echo "[$(BLOCK)] $(1) done"
 endef
 
-.PHONY: synth floorplan pdn place_global place_detail place views check check-floorplan FORCE
+.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco final views views-early check check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -51,7 +54,13 @@ pdn: $(B)/3_pdn.odb
 place_global: $(B)/4_place_global.odb
 place_detail: $(B)/5_place_detail.odb
 place: place_detail
+cts: $(B)/6_cts.odb
+route_global: $(B)/7_route_global.odb
+route_detail: $(B)/8_route_detail.odb
+route_eco: $(B)/9_route_eco.odb
+final: $(B)/final.gds
 views: $(B)/views/$(BLOCK).lef
+views-early: $(B)/views_$(VIEW_SOURCE)/$(BLOCK).lef
 
 # Synthesis
 # Each stage depends on a hash of its inputs' content, so a touched but unchanged file redoes nothing.
@@ -87,14 +96,58 @@ $(B)/5_place_detail.odb: $(B)/5_place_detail.inputs
 	$(call run,5_place_detail,$(OPENROAD) flow/place_detail.tcl)
 	@cat $(B)/reports/placed_timing.summary.txt
 
-# Abstract and timing views, one session per corner
-export ABSTRACT_SOURCE ?= 5_place_detail
-$(B)/views.inputs: $(B)/$(ABSTRACT_SOURCE).odb FORCE
-	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(B)/$(ABSTRACT_SOURCE).odb
+# Clock trees, repair and legalization
+$(B)/6_cts.inputs: $(B)/5_place_detail.odb FORCE
+	@flow/input_hash $@ $(call settings,CTS) flow/cts.tcl flow/cts_repair.tcl flow/report_timing.tcl $(SESSION) $(FUNC_SDC) $(B)/5_place_detail.odb $(PARTITION_VIEWS)
+$(B)/6_cts.odb: $(B)/6_cts.inputs
+	$(call run,6_1_tree,$(OPENROAD) flow/cts.tcl)
+	$(call run,6_2_repair,$(OPENROAD) flow/cts_repair.tcl)
+	@cat $(B)/reports/cts_timing.summary.txt
+
+# Global routing and repair on its parasitics
+$(B)/7_route_global.inputs: $(B)/6_cts.odb FORCE
+	@flow/input_hash $@ $(call settings,ROUTE_GLOBAL) flow/route_global.tcl flow/report_timing.tcl $(SESSION) $(FUNC_SDC) $(B)/6_cts.odb $(PARTITION_VIEWS)
+$(B)/7_route_global.odb: $(B)/7_route_global.inputs
+	$(call run,7_route_global,$(OPENROAD) flow/route_global.tcl)
+	@cat $(B)/reports/groute_timing.summary.txt
+
+# Detailed routing and fill
+$(B)/8_route_detail.inputs: $(B)/7_route_global.odb FORCE
+	@flow/input_hash $@ $(call settings,ROUTE_DETAIL) flow/route_detail.tcl $(SESSION) $(B)/7_route_global.odb
+$(B)/8_route_detail.odb: $(B)/8_route_detail.inputs
+	$(call run,8_route_detail,$(OPENROAD) flow/route_detail.tcl)
+
+# Timing ECO on the extracted routing
+$(B)/9_route_eco.inputs: $(B)/8_route_detail.odb FORCE
+	@flow/input_hash $@ $(call settings,ROUTE_ECO) flow/route_eco.tcl $(SESSION) $(FUNC_SDC) $(B)/8_route_detail.odb $(PARTITION_VIEWS)
+$(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
+	$(call run,9_route_eco,$(OPENROAD) flow/route_eco.tcl)
+
+# Extraction, netlist, DEF and GDS
+$(B)/final.inputs: $(B)/9_route_eco.odb FORCE
+	@flow/input_hash $@ flow/final.tcl flow/report_timing.tcl flow/stream_gds.sh $(SESSION) $(FUNC_SDC) $(B)/9_route_eco.odb $(PARTITION_VIEWS) $(PARTITION_GDS)
+$(B)/final.odb: $(B)/final.inputs
+	$(call run,9_final,$(OPENROAD) flow/final.tcl)
+	@cat $(B)/reports/final_timing.summary.txt
+$(B)/final.gds: $(B)/final.odb
+	$(call run,9_stream,flow/stream_gds.sh)
+
+# Abstract and timing views of the routed block, one session per corner
+VIEW_SDC := constraints/$(BLOCK).view.sdc
+$(B)/views.inputs: $(B)/final.odb FORCE
+	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(VIEW_SDC) $(B)/final.odb $(B)/final.spef
 $(B)/views/$(BLOCK).lef: $(B)/views.inputs
 	$(call run,views_slow,CORNER=SS $(OPENROAD) flow/abstract.tcl)
 	$(call run,views_typical,CORNER=TT $(OPENROAD) flow/abstract.tcl)
 	$(call run,views_fast,CORNER=FF $(OPENROAD) flow/abstract.tcl)
+
+# Views of an earlier stage, VIEW_SOURCE, for a top that starts early
+$(B)/views_$(VIEW_SOURCE).inputs: $(B)/$(VIEW_SOURCE).odb FORCE
+	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(VIEW_SDC) $(B)/$(VIEW_SOURCE).odb
+$(B)/views_$(VIEW_SOURCE)/$(BLOCK).lef: $(B)/views_$(VIEW_SOURCE).inputs
+	$(call run,views_$(VIEW_SOURCE)_slow,CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_typical,CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_fast,CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
 
 # Design checks on a stage database, in both modes
 CHECK_STAGE ?= 4_place_global

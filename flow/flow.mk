@@ -10,11 +10,11 @@ place: flow
 flow: flow-llr_top
 
 flow-llr_channel:
-	$(FLOW_BLOCK) BLOCK=llr_channel place views
+	$(FLOW_BLOCK) BLOCK=llr_channel final views
 
-# The top places the partition's abstract, so the partition comes first
+# The top places the routed partition's abstract, so the partition comes first
 flow-llr_top: flow-llr_channel
-	$(FLOW_BLOCK) BLOCK=llr_top place
+	$(FLOW_BLOCK) BLOCK=llr_top final views
 
 # CI: the partition through global placement, its design checks, and the floorplan check
 ci-flow:

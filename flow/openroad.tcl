@@ -54,7 +54,8 @@ proc save_stage {odb} {
 # Constraints of a mode, failing on any warning such as a name that matches nothing
 proc read_constraints {mode} {
   set sdc $::env(SDC_DIR)/$::env(DESIGN).$mode.sdc
-  set ::scan_en_free [expr {$mode eq "shift"}]
+  # Leave scan_en free, so that repair buffers it and times both inputs of every scan flop
+  set ::scan_en_free 1
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]
@@ -93,35 +94,61 @@ proc instance_names {} {
   return $names
 }
 
-# Put each cell made since 'known' into the fenced region that all its neighbours share
+# Put each cell made since 'known' into the fenced region that all its placed neighbours share
 # Repair and placement buffers join no region, and would otherwise be legalized outside the fence they serve.
+# New cells that feed each other, such as the levels of a clock tree, join in rounds from the leaves up.
 proc join_regions {known} {
   set block [ord::get_db_block]
   set joined 0
+  set pending {}
   foreach inst [$block getInsts] {
-    if {[dict exists $known [$inst getName]] || [$inst getRegion] ne "NULL"} continue
-    set regions {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        set region [$neighbour getRegion]
-        lappend regions [expr {$region eq "NULL" ? "" : [$region getName]}]
-      }
-    }
-    set regions [lsort -unique $regions]
-    if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
-      set region [$block findRegion [lindex $regions 0]]
-      $region addInst $inst
-      foreach group [$region getGroups] {
-        $group addInst $inst
-      }
-      incr joined
+    if {![dict exists $known [$inst getName]] && [$inst getRegion] eq "NULL"} {
+      lappend pending $inst
     }
   }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set waiting {}
+    foreach inst $pending {
+      set regions [neighbour_regions $inst $known]
+      if {[llength $regions] == 1 && [lindex $regions 0] ni {"" "?"}} {
+        set region [$block findRegion [lindex $regions 0]]
+        $region addInst $inst
+        foreach group [$region getGroups] {
+          $group addInst $inst
+        }
+        incr joined
+        set changed 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    set pending $waiting
+  }
   puts "Moved $joined new cells into their fenced regions"
+}
+
+# Regions of a cell's signal and clock neighbours; a new cell that has no region yet counts as undecided
+proc neighbour_regions {inst known} {
+  set regions {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      set region [$neighbour getRegion]
+      if {$region ne "NULL"} {
+        lappend regions [$region getName]
+      } elseif {![dict exists $known [$neighbour getName]]} {
+        continue
+      } else {
+        lappend regions ""
+      }
+    }
+  }
+  return [lsort -unique $regions]
 }
 
 # Members of a region, found from the instances
@@ -198,7 +225,7 @@ proc legalize_part {movable boxes} {
     $inst setPlacementStatus PLACED
   }
   set blockages [lmap box $boxes {odb::dbBlockage_create $block {*}$box}]
-  detailed_placement
+  detailed_placement -max_displacement {60 60}
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
@@ -304,4 +331,78 @@ proc restore_regions {stash} {
       }
     }
   }
+}
+
+# Disconnect the clock pins of the SRAM macros, returning {iterm net} pairs
+# Hardened partitions stay on the tree, since their views give the tree's insertion delay inside them.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fake* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match -nocase clk [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend detached [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  puts "Detached [llength $detached] macro clock pins"
+  return $detached
+}
+
+# Hang each detached macro clock pin on the nearest leaf net of the tree that its old net fed
+# A leaf net is driven by a clock buffer and loads register clock pins, so the macro sees about the
+# registers' insertion delay.
+proc attach_macro_clocks {detached} {
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance Inf
+    foreach leaf [tree_leaf_nets $root] {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $root
+    }
+    $iterm connect $best
+    puts "Clocked [plain_name [$iterm getInst]] from [$best getName], [format %.1f [micron $best_distance]] um away"
+  }
+}
+
+# Nets below a clock net, through buffers and inverters, that drive sequential cells
+proc tree_leaf_nets {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set loads_register 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+          set loads_register 1
+        } elseif {[regexp {^(BUF|INV|CKINV)x} [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {$loads_register && $net ne $root} {
+        lappend leaves $net
+      }
+    }
+    set frontier $next
+  }
+  return $leaves
 }

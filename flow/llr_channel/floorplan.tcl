@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the transmit FIFO's read side: its tx_clk flops and the logic that feeds only them
+# Find the transmit FIFO's read side: its tx_clk flops and the last levels of logic that feed only them
+# The slot read multiplexer stays outside: its 1,024 inputs could not all enter a region beside the lanes.
 set tx_read_insts {}
 foreach cell [all_registers -cells -clock tx_clk] {
   set inst [sta::sta_to_db_inst $cell]
@@ -39,7 +40,9 @@ foreach cell [all_registers -cells -clock tx_clk] {
   }
 }
 set frontier $tx_read_insts
-while {[llength $frontier]} {
+set depth 0
+while {[llength $frontier] && $depth < $::env(TX_READ_DEPTH)} {
+  incr depth
   set next {}
   foreach inst $frontier {
     foreach iterm [$inst getITerms] {
@@ -97,8 +100,10 @@ set lane_width [snap [expr {($core_width - $tx_width) / 8.0 - $gap}] $site_width
 set row_depth [expr {ceil($lane_budget / $lane_width / $row_height) * $row_height}]
 set tx_left [expr {$margin + 8 * ($lane_width + $gap)}]
 set tx_width [expr {$margin + $core_width - $tx_left}]
-set tx_depth [expr {ceil($tx_budget / $tx_width / $row_height) * $row_height}]
-if {$row_depth > 0.7 * $core_height || $tx_depth > $row_depth} {
+# The transmit region takes the lane row's full depth, so that no pocket is left beside lane 7 for the
+# read multiplexer, whose inputs would crowd into it.
+set tx_depth $row_depth
+if {$row_depth > 0.7 * $core_height || $tx_budget > $tx_width * $tx_depth} {
   error "the lane row takes [format %.1f $row_depth] um and the transmit region [format %.1f $tx_depth] um of a [format %.1f $core_height] um core"
 }
 puts [format "Lane fences %.3f x %.3f um, transmit read region %.3f x %.3f um" \

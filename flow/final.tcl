@@ -1,0 +1,31 @@
+# Extraction, timing and the final views of the layout
+
+source [file dirname [info script]]/openroad.tcl
+
+open_stage $::env(BUILD_DIR)/9_route_eco.odb
+set ::clock_tree_built 1
+read_constraints func
+source $rc_script
+set_propagated_clock [all_clocks]
+set block_dir $::env(BUILD_DIR)
+set report_dir $block_dir/reports
+
+# Write the netlist without physical cells, the DEF for streaming and the database
+# Extraction drops the router's patches, so the layout is written first.
+write_verilog -remove_cells $physical_only_cells $block_dir/final.v
+write_def $block_dir/final.def
+save_stage $block_dir/final.odb
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $block_dir/final.spef
+
+# Report the routed timing at the slow corner
+set ::env(TIMING_REPORT) final_timing
+source $flow_dir/report_timing.tcl
+report_clock_skew -digits 1 > $report_dir/final_skew.txt
+report_clock_skew -hold -digits 1 >> $report_dir/final_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_design_area > $report_dir/final_area.txt
+

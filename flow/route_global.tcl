@@ -1,0 +1,51 @@
+# Global routing and repair
+
+source [file dirname [info script]]/openroad.tcl
+
+open_stage $::env(BUILD_DIR)/6_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+source $rc_script
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+
+# Route with room left on the crowded lower layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach pair $::env(LAYER_ADJUSTMENTS) {
+  lassign [split $pair =] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set report_dir $::env(BUILD_DIR)/reports
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Repair on the routed parasitics
+set before [instance_names]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+join_regions $before
+global_connect
+legalize
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Fill the rows ahead of the detailed route, decoupling capacitance first
+# Each gap takes the implant of its neighbours, so every flavour's fill is offered.
+set fill {}
+foreach tag $vt_tags {
+  lappend fill {*}[string map [list _R _$tag] $filler_cells]
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+# Report on the routed parasitics
+estimate_parasitics -global_routing
+set ::env(TIMING_REPORT) groute_timing
+source $flow_dir/report_timing.tcl
+report_clock_skew -digits 1 > $report_dir/groute_skew.txt
+
+save_stage $::env(BUILD_DIR)/7_route_global.odb

@@ -1,0 +1,89 @@
+# Flat timing of one mode and corner
+
+source [file dirname [info script]]/flat_timing_read.tcl
+set part_file $::env(PART_FILE)
+file delete $part_file
+set rows {}
+
+proc clock_name {path_end} {
+  set clock [$path_end target_clk]
+  if {$clock eq "NULL"} {
+    return unclocked
+  }
+  return [get_name $clock]
+}
+
+# Collect the worst slack and the failing endpoints of each capture clock
+# Recovery checks and bounded crossings share path groups across clocks, so every endpoint's own worst
+# path is taken rather than each group's.
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set failing_pins {}
+foreach {check delay} {setup max hold min} {
+  puts "Timing $check at the $corner corner"
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+    incr ends
+    set clock [clock_name $path_end]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![info exists worst($check,$clock)] || $slack < $worst($check,$clock)} {
+      set worst($check,$clock) $slack
+    }
+    if {$slack < 0.0} {
+      dict set failing_pins $check $clock [$path_end pin] 1
+    }
+    if {$clock ni $clock_names} {
+      lappend clock_names $clock
+    }
+  }
+  puts "Timed $ends $check path ends"
+}
+foreach clock $clock_names {
+  set fields [list slack $mode $corner $clock]
+  foreach check {setup hold} {
+    lappend fields [expr {[info exists worst($check,$clock)] ? [format %.1f $worst($check,$clock)] : "none"}]
+  }
+  foreach check {setup hold} {
+    lappend fields [expr {[dict exists $failing_pins $check $clock] ? [dict size [dict get $failing_pins $check $clock]] : 0}]
+  }
+  lappend rows $fields
+}
+
+# Measure the functional clock trees, from the clock pin to every register and macro clock pin
+# OpenSTA keeps no arrival at a hierarchical pin. A lane clock is therefore measured from its pin on the
+# top, which adds the top's short wire to the partition pin to its insertion delay. Skew compares late
+# arrivals only, so the derates of on-chip variation do not widen it.
+if {$mode eq "func"} {
+  puts "Measuring the clock trees at the $corner corner"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[regexp {^(core_clk|tx_clk_\d+)$} $name]} {
+      lassign {100.0 600.0} skew_limit insertion_limit
+    } elseif {[regexp {^rx_clk_\d+$} $name]} {
+      lassign {80.0 350.0} skew_limit insertion_limit
+    } else {
+      continue
+    }
+    set source [get_property [get_property $clock sources] arrival_max_rise]
+    set latencies {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        error "[get_full_name $pin] has no arrival of $name"
+      }
+      lappend latencies [expr {$arrival - $source}]
+    }
+    if {![llength $latencies]} {
+      error "$name reaches no register"
+    }
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    lappend rows [list tree $mode $corner $name [llength $latencies] [format %.1f [expr {$latest - $earliest}]] \
+      [format %.1f $latest] $skew_limit $insertion_limit]
+  }
+}
+
+# Write this session's part of the summary
+set stream [open $part_file w]
+puts $stream [join $rows "\n"]
+close $stream
+puts "Wrote [llength $rows] lines to $part_file"
