@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF := signoff
 LEVELS := llr_channel llr_top
 
-.PHONY: all bench ci ci-function ci-early handoff signoff signoff-llr_channel signoff-llr_top own-checks clean
+.PHONY: all bench ci ci-function ci-early handoff signoff signoff-llr_channel signoff-llr_top own-checks power-sources clean
 
 all: flow
 
@@ -68,3 +68,10 @@ own-scan-%: flow
 
 own-reset-%:
 	$(MAKE) --no-print-directory check-reset-x BLOCK=$*
+
+# Supply feed points of the top for the drop analysis, where the chip's M8 straps cross the M7 straps
+# The output is committed, since the sign-off configuration includes it.
+power-sources: $(BUILD)/llr_top/final.odb
+	ODB=$< FEED_PITCH=20 OUTPUT=signoff/llr_top.sources.toml BUILD_DIR=$(BUILD)/llr_top DESIGN=llr_top \
+	  SDC_DIR=constraints FLOW_THREADS=1 BLOCK_VIEWS="lef=$(BUILD)/llr_channel/views/llr_channel.lef" \
+	  openroad -exit -no_init scripts/power_sources.tcl

@@ -72,3 +72,37 @@ spaced vertical stripes, to the chip fabric. Feed the block's M7 straps from
 your M8 straps at their crossings, about every 20 um. The block's share of
 the static IR drop is 1.5% of the supply at the top level and 1.5% inside
 each partition.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from the RTL and collects their views in
+``build/handoff/llr_channel`` and ``build/handoff/llr_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``NAME.gds``, with the partitions' layout inside the top's
+   * - abstract
+     - ``NAME.lef``, every layer that the block uses blocked over its area
+   * - timing
+     - ``NAME_slow.lib``, ``NAME_typical.lib`` and ``NAME_fast.lib``
+   * - netlist
+     - ``NAME.v``, without fill, decap and tap cells
+   * - parasitics
+     - ``NAME.spef``, from the routed wires (the kit has one RC set)
+   * - constraints
+     - ``NAME.func.sdc`` and ``NAME.shift.sdc``
+
+The timing views hold the arcs of both modes: those of the functional
+clocks and those of ``scan_clk``, whose clock muxes never pass both. Time the
+block in the functional mode without ``scan_clk`` and in scan shift without
+the functional clocks. Each view is written from its own corner alone and
+without input drivers, so that it adds no driver of its own to your arcs.
+
+The constraints source ``sdc.tcl`` of the sign-off tool, which sets the port
+budgets against the mean clock arrival at the block's registers, so read them
+where that tool is installed.

@@ -119,9 +119,10 @@ $(B)/8_route_detail.odb: $(B)/8_route_detail.inputs
 
 # Timing ECO on the extracted routing
 $(B)/9_route_eco.inputs: $(B)/8_route_detail.odb FORCE
-	@flow/input_hash $@ $(call settings,ROUTE_ECO) flow/route_eco.tcl $(SESSION) $(FUNC_SDC) $(B)/8_route_detail.odb $(PARTITION_VIEWS)
+	@flow/input_hash $@ $(call settings,ROUTE_ECO) flow/route_eco.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(B)/8_route_detail.odb $(PARTITION_VIEWS)
 $(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
-	$(call run,9_route_eco,$(OPENROAD) flow/route_eco.tcl)
+	$(call run,9_1_extract,STAGE=8_route_detail $(OPENROAD) flow/extract.tcl)
+	$(call run,9_2_route_eco,$(OPENROAD) flow/route_eco.tcl)
 
 # Extraction, netlist, DEF and GDS
 $(B)/final.inputs: $(B)/9_route_eco.odb FORCE

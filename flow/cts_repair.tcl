@@ -22,7 +22,9 @@ foreach name [split [string trim [read [open $::env(BUILD_DIR)/6_1_tree.cells]]]
 }
 repair_design
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+if {$::env(REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+}
 
 # Put each new buffer that serves only one fenced region into that region
 join_regions $before

@@ -10,34 +10,95 @@ set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
 set report_dir $::env(BUILD_DIR)/reports
 
-# Time the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# Time the routed wires, extracted in a session of their own
+read_spef $::env(BUILD_DIR)/8_route_detail.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold, on the extracted parasitics
-# Only new and resized cells move: the others are held while the new ones are legalized.
-set before [instance_names]
-remove_fillers
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
-join_regions $before
-global_connect
-legalize
-global_route -end_incremental
-
-# Route the changed nets and fill again
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set fill {}
-foreach tag $vt_tags {
-  lappend fill {*}[string map [list _R _$tag] $filler_cells]
+if {$::env(REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
-filler_placement $fill
-global_connect
+join_regions $before
+
+# Find the new and resized cells
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "The repair added or resized $changed cells"
+
+# Legalize only those, so that no routed cell moves, then route the changed nets and fill again
+if {$changed} {
+  remove_fillers
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {20 20}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  # A pin that the router finds no access to (DRT-1231) is cleared by routing its net again from scratch
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      # Keep the routed database as it was when the ECO route leaves violations
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {[llength $counts] && [lindex $counts end] > 0} {
+        puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
+        file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
+        exit
+      }
+      break
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $message
+    }
+    set net [$iterm getNet]
+    puts "Routing [$net getName] again from scratch, for $pin_name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set fill {}
+  foreach tag $vt_tags {
+    lappend fill {*}[string map [list _R _$tag] $filler_cells]
+  }
+  filler_placement $fill
+  global_connect
+} else {
+  global_route -end_incremental
+}
 check_placement -verbose
 
 save_stage $::env(BUILD_DIR)/9_route_eco.odb

@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+if {$::env(REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+}
 join_regions $before
 global_connect
 legalize

@@ -161,3 +161,47 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["txq_data[0]", "txq_data[1]", "txq_data[2]", "txq_data[3]", "txq_data[4]", "txq_data[5]", "txq_data[6]", "txq_data[7]", "txq_data[8]", "txq_data[9]", "txq_data[10]", "txq_data[11]", "txq_data[12]", "txq_data[13]", "txq_data[14]", "txq_data[15]", "txq_data[24]", "txq_data[25]", "txq_data[26]", "txq_data[27]", "txq_data[28]", "txq_data[29]", "txq_data[30]", "txq_data[31]"]
+reason = "the top sends zero in the acknowledge and CRC fields, which the framer fills in (interface, section Ports of llr_channel)"
+
+[[allow]]
+what = "constant_output"
+names = ["bank_data[9]", "bank_data[14]"]
+reason = "bits 15:0 of a stored frame are zero or a training word, whose mark bytes 0xBC and 0xBD hold both bits at 0"
+
+# Clock domain crossings (specification, section Clocks and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.read_gray", "g_lane[*].u_lane.write_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+gated_by = ["lane_hold", "tx_hold", "rx_rst_n", "tx_rst_n"]
+reason = "Gray pointers of the elastic buffers and the transmit FIFO, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.overflow_level"]
+gated_by = ["lane_hold", "rx_rst_n"]
+reason = "the overflow level of each lane, held until the core side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_seen", "u_ring.request_toggle"]
+gated_by = ["u_ring.ring_reset_registered_n"]
+reason = "toggle handshake between the ring node and the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.g_slot[*].stored_word", "u_tx_fifo.g_slot[*].stored_data"]
+reason = "buffer and FIFO words, read only where the synchronized pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_address", "u_ring.request_write", "u_ring.request_data", "u_ring.response_data"]
+reason = "ring request and answer, held from the toggle until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "lane_hold", "tx_hold", "u_ring.ring_reset_registered_n"]
+reason = "asynchronous assertion, released through a reset synchronizer in each domain (specification, section Resets)"
