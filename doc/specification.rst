@@ -503,6 +503,27 @@ leave. A read request leaves when byte 3 passes the node's second stage, a
 write when byte 5 does. The answer is needed within one ring cycle, and the
 core side takes three core cycles. Otherwise it decrements the hop count, unless done is set.
 
+Clock trees
+-----------
+
+Each clock net gets a tree of its own, built by the flow's tree builder from
+LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), so that every clock domain
+is its own skew group. In the partition the lane clocks get a small tree in
+each lane fence below the lane's clock mux, and ``core_clk``, ``tx_clk`` and
+``ring_clk`` get one tree each below their muxes. A clock gate's output gets
+a subtree of its own, and the builder balances the gated branches against
+the ungated ones. The SRAMs' clock pins are taken off the tree while it is
+built and then joined to the nearest leaf net of the register tree, so that
+they see about the registers' insertion delay. ``scan_clk`` reaches every
+tree through the clock muxes.
+
+At the top, the plan is a ``core_clk`` fishbone: a spine along the
+partitions' north edges, with ribs into the columns, balanced against the
+insertion delay that the partitions' views give at their ``core_clk`` pins.
+The first full pass used the tree builder's own tree instead, which clocked
+the top's registers about 460 ps after the partitions' pins. The fishbone is
+the next work on the clock trees.
+
 Scan
 ----
 
@@ -805,3 +826,10 @@ only in words.
 * When either side sends the reset flag, the model renumbers both sides at
   once, because frames of the old numbering are all discarded while a side is
   out of the up state.
+
+Change control
+--------------
+
+The RTL is frozen from commit ``0e78572``. From then on, an RTL change names
+in its commit the report, review or failing test that calls for it.
+

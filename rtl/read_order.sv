@@ -142,6 +142,7 @@ module read_order
   logic [31:0]   response_tag_hit_q;
   logic [4:0]    response_tag_q;
   logic [1:0]    response_beat_q;
+  logic          response_frame_q;
 
   // A command clears the beats of its tag before any of them is looked at,
   // so the beat bits need no reset. A response marks its beat whether or
@@ -184,7 +185,6 @@ module read_order
   // in the cycle that marks it valid.
 
   logic          response_frame;
-  logic          response_frame_q;
   logic          response_clock;
   logic [127:32] response_data_q;
   logic [3:0]    tag_beats;
