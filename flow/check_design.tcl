@@ -21,7 +21,9 @@ proc result {name count {detail ""}} {
 puts $report "Design checks of $::env(DESIGN) at $stage, mode $mode"
 
 # Constraints: read_constraints stops on any warning, such as a name that matches nothing
-if {[catch {read_constraints $mode} message]} {
+# scan_en is held in the functional mode, as sign-off holds it. In shift it stays free, since OpenSTA passes
+# no clock edge through a clock gate whose SE is held at 1.
+if {[catch {read_constraints $mode [expr {$mode eq "shift"}]} message]} {
   result constraints 1 $message
 } else {
   result constraints 0

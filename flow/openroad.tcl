@@ -52,10 +52,11 @@ proc save_stage {odb} {
 }
 
 # Constraints of a mode, failing on any warning such as a name that matches nothing
-proc read_constraints {mode} {
+# By default scan_en is left free, so that repair buffers it and times both inputs of every scan flop.
+# The design checks hold it as the mode has it, as sign-off does.
+proc read_constraints {mode {scan_en_free 1}} {
   set sdc $::env(SDC_DIR)/$::env(DESIGN).$mode.sdc
-  # Leave scan_en free, so that repair buffers it and times both inputs of every scan flop
-  set ::scan_en_free 1
+  set ::scan_en_free $scan_en_free
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]

@@ -66,3 +66,9 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+# Clock domain crossings of the top's own logic (specification, section Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous assertion, released through the top's reset synchronizer and each column's behind it"
