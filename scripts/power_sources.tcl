@@ -18,7 +18,7 @@ foreach net_name {VDD VSS} {
   set centres {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
       lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
     }
   }

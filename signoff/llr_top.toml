@@ -1,4 +1,4 @@
-include = "signoff/llr_top.limits.toml"
+include = ["signoff/llr_top.limits.toml", "signoff/llr_top.sources.toml"]
 design = "design.json"
 patience = 4
 
