@@ -87,8 +87,60 @@ global-route overflow and DRC are not reached before routing.
      - not run
      - 7,170 (synthesis, own logic)
 
+   * - P5
+     - llr_channel
+     - ``0e78572``, in a separate build folder
+     - detailed placement, repair
+     - +13.9
+     - 0
+     - met
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - P6
+     - llr_channel
+     - ``0e78572`` RTL, flow of ``d9584d2``
+     - GDS, views, sign-off
+     - +39.8 in the flow, -65.7 at sign-off
+     - -512 at sign-off
+     - met in the flow
+     - -25.6 ps at FF, -151 ps in shift (sign-off)
+     - 0
+     - 0
+     - 4,536 (sign-off, without fill)
+   * - T3
+     - llr_top
+     - ``0e78572``, in a separate build folder
+     - detailed placement, repair
+     - -2.3
+     - -2.3
+     - met
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - T4
+     - llr_top
+     - ``0e78572`` RTL, flow of ``e8e6fce``, partition views from P6's global route
+     - GDS, sign-off, no ECO
+     - +88.5 in the flow, -15.9 at sign-off
+     - -31.0 at sign-off
+     - ``tx_clk`` about -205
+     - not repaired
+     - 0
+     - 0
+     - TOP_AREA
+
+From P6 on, the clocks are propagated through the built trees and the
+parasitics are the flow's estimates or extraction, as the stage allows; the
+sign-off figures are the ``signoff`` command's own extraction and timing.
+
 The records below give the cause and fix of each step.
 
 * Elastic buffer depth from the first synthesis (run record ``eb_depth``).
 * Partition placement, P1 to P4 (run record ``llr_channel_placement``).
 * Top placement, T1 and T2 (run record ``llr_top_placement``).
+* Partition clock trees and routing, P5 and P6 (run record ``llr_channel_routing``).
+* Top clock tree and routing, T3 and T4 (run record ``llr_top_routing``).
+* The first full sign-off of both levels (run record ``signoff_first_pass``).

@@ -90,16 +90,15 @@ foreach net [$block getNets] {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
-        set boxes [$shape getViaBoxes]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set on_m7 [expr {[$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7}]
       } else {
-        set boxes [list $shape]
+        set on_m7 [expr {[$shape getTechLayer] eq $m7}]
       }
-      foreach box $boxes {
-        if {[$box getTechLayer] ne $m7} continue
-        incr m7_shapes
-        if {[in_stripe [$box xMin] [$box xMax]]} {
-          lappend intrusions "signal [$net getName] at [format {%.3f %.3f} [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]"
-        }
+      if {!$on_m7} continue
+      incr m7_shapes
+      if {[in_stripe [$shape xMin] [$shape xMax]]} {
+        lappend intrusions "signal [$net getName] at [format {%.3f %.3f} [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]"
       }
     }
   }

@@ -10,86 +10,96 @@ acknowledged frame, and it returns read data to the scheduler in issue order.
 The block is one top level, `llr_top`, with 32 SRAMs, and eight copies of one
 hardened channel partition, `llr_channel`.
 
-![The block after placement: eight partitions in a row on the south edge,
-each with its replay bank, response buffers and tag table in a column to the
-north, and the scheduler strip along the north edge](runs/llr_top_placed.png)
+![The block after routing: eight partitions in a row on the south edge, each
+with its replay bank, response buffers and tag table in a column to the
+north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 
-The picture is the top after detailed placement (run T2): partitions grey,
+The picture is the top after detailed routing (run T4), drawn by
+`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_placed.png` shows one partition (run P4). Both were
-drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
+green. `runs/llr_channel_routed.png` shows one routed partition (run P6).
 
-**The design is not signed off.** It has been taken through placement at both
-levels. Clock trees, routing, GDS and the full sign-off run are the next work.
+**The design is not signed off.** Both levels have been through a first full
+pass to GDS and the sign-off command, and every miss is listed in
+`signoff/pending` with its figure and cause. RTL freeze is declared from
+commit `0e78572`.
 
 ## Targets and results
 
-Figures come from commit `cdbf633` unless the run says otherwise. Timing is at
-the slow corner with ideal clocks, placement parasitics and 5% OCV; runs are
-described in `runs/`.
+Figures come from the runs named, on the RTL of commit `0e78572` and the
+flow of commit `e8e6fce`. Timing is at the slow corner with 5% OCV and the
+specification's uncertainties. "Sign-off" means the `signoff` command's own
+extraction and timing, and "flat timing" the project's own check across
+the hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk, placed, partition | WNS no worse than -44 ps before the clock tree | -24.8 ps (TNS -66.9 ps) | P4 |
-| rx_clk, tx_clk, ring_clk, placed, partition | met | +244 ps or more | P4 |
-| Crossing bound (set_max_delay) | 700 ps | 137 ps in hand | P4 |
-| core_clk, placed, top | WNS no worse than -44 ps | -100.4 ps (TNS -4,286 ps), missed | T2 |
-| rx_clk, tx_clk, ring_clk, placed, top | met | +234 ps or more | T2 |
+| core_clk setup, partition | met | -65.7 ps on 25 port paths, +39.8 ps inside in the flow | P6, sign-off |
+| Hold, partition | met | -25.6 ps at FF on scan inputs; shift mode -111 ps | P6, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations, 0 antenna faults; lvs, routing and drc pass | P6, sign-off |
+| Static IR drop, partition | 1.5% per rail | passes sign-off's ir check | P6, sign-off |
+| Power, partition | | 14.4 mW in the workload | P6, sign-off |
+| core_clk setup, top | met | -15.9 ps on 3 clock gate enables at sign-off, +88.5 ps in the flow; `phy_tx_data` outputs -159 ps | T4 |
+| Hold, top | met | -440 ps at SS on 3,612 endpoints, not repaired at the top yet | T4 |
+| Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T4 |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 330.9 ps and 930.3 ps at SS, missed | flat timing |
+| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | at most 26.8 ps and 299.9 ps | flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 246.2 ps, largest spread 41.7 ps | `make check-gray-bus` |
+| Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
-| Replay turnaround | at most 11 core cycles | 7 cycles (RTL assertion in every run) | testbench |
-| Partition cells | about 22,000 | 22,253 at `EB_DEPTH` 17 | flow synthesis |
-| Top cells of its own | 16,000 planned, 48,000 logic cells locked ceiling | 42,376 (37,146 logic) | flow synthesis |
-| SLVT share | at most 25% per level | 6.8% partition, 5.8% top | flow synthesis |
-| Partition starting utilization | 58% | 57.9% | P4 |
-| Channels between partitions | at most 12 um | 10.9 um | T2 |
-| Outline | about 2.5:1 | 570.7 by 229.0 um, 2.49:1 | T2 |
-| M7 tracks left to the chip fabric | one third | 33.4% in 20 stripes | T2 |
-| Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words up, 10 rejected | testbench `skew` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at the final commit | signoff mutants |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 at the final commit | signoff mutants |
-| Protocol models | no error, under five minutes each | no error; 2.0 and 5.2 million states in 127 and 164 s | `make model` |
-| Coverage | 90% of lines and branches | 98.9% and 97.6% (not yet in CI) | signoff coverage |
-
-Not measured yet: clock skew and insertion, Gray-bus delay and spread per
-crossing, hold, static IR drop, DRC and LVS. They need the clock trees and
-routing of the first full pass.
+| Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
+| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 45,041 (39,812 logic) | flow synthesis |
+| SLVT share | at most 25% per level | 2.0% top, 3.2% partition | `make check-slvt` |
+| Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
+| Channels between partitions | at most 12 um | 11.07 um | `make check-utilization` |
+| Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; TOP_SCAN | `make check-scan-shift` |
+| Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
+| Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26/30 and 17/20, partition 28/30 and 19/20 | signoff mutants |
+| Coverage | 90% of lines and branches | passes at both levels, now in CI | signoff coverage |
+| Protocol models | no error, under five minutes each | no error in 127 and 164 s | `make model` |
 
 ## Closed and open
 
-Closed at commit `9c48835`:
+Closed:
 
-- The specification, interface and review table (`doc/`), with the replay,
-  restart and reset rules of both design reviews.
-- The RTL of every unit at full size, with the partition's `EB_DEPTH` set to
-  17 from a measured cell count.
-- The reference model and the self-checking testbench with eleven runs, which
-  pass at both levels with mutants.
-- The two Murphi protocol models, which pass and fail on each deliberately
-  broken rule.
-- The constraints of both modes and the flow through placement at both
-  levels; the partition passes the early sign-off.
+- Issue of the trial netlist: every unit at full size, placed on the designed
+  floorplan at both levels, with the top's placed `core_clk` at -2.3 ps after
+  the RTL timing fixes of commit `0e78572` (was -100.4 ps).
+- The flow from placement to GDS: clock trees, global and detailed routing, a
+  timing ECO that keeps a clean route, extraction, streaming, and timing views
+  per corner that hold both modes' clocks, so the top's shift mode is timed
+  through the partitions.
+- The project's own checks, each seen to fail on its bad input under
+  `tests/cases/`: scan shift, four-state reset, replay turnaround, flat
+  timing, Gray buses, SLVT share, utilization and channels, M7 reservation.
+- Coverage in CI, and RTL freeze.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- The top's placed timing misses by 100 ps (run T2): the replay bank's
-  sequence select and write buffer search from `link_up_q`, and
-  `sched_rx_ready` from the scheduler port into read ordering. Both need an
-  RTL change.
-- The top's shift mode through the partitions: the partition's timing views
-  are written in the functional mode, so in shift mode the top's early
-  sign-off finds the partitions' functional clock pins unclocked.
-- The top has 42,376 cells against the 16,000 that the plan counted. It stays
-  below the locked ceiling of 48,000 logic cells.
-- The lane read decision is the partition's longest path and moves by about
-  50 ps between placements.
-- Two gaps in the restart state that the link model found (a lost restart
-  confirm, and a far end that trains again during the restart state): the
-  block recovers from both only through its 4096-cycle restart timeout. The
-  fixes are in the specification, section Protocol models.
-- Clock trees, routing, GDS, hand-off views, the project's own checks (scan
-  shift, four-state reset simulation, flat timing, Gray-bus report,
-  turnaround, SLVT share, channel width, M7 reservation) and the full
-  sign-off in both modes.
+- Gate-level simulation stops in the first microsecond in every run, at
+  both netlists of the partition; not traced yet.
+- The partition's port budgets: the `rxq_data` outputs and `txq_data` inputs
+  miss by up to 66 ps at sign-off, while the flow's own extraction shows
+  +39.8 ps. The two figures were not reconciled.
+- Hold at the fast corner and in shift mode: the flow repairs hold at the slow
+  corner only, and the trees are balanced for the functional clocks.
+- The partition's transmit outputs are budgeted against its own tree, while
+  the top, which has no `tx_clk` register, counts from the pin: the top's
+  `phy_tx_data` paths miss by about 200 ps. The partition's budget must add
+  its own insertion delay.
+- The top's `core_clk` tree is the tree builder's, not the planned fishbone,
+  and clocks the top's registers about 460 ps after the partitions' pins, so
+  hold is not repaired at the top yet.
+- Clock pin slew (113 ps against 60 at TT) and input slew at the lane clock
+  muxes (584 ps against 320), and no buffers at the ports.
+- Two restart-state gaps that the link model found; the block recovers from
+  both only through its 4096-cycle restart timeout (specification, section
+  Protocol models).
+- The top has 45,041 cells against the 16,000 of the plan, below the locked
+  ceiling of 48,000.
 
 ## Using it
 
@@ -99,10 +109,18 @@ Verilog, KLayout, and rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, testbench and mutants at both levels, the partition through global placement with its design and floorplan checks, and the early sign-off of both levels |
+| `bash .ci/run` | the test command: lock, design, testbench, mutants and coverage at both levels, the partition through global placement with its design and floorplan checks, and the early sign-off of both levels |
 | `make bench` | lock, design and testbench at both levels |
 | `make model` | the two Murphi protocol models (not in CI) |
-| `make place` | both levels through placement, and the partition's views |
+| `make flow` | both levels from the RTL to GDS, and their views |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (integration notes, section Hand-off views) |
+| `make -k signoff` | everything from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks; it takes hours and runs outside CI |
+| `make own-checks` | the project's own checks alone, on the final netlists and layouts |
+| `make power-sources` | the top's supply feed points for the drop analysis, written to `signoff/llr_top.sources.toml` |
+
+One level's stages run with `make -f flow/block.mk BLOCK=llr_channel STAGE`,
+where STAGE is one of synth, floorplan, pdn, place_global, place_detail, cts,
+route_global, route_detail, route_eco, final and views.
 
 `build/` holds every result and may be a link to a cache folder. Each flow
 stage is redone only when the content of one of its inputs changes.
