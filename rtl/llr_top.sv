@@ -124,6 +124,8 @@ module llr_top (
 );
 
   // Core clock and reset of the top
+  // The partitions take core_clk behind this clock mux too, so that one tree
+  // serves the top's registers and the partitions' clock pins.
 
   logic core_clock;
   logic core_reset_n;
@@ -176,7 +178,7 @@ module llr_top (
   // Channel partitions
 
   llr_channel u_channel_0 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_0),
     .rx_clk_1         (rx_clk_1),
@@ -225,7 +227,7 @@ module llr_top (
   );
 
   llr_channel u_channel_1 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_8),
     .rx_clk_1         (rx_clk_9),
@@ -274,7 +276,7 @@ module llr_top (
   );
 
   llr_channel u_channel_2 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_16),
     .rx_clk_1         (rx_clk_17),
@@ -323,7 +325,7 @@ module llr_top (
   );
 
   llr_channel u_channel_3 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_24),
     .rx_clk_1         (rx_clk_25),
@@ -372,7 +374,7 @@ module llr_top (
   );
 
   llr_channel u_channel_4 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_32),
     .rx_clk_1         (rx_clk_33),
@@ -421,7 +423,7 @@ module llr_top (
   );
 
   llr_channel u_channel_5 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_40),
     .rx_clk_1         (rx_clk_41),
@@ -470,7 +472,7 @@ module llr_top (
   );
 
   llr_channel u_channel_6 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_48),
     .rx_clk_1         (rx_clk_49),
@@ -519,7 +521,7 @@ module llr_top (
   );
 
   llr_channel u_channel_7 (
-    .core_clk         (core_clk),
+    .core_clk         (core_clock),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_56),
     .rx_clk_1         (rx_clk_57),
