@@ -25,7 +25,7 @@ module llr_tb;
 
   // Clocks, resets and test inputs
   logic core_clk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic [63:0] rx_clk;
   logic [7:0] rx_rst_n = '0;
   logic [7:0] tx_clk;
@@ -33,7 +33,7 @@ module llr_tb;
   logic ring_clk = 0;
   logic ring_rst_n = 0;
   logic scan_clk = 0;
-  logic scan_mode = 0;
+  logic scan_mode = 1;
   logic scan_en = 0;
   logic [17:0] scan_in = '0;
   logic [17:0] scan_out;
@@ -214,6 +214,18 @@ module llr_tb;
     .out_data(ring_out_data),
     .out_valid(ring_out_valid)
   );
+
+  // Assert the core reset before the first clock edge. At gate level every
+  // flip-flop starts at random, and an asynchronous clear acts only when its
+  // reset falls, so core_rst_n starts high. scan_mode starts high as well,
+  // since it holds every reset synchronizer output high. The column
+  // synchronizers, which are cleared by the top's synchronizer, then also see
+  // their reset fall.
+  initial begin
+    #(0.1);
+    scan_mode = 0;
+    core_rst_n = 0;
+  end
 
   // Core clock from +period_ns
   initial begin
