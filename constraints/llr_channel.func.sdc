@@ -57,11 +57,11 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Scheduler-side buses, registered at both pins
-# The top registers each bus at its own pin as well, so the partition keeps 30% of the period for its
-# register and wire to the pin, and the top's register, the channel wire and the top's side take 70%:
-# 0.7 x 888.9 ps = 622.2 ps of input and output delay.
+# The top registers each bus at its own pin as well, so the partition keeps 35% of the period for its
+# register, port buffer and wire to the pin, and the top's register, the channel wire and the top's side
+# take 65%: 0.65 x 888.9 ps = 577.8 ps of input and output delay.
 set core_outside [at_mean_arrival core_clk]
-set core_budget [expr {0.7 * $core_period}]
+set core_budget [expr {0.65 * $core_period}]
 set core_inputs [get_ports {txq_valid txq_replay txq_data[*] errlog_valid errlog_tag[*] errlog_beat[*] errlog_address[*]}]
 set core_outputs [get_ports {txq_ready txq_replay_ready bank_valid bank_data[*] replay_valid replay_first[*] replay_last[*]
   rxq_valid rxq_duplicate rxq_data[*] acked_valid acked_seq[*] link_up}]
@@ -87,10 +87,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay -clock rx_clk_$lane -min 420.0 [get_ports $lane_bits]
 }
 
-# PHY transmit
-set tx_outside [at_mean_arrival tx_clk]
-set_output_delay {*}$tx_outside -max 400.0 [get_ports phy_tx_data[*]]
-set_output_delay {*}$tx_outside -min 0.0 [get_ports phy_tx_data[*]]
+# PHY transmit, against tx_clk at the pin
+# The PHY samples with tx_clk as it leaves the PHY, and the top has no tx_clk register, so its budget of
+# 400 ps counts from the clock at the top's pin, and this partition's insertion delay counts against it. The
+# partition takes 450 ps: the top's 400 and 50 ps for the top's buffer and wire from this pin to the die edge
+# (specification, section Partition budgets).
+set_output_delay -clock tx_clk -max 450.0 [get_ports phy_tx_data[*]]
+set_output_delay -clock tx_clk -min 0.0 [get_ports phy_tx_data[*]]
 
 # Configuration ring; ring_rst_n comes with ring_in_valid
 set ring_outside [at_mean_arrival ring_clk]

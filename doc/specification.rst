@@ -512,17 +512,31 @@ is its own skew group. In the partition the lane clocks get a small tree in
 each lane fence below the lane's clock mux, and ``core_clk``, ``tx_clk`` and
 ``ring_clk`` get one tree each below their muxes. A clock gate's output gets
 a subtree of its own, and the builder balances the gated branches against
-the ungated ones. The SRAMs' clock pins are taken off the tree while it is
-built and then joined to the nearest leaf net of the register tree, so that
-they see about the registers' insertion delay. ``scan_clk`` reaches every
-tree through the clock muxes.
+the ungated ones. A leaf buffer drives at most 20 registers, since a
+``BUFx8`` with 30 left 166 clock pins above the 60 ps slew limit at the
+typical corner (run P7). The SRAMs' clock pins are taken off the tree while
+it is built and then joined to the nearest leaf net of the register tree, so
+that they see about the registers' insertion delay. ``scan_clk`` reaches every
+tree through the clock muxes. Every clock port has a ``BUFx12`` at its pin.
 
-At the top, the plan is a ``core_clk`` fishbone: a spine along the
-partitions' north edges, with ribs into the columns, balanced against the
-insertion delay that the partitions' views give at their ``core_clk`` pins.
-The first full pass used the tree builder's own tree instead, which clocked
-the top's registers about 460 ps after the partitions' pins. The fishbone is
-the next work on the clock trees.
+At the top, the partitions take ``core_clk`` behind the top's clock mux, as
+the top's registers do. Their clock pins are taken off the net while the
+tree builder builds the top's register tree, without its insertion delay
+arithmetic, which padded the gated branches by about 450 ps when the pins
+were on the tree. The pins then get a small tree of their own from a
+``BUFx16f`` beside the mux, and ``BUFx12`` delay buffers go in front of
+whichever side is earlier until the partitions' registers, at the pin
+arrival plus the mean internal latency that the partition's slow view gives,
+are within 15 ps of the mean arrival at the top's own registers. The plan's
+fishbone is not built. The top's gated branches arrive later than its
+ungated ones, so its registers spread over about 220 ps at the slow corner,
+and hold is repaired against that spread.
+
+Hold is repaired with the slow and the fast corner loaded together, with a
+10 ps margin and the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) allowed,
+which the platform bars otherwise. In the partition a second pass repairs
+hold in the shift mode, with ``scan_en`` held as the mode holds it, so that
+only the chains and resets are touched.
 
 Scan
 ----
@@ -580,11 +594,25 @@ Partition budgets
 
 Every ``core_clk`` bus between a partition and the top is registered at both
 pins, so one crossing is one register-to-register path. The partition keeps
-30% of the period (267 ps) for its clock-to-output and its wire to the pin,
-and the top takes 70% (622 ps) for its wire over the partition and its own
-register. The partition is therefore timed with 622 ps of input and output
-delay on these buses. The PHY, ring and scan budgets of the partition equal
-the top's.
+35% of the period (311 ps) for its clock-to-output, its port buffer and its
+wire to the pin, and the top takes 65% (578 ps) for its wire over the
+partition and its own register. The partition is therefore timed with 578 ps
+of input and output delay on these buses. An output takes 117 ps from the
+scan flop's clock, about 60 ps in the inverter behind its QN output and 70 ps
+in the port buffer, and a register of the bus may be clocked up to 55 ps after
+the tree's mean arrival, so the first split of 30% and 70% left these outputs
+69 ps short once the port buffers were in (run P7, after the clock tree). The PHY receive, ring and scan budgets of the partition
+equal the top's.
+
+The PHY samples ``phy_tx_data`` with ``tx_clk`` as it leaves the PHY, and the
+top has no ``tx_clk`` register of its own, so the top's 400 ps of output delay
+counts from the clock at the top's pin, not from a mean arrival. The partition
+therefore takes its transmit budget against ``tx_clk`` at its own pin, with
+its insertion delay counted against the path, and with 450 ps of output delay:
+the top's 400 ps and 50 ps for the top's port buffer and its wire from the
+partition's south edge to the die edge. A budget against the partition's mean
+arrival, as the first full pass had it, left the top 159 ps short on these
+outputs (run T4).
 
 Power
 ~~~~~

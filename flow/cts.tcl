@@ -2,6 +2,26 @@
 
 source [file dirname [info script]]/openroad.tcl
 
+# Disconnect the hardened partitions' clock pins named in PARTITION_CLOCK_PINS, returning {iterm net} pairs
+# The tree builder would balance them with its insertion delay arithmetic, which padded the top's
+# gated branches by about 450 ps. They get a tree of their own after the registers' tree is built.
+proc detach_partition_clocks {} {
+  set detached {}
+  if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq ""} {
+    return $detached
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+    foreach name $::env(PARTITION_CLOCK_PINS) {
+      set iterm [$inst findITerm $name]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  puts "Detached [llength $detached] partition clock pins"
+  return $detached
+}
+
 open_stage $::env(BUILD_DIR)/5_place_detail.odb
 read_constraints func
 source $rc_script
@@ -19,15 +39,27 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # them. They are hung on the register tree after it is built instead.
 set before [instance_names]
 set macro_clocks [detach_macro_clocks]
+set partition_clocks [detach_partition_clocks]
 
 # Build one tree per clock net, each clock its own skew group
 # The tree's nets get no wide spacing rule: the partition has over a thousand short gated clock nets, whose
 # doubled spacing crowded the lane regions in global routing.
 set clock_buffers [lmap drive $::env(CLOCK_BUFFER_DRIVES) {string cat BUFx$drive _ASAP7_75t_$::env(CLOCK_VT)}]
+set insertion_delay [expr {$::env(CLOCK_INSERTION_DELAY) ? {} : {-no_insertion_delay}}]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none \
+  {*}$insertion_delay
 attach_macro_clocks $macro_clocks
+
+# The partitions' pins stay off the tree until the feed session, since a second tree build in one
+# session stops in the builder's characterization (CTS-0065)
+set list [open $::env(BUILD_DIR)/6_1_tree.partition_clocks w]
+foreach entry $partition_clocks {
+  lassign $entry iterm net
+  puts $list [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+}
+close $list
 
 # Keep the new cells apart, for the repair session to put into their regions
 set new_cells {}

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/openroad.tcl
 
 # Read the constraints again, so that port budgets count from the trees' mean arrival
-open_stage $::env(BUILD_DIR)/6_1_tree.odb
+open_stage $::env(BUILD_DIR)/6_1_tree.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
 source $rc_script
@@ -12,6 +12,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
@@ -39,4 +41,4 @@ source $flow_dir/report_timing.tcl
 report_clock_skew -digits 1 > $::env(BUILD_DIR)/reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $::env(BUILD_DIR)/reports/cts_skew.txt
 
-save_stage $::env(BUILD_DIR)/6_cts.odb
+save_stage $::env(BUILD_DIR)/6_2_repair.odb

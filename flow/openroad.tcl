@@ -5,7 +5,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the physical views, then the timing views of one corner
-proc read_views {{corner SS}} {
+proc read_views {{corners SS}} {
   global tech_lef cell_lefs macro_lefs cell_libs macro_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -14,18 +14,39 @@ proc read_views {{corner SS}} {
   foreach lef [extra_views lef] {
     read_lef $lef
   }
-  read_timing_views $corner
+  read_timing_views $corners
 }
 
-proc read_timing_views {corner} {
+# With several corners, each gets its own Liberty, so that repair sees hold at the fast corner and setup
+# at the slow one in the same pass. The macros have one view, read for every corner.
+proc read_timing_views {corners} {
   global cell_libs macro_libs
   # The kit's Liberty has timing groups on output pins, reported once per flavour
   suppress_message STA 1212
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [extra_views lib_$corner] {
-    read_liberty $lib
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+      read_liberty {*}$option $lib
+    }
+    foreach lib [extra_views lib_$corner] {
+      read_liberty {*}$option $lib
+    }
+  }
+}
+
+# Parasitics of a routed stage for every corner that the session has
+# One extraction serves every corner, since the kit gives one set of extraction rules.
+proc read_parasitics {spef} {
+  set corners [sta::corners]
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner [$corner name] $spef
+    }
+  } else {
+    read_spef $spef
   }
 }
 
@@ -41,8 +62,8 @@ proc extra_views {kind} {
   return $found
 }
 
-proc open_stage {odb {corner SS}} {
-  read_views $corner
+proc open_stage {odb {corners SS}} {
+  read_views $corners
   read_db $odb
 }
 
@@ -406,4 +427,73 @@ proc tree_leaf_nets {root} {
     set frontier $next
   }
   return $leaves
+}
+
+# Put a buffer at every port that switches
+# buffer_ports leaves out clock inputs and inputs held by case analysis; those get one by insert_buffer,
+# clock inputs a clock buffer, so that no port pin drives a long wire into the block. A port whose net has
+# no other pin, or that a tie cell drives, never switches and keeps none.
+proc buffer_every_port {data_buffer clock_buffer} {
+  buffer_ports -inputs -outputs -buffer_cell $data_buffer
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_property $source full_name] 1
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $iterms] == 1 && [regexp {^BUFx} [lindex $masters 0]]} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [lsearch -regexp $masters {^TIE}] >= 0} continue
+    set cell [expr {[dict exists $clock_ports [$bterm getName]] ? $clock_buffer : $data_buffer}]
+    # Start inside the core, where legalization moves a cell that sits in a fence it doesn't belong to
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 2.0])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [dbu 0.27])}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location [list [micron $x] [micron $y]] \
+      -buffer_name port_buffer_$added
+    incr added
+  }
+  puts "Inserted $added port buffers that buffer_ports left out"
+  spread_port_buffers
+}
+
+# Move each port buffer halfway from its pin towards the cells on its other side
+# Placed at their pins, the bus buffers filled the last rows along the partition's north edge, and global
+# routing overflowed there.
+proc spread_port_buffers {} {
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^BUFx} [[$buffer getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$buffer getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $net || [$other getSigType] ni {SIGNAL CLOCK}} continue
+      foreach neighbour [$other getITerms] {
+        if {[$neighbour getInst] eq $buffer} continue
+        lassign [[$neighbour getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {!$count} continue
+    lassign [$buffer getLocation] x y
+    $buffer setLocation [expr {round(($x + $sum_x / $count) / 2)}] [expr {round(($y + $sum_y / $count) / 2)}]
+    incr moved
+  }
+  puts "Moved $moved port buffers towards their cells"
 }

@@ -11,6 +11,7 @@ set_dont_use $repair_dont_use
 # Repair slew, capacitance and long wires
 set before [instance_names]
 estimate_parasitics -placement
+buffer_every_port BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_$::env(CLOCK_VT)
 repair_design
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -skip_last_gasp -max_utilization 80

@@ -2,16 +2,18 @@
 
 source [file dirname [info script]]/openroad.tcl
 
-open_stage $::env(BUILD_DIR)/8_route_detail.odb
+open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
 source $rc_script
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set report_dir $::env(BUILD_DIR)/reports
 
 # Time the routed wires, extracted in a session of their own
-read_spef $::env(BUILD_DIR)/8_route_detail.spef
+read_parasitics $::env(BUILD_DIR)/8_route_detail.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -2,13 +2,15 @@
 
 source [file dirname [info script]]/openroad.tcl
 
-open_stage $::env(BUILD_DIR)/6_cts.odb
+open_stage $::env(BUILD_DIR)/6_cts.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
 source $rc_script
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # Route with room left on the crowded lower layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -20,50 +20,50 @@ sdc = ["constraints/llr_channel.shift.sdc"]
 [[timing.port]]
 name = "txq_*"
 modes = ["func"]
-input_ns = [0.0, 0.622]
-output_ns = [0.0, 0.622]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "errlog_*"
 modes = ["func"]
-input_ns = [0.0, 0.622]
+input_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "bank_*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "replay_*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rxq_*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "acked_*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "link_up"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -76,11 +76,12 @@ against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# PHY transmit
+# PHY transmit: against tx_clk at the pin, as at the top, where no register takes tx_clk
 [[timing.port]]
 name = "phy_tx_*"
 modes = ["func"]
 output_ns = [0.0, 0.400]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -111,14 +112,14 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.622]
+input_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

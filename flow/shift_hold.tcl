@@ -1,0 +1,38 @@
+# Hold repair in scan shift, after the functional repair against the trees
+
+# The trees are balanced for the functional clocks, and scan_clk reaches them through the clock muxes, so
+# shift has hold misses of its own where a chain passes between trees. This session reads the shift mode
+# with scan_en held as shift holds it, so that only the chains' SI paths and the resets are timed, and
+# repairs hold alone: the functional D paths, whose setup the previous session repaired, are not touched.
+source [file dirname [info script]]/openroad.tcl
+if {!$::env(REPAIR_SHIFT_HOLD)} {
+  file copy -force $::env(BUILD_DIR)/6_2_repair.odb $::env(BUILD_DIR)/6_cts.odb
+  puts "Shift hold is not repaired at this level"
+  exit
+}
+
+open_stage $::env(BUILD_DIR)/6_2_repair.odb $::env(REPAIR_CORNERS)
+set ::clock_tree_built 1
+read_constraints shift 0
+source $rc_script
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+set before [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+join_regions $before
+global_connect
+legalize
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end > $::env(BUILD_DIR)/reports/cts_shift_hold.txt
+
+save_stage $::env(BUILD_DIR)/6_cts.odb
