@@ -60,7 +60,10 @@ export PARTITION_CLOCK_PINS = core_clk
 export PARTITION_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export PARTITION_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export PARTITION_BALANCE_PS = 15
-export REPAIR_HOLD = 1
+# Hold is not repaired at the top yet. The top's registers spread over about 220 ps behind its clock gates,
+# and with both corners loaded the repair put up to three HB4xp67 (500 ps) on scheduler inputs, which then
+# missed setup by 209 ps on 343 endpoints (run T5, after the clock tree).
+export REPAIR_HOLD = 0
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF

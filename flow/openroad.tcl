@@ -23,6 +23,7 @@ proc read_timing_views {corners} {
   global cell_libs macro_libs
   # The kit's Liberty has timing groups on output pins, reported once per flavour
   suppress_message STA 1212
+  set ::timing_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
@@ -40,10 +41,9 @@ proc read_timing_views {corners} {
 # Parasitics of a routed stage for every corner that the session has
 # One extraction serves every corner, since the kit gives one set of extraction rules.
 proc read_parasitics {spef} {
-  set corners [sta::corners]
-  if {[llength $corners] > 1} {
-    foreach corner $corners {
-      read_spef -corner [$corner name] $spef
+  if {[llength $::timing_corners] > 1} {
+    foreach corner $::timing_corners {
+      read_spef -corner $corner $spef
     }
   } else {
     read_spef $spef
@@ -482,9 +482,10 @@ proc spread_port_buffers {} {
     foreach iterm [$buffer getITerms] {
       set other [$iterm getNet]
       if {$other eq "NULL" || $other eq $net || [$other getSigType] ni {SIGNAL CLOCK}} continue
+      # Pin positions, since a partition's origin lies far from its pins
       foreach neighbour [$other getITerms] {
         if {[$neighbour getInst] eq $buffer} continue
-        lassign [[$neighbour getInst] getLocation] x y
+        lassign [$neighbour getAvgXY] found x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count

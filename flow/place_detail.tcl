@@ -12,7 +12,12 @@ set_dont_use $repair_dont_use
 set before [instance_names]
 estimate_parasitics -placement
 buffer_every_port BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_$::env(CLOCK_VT)
+
+# Repair scan_mode's net too, which its case analysis hides from repair_design: unbuffered, it crossed the
+# top with 3 ns of slew at the reset synchronizers and clock muxes
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -skip_last_gasp -max_utilization 80
 }

@@ -130,7 +130,7 @@ global-route overflow and DRC are not reached before routing.
      - not repaired
      - 0
      - 0
-     - TOP_AREA
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the

@@ -47,9 +47,50 @@ power (14.4 mW) and ir.
      - every run stops in its first microsecond
      - synthesized netlist: ``sched_port`` finds a port register high in the
        first cycle after reset; final netlist: ``replay_bank`` sees a replay
-       request during a replay. Not traced yet.
+       request during a replay. The bench held ``core_rst_n`` low from time
+       zero, so the reset synchronizers kept their random start state until
+       the first clock edge (fixed in the bench, commit ``51ab058``).
 
 Top
 ---
 
-TOP_RESULTS
+The top's first run on the layout of run T4 was stopped by the end of its
+session before every check had reported, so it gave no verdict and wrote no
+record. The checks that had reported are below; lock, size, placement,
+design, grid, equiv, bench, coverage, parasitics, corners, macros, power,
+routing, rtl and mutants had passed, and drc, lvs, clocks, sdc, levels and
+record had not reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst figure
+     - Cause
+   * - structure, crossings
+     - scheduler bus bits that no channel reads or drives; reset entries
+       into the partitions
+     - listed under ``[[allow]]`` and ``[[crossing]]`` since; both pass in a
+       run of those checks alone
+   * - electrical
+     - slew 5.69 ns at SS on the reset net from the top's synchronizer to
+       the eight column synchronizers; 2,854 ports without a buffer
+     - the reset net crosses the die unbuffered; the flow inserted no port
+       buffers
+   * - slack
+     - setup -15.9 ps on 3 clock gate enables in ``sched_port``;
+       ``phy_tx_data`` -159 ps on 464 outputs; hold -440 ps at SS on 3,612
+       endpoints; shift hold -813 ps and removal -123 ps
+     - the partition budgeted its transmit outputs from its own tree; hold
+       was not repaired at the top, whose registers the tree builder clocked
+       about 460 ps after the partitions' pins
+   * - gatesim
+     - every run fails on the synthesized netlist: a partition's framer
+       finds a replayed frame without ``txq_replay_ready``
+     - the bench held ``core_rst_n`` low from time zero, so the RTL reset
+       synchronizers around the netlist kept their random start state until
+       the first clock edge; fixed in the bench since (commit ``51ab058``)
+   * - ir
+     - 6.15% on VDD and 7.91% on VSS (limit 1.5%), worst at the tag table
+       of column 2
+     - not traced

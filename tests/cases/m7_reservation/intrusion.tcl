@@ -14,8 +14,9 @@ set vdd [$block findNet VDD]
 set swire [lindex [$vdd getSWires] 0]
 odb::dbSBox_create $swire $m7 [at 2.0] [at 10.0] [at 2.544] [at 100.0] STRIPE
 
-# Route a piece of a signal net on M7 at x 35 um, inside the second stripe
-set net [$block findNet core_rst_n]
+# Route a new signal net on M7 at x 35 um, inside the second stripe
+# A net of the design already has its wire once routed, so the case makes one of its own.
+set net [odb::dbNet_create $block m7_intrusion]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
