@@ -55,9 +55,15 @@ leaves now drive at most 20.
      - 0
 
 After global route the worst transmit path starts at a ``u_tx_fifo`` output
-register whose inverted output drives 27.7 fF with 307 ps of slew. This was
-not traced before detailed routing, which was started so that the top could
-go on; the ECO stage repairs setup again on the extracted wires.
+register whose inverted output drives 27.7 fF with 307 ps of slew. Traced on
+the final layout: the output registers sit in the ``tx_read`` fence near the
+south edge (y = 11 um), but the inverter behind each QN output is no member
+of the fence, which is exclusive and spans the partition's lower half, so
+global placement put it just above the fence (y = 76 um), and the port
+buffer, moved towards that inverter, followed it. Each transmit output runs
+65 um north and 75 um back. The inverters and port buffers of the
+``phy_tx_data`` outputs belong in the fence; that is the next change to the
+partition's floorplan.
 
 Top clock tree (experiments on placed partition views)
 ------------------------------------------------------

@@ -131,6 +131,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - not recorded
+   * - P7
+     - llr_channel
+     - RTL of ``0e78572``, bench of ``51ab058``, flow of ``e5ca5fa`` (ECO stopped)
+     - GDS, views, sign-off
+     - -52.6 on 61 ``txq_data`` paths (sign-off)
+     - not recorded
+     - ``tx_clk`` -86.1 at sign-off
+     - -44.1 ps at FF, -91.9 ps in shift (sign-off)
+     - 0
+     - 0
+     - 4,885 (sign-off, without fill)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -144,3 +155,4 @@ The records below give the cause and fix of each step.
 * Partition clock trees and routing, P5 and P6 (run record ``llr_channel_routing``).
 * Top clock tree and routing, T3 and T4 (run record ``llr_top_routing``).
 * The first full sign-off of both levels (run record ``signoff_first_pass``).
+* Port buffers, hold at every corner and the top's clock feed, P7 and T5 (run record ``clock_and_hold``).

@@ -17,48 +17,54 @@ north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 The picture is the top after detailed routing (run T4), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P6).
+green. `runs/llr_channel_routed.png` shows one routed partition (run P7).
 
-**The design is not signed off.** Both levels have been through a first full
-pass to GDS and the sign-off command, and every miss is listed in
+**The design is not signed off.** Both levels have been through a full pass
+to GDS and the sign-off command, and every miss is listed in
 `signoff/pending` with its figure and cause. RTL freeze is declared from
-commit `0e78572`.
+commit `0e78572`; the one RTL change since, the partitions' clock behind the
+top's mux (commit `13defd8`), names its reason.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit `0e78572` and the
-flow of commit `e8e6fce`. Timing is at the slow corner with 5% OCV and the
+Figures come from the runs named. Run P7 is the partition on the RTL of
+commit `0e78572` and the flow of commit `e5ca5fa`; its sign-off is recorded in
+`runs/signoff.csv`. Runs T4 and P6 are the first full pass (RTL `0e78572`,
+flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
-extraction and timing, and "flat timing" the project's own check across
-the hierarchy.
+extraction and timing, and "flat timing" the project's own check across the
+hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | -65.7 ps on 25 port paths, +39.8 ps inside in the flow | P6, sign-off |
-| Hold, partition | met | -25.6 ps at FF on scan inputs; shift mode -111 ps | P6, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations, 0 antenna faults; lvs, routing and drc pass | P6, sign-off |
-| Static IR drop, partition | 1.5% per rail | passes sign-off's ir check | P6, sign-off |
-| Power, partition | | 14.4 mW in the workload | P6, sign-off |
-| core_clk setup, top | met | -15.9 ps on 3 clock gate enables at sign-off, +88.5 ps in the flow; `phy_tx_data` outputs -159 ps | T4 |
-| Hold, top | met | -440 ps at SS on 3,612 endpoints, not repaired at the top yet | T4 |
+| core_clk setup, partition | met | -52.6 ps on 61 paths from the `txq_data` inputs | P7, sign-off |
+| tx_clk setup, partition | met | -86.1 ps on 33 `phy_tx_data` outputs | P7, sign-off |
+| Hold, partition | met | -44.1 ps at FF on 141 endpoints; shift mode -91.9 ps at FF | P7, sign-off |
+| Clock pin slew at TT, partition | 60 ps | 90.8 ps on 98 of 7,206 pins | P7, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P7, sign-off |
+| Static IR drop, partition | 1.5% per rail | 0.53% on VDD, 0.46% on VSS | P7, sign-off |
+| Power, partition | | 15.7 mW in the workload at TT | P7, sign-off |
+| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P7, sign-off |
+| core_clk setup, top | met | -15.9 ps on 3 clock gate enables at sign-off; `phy_tx_data` outputs -159 ps | T4 |
+| Hold, top | met | -440 ps at SS on 3,612 endpoints, not repaired at the top | T4 |
 | Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T4 |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 330.9 ps and 930.3 ps at SS, missed | flat timing |
-| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | at most 26.8 ps and 299.9 ps | flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 246.2 ps, largest spread 41.7 ps | `make check-gray-bus` |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 330.9 ps and 930.3 ps at SS, missed | T4, flat timing |
+| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | at most 26.8 ps and 299.9 ps | T4, flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 246.2 ps, largest spread 41.7 ps | T4, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 45,041 (39,812 logic) | flow synthesis |
-| SLVT share | at most 25% per level | 2.0% top, 3.2% partition | `make check-slvt` |
-| Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um | `make check-utilization` |
+| SLVT share | at most 25% per level | 2.0% top, 3.2% partition | T4, P6, `make check-slvt` |
+| Partition starting utilization | 58% | 58.0% | P7, `make check-utilization` |
+| Channels between partitions | at most 12 um | 11.07 um | T4, `make check-utilization` |
 | Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; TOP_SCAN | `make check-scan-shift` |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T4, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P7); top: not run on a final netlist yet | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26/30 and 17/20, partition 28/30 and 19/20 | signoff mutants |
-| Coverage | 90% of lines and branches | passes at both levels, now in CI | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28/30 and 19/20 (P7); top 26/30 and 17/20 | signoff mutants |
+| Coverage | 90% of lines and branches | partition 98.9% of lines, 97.8% of branches (P7); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 127 and 164 s | `make model` |
 
 ## Closed and open
@@ -72,6 +78,12 @@ Closed:
   timing ECO that keeps a clean route, extraction, streaming, and timing views
   per corner that hold both modes' clocks, so the top's shift mode is timed
   through the partitions.
+- Gate-level simulation: the bench now asserts `core_rst_n` with an edge
+  before the first clock, so the reset synchronizers start from reset at gate
+  level; every run passes on both partition netlists (P7).
+- Port buffers at every switching port, hold repair at the slow and fast
+  corners together and, in the partition, in shift mode; the partition's
+  transmit budget counts from `tx_clk` at the pin, as the top times it.
 - The project's own checks, each seen to fail on its bad input under
   `tests/cases/`: scan shift, four-state reset, replay turnaround, flat
   timing, Gray buses, SLVT share, utilization and channels, M7 reservation.
@@ -79,22 +91,23 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Gate-level simulation stops in the first microsecond in every run, at
-  both netlists of the partition; not traced yet.
-- The partition's port budgets: the `rxq_data` outputs and `txq_data` inputs
-  miss by up to 66 ps at sign-off, while the flow's own extraction shows
-  +39.8 ps. The two figures were not reconciled.
-- Hold at the fast corner and in shift mode: the flow repairs hold at the slow
-  corner only, and the trees are balanced for the functional clocks.
-- The partition's transmit outputs are budgeted against its own tree, while
-  the top, which has no `tx_clk` register, counts from the pin: the top's
-  `phy_tx_data` paths miss by about 200 ps. The partition's budget must add
-  its own insertion delay.
-- The top's `core_clk` tree is the tree builder's, not the planned fishbone,
-  and clocks the top's registers about 460 ps after the partitions' pins, so
-  hold is not repaired at the top yet.
-- Clock pin slew (113 ps against 60 at TT) and input slew at the lane clock
-  muxes (584 ps against 320), and no buffers at the ports.
+- The partition's transmit outputs miss setup by 86 ps: their registers sit
+  in the `tx_read` fence at the south edge, but the inverter behind each
+  output and its port buffer were placed 65 um north of it, outside the
+  fence. They belong in the fence (runs, record `clock_and_hold`).
+- The partition's timing ECO repaired setup to -26.9 ps and hold to -47.7 ps,
+  but its detailed route did not converge, so the partition was signed off on
+  the route without it.
+- Hold at FF and in shift mode in the partition (141 and 430 endpoints), the
+  scheduler-port registers' spread around the `core_clk` mean (59 ps against
+  44), and clock pin slew on the lane synchronizers.
+- The top's `core_clk` tree: the partitions now take the clock behind the
+  top's mux and get a feed of their own balanced against the top's
+  registers, but the top's gated branches arrive about 220 ps after its
+  ungated ones and the insertion delay is about 780 ps at SS, against 100 and
+  600 ps. The planned fishbone is not built, and hold is not repaired at the
+  top.
+- The top's static drop (6.15% and 7.91% in run T4, limit 1.5%).
 - Two restart-state gaps that the link model found; the block recovers from
   both only through its 4096-cycle restart timeout (specification, section
   Protocol models).
