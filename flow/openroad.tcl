@@ -434,8 +434,32 @@ proc tree_leaf_nets {root} {
 # clock inputs a clock buffer, so that no port pin drives a long wire into the block. A port whose net has
 # no other pin, or that a tie cell drives, never switches and keeps none.
 proc buffer_every_port {data_buffer clock_buffer} {
-  buffer_ports -inputs -outputs -buffer_cell $data_buffer
   set block [ord::get_db_block]
+
+  # Ports wired straight to a hardened partition's pin keep no buffer of their own, since the partition
+  # buffers its pin: at the top, 2,200 such buffers filled the strip under the partitions and global
+  # routing overflowed there
+  set straight {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
+    }
+    if {!$cells} {
+      lappend straight [$net getName]
+    }
+  }
+  foreach name $straight {
+    set_dont_touch [get_nets $name]
+  }
+  buffer_ports -inputs -outputs -buffer_cell $data_buffer
+  foreach name $straight {
+    unset_dont_touch [get_nets $name]
+  }
+  puts "Left [llength $straight] ports wired straight to partition pins without a buffer"
+
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -451,6 +475,7 @@ proc buffer_every_port {data_buffer clock_buffer} {
     if {![llength $iterms]} continue
     set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
     if {[llength $iterms] == 1 && [regexp {^BUFx} [lindex $masters 0]]} continue
+    if {[$net getName] in $straight} continue
     if {[$bterm getIoType] eq "OUTPUT" && [lsearch -regexp $masters {^TIE}] >= 0} continue
     set cell [expr {[dict exists $clock_ports [$bterm getName]] ? $clock_buffer : $data_buffer}]
     # Start inside the core, where legalization moves a cell that sits in a fence it doesn't belong to
