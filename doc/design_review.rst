@@ -77,7 +77,9 @@ First review
      - The scheduler registers hang on one north-edge branch of the
        ``core_clk`` tree, within 40 ps of their mean.
      - the clock skew script and sign-off's clock check, from the first
-       routed pass
+       routed pass. Open: in run P7 the partition's port registers spread up
+       to 59.2 ps from the mean at SS (271 of 438 beyond 44.4 ps), since the
+       flow builds no dedicated north-edge branch yet.
    * - R7
      - Scan flops have no reset pin, so a transfer in the cycle that
        ``core_rst_n`` falls is accepted and lost.

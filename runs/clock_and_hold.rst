@@ -132,3 +132,44 @@ first pass, 572 after the ninth (shorts and end-of-line spacing on M2 to M4,
 about 4 minutes an iteration). It was stopped, and the routed database
 without the ECO was carried on to extraction, GDS and views, so the
 partition goes to sign-off with the detailed route's timing.
+
+Top (run T5)
+------------
+
+The top was placed and routed on the views that the partition's global
+route gave (run P7), with the partitions' clock feed above. With both corners
+loaded, hold repair after the tree put up to three ``HB4xp67`` (500 ps) on the
+scheduler inputs, and setup then missed by 209 ps on 343 endpoints, so hold
+is not repaired at the top in this run.
+
+Every port first got a buffer. The 2,163 PHY and reset ports that run
+straight to a partition pin put their buffers in the strip of about 1 um
+between the die edge and the partitions, and global routing was still
+removing overflow after 23 extra iterations (about 40 minutes) when it was
+stopped. A first placement had also moved each port buffer halfway towards
+the partition's origin rather than its pin, which put 124 ps of wire into
+each ``tx_clk`` pin. Those ports now keep no buffer of their own at the top,
+since the partition buffers its pins, and the other buffers move towards the
+pins they serve. Global routing then converged after 6 extra iterations with
+no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - core_clk WNS
+     - tx_clk WNS
+   * - every port buffered, moved towards the partitions' origins, after the tree
+     - -41.3 ps (23 endpoints)
+     - -206.2 ps (127 outputs a channel)
+   * - every port buffered, moved towards the pins, after the tree
+     - -42.0 ps (22 endpoints)
+     - -83.6 ps (6 outputs a channel)
+   * - straight ports unbuffered, after global route
+     - -14.9 ps (3 endpoints)
+     - -58.7 ps (5 outputs a channel)
+
+The partition's view gives 352.1 ps of mean internal latency on ``core_clk``
+at the slow corner. The feed reached the partitions' pins at 429.7 ps, so
+their registers see 781.8 ps, and one ``BUFx12`` in front of the top's tree
+brought the top's registers to 783.0 ps.

@@ -142,6 +142,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - 4,885 (sign-off, without fill)
+   * - T5
+     - llr_top
+     - RTL of ``13defd8``, flow of ``e00d50c``, partition views from P7's global route
+     - global route (the detailed route is the record ``clock_and_hold``)
+     - -14.9 at global route
+     - -32.2 at global route
+     - ``tx_clk`` -58.7 at global route (5 outputs a channel)
+     - not repaired
+     - 0
+     - see the record
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
