@@ -61,9 +61,11 @@ south edge (y = 11 um), but the inverter behind each QN output is no member
 of the fence, which is exclusive and spans the partition's lower half, so
 global placement put it just above the fence (y = 76 um), and the port
 buffer, moved towards that inverter, followed it. Each transmit output runs
-65 um north and 75 um back. The inverters and port buffers of the
-``phy_tx_data`` outputs belong in the fence; that is the next change to the
-partition's floorplan.
+65 um north and 75 um back. The floorplan now puts the single-input cells
+between those registers and the ``phy_tx_data`` pins into the fence as well
+(128 inverters). Taken through global placement on the synthesized netlist,
+they came out between y = 1.6 and 24.8 um (median 8.7 um). The partition
+has not been routed with this change yet.
 
 Top clock tree (experiments on placed partition views)
 ------------------------------------------------------

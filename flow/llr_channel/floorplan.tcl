@@ -65,6 +65,33 @@ while {[llength $frontier] && $depth < $::env(TX_READ_DEPTH)} {
   }
   set frontier $next
 }
+# And the inverters and buffers between those registers and the phy_tx_data pins
+# Outside the fence they were placed above it, 65 um from the registers and pins that they join.
+set output_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match phy_tx_data* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $driver in $tx_read_insts || [[$driver getMaster] isSequential]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} break
+    lappend tx_read_insts $driver
+    incr output_cells
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+puts "Put $output_cells output inverters and buffers into the transmit read side"
 set tx_read_area 0.0
 foreach inst $tx_read_insts {
   set tx_read_area [expr {$tx_read_area + [placed_area [$inst getMaster]]}]

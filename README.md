@@ -94,7 +94,9 @@ Open (each with its figure in `signoff/pending`):
 - The partition's transmit outputs miss setup by 86 ps: their registers sit
   in the `tx_read` fence at the south edge, but the inverter behind each
   output and its port buffer were placed 65 um north of it, outside the
-  fence. They belong in the fence (runs, record `clock_and_hold`).
+  fence. The floorplan now fences those inverters, which global placement
+  then put within 25 um of the south edge; the partition has not been routed
+  with this change yet (runs, record `clock_and_hold`).
 - The partition's timing ECO repaired setup to -26.9 ps and hold to -47.7 ps,
   but its detailed route did not converge, so the partition was signed off on
   the route without it.
