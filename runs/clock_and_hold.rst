@@ -175,3 +175,8 @@ The partition's view gives 352.1 ps of mean internal latency on ``core_clk``
 at the slow corner. The feed reached the partitions' pins at 429.7 ps, so
 their registers see 781.8 ps, and one ``BUFx12`` in front of the top's tree
 brought the top's registers to 783.0 ps.
+
+The detailed route of run T5 started from 18,033 violations and was at 924
+in its fourth iteration, about 10 minutes an iteration, when the session
+ended, so T5 has no routed database, GDS or sign-off yet. Its ECO stage was
+to be skipped, since the partition's ECO route had not converged.

@@ -103,6 +103,13 @@ Open (each with its figure in `signoff/pending`):
 - Hold at FF and in shift mode in the partition (141 and 430 endpoints), the
   scheduler-port registers' spread around the `core_clk` mean (59 ps against
   44), and clock pin slew on the lane synchronizers.
+- The top has not been signed off on the current flow. Run T5 (the
+  partitions' clock feed, the partition's new transmit budget, port buffers)
+  reached global routing with no overflow, at -14.9 ps on `core_clk` and
+  -58.7 ps on the `tx_clk` outputs; its detailed route was at its fourth
+  iteration (924 violations, from 18,033) when the session ended. The top's
+  sign-off figures above are still those of the first pass (run T4), and the
+  top's scan shift and flat timing have not been run on a final netlist.
 - The top's `core_clk` tree: the partitions now take the clock behind the
   top's mux and get a feed of their own balanced against the top's
   registers, but the top's gated branches arrive about 220 ps after its
