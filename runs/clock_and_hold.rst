@@ -176,7 +176,8 @@ at the slow corner. The feed reached the partitions' pins at 429.7 ps, so
 their registers see 781.8 ps, and one ``BUFx12`` in front of the top's tree
 brought the top's registers to 783.0 ps.
 
-The detailed route of run T5 started from 18,033 violations and was at 924
-in its fourth iteration, about 10 minutes an iteration, when the session
-ended, so T5 has no routed database, GDS or sign-off yet. Its ECO stage was
-to be skipped, since the partition's ECO route had not converged.
+The detailed route of run T5 went from 18,033 violations to 2,650, 2,052,
+173, 73, 17 and 13, and stayed at 13 in the next pass, at about 5 minutes a
+pass once the count was low. It was stopped there, unfinished, so T5 has no
+routed database, GDS or sign-off yet. Its ECO stage was to be skipped, since
+the partition's ECO route had not converged.

@@ -145,7 +145,7 @@ global-route overflow and DRC are not reached before routing.
    * - T5
      - llr_top
      - RTL of ``13defd8``, flow of ``e00d50c``, partition views from P7's global route
-     - global route (the detailed route is the record ``clock_and_hold``)
+     - global route; detailed route stopped at 13 violations
      - -14.9 at global route
      - -32.2 at global route
      - ``tx_clk`` -58.7 at global route (5 outputs a channel)

@@ -106,8 +106,9 @@ Open (each with its figure in `signoff/pending`):
 - The top has not been signed off on the current flow. Run T5 (the
   partitions' clock feed, the partition's new transmit budget, port buffers)
   reached global routing with no overflow, at -14.9 ps on `core_clk` and
-  -58.7 ps on the `tx_clk` outputs; its detailed route was at its fourth
-  iteration (924 violations, from 18,033) when the session ended. The top's
+  -58.7 ps on the `tx_clk` outputs. Its detailed route went from 18,033
+  violations to 13 in seven passes and stayed at 13 for the next, at about
+  5 minutes a pass, and was stopped there unfinished. The top's
   sign-off figures above are still those of the first pass (run T4), and the
   top's scan shift and flat timing have not been run on a final netlist.
 - The top's `core_clk` tree: the partitions now take the clock behind the
