@@ -56,7 +56,7 @@ hierarchy.
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 45,041 (39,812 logic) | flow synthesis |
 | SLVT share | at most 25% per level | 2.0% top, 3.2% partition | T4, P6, `make check-slvt` |
-| Partition starting utilization | 58% | 58.0% | P7, `make check-utilization` |
+| Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
 | Channels between partitions | at most 12 um | 11.07 um | T4, `make check-utilization` |
 | Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T4, `make check-m7` |
