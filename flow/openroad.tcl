@@ -116,12 +116,17 @@ proc instance_names {} {
   return $names
 }
 
-# Put each cell made since 'known' into the fenced region that all its placed neighbours share
+# Put each cell made since 'known' into the fenced region that all its loads share
 # Repair and placement buffers join no region, and would otherwise be legalized outside the fence they serve.
-# New cells that feed each other, such as the levels of a clock tree, join in rounds from the leaves up.
+# A new cell follows its loads only, never its driver: a clock tree's branch buffer that fed one lane
+# region's leaves and, through a sibling, unfenced registers 50 um away was once pulled into the lane's
+# fence through its driver (run P7: core_clk leaves 100 ps late at FF). New cells that feed each other,
+# such as the levels of a clock tree, are decided in rounds from the leaves up, and a cell waits while
+# any of its loads is undecided.
 proc join_regions {known} {
   set block [ord::get_db_block]
   set joined 0
+  set decided {}
   set pending {}
   foreach inst [$block getInsts] {
     if {![dict exists $known [$inst getName]] && [$inst getRegion] eq "NULL"} {
@@ -133,40 +138,50 @@ proc join_regions {known} {
     set changed 0
     set waiting {}
     foreach inst $pending {
-      set regions [neighbour_regions $inst $known]
-      if {[llength $regions] == 1 && [lindex $regions 0] ni {"" "?"}} {
+      set regions [load_regions $inst $known $decided]
+      if {"?" in $regions} {
+        lappend waiting $inst
+        continue
+      }
+      set changed 1
+      if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
         set region [$block findRegion [lindex $regions 0]]
         $region addInst $inst
         foreach group [$region getGroups] {
           $group addInst $inst
         }
         incr joined
-        set changed 1
       } else {
-        lappend waiting $inst
+        dict set decided [$inst getName] 1
       }
     }
     set pending $waiting
   }
-  puts "Moved $joined new cells into their fenced regions"
+  puts "Moved $joined new cells into their fenced regions, [llength $pending] left undecided outside them"
 }
 
-# Regions of a cell's signal and clock neighbours; a new cell that has no region yet counts as undecided
-proc neighbour_regions {inst known} {
+# Regions of the loads that a cell drives: "" for a load outside every region or a port, "?" for a new
+# cell not yet decided
+proc load_regions {inst known decided} {
   set regions {}
   foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getBTerms]]} {
+      lappend regions ""
+    }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst} continue
+      if {$neighbour eq $inst || [$other isOutputSignal] || [[$other getMTerm] getIoType] eq "OUTPUT"} continue
       set region [$neighbour getRegion]
+      set name [$neighbour getName]
       if {$region ne "NULL"} {
         lappend regions [$region getName]
-      } elseif {![dict exists $known [$neighbour getName]]} {
-        continue
-      } else {
+      } elseif {[dict exists $known $name] || [dict exists $decided $name]} {
         lappend regions ""
+      } else {
+        lappend regions "?"
       }
     }
   }
