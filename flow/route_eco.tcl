@@ -1,6 +1,9 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
+if {![info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  error "ECO_ROUTE_ITERATIONS is not set"
+}
 
 open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
@@ -8,8 +11,7 @@ read_constraints func
 source $rc_script
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+allow_hold_cells
 set report_dir $::env(BUILD_DIR)/reports
 
 # Time the routed wires, extracted in a session of their own
@@ -60,23 +62,38 @@ if {$changed} {
   global_connect
   global_route -end_incremental
   # A pin that the router finds no access to (DRT-1231) is cleared by routing its net again from scratch
+  set rerouted 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+      set iterations [expr {$rerouted ? $::env(ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
+      detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      # Keep the routed database as it was when the ECO route leaves violations
       set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-      if {[llength $counts] && [lindex $counts end] > 0} {
-        puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
-        file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
-        exit
+      if {![llength $counts]} {
+        error "the ECO route reported no count of violations"
       }
-      break
+      if {[lindex $counts end] == 0} break
+      # An ECO route that leaves violations after ECO_ROUTE_ITERATIONS is done again from the global route's
+      # guides with every signal wire taken away (run P7's ECO route went from 4,125 violations to 572 in
+      # ten iterations of about four minutes, and was stopped there).
+      if {!$rerouted} {
+        puts "The ECO route left [lindex $counts end] violations; routing every signal net again from its guides"
+        foreach net [[ord::get_db_block] getNets] {
+          if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+        }
+        set rerouted 1
+        continue
+      }
+      # Keep the routed database as it was when the second route leaves violations too
+      puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
+      file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
+      exit
     }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
       error $message
     }
     set iterm [[ord::get_db_block] findITerm $pin_name]
