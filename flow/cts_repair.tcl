@@ -12,8 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+allow_hold_cells
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

@@ -53,33 +53,47 @@ export CLOCK_VT = L
 export CLOCK_BUFFER_DRIVES = 4 8 12
 export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
+# The tree builder counts the trees behind the clock gates into the branches above them: without that
+# (-no_insertion_delay) the top's registers spread from 658 to 905 ps at SS, with it from 696 to 875 ps
+# (trials on the placed database of run T5). The partitions' pins are off the tree by then.
+export CLOCK_INSERTION_DELAY = 1
+# The early branches of core_clk then get delay buffers until each is within 25 ps, about one buffer's
+# delay, of the arrival that 98% of the top's registers reach.
+export CLOCK_LEAF_BALANCE = core_clk
+export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_LEAF_TOLERANCE_PS = 25
+export CLOCK_LEAF_PERCENTILE = 98
+export CLOCK_LEAF_ROUNDS = 14
 # The partitions' core_clk pins get a tree of their own, balanced against the top's registers by delay
 # buffers beside the clock mux, within half a buffer's delay.
-export CLOCK_INSERTION_DELAY = 0
 export PARTITION_CLOCK_PINS = core_clk
 export PARTITION_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export PARTITION_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export PARTITION_BALANCE_PS = 15
-# Hold is not repaired at the top yet. The top's registers spread over about 220 ps behind its clock gates,
-# and with both corners loaded the repair put up to three HB4xp67 (500 ps) on scheduler inputs, which then
-# missed setup by 209 ps on 343 endpoints (run T5, after the clock tree).
-export REPAIR_HOLD = 0
+# Hold is repaired with the two shorter hold buffers only. The scheduler inputs miss hold by about 61 ps at
+# SS and 36 ps at FF, most of it the 5% derates on about 770 ps of insertion with no common path credit
+# against an input's reference pin; with every hold buffer offered, the repair put two HB4xp67 on each
+# such input, which then missed setup by 86 ps (a trial on the placed database of run T5).
+export REPAIR_HOLD = 1
+export HOLD_CELLS = HB1xp67 HB2xp67
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF
 export REPAIR_SHIFT_HOLD = 0
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
-  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY PARTITION_CLOCK_PINS \
-  PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY CLOCK_LEAF_BALANCE CLOCK_LEAF_BUFFER \
+  CLOCK_LEAF_TOLERANCE_PS CLOCK_LEAF_PERCENTILE CLOCK_LEAF_ROUNDS PARTITION_CLOCK_PINS \
+  PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_CELLS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
 export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.3 M6=0.2 M7=0.2
 export ROUTE_ITERATIONS = 64
+export ECO_ROUTE_ITERATIONS = 16
 ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS \
-  REPAIR_HOLD HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  REPAIR_HOLD HOLD_CELLS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
-ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS REPAIR_HOLD HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS REPAIR_HOLD HOLD_CELLS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

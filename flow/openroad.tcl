@@ -90,6 +90,14 @@ proc read_constraints {mode {scan_en_free 1}} {
   }
 }
 
+# Hold repair may use the kit's hold buffers named in HOLD_CELLS, which give several buffers' delay in one
+# cell; the platform's dont-use list bars them
+proc allow_hold_cells {} {
+  foreach name $::env(HOLD_CELLS) {
+    unset_dont_use [get_lib_cells ${name}_ASAP7_75t_*]
+  }
+}
+
 # Instance name without the escapes that the netlist reader puts before brackets
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]

@@ -63,6 +63,98 @@ proc feed_partition_clocks {detached} {
   }
 }
 
+# Delay the early branches of a clock's register tree, round by round, until the latest register behind
+# every clock net at the slow corner lies within CLOCK_LEAF_TOLERANCE_PS of the target: the arrival that
+# CLOCK_LEAF_PERCENTILE of the registers reach before the first round. The tolerance is about one buffer's
+# delay, so that no buffer overshoots the target. The tree builder balances the branches behind clock gates
+# coarsely: at the top they spread from 696 to 875 ps (a trial on the placed database of run T5).
+# Each round puts one buffer after the driver of each highest net whose whole fanout is early, taking all of
+# the net's loads, so that a whole branch moves with one buffer.
+proc balance_register_tree {clock} {
+  set block [ord::get_db_block]
+  set buffer $::env(CLOCK_LEAF_BUFFER)
+  set tolerance [expr {$::env(CLOCK_LEAF_TOLERANCE_PS) * 1e-12}]
+  set added 0
+  for {set round 0} {$round < $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all $clock]} {
+      error "no register is clocked by $clock"
+    }
+    # Latest arrival of the registers on each net, then up through the tree's buffers and gates
+    set latest {}
+    set times {}
+    dict for {pin corners} [dict get $all $clock] {
+      set time [expr {[tcl::mathop::+ {*}[dict values $corners]] / [dict size $corners]}]
+      lappend times $time
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set name [$net getName]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $time} {
+        dict set latest $name $time
+      }
+    }
+    set parent {}
+    set frontier [dict keys $latest]
+    while {[llength $frontier]} {
+      set next {}
+      foreach name $frontier {
+        set driver [[$block findNet $name] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        # Climb through single-output tree cells: buffers, inverters and clock gates
+        if {[[$inst getMaster] isBlock]} continue
+        set input ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set input [[$iterm getNet] getName]
+          }
+        }
+        if {$input eq ""} continue
+        dict set parent $name $input
+        set time [dict get $latest $name]
+        if {![dict exists $latest $input]} {
+          dict set latest $input $time
+          lappend next $input
+        } elseif {[dict get $latest $input] < $time} {
+          dict set latest $input $time
+          lappend next $input
+        }
+      }
+      set frontier [lsort -unique $next]
+    }
+    # The target is set once: a buffer can overshoot a gap narrower than its delay, and a target taken
+    # again each round then creeps up after the overshoots.
+    set times [lsort -real $times]
+    if {$round == 0} {
+      set target [lindex $times [expr {min([llength $times] - 1, int([llength $times] * $::env(CLOCK_LEAF_PERCENTILE) / 100.0))}]]
+    }
+    set early {}
+    dict for {name time} $latest {
+      if {$time >= $target - $tolerance} continue
+      if {[dict exists $parent $name] && [dict get $latest [dict get $parent $name]] < $target - $tolerance} continue
+      lappend early $name
+    }
+    puts [format "Round %d: %s registers from %.1f to %.1f ps, target %.1f ps, %d early nets" $round $clock \
+      [expr {[lindex $times 0] * 1e12}] [expr {[lindex $times end] * 1e12}] [expr {$target * 1e12}] [llength $early]]
+    if {![llength $early]} break
+    foreach name $early {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $buffer \
+        -location [list [micron $x] [micron $y]] -buffer_name tree_delay_$round
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "Added $added delay buffers to the tree of $clock"
+}
+
 # Mean internal latency in ps of a partition's clock pin at the slow corner, from its view's clock tree paths
 proc partition_internal_latency {pin_name} {
   set view [lindex [extra_views lib_SS] 0]
@@ -119,12 +211,19 @@ foreach line [split [string trim [read $file]] \n] {
   lappend detached [list [[$block findInst $inst_name] findITerm $pin_name] [$block findNet $net_name]]
 }
 close $file
-if {![llength $detached]} {
-  puts "No partition clock pins to feed"
-  exit
-}
 set before [instance_names]
-feed_partition_clocks $detached
+if {$::env(CLOCK_LEAF_BALANCE) ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock $::env(CLOCK_LEAF_BALANCE) {
+    balance_register_tree $clock
+  }
+}
+if {[llength $detached]} {
+  feed_partition_clocks $detached
+} else {
+  puts "No partition clock pins to feed"
+}
 
 # Add the new cells to the tree's own, for the repair session to put into their regions
 set list [open $::env(BUILD_DIR)/6_1_tree.cells a]

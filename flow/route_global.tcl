@@ -9,8 +9,7 @@ source $rc_script
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-# Hold repair may use the kit's hold buffers, which give several buffers' delay in one cell
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+allow_hold_cells
 
 # Route with room left on the crowded lower layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
