@@ -23,7 +23,8 @@ foreach name [split [string trim [read [open $::env(BUILD_DIR)/6_1_tree.cells]]]
 }
 repair_design
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-if {$::env(REPAIR_HOLD)} {
+# Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
+if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 

@@ -53,6 +53,8 @@ export CLOCK_INSERTION_DELAY = 1
 export CLOCK_LEAF_BALANCE =
 export REPAIR_HOLD = 1
 export HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+# Hold is repaired in the repair sessions, with both corners loaded
+export HOLD_CORNERS =
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF

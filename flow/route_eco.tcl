@@ -28,7 +28,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-if {$::env(REPAIR_HOLD)} {
+# Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
+if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 join_regions $before

@@ -27,7 +27,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-if {$::env(REPAIR_HOLD)} {
+# Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
+if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 join_regions $before
