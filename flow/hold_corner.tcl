@@ -22,7 +22,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+repair_hold_rounds
 join_regions $before
 global_connect
 legalize

@@ -77,7 +77,8 @@ export PARTITION_BALANCE_PS = 15
 export REPAIR_HOLD = 1
 export HOLD_CELLS = HB1xp67 HB2xp67
 # Hold is repaired after the tree in a session of its own at SS alone; a session at FF alone would judge
-# the setup cost of its buffers at FF too. Global routing and the ECO repair setup only.
+# the setup cost of its buffers at FF too. Global routing repairs setup only, and the ECO both at SS.
+# Hold at FF is not repaired at the top.
 export HOLD_CORNERS = SS
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
@@ -93,10 +94,12 @@ CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LA
 export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.3 M6=0.2 M7=0.2
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
+# The ECO repairs setup and hold with the slow corner alone, as the hold session after the tree does.
+export ECO_CORNERS = SS
 ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS \
   REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
-ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_CORNERS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

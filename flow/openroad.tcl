@@ -98,6 +98,19 @@ proc allow_hold_cells {} {
   }
 }
 
+# Repair hold in rounds until a round inserts nothing more
+# One call of the repair stops with misses left (RSZ-0064): at the top it put three HB2xp67 on each ring
+# input into the first partition, which needs about 600 ps there, and stopped (run T6, after the tree).
+proc repair_hold_rounds {} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+    puts "Hold repair round $round added $added cells"
+    if {$added == 0 || [sta::worst_slack_cmd min] >= 0} break
+  }
+}
+
 # Instance name without the escapes that the netlist reader puts before brackets
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]

@@ -1,11 +1,13 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-if {![info exists ::env(ECO_ROUTE_ITERATIONS)]} {
-  error "ECO_ROUTE_ITERATIONS is not set"
+foreach name {ECO_ROUTE_ITERATIONS ECO_CORNERS} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
 }
 
-open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(REPAIR_CORNERS)
+open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(ECO_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
 source $rc_script
@@ -28,9 +30,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
-# Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
-if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+if {$::env(REPAIR_HOLD)} {
+  repair_hold_rounds
 }
 join_regions $before
 
