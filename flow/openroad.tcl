@@ -139,6 +139,9 @@ proc instance_names {} {
 
 # Put each cell made since 'known' into the fenced region that all its loads share
 # Repair and placement buffers join no region, and would otherwise be legalized outside the fence they serve.
+# An output's port buffer, whose only load is the port, follows its driver instead: left outside, 840
+# of the 1,096 scheduler output buffers were legalized into the rows beside the scheduler strip, and global
+# routing overflowed there (run T6).
 # A new cell follows its loads only, never its driver: a clock tree's branch buffer that fed one lane
 # region's leaves and, through a sibling, unfenced registers 50 um away was once pulled into the lane's
 # fence through its driver (run P7: core_clk leaves 100 ps late at FF). New cells that feed each other,
@@ -181,20 +184,28 @@ proc join_regions {known} {
   puts "Moved $joined new cells into their fenced regions, [llength $pending] left undecided outside them"
 }
 
-# Regions of the loads that a cell drives: "" for a load outside every region or a port, "?" for a new
-# cell not yet decided
+# Regions of the loads that a cell drives: "" for a load outside every region, "?" for a new cell not yet
+# decided. A cell that drives only ports, such as an output's port buffer, takes its drivers' regions.
 proc load_regions {inst known decided} {
+  set loads [neighbour_regions $inst $known $decided output]
+  if {[llength $loads]} {
+    return $loads
+  }
+  return [neighbour_regions $inst $known $decided input]
+}
+
+# Regions of the cells on one side of a cell, ports left out
+proc neighbour_regions {inst known decided side} {
   set regions {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+    set output [expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"}]
+    if {$output != ($side eq "output")} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[llength [$net getBTerms]]} {
-      lappend regions ""
-    }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst || [$other isOutputSignal] || [[$other getMTerm] getIoType] eq "OUTPUT"} continue
+      set other_output [expr {[$other isOutputSignal] || [[$other getMTerm] getIoType] eq "OUTPUT"}]
+      if {$neighbour eq $inst || $other_output == $output} continue
       set region [$neighbour getRegion]
       set name [$neighbour getName]
       if {$region ne "NULL"} {
