@@ -153,6 +153,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - see the record
      - not recorded
+   * - P8
+     - llr_channel
+     - RTL of ``0e78572``, flow of ``2f8b231``
+     - GDS, views, sign-off
+     - -63.1 on 26 paths from ``txq_valid`` (sign-off)
+     - -223.1 (sign-off)
+     - ``tx_clk`` -5.1 on 4 outputs (sign-off)
+     - met at every corner; -73.6 ps in shift (sign-off)
+     - 0
+     - 0
+     - 4,819 (sign-off, without fill)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -167,3 +178,4 @@ The records below give the cause and fix of each step.
 * Top clock tree and routing, T3 and T4 (run record ``llr_top_routing``).
 * The first full sign-off of both levels (run record ``signoff_first_pass``).
 * Port buffers, hold at every corner and the top's clock feed, P7 and T5 (run record ``clock_and_hold``).
+* Fences by loads, the balanced top tree and hold by corner, P8 and T6 (run record ``fences_and_balance``).

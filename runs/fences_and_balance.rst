@@ -1,0 +1,156 @@
+Fences by loads, a balanced top tree and hold by corner
+======================================================
+
+These runs followed run P7 and the unfinished run T5. Figures are at the slow
+corner (SS) with the flow's estimates unless a line says otherwise.
+
+Partition (run P8)
+------------------
+
+Run P7's hold misses at FF ran into ``u_ring``, whose ``core_clk`` leaves
+arrived about 100 ps after the rest of the tree at FF. Traced on the P7
+database: the tree builder had put the branch buffer ``clkbuf_3_5__f`` at
+(19.4, 114.2) um beside its leaves, but after the repair session it stood at
+(3.6, 62.4) um, inside lane 0's fence, and drove its 21 leaves over 50 um of
+wire. The session puts each new cell into the fenced region that its
+neighbours share, and a branch buffer whose driver had joined lane 0 followed
+its driver there. A new cell now follows its loads only, and waits while any
+load is undecided. On P7's tree database, no ``core_clk`` branch buffer then
+joins a lane region (602 of 993 tree cells join one, 391 stay outside).
+
+Run P8 is the partition with that fix and the fenced transmit inverters of
+commit ``2ce1663``, from the floorplan on. Its timing ECO repaired setup from
+-41.2 to +0.1 ps (137 cells resized) and hold from -15.2 ps (296 buffers), and
+its detailed route went from 1,649 violations after the first pass to 0
+after the seventh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS
+     - tx_clk WNS
+   * - detailed placement
+     - +19.0 ps
+     - +84.9 ps
+   * - after the tree
+     - -3.9 ps (4 endpoints)
+     - -17.4 ps (12 outputs)
+   * - global route (no overflow)
+     - -19.4 ps (6 endpoints)
+     - -32.4 ps (16 outputs)
+   * - ECO on the extracted route
+     - +0.1 ps
+     - met
+
+Sign-off (``signoff run signoff/llr_channel.toml --record``) is open on three
+groups, against P7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P7
+     - P8
+   * - setup, func, SS
+     - -86.1 ps (33 ``phy_tx_data`` outputs)
+     - -63.1 ps (26 endpoints from ``txq_valid``)
+   * - output setup, func, SS
+     - -86.1 ps
+     - -5.1 ps (4 outputs)
+   * - hold, func, FF
+     - -44.1 ps (141 endpoints)
+     - met at every corner
+   * - hold, shift
+     - -91.9 ps at FF (430 endpoints)
+     - -73.6 ps at SS, -60.4 ps at FF (27 and 100 endpoints)
+   * - registers on port paths, from the mean
+     - 59.2 ps (limit 44.4)
+     - pass
+   * - clock pin slew, TT
+     - 90.8 ps (98 pins)
+     - 97.5 ps (91 pins)
+   * - slew, SS
+     - 381 ps (75 pins)
+     - 332.6 ps (3 pins)
+   * - static IR drop, VDD and VSS
+     - 0.53% and 0.46%
+     - 0.33% and 0.32%
+   * - power in the workload, TT
+     - 15.7 mW
+     - 15.5 mW
+
+The rest passes: gate-level simulation (22 of 22 runs), equivalence,
+crossings, LVS, routing and DRC, coverage, and mutants (28 of 30, 19 of 20 in
+control). The setup miss is the hold repair's: with the slow and the fast
+corner loaded together it put an ``HB4xp67`` and a ``BUFx4`` (186 ps at SS)
+on the ``txq_valid`` input. The clock pin slew is on ``core_clk`` leaves whose
+registers lie in two lane regions: such a leaf stays outside the fences, above
+them, and reaches 51 um down into the lanes (``clkbuf_leaf_99`` over lanes 4
+and 5). The shift-mode misses are D paths inside ``u_ring``, which the shift
+hold session does not repair, since it holds ``scan_en``. None of these was
+changed after P8.
+
+Top clock tree (trials on run T5's placed database)
+---------------------------------------------------
+
+The top's registers spread over about 220 ps in run T5, its clock gates'
+branches arriving last. Each trial below rebuilt the tree on T5's placed
+database and fed the partitions' pins as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Top registers, earliest to latest
+     - Mean
+   * - without the builder's insertion delay (T5)
+     - 658.3 to 905.3 ps
+     - 783.0 ps
+   * - with it
+     - 696.1 to 875.5 ps
+     - 785.1 ps
+   * - with it and ``-balance_levels``
+     - 696.1 to 875.5 ps
+     - 785.1 ps
+   * - with it, then the early branches delayed
+     - 746.7 to 786.8 ps
+     - 767.4 ps
+
+The flow now builds the top's tree with the insertion delay, since the
+partitions' pins are off the net by then, and then delays its early branches
+in rounds. Each round puts one ``BUFx12`` after the driver of each highest
+clock net whose registers are all more than 25 ps earlier than the target,
+the arrival that 98% of the top's registers reach before the first round. A
+first version padded each early leaf, and put 875 buffers into its first
+round. A second one padded whole branches but took the target anew each
+round, and with a tolerance of 10 ps the buffers overshot: the target crept
+from 676 to 707 ps in five rounds. The final version added 477 buffers in
+nine rounds.
+
+With the trees of clock gates counted, the gates themselves are clocked about
+210 ps ahead of their registers, so their enables have that much less time.
+Before repair the worst was -194 ps, from ``skid_live_q`` through
+``u_replay_bank`` into a ``u_sched_port`` clock gate. Setup repair brought
+every gate's enable into line.
+
+Hold at the top (run T6, stopped after the tree)
+------------------------------------------------
+
+Hold repair with both corners loaded put four ``HB2xp67`` (the top now offers
+only ``HB1xp67`` and ``HB2xp67``) on each of 131 scheduler inputs, about
+430 ps at SS, and setup missed by 228 ps there. The inputs need about 100 ps
+at SS: they count from a register near the mean arrival, and the 5% derates
+on about 775 ps of insertion leave no common path credit against an input's
+reference pin. Loaded alone, SS put two ``HB2xp67`` on such an input and left
+setup where it was, but FF put five there, and the repair judges a buffer's
+setup cost at the corner that it has loaded. Hold is now repaired at the top
+in a session at SS alone after the tree, and at SS in the ECO; hold at FF is
+not repaired at the top.
+
+That session left the 12 ring inputs of the first partition at -458 ps
+(RSZ-0064) after three buffers each. The top has no ``ring_clk`` register of
+its own, so those inputs count from the ideal clock, while the partition's
+ring registers see about 600 ps of latency (``ring_clk`` reaches the root
+buffer 256 ps after the port). The repair is now called again while a round
+adds cells.
