@@ -521,22 +521,32 @@ tree through the clock muxes. Every clock port has a ``BUFx12`` at its pin.
 
 At the top, the partitions take ``core_clk`` behind the top's clock mux, as
 the top's registers do. Their clock pins are taken off the net while the
-tree builder builds the top's register tree, without its insertion delay
-arithmetic, which padded the gated branches by about 450 ps when the pins
-were on the tree. The pins then get a small tree of their own from a
-``BUFx16f`` beside the mux, and ``BUFx12`` delay buffers go in front of
-whichever side is earlier until the partitions' registers, at the pin
-arrival plus the mean internal latency that the partition's slow view gives,
-are within 15 ps of the mean arrival at the top's own registers. The plan's
-fishbone is not built. The top's gated branches arrive later than its
-ungated ones, so its registers spread over about 220 ps at the slow corner,
-and hold is repaired against that spread.
+tree builder builds the top's register tree, which then counts the subtrees
+behind the clock gates into the branches above them. The flow then delays
+the early branches, one ``BUFx12`` a round after the driver of each highest
+clock net whose registers are all more than 25 ps earlier than the arrival
+that 98% of the top's registers reach. The partitions' pins then get a small
+tree of their own from a ``BUFx16f`` beside the mux, and ``BUFx12`` delay
+buffers go in front of whichever side is earlier until the partitions'
+registers, at the pin arrival plus the mean internal latency that the
+partition's slow view gives, are within 15 ps of the mean arrival at the
+top's own registers. The plan's fishbone is not built, and the insertion
+delay at the slow corner is about 770 ps against the plan's 600 ps.
 
-Hold is repaired with the slow and the fast corner loaded together, with a
-10 ps margin and the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) allowed,
-which the platform bars otherwise. In the partition a second pass repairs
-hold in the shift mode, with ``scan_en`` held as the mode holds it, so that
-only the chains and resets are touched.
+A clock gate is clocked about 210 ps ahead of its registers at the top, the
+depth of the subtree behind it, so its enable has that much less of the
+period. Setup repair closes those paths.
+
+Hold is repaired with a 10 ps margin and the kit's hold buffers, which the
+platform bars otherwise. The partition repairs hold with the slow and the
+fast corner loaded together, with ``HB1xp67`` to ``HB4xp67`` allowed, and in
+a second pass in the shift mode, with ``scan_en`` held as the mode holds it,
+so that only the chains and resets are touched. The top repairs hold with
+``HB1xp67`` and ``HB2xp67`` in a session with the slow corner alone, after
+the tree and again in the ECO, because with both corners loaded the repair
+judged a buffer's setup cost at the fast corner and put about 430 ps on
+scheduler inputs that needed 100 ps. Hold at the fast corner is not repaired
+at the top.
 
 Scan
 ----

@@ -91,7 +91,10 @@ CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LA
   PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
-export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.3 M6=0.2 M7=0.2
+# M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
+# scheduler port and its hold buffers crowd the strip beside the pins in the middle of the north edge,
+# while M5 was 24% used over the die.
+export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.15 M6=0.1 M7=0.1
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
 # The ECO repairs setup and hold with the slow corner alone, as the hold session after the tree does.
