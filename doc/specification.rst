@@ -530,8 +530,8 @@ tree of their own from a ``BUFx16f`` beside the mux, and ``BUFx12`` delay
 buffers go in front of whichever side is earlier until the partitions'
 registers, at the pin arrival plus the mean internal latency that the
 partition's slow view gives, are within 15 ps of the mean arrival at the
-top's own registers. The plan's fishbone is not built, and the insertion
-delay at the slow corner is about 770 ps against the plan's 600 ps.
+top's own registers. The plan's fishbone is not built, and the mean insertion
+delay at the slow corner is about 730 ps against the plan's 600 ps (run T7).
 
 A clock gate is clocked about 210 ps ahead of its registers at the top, the
 depth of the subtree behind it, so its enable has that much less of the
