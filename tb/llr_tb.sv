@@ -1142,6 +1142,7 @@ module llr_tb;
   // Module reset on every channel, then a core reset in mid-traffic
   task automatic test_core_reset();
     longint flags_before [CHANNELS];
+    longint last_writes [CHANNELS];
     for (int channel = 0; channel < CHANNELS; channel++)
       plan_skew(channel, (channel * 3 + 1) % (SKEW_LIMIT + 1));
     bring_up('1);
@@ -1160,11 +1161,26 @@ module llr_tb;
     wait_links('1, 1500.0, "the module resets");
     expect_up = '1;
     traffic_on('1);
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_check(channel, REG_STATUS, 32'h0000_1006, 32'h0000_100F, "STATUS after a module reset");
-    queue_write(4, REG_CONTROL, 32'h0000_0321);
-    queue_check(4, REG_CONTROL, 32'h0000_0321, '1, "CONTROL before the core reset");
+      queue_write(channel, REG_CONTROL, 32'h0000_0320 + channel);
+      queue_check(channel, REG_CONTROL, 32'h0000_0320 + channel, '1, "CONTROL before the core reset");
+    end
+
+    // End on a write, the fourth request to each partition since the ring
+    // reset, so that every handshake toggle is back at rest. A core side that
+    // took the old request for a new one after the reset would write CONTROL
+    // again.
+    for (int channel = 0; channel < CHANNELS; channel++)
+      last_writes[channel] = u_ring.post(1, channel, REG_CONTROL, 32'h0000_0320 + channel);
     run_checks();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic [31:0] value;
+      bit lost;
+      u_ring.wait_for(last_writes[channel], value, lost);
+      if (lost)
+        fail($sformatf("channel %0d: ring write of CONTROL was lost", channel));
+    end
 
     note("core_reset: core_rst_n asserted in mid-traffic, with replays under way");
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1188,7 +1204,8 @@ module llr_tb;
     off_edge();
     core_rst_n = 1;
     first_edge_attempt('1, "core_rst_n");
-    queue_check(4, REG_CONTROL, 32'h0000_0400, '1, "CONTROL read right after a core reset");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL read right after a core reset");
     queue_check(6, REG_STATUS, 32'h0, 32'h0000_1000, "STATUS module reset bit after a core reset");
     wait_links('1, 1500.0, "the core reset");
     expect_up = '1;
