@@ -65,6 +65,7 @@ module llr_tb;
   int running = 0;
   bit timeout_set = 0;
   int skew_plan [CHANNELS];
+  int drop_cycles [CHANNELS];
 
   llr_top dut (
     .core_clk(core_clk),
@@ -1239,6 +1240,7 @@ module llr_tb;
     end
     if (sched_link_up[channel])
       fail($sformatf("channel %0d: sched_link_up still high 20 core cycles after %s fell", channel, what));
+    drop_cycles[channel] = waited;
     repeat (25) begin
       cycles(1);
       if (sched_link_up[channel])
@@ -1276,6 +1278,16 @@ module llr_tb;
         end
       join_none
     wait (running == 0);
+
+    // Every channel is the same partition behind the same column, so each
+    // drops its link the same number of core cycles after its reset
+    for (int channel = 1; channel < CHANNELS; channel++)
+      if (drop_cycles[channel] != drop_cycles[0])
+        fail($sformatf("channel %0d: sched_link_up fell %0d core cycles after its reset, channel 0 took %0d", channel,
+                       drop_cycles[channel], drop_cycles[0]));
+    note($sformatf("sched_link_up fell %0d core cycles after %s on channel 0", drop_cycles[0],
+                   lanes ? "rx_rst_n" : "tx_rst_n"));
+
     for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after its reset");
       queue_skew_check(channel, skew_plan[channel]);
