@@ -92,6 +92,7 @@ module link_partner #(
   realtime last_nak_sent = -1000.0;
   realtime last_replay_seen = -1000.0;
   realtime link_down_seen = 0.0;
+  bit link_up_before = 0;
 
   // The block may hold a NAK pending until it acknowledges a frame numbered
   // after the last bad frame or gap sent
@@ -759,6 +760,12 @@ module link_partner #(
     if (!link_up)
       link_down_seen = $realtime;
 
+    // The block goes up only on a restart confirm, so never ahead of the
+    // partner's first one
+    if (link_up && !link_up_before && state == STATE_RESTART && !sent_confirm && !garbage_window[CHANNEL])
+      fail($sformatf("channel %0d: sched_link_up rose before the partner sent a restart confirm", CHANNEL));
+    link_up_before = link_up;
+
     if (measuring && $realtime - nak_time > TURNAROUND_LIMIT_NS) begin
       fail($sformatf("channel %0d: no replay on phy_tx within %0.1f ns of a NAK", CHANNEL, TURNAROUND_LIMIT_NS));
       measuring = 0;
@@ -816,6 +823,12 @@ module link_partner #(
     end
     if (frame[116:32] == DISCARD_MARK)
       fail($sformatf("channel %0d: a discarded scheduler frame reached the line: %032h", CHANNEL, frame));
+
+    // Restart frames lost on the line, so that the partner keeps asking
+    if (restart_lost[CHANNEL] > 0 && state != STATE_UP && (opcode == OP_RESTART_REQUEST || opcode == OP_RESTART_CONFIRM)) begin
+      restart_lost[CHANNEL]--;
+      return;
+    end
 
     case (state)
       STATE_TRAIN: begin

@@ -1320,6 +1320,11 @@ module llr_tb;
     note("retrain: request on every channel in mid-traffic, the partners starting training 100 line cycles late");
     for (int channel = 0; channel < CHANNELS; channel++)
       training_delay[channel] = 100;
+
+    // The partners lose the block's first restart frames, so they keep
+    // sending restart requests, and the block must wait for their confirm
+    for (int channel = 0; channel < CHANNELS; channel++)
+      restart_lost[channel] = 64;
     expect_up = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       flags_before[channel] = block_reset_flags[channel];
@@ -1338,6 +1343,8 @@ module llr_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (block_reset_flags[channel] != flags_before[channel])
         fail($sformatf("channel %0d: the block restarted with the reset flag after a retrain request", channel));
+      if (restart_lost[channel] != 0)
+        fail($sformatf("channel %0d: the link came up with %0d restart frames still to lose", channel, restart_lost[channel]));
       queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after the retrain");
       queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after the retrain");
       queue_skew_check(channel, skew_plan[channel]);
