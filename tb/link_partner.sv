@@ -94,6 +94,12 @@ module link_partner #(
   realtime link_down_seen = 0.0;
   bit link_up_before = 0;
 
+  // Replays owed for a burst of NAKs
+  bit burst_watch = 0;
+  int burst_replays = 0;
+  logic [7:0] burst_last = '0;
+  realtime burst_deadline = 0.0;
+
   // The block may hold a NAK pending until it acknowledges a frame numbered
   // after the last bad frame or gap sent
   bit cause_open = 1;
@@ -268,6 +274,7 @@ module link_partner #(
 
   function automatic void clear_watch();
     nak_owed = 0;
+    burst_watch = 0;
     gap_armed = 0;
     replay_run = 0;
     streaming = 0;
@@ -739,8 +746,21 @@ module link_partner #(
 
   // Time the turnaround of a NAK sent into a quiet link
   function automatic void time_nak();
-    if (!measuring && int'(8'(block_next_new - expected)) > 0 && $realtime - last_nak_sent > 100.0
-        && $realtime - last_replay_seen > 100.0 && previous_valid && !previous_replayed) begin
+    bit quiet_link;
+    quiet_link = int'(8'(block_next_new - expected)) > 0 && $realtime - last_nak_sent > 100.0
+                 && $realtime - last_replay_seen > 100.0 && previous_valid && !previous_replayed;
+
+    // The first NAK of a burst starts a replay, and the rest reach the block
+    // while that replay is armed or running. They must be recorded for one
+    // more replay, whose range is never empty, since the acknowledge of its
+    // last frame cannot have come back by then.
+    if (quiet_link && nak_to_send > 0) begin
+      burst_watch = 1;
+      burst_replays = 0;
+      burst_deadline = $realtime + RESEND_LIMIT_NS;
+    end
+
+    if (!measuring && quiet_link) begin
       int latest;
       latest = 0;
       for (int lane = 0; lane < LANES; lane++)
@@ -773,6 +793,11 @@ module link_partner #(
     if (resend_wanted && $realtime > resend_deadline && state == STATE_UP) begin
       fail($sformatf("channel %0d: sequence %0d not resent within %0.0f ns of its NAK", CHANNEL, resend_seq, RESEND_LIMIT_NS));
       resend_wanted = 0;
+    end
+    if (burst_watch && $realtime > burst_deadline) begin
+      fail($sformatf("channel %0d: %0d replays after a burst of NAKs, expected a second within %0.1f ns of the first one's end",
+                     CHANNEL, burst_replays, RECORDED_LIMIT_NS));
+      burst_watch = 0;
     end
     if (nak_owed && $realtime - LAUNCH_PS / 1000.0 - nak_owed_from > NAK_LIMIT_NS) begin
       fail($sformatf("channel %0d: no NAK on phy_tx within %0.1f ns of a %s", CHANNEL, NAK_LIMIT_NS,
@@ -1021,6 +1046,14 @@ module link_partner #(
       detail($sformatf("channel %0d: block replays from %0d, it has numbered up to %0d", CHANNEL, number, block_next_new - 8'd1));
       last_replay_seen = $realtime;
       replay_time[CHANNEL] = $realtime;
+      if (burst_watch) begin
+        burst_replays++;
+        burst_last = block_next_new - 8'd1;
+        if (burst_replays == 2) begin
+          burst_watch = 0;
+          bursts_answered[CHANNEL]++;
+        end
+      end
       if (measuring) begin
         realtime took;
         took = $realtime - LAUNCH_PS / 1000.0 - nak_time;
@@ -1034,6 +1067,10 @@ module link_partner #(
         detail($sformatf("channel %0d: replay seen, acknowledges resume", CHANNEL));
       end
     end
+
+    // The replay recorded during the burst's first replay follows its end
+    if (replayed && burst_watch && burst_replays == 1 && number == burst_last)
+      burst_deadline = $realtime + RECORDED_LIMIT_NS;
 
     // Length of the replay so far, and whether more of it is to come
     if (replayed) begin

@@ -706,6 +706,8 @@ module llr_tb;
         fail($sformatf("channel %0d: the block never replayed", channel));
       if (turnaround_count[channel] > 0)
         timed++;
+      if (channel % 2 == 1 && bursts_answered[channel] == 0)
+        fail($sformatf("channel %0d: no burst of NAKs met a quiet link", channel));
     end
     if (timed < 4)
       fail($sformatf("crc_errors: replay turnaround timed on only %0d channels", timed));

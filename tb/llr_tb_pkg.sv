@@ -63,6 +63,13 @@ package llr_tb_pkg;
   // time of the frame that caused it
   localparam real NAK_LIMIT_NS = TURNAROUND_LIMIT_NS;
 
+  // A replay recorded while another runs must reach phy_tx within this time
+  // of the other's last frame: two core cycles to arm and register it, the
+  // 11-cycle turnaround limit, eight frames ahead in the transmit FIFO, four
+  // tx_clk cycles of pointer synchronizer and output register, and two line
+  // cycles for a NAK of the block's own ahead of it
+  localparam real RECORDED_LIMIT_NS = 2 * 0.8889 + 11 * 0.8889 + 8.0 + 4.0 + 2.0;
+
   // A rejected frame must come back within the turnaround and a full window
   // being replayed ahead of it
   localparam real RESEND_LIMIT_NS = TURNAROUND_LIMIT_NS + 255.0;
@@ -268,6 +275,7 @@ package llr_tb_pkg;
   real nak_latency_max_ns [CHANNELS];
   longint long_replays [CHANNELS];
   longint replay_frames_max [CHANNELS];
+  longint bursts_answered [CHANNELS];
   bit pace_done [CHANNELS];
   realtime pace_time [CHANNELS][3];
   realtime replay_time [CHANNELS];
@@ -353,6 +361,7 @@ package llr_tb_pkg;
       nak_latency_max_ns[channel] = 0.0;
       long_replays[channel] = 0;
       replay_frames_max[channel] = 0;
+      bursts_answered[channel] = 0;
       pace_done[channel] = 0;
       for (int step = 0; step < 3; step++)
         pace_time[channel][step] = 0.0;
