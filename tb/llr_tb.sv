@@ -713,6 +713,15 @@ module llr_tb;
       fail($sformatf("crc_errors: replay turnaround timed on only %0d channels", timed));
   endtask
 
+  // Trials of a NAK against a frame offered at it, and how many replayed it.
+  // The delay puts the first offer about five core cycles ahead of the last
+  // one that the NAK's replay takes, so the trials cross that boundary with
+  // room on both sides.
+  localparam int NEWEST_TRIALS = 8;
+  localparam real NEWEST_DELAY_NS = 3.5;
+
+  int newest_replays [CHANNELS];
+
   // Corrupted idle frames each way with nothing outstanding, then a full
   // window replayed after one NAK
   task automatic window_channel(int channel);
@@ -761,6 +770,32 @@ module llr_tb;
       cycles(1);
     if (partner_delivered[channel] - delivered_before < 2)
       fail($sformatf("channel %0d: frames stalled after a NAK with nothing outstanding", channel));
+
+    // A NAK that meets a frame numbered just before the request, offered a
+    // core cycle later in each trial. The newest frame of a range is still in
+    // the write buffer or the bank register when its replay is read, so the
+    // partner compares the replayed copy with the frame it took.
+    replays_before = replays_seen[channel];
+    for (int trial = 0; trial < NEWEST_TRIALS; trial++) begin
+      start = $realtime;
+      while (!channel_idle(channel) && $realtime - start < 200.0)
+        cycles(4);
+      cycles(4);
+      force_nak[channel] = 1;
+      #(NEWEST_DELAY_NS + skew_plan[channel] * rx_period_ps[channel] / 1000.0);
+      cycles(trial);
+      directed[channel].push_back({OP_WRITE, 7'h16, 85'(trial) << 40 | 85'h5EED_0000 | 85'(channel), 32'h0});
+    end
+    start = $realtime;
+    while (!channel_idle(channel) && $realtime - start < 200.0)
+      cycles(4);
+    newest_replays[channel] = int'(replays_seen[channel] - replays_before);
+    if (newest_replays[channel] == 0 || newest_replays[channel] == NEWEST_TRIALS)
+      fail($sformatf("channel %0d: %0d of %0d trials replayed the frame offered at a NAK, expected some but not all",
+                     channel, newest_replays[channel], NEWEST_TRIALS));
+    else
+      note($sformatf("window: channel %0d replayed the frame offered at a NAK in %0d of %0d trials", channel,
+                     newest_replays[channel], NEWEST_TRIALS));
     traffic[channel] = 1;
     #(100.0);
 
@@ -816,12 +851,13 @@ module llr_tb;
     wait (running == 0);
     drain('1, 2000.0);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (replays_seen[channel] != 1)
-        fail($sformatf("channel %0d: %0d replays seen, expected 1", channel, replays_seen[channel]));
+      if (replays_seen[channel] != newest_replays[channel] + 1)
+        fail($sformatf("channel %0d: %0d replays seen, expected %0d", channel, replays_seen[channel],
+                       newest_replays[channel] + 1));
       if (replay_frames_max[channel] < 255)
         fail($sformatf("channel %0d: the full-window replay showed only %0d frames in a row", channel,
                        replay_frames_max[channel]));
-      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], 1, -1);
+      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], newest_replays[channel] + 1, -1);
     end
     run_checks();
   endtask
