@@ -65,6 +65,7 @@ module llr_tb;
   int running = 0;
   bit timeout_set = 0;
   int skew_plan [CHANNELS];
+  int drop_cycles [CHANNELS];
 
   llr_top dut (
     .core_clk(core_clk),
@@ -705,10 +706,21 @@ module llr_tb;
         fail($sformatf("channel %0d: the block never replayed", channel));
       if (turnaround_count[channel] > 0)
         timed++;
+      if (channel % 2 == 1 && bursts_answered[channel] == 0)
+        fail($sformatf("channel %0d: no burst of NAKs met a quiet link", channel));
     end
     if (timed < 4)
       fail($sformatf("crc_errors: replay turnaround timed on only %0d channels", timed));
   endtask
+
+  // Trials of a NAK against a frame offered at it, and how many replayed it.
+  // The delay puts the first offer about five core cycles ahead of the last
+  // one that the NAK's replay takes, so the trials cross that boundary with
+  // room on both sides.
+  localparam int NEWEST_TRIALS = 8;
+  localparam real NEWEST_DELAY_NS = 3.5;
+
+  int newest_replays [CHANNELS];
 
   // Corrupted idle frames each way with nothing outstanding, then a full
   // window replayed after one NAK
@@ -758,6 +770,32 @@ module llr_tb;
       cycles(1);
     if (partner_delivered[channel] - delivered_before < 2)
       fail($sformatf("channel %0d: frames stalled after a NAK with nothing outstanding", channel));
+
+    // A NAK that meets a frame numbered just before the request, offered a
+    // core cycle later in each trial. The newest frame of a range is still in
+    // the write buffer or the bank register when its replay is read, so the
+    // partner compares the replayed copy with the frame it took.
+    replays_before = replays_seen[channel];
+    for (int trial = 0; trial < NEWEST_TRIALS; trial++) begin
+      start = $realtime;
+      while (!channel_idle(channel) && $realtime - start < 200.0)
+        cycles(4);
+      cycles(4);
+      force_nak[channel] = 1;
+      #(NEWEST_DELAY_NS + skew_plan[channel] * rx_period_ps[channel] / 1000.0);
+      cycles(trial);
+      directed[channel].push_back({OP_WRITE, 7'h16, 85'(trial) << 40 | 85'h5EED_0000 | 85'(channel), 32'h0});
+    end
+    start = $realtime;
+    while (!channel_idle(channel) && $realtime - start < 200.0)
+      cycles(4);
+    newest_replays[channel] = int'(replays_seen[channel] - replays_before);
+    if (newest_replays[channel] == 0 || newest_replays[channel] == NEWEST_TRIALS)
+      fail($sformatf("channel %0d: %0d of %0d trials replayed the frame offered at a NAK, expected some but not all",
+                     channel, newest_replays[channel], NEWEST_TRIALS));
+    else
+      note($sformatf("window: channel %0d replayed the frame offered at a NAK in %0d of %0d trials", channel,
+                     newest_replays[channel], NEWEST_TRIALS));
     traffic[channel] = 1;
     #(100.0);
 
@@ -813,12 +851,13 @@ module llr_tb;
     wait (running == 0);
     drain('1, 2000.0);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (replays_seen[channel] != 1)
-        fail($sformatf("channel %0d: %0d replays seen, expected 1", channel, replays_seen[channel]));
+      if (replays_seen[channel] != newest_replays[channel] + 1)
+        fail($sformatf("channel %0d: %0d replays seen, expected %0d", channel, replays_seen[channel],
+                       newest_replays[channel] + 1));
       if (replay_frames_max[channel] < 255)
         fail($sformatf("channel %0d: the full-window replay showed only %0d frames in a row", channel,
                        replay_frames_max[channel]));
-      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], 1, -1);
+      queue_counters(channel, corruptions_sent[channel], naks_seen[channel], newest_replays[channel] + 1, -1);
     end
     run_checks();
   endtask
@@ -1142,6 +1181,7 @@ module llr_tb;
   // Module reset on every channel, then a core reset in mid-traffic
   task automatic test_core_reset();
     longint flags_before [CHANNELS];
+    longint last_writes [CHANNELS];
     for (int channel = 0; channel < CHANNELS; channel++)
       plan_skew(channel, (channel * 3 + 1) % (SKEW_LIMIT + 1));
     bring_up('1);
@@ -1160,11 +1200,26 @@ module llr_tb;
     wait_links('1, 1500.0, "the module resets");
     expect_up = '1;
     traffic_on('1);
-    for (int channel = 0; channel < CHANNELS; channel++)
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_check(channel, REG_STATUS, 32'h0000_1006, 32'h0000_100F, "STATUS after a module reset");
-    queue_write(4, REG_CONTROL, 32'h0000_0321);
-    queue_check(4, REG_CONTROL, 32'h0000_0321, '1, "CONTROL before the core reset");
+      queue_write(channel, REG_CONTROL, 32'h0000_0320 + channel);
+      queue_check(channel, REG_CONTROL, 32'h0000_0320 + channel, '1, "CONTROL before the core reset");
+    end
+
+    // End on a write, the fourth request to each partition since the ring
+    // reset, so that every handshake toggle is back at rest. A core side that
+    // took the old request for a new one after the reset would write CONTROL
+    // again.
+    for (int channel = 0; channel < CHANNELS; channel++)
+      last_writes[channel] = u_ring.post(1, channel, REG_CONTROL, 32'h0000_0320 + channel);
     run_checks();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic [31:0] value;
+      bit lost;
+      u_ring.wait_for(last_writes[channel], value, lost);
+      if (lost)
+        fail($sformatf("channel %0d: ring write of CONTROL was lost", channel));
+    end
 
     note("core_reset: core_rst_n asserted in mid-traffic, with replays under way");
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1188,7 +1243,8 @@ module llr_tb;
     off_edge();
     core_rst_n = 1;
     first_edge_attempt('1, "core_rst_n");
-    queue_check(4, REG_CONTROL, 32'h0000_0400, '1, "CONTROL read right after a core reset");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL read right after a core reset");
     queue_check(6, REG_STATUS, 32'h0, 32'h0000_1000, "STATUS module reset bit after a core reset");
     wait_links('1, 1500.0, "the core reset");
     expect_up = '1;
@@ -1222,6 +1278,7 @@ module llr_tb;
     end
     if (sched_link_up[channel])
       fail($sformatf("channel %0d: sched_link_up still high 20 core cycles after %s fell", channel, what));
+    drop_cycles[channel] = waited;
     repeat (25) begin
       cycles(1);
       if (sched_link_up[channel])
@@ -1259,6 +1316,16 @@ module llr_tb;
         end
       join_none
     wait (running == 0);
+
+    // Every channel is the same partition behind the same column, so each
+    // drops its link the same number of core cycles after its reset
+    for (int channel = 1; channel < CHANNELS; channel++)
+      if (drop_cycles[channel] != drop_cycles[0])
+        fail($sformatf("channel %0d: sched_link_up fell %0d core cycles after its reset, channel 0 took %0d", channel,
+                       drop_cycles[channel], drop_cycles[0]));
+    note($sformatf("sched_link_up fell %0d core cycles after %s on channel 0", drop_cycles[0],
+                   lanes ? "rx_rst_n" : "tx_rst_n"));
+
     for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after its reset");
       queue_skew_check(channel, skew_plan[channel]);
@@ -1291,6 +1358,11 @@ module llr_tb;
     note("retrain: request on every channel in mid-traffic, the partners starting training 100 line cycles late");
     for (int channel = 0; channel < CHANNELS; channel++)
       training_delay[channel] = 100;
+
+    // The partners lose the block's first restart frames, so they keep
+    // sending restart requests, and the block must wait for their confirm
+    for (int channel = 0; channel < CHANNELS; channel++)
+      restart_lost[channel] = 64;
     expect_up = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       flags_before[channel] = block_reset_flags[channel];
@@ -1309,6 +1381,8 @@ module llr_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (block_reset_flags[channel] != flags_before[channel])
         fail($sformatf("channel %0d: the block restarted with the reset flag after a retrain request", channel));
+      if (restart_lost[channel] != 0)
+        fail($sformatf("channel %0d: the link came up with %0d restart frames still to lose", channel, restart_lost[channel]));
       queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after the retrain");
       queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after the retrain");
       queue_skew_check(channel, skew_plan[channel]);
