@@ -154,3 +154,53 @@ its own, so those inputs count from the ideal clock, while the partition's
 ring registers see about 600 ps of latency (``ring_clk`` reaches the root
 buffer 256 ps after the port). The repair is now called again while a round
 adds cells.
+
+Top (runs T6 and T7)
+--------------------
+
+Run T6 was the top on the P8 views from detailed placement on, with the
+balanced tree and the SS hold session. Its global route was still removing
+overflow after 24 extra iterations, about a minute each, and was stopped. 840
+of the 1,096 scheduler outputs' port buffers stood outside the scheduler
+strip, in the rows beside it: their only load is a port, so the rule of
+loads left them out. A cell that drives only ports now follows its driver,
+and run T7 placed 1,082 of them in the strip.
+
+Run T7 is the top from detailed placement on that rule, with the tree and
+hold sessions above. Its global route stopped with 416 overflows after 30
+extra iterations, 395 of them on M5, all between x = 280 and 300 um at the
+north edge, where column 3's scheduler port, its 251 hold buffers and its
+port buffers crowd the strip beside the pins in the middle of the edge. M5
+was 24% used over the die, so the top's layer adjustments on M5 to M7 went
+from 0.3, 0.2 and 0.2 to 0.15, 0.1 and 0.1, and the global route converged
+after 10 extra iterations with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run T7)
+     - core_clk WNS
+     - tx_clk WNS
+     - Hold at SS
+   * - detailed placement
+     - -35.2 ps (2 endpoints)
+     - +327.9 ps
+     - not timed
+   * - after the tree and setup repair
+     - -9.1 ps (1 endpoint)
+     - +62.2 ps
+     - -597.2 ps
+   * - after the SS hold session (880 hold buffers)
+     - -12.9 ps (3 endpoints)
+     - +62.2 ps
+     - +5.2 ps
+   * - global route
+     - -28.9 ps (9 endpoints)
+     - +61.9 ps
+     - not repaired there
+
+The balanced tree brought the top's registers to 612.7 to 672.6 ps before the
+feed (460 delay buffers in nine rounds). The partitions' view gives 302.0 ps
+of mean internal latency (P7's gave 343.3 ps), the feed reached their pins at
+426.4 ps, and five ``BUFx12`` in front of the top's tree brought the top's
+mean to 730.3 ps against 728.4 ps for the partitions' registers.

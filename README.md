@@ -17,7 +17,7 @@ north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 The picture is the top after detailed routing (run T4), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P7).
+green. `runs/llr_channel_routed.png` shows one routed partition (run P8).
 
 **The design is not signed off.** Both levels have been through a full pass
 to GDS and the sign-off command, and every miss is listed in
@@ -27,8 +27,8 @@ top's mux (commit `13defd8`), names its reason.
 
 ## Targets and results
 
-Figures come from the runs named. Run P7 is the partition on the RTL of
-commit `0e78572` and the flow of commit `e5ca5fa`; its sign-off is recorded in
+Figures come from the runs named. Run P8 is the partition on the RTL of
+commit `0e78572` and the flow of commit `2f8b231`; its sign-off is recorded in
 `runs/signoff.csv`. Runs T4 and P6 are the first full pass (RTL `0e78572`,
 flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
@@ -37,14 +37,15 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | -52.6 ps on 61 paths from the `txq_data` inputs | P7, sign-off |
-| tx_clk setup, partition | met | -86.1 ps on 33 `phy_tx_data` outputs | P7, sign-off |
-| Hold, partition | met | -44.1 ps at FF on 141 endpoints; shift mode -91.9 ps at FF | P7, sign-off |
-| Clock pin slew at TT, partition | 60 ps | 90.8 ps on 98 of 7,206 pins | P7, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P7, sign-off |
-| Static IR drop, partition | 1.5% per rail | 0.53% on VDD, 0.46% on VSS | P7, sign-off |
-| Power, partition | | 15.7 mW in the workload at TT | P7, sign-off |
-| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P7, sign-off |
+| core_clk setup, partition | met | -63.1 ps on 26 paths from the `txq_valid` input | P8, sign-off |
+| tx_clk setup, partition | met | -5.1 ps on 4 `phy_tx_data` outputs | P8, sign-off |
+| Hold, partition | met | met at every corner; shift mode -73.6 ps at SS on 27 endpoints | P8, sign-off |
+| Clock pin slew at TT, partition | 60 ps | 97.5 ps on 91 of 7,206 pins | P8, sign-off |
+| Registers on port paths, partition | within 44.4 ps of the mean | 30.8 ps at SS, `core_clk` | P8, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P8, sign-off |
+| Static IR drop, partition | 1.5% per rail | 0.33% on VDD, 0.32% on VSS | P8, sign-off |
+| Power, partition | | 15.5 mW in the workload at TT | P8, sign-off |
+| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P8, sign-off |
 | core_clk setup, top | met | -15.9 ps on 3 clock gate enables at sign-off; `phy_tx_data` outputs -159 ps | T4 |
 | Hold, top | met | -440 ps at SS on 3,612 endpoints, not repaired at the top | T4 |
 | Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T4 |
@@ -60,11 +61,11 @@ hierarchy.
 | Channels between partitions | at most 12 um | 11.07 um | T4, `make check-utilization` |
 | Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T4, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P7); top: not run on a final netlist yet | `make check-scan-shift` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P8); top: not run on a final netlist yet | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28/30 and 19/20 (P7); top 26/30 and 17/20 | signoff mutants |
-| Coverage | 90% of lines and branches | partition 98.9% of lines, 97.8% of branches (P7); passes at the top; in CI | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28/30 and 19/20 (P8); top 26/30 and 17/20 | signoff mutants |
+| Coverage | 90% of lines and branches | partition 98.9% of lines, 97.8% of branches (P8); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 127 and 164 s | `make model` |
 
 ## Closed and open
@@ -88,21 +89,23 @@ Closed:
   `tests/cases/`: scan shift, four-state reset, replay turnaround, flat
   timing, Gray buses, SLVT share, utilization and channels, M7 reservation.
 - Coverage in CI, and RTL freeze.
+- Fences by loads: a new cell joins a fenced region only when its loads lie
+  there, which cleared the partition's functional hold misses and its port
+  registers' spread (P8). The partition's transmit outputs, now fenced with
+  their registers, went from -86.1 to -5.1 ps at sign-off.
+- A timing ECO whose detailed route leaves violations is routed again from
+  the guides; the partition's ECO route converged (P8).
 
 Open (each with its figure in `signoff/pending`):
 
-- The partition's transmit outputs miss setup by 86 ps: their registers sit
-  in the `tx_read` fence at the south edge, but the inverter behind each
-  output and its port buffer were placed 65 um north of it, outside the
-  fence. The floorplan now fences those inverters, which global placement
-  then put within 25 um of the south edge; the partition has not been routed
-  with this change yet (runs, record `clock_and_hold`).
-- The partition's timing ECO repaired setup to -26.9 ps and hold to -47.7 ps,
-  but its detailed route did not converge, so the partition was signed off on
-  the route without it.
-- Hold at FF and in shift mode in the partition (141 and 430 endpoints), the
-  scheduler-port registers' spread around the `core_clk` mean (59 ps against
-  44), and clock pin slew on the lane synchronizers.
+- The partition (run P8) misses setup by 63.1 ps on 26 paths from the
+  `txq_valid` input, where hold repair with both corners loaded put 186 ps
+  of hold buffers, and by 5.1 ps on 4 transmit outputs. Its shift mode
+  misses hold by up to 73.6 ps on D paths inside `u_ring` that the shift
+  hold session does not repair. Its clock pins on 91 lane registers see up
+  to 97.5 ps of slew at TT, behind `core_clk` leaves that serve two lane
+  fences from outside them, and 3 transmit register inputs see 332.6 ps of
+  slew at SS (runs, record `fences_and_balance`).
 - The top has not been signed off on the current flow. Run T5 (the
   partitions' clock feed, the partition's new transmit budget, port buffers)
   reached global routing with no overflow, at -14.9 ps on `core_clk` and
