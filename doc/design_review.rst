@@ -153,3 +153,48 @@ Second review
        flag, then restart frames with a reset flag and the acknowledge. The
        testbench's partner reacts only to the line.
      - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``
+
+Surviving mutants
+-----------------
+
+Sign-off draws mutants of the RTL and runs the testbench against each. Five
+that survived the first draws are now caught by checks added to the
+testbench: a CONTROL read on every partition after a core reset, with the
+ring handshake at rest (``core_reset``), the same link drop delay on every
+channel after ``rx_rst_n`` or ``tx_rst_n`` (``rx_reset``, ``tx_reset``), no
+``sched_link_up`` before the partner's restart confirm while the partner
+loses the block's first restart frames (``retrain``), a second replay after
+a burst of NAKs into a quiet link (``crc_errors``), and eight trials per
+channel of a NAK against a new frame offered a cycle later each time
+(``window``). The delay of that last sweep was set by probing the design's
+latency, so a later change of latency could move the boundary out of the
+sweep; the run then fails, since it requires that some but not all trials
+replay the new frame.
+
+Five stay, since no output of the block differs with them in any run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output shows it
+   * - lane 1's receive reset synchronizer loses its first stage's reset (partition)
+     - The lane leaves reset one ``rx_clk`` cycle early and writes one more
+       word before training, which the deskew flush discards, as it would
+       for a lane of another phase.
+   * - ``acked_valid`` at the partition's port inverted outside reset (partition)
+     - The read ordering unit follows each good frame's acknowledge a few
+       cycles late. An acknowledge outside the window only widens the range
+       still unacknowledged, so no tag is freed early, and
+       ``sched_tag_free`` only comes later, for which the specification sets
+       no bound.
+   * - the reset value of ``last_seen`` in column 3 (top)
+     - A tag becomes outstanding only through a read command, which writes
+       ``last_seen`` in the same cycle, so the reset value is never read.
+   * - lane 5's overflow synchronizer keeps its second stage through reset (top)
+     - The first stage is still cleared, so the overflow level lasts one
+       core cycle longer when a hold starts, which the specification allows
+       (at least three ``rx_clk`` cycles).
+   * - column 5's ``txq_replay_q`` loses its reset (top)
+     - Its inputs are cleared at the first edge in reset, and the column's
+       reset lasts at least four cycles, so the register is zero at release.

@@ -64,7 +64,7 @@ hierarchy.
 | Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P8); top: not run on a final netlist yet | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28/30 and 19/20 (P8); top 26/30 and 17/20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
 | Coverage | 90% of lines and branches | partition 98.9% of lines, 97.8% of branches (P8); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 127 and 164 s | `make model` |
 
@@ -95,6 +95,12 @@ Closed:
   their registers, went from -86.1 to -5.1 ps at sign-off.
 - A timing ECO whose detailed route leaves violations is routed again from
   the guides; the partition's ECO route converged (P8).
+- Better tests for surviving mutants: five of ten survivors are now caught
+  (a CONTROL read after a core reset on every partition, the link drop delay
+  after a lane or transmit reset on every channel, restart frames lost on the
+  line, a burst of NAKs during a replay, and a NAK against a frame offered at
+  it). The five that stay are listed with their reasons in the design
+  review's mutant section.
 
 Open (each with its figure in `signoff/pending`):
 
