@@ -112,20 +112,17 @@ Open (each with its figure in `signoff/pending`):
   to 97.5 ps of slew at TT, behind `core_clk` leaves that serve two lane
   fences from outside them, and 3 transmit register inputs see 332.6 ps of
   slew at SS (runs, record `fences_and_balance`).
-- The top has not been signed off on the current flow. Run T5 (the
-  partitions' clock feed, the partition's new transmit budget, port buffers)
-  reached global routing with no overflow, at -14.9 ps on `core_clk` and
-  -58.7 ps on the `tx_clk` outputs. Its detailed route went from 18,033
-  violations to 13 in seven passes and stayed at 13 for the next, at about
-  5 minutes a pass, and was stopped there unfinished. The top's
-  sign-off figures above are still those of the first pass (run T4), and the
-  top's scan shift and flat timing have not been run on a final netlist.
-- The top's `core_clk` tree: the partitions now take the clock behind the
-  top's mux and get a feed of their own balanced against the top's
-  registers, but the top's gated branches arrive about 220 ps after its
-  ungated ones and the insertion delay is about 780 ps at SS, against 100 and
-  600 ps. The planned fishbone is not built, and hold is not repaired at the
-  top.
+- The top has not been signed off on the current flow. Run T7 (the
+  balanced tree, hold repaired at SS after the tree, the P8 views) reached
+  global routing with no overflow, at -28.9 ps on `core_clk` and +61.9 ps on
+  the `tx_clk` outputs. Its detailed route was still running when this was
+  written, and its ECO is to be skipped for time. The top's sign-off figures
+  above are still those of the first pass (run T4), and the top's scan shift
+  and flat timing have not been run on a final netlist.
+- The top's `core_clk` tree: its registers now lie within 60 ps of each
+  other at SS (612.7 to 672.6 ps before the feed), but the mean insertion
+  delay is about 730 ps against 600 ps. The planned fishbone is not built,
+  and hold at FF is not repaired at the top.
 - The top's static drop (6.15% and 7.91% in run T4, limit 1.5%).
 - Two restart-state gaps that the link model found; the block recovers from
   both only through its 4096-cycle restart timeout (specification, section
