@@ -204,3 +204,53 @@ feed (460 delay buffers in nine rounds). The partitions' view gives 302.0 ps
 of mean internal latency (P7's gave 343.3 ps), the feed reached their pins at
 426.4 ps, and five ``BUFx12`` in front of the top's tree brought the top's
 mean to 730.3 ps against 728.4 ps for the partitions' registers.
+
+T7's detailed route went from 20,153 violations after the first pass to
+3,758, 3,023, 653, 284, 54, 14, 10, 10 and 0 after the tenth, in about 80
+minutes on eight threads. Its ECO was skipped for time: the routed database
+went to extraction, GDS and the final report as it was, which gave
+``core_clk`` +60.5 ps and ``tx_clk`` +64.7 ps on the flow's extraction.
+
+T7 was then signed off on the timing, routing, placement, grid and macro
+checks only (``signoff run signoff/llr_top.toml --only
+timing,routing,placement,grid,macros``), for lack of time for a whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T4 (first pass)
+     - T7
+   * - setup, func, SS
+     - -15.9 ps (3 clock gate enables)
+     - -53.9 ps (27 scheduler inputs)
+   * - output setup, func, SS
+     - -159 ps (``phy_tx_data``)
+     - -61.3 ps (12 ``sched_rx_data`` outputs)
+   * - hold, func, SS
+     - -440 ps (3,612 endpoints)
+     - -30.9 ps (189 endpoints)
+   * - hold, func, FF
+     - not recorded
+     - -63.9 ps (2,081 endpoints)
+   * - hold, shift, SS
+     - -813 ps
+     - -378.8 ps (1,880 endpoints)
+   * - slew, SS
+     - 5.69 ns (the ``scan_mode`` net)
+     - 423.8 ps (86 pins in ``u_read_order``)
+   * - routing
+     - pass
+     - pass
+
+Sign-off counts the 2,080 ports that run straight to a partition pin as
+ports without a buffer, although the partition buffers each such pin. The
+project's own checks on T7 and P8: the scan shift passes through all 18
+chains of the top (16 of 3,587 flops in the partitions, 2 of 6,740 at the
+top), the Gray buses pass (288 crossings, largest delay 404.0 ps, largest
+spread 50.3 ps), SLVT is 1.9% at the top and 4.4% in the partition, the
+channels are 11.07 um, and the M7 stripes hold no shape of the block. Flat
+timing fails: ``core_clk`` reaches the flops of both levels with 232.4 ps of
+skew and 800.1 ps of insertion at SS, setup is -60.3 ps and hold -30.9 ps at
+SS and -63.9 ps at FF, shift hold -380.4 ps, and lane 0's ``rx_clk``
+insertion is 353.6 ps against 350 ps in every partition.

@@ -164,6 +164,28 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - 4,819 (sign-off, without fill)
+   * - T6
+     - llr_top
+     - RTL of ``13defd8``, flow of ``6227320``, partition views of P8
+     - global route, stopped while still removing overflow
+     - -4.1 after the tree's setup repair
+     - not recorded
+     - ``tx_clk`` +62.2 after the tree
+     - repaired at SS after the tree
+     - stopped after 24 extra iterations
+     - not reached
+     - not recorded
+   * - T7
+     - llr_top
+     - RTL of ``13defd8``, flow of ``eb806f2``, partition views of P8, ECO skipped for time
+     - GDS, sign-off of timing and routing only (-53.9 ps setup, -30.9 ps hold at SS)
+     - -28.9 at global route, +60.5 in the final report
+     - -88.6 at global route
+     - ``tx_clk`` +61.9 at global route
+     - +5.2 ps at SS after the tree; FF not repaired
+     - 0
+     - 0 after ten passes
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -178,4 +200,4 @@ The records below give the cause and fix of each step.
 * Top clock tree and routing, T3 and T4 (run record ``llr_top_routing``).
 * The first full sign-off of both levels (run record ``signoff_first_pass``).
 * Port buffers, hold at every corner and the top's clock feed, P7 and T5 (run record ``clock_and_hold``).
-* Fences by loads, the balanced top tree and hold by corner, P8 and T6 (run record ``fences_and_balance``).
+* Fences by loads, the balanced top tree and hold by corner, P8, T6 and T7 (run record ``fences_and_balance``).

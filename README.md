@@ -14,7 +14,7 @@ hardened channel partition, `llr_channel`.
 with its replay bank, response buffers and tag table in a column to the
 north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 
-The picture is the top after detailed routing (run T4), drawn by
+The picture is the top after detailed routing (run T7), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
 green. `runs/llr_channel_routed.png` shows one routed partition (run P8).
@@ -29,8 +29,11 @@ top's mux (commit `13defd8`), names its reason.
 
 Figures come from the runs named. Run P8 is the partition on the RTL of
 commit `0e78572` and the flow of commit `2f8b231`; its sign-off is recorded in
-`runs/signoff.csv`. Runs T4 and P6 are the first full pass (RTL `0e78572`,
-flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
+`runs/signoff.csv`. Run T7 is the top on the RTL of commit `13defd8`, the
+flow of commit `eb806f2` and the views of P8, routed without its ECO; its
+sign-off so far covers the timing, routing, placement, grid and macro checks
+(`signoff run ... --only`), so it is no full sign-off. Runs T4 and P6 are the
+first full pass (RTL `0e78572`, flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
 extraction and timing, and "flat timing" the project's own check across the
 hierarchy.
@@ -46,22 +49,22 @@ hierarchy.
 | Static IR drop, partition | 1.5% per rail | 0.33% on VDD, 0.32% on VSS | P8, sign-off |
 | Power, partition | | 15.5 mW in the workload at TT | P8, sign-off |
 | Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P8, sign-off |
-| core_clk setup, top | met | -15.9 ps on 3 clock gate enables at sign-off; `phy_tx_data` outputs -159 ps | T4 |
-| Hold, top | met | -440 ps at SS on 3,612 endpoints, not repaired at the top | T4 |
-| Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T4 |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 330.9 ps and 930.3 ps at SS, missed | T4, flat timing |
-| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | at most 26.8 ps and 299.9 ps | T4, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 246.2 ps, largest spread 41.7 ps | T4, `make check-gray-bus` |
+| core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off of timing only |
+| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS | T7, sign-off of timing only |
+| Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T7 |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 232.4 ps and 800.1 ps at SS, missed | T7, flat timing |
+| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 36.5 ps and 353.6 ps in lane 0 of each partition, missed by 3.6 ps | T7 on P8, flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 45,041 (39,812 logic) | flow synthesis |
-| SLVT share | at most 25% per level | 2.0% top, 3.2% partition | T4, P6, `make check-slvt` |
+| SLVT share | at most 25% per level | 1.9% top, 4.4% partition | T7, P8, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um | T4, `make check-utilization` |
+| Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
 | Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T4, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P8); top: not run on a final netlist yet | `make check-scan-shift` |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P8); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
@@ -112,13 +115,15 @@ Open (each with its figure in `signoff/pending`):
   to 97.5 ps of slew at TT, behind `core_clk` leaves that serve two lane
   fences from outside them, and 3 transmit register inputs see 332.6 ps of
   slew at SS (runs, record `fences_and_balance`).
-- The top has not been signed off on the current flow. Run T7 (the
-  balanced tree, hold repaired at SS after the tree, the P8 views) reached
-  global routing with no overflow, at -28.9 ps on `core_clk` and +61.9 ps on
-  the `tx_clk` outputs. Its detailed route was still running when this was
-  written, and its ECO is to be skipped for time. The top's sign-off figures
-  above are still those of the first pass (run T4), and the top's scan shift
-  and flat timing have not been run on a final netlist.
+- The top has no full sign-off on the current flow. Run T7 (the balanced
+  tree, hold repaired at SS after the tree, the P8 views) was routed with no
+  overflow and no violation, streamed, and signed off on timing, routing,
+  placement, grid and macros only: setup -53.9 ps on 27 scheduler inputs and
+  -61.3 ps on 12 outputs, hold -30.9 ps at SS and -63.9 ps at FF, shift mode
+  hold -378.8 ps, slew 423.8 ps on 86 pins, and 2,080 ports that run straight
+  to a partition pin count as unbuffered. Its ECO was skipped for time. The
+  power, drop, DRC, LVS, gate-level and equivalence checks have not been run
+  on it.
 - The top's `core_clk` tree: its registers now lie within 60 ps of each
   other at SS (612.7 to 672.6 ps before the feed), but the mean insertion
   delay is about 730 ps against 600 ps. The planned fishbone is not built,
