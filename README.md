@@ -77,7 +77,9 @@ Closed:
 
 - Issue of the trial netlist: every unit at full size, placed on the designed
   floorplan at both levels, with the top's placed `core_clk` at -2.3 ps after
-  the RTL timing fixes of commit `0e78572` (was -100.4 ps).
+  the RTL timing fixes of commit `0e78572` (was -100.4 ps), and at -35.2 ps
+  on 2 endpoints on the current flow (run T7), within the -44 ps of 5% of
+  the period; the partition places at +19.0 ps (run P8).
 - The flow from placement to GDS: clock trees, global and detailed routing, a
   timing ECO that keeps a clean route, extraction, streaming, and timing views
   per corner that hold both modes' clocks, so the top's shift mode is timed
@@ -98,6 +100,8 @@ Closed:
   their registers, went from -86.1 to -5.1 ps at sign-off.
 - A timing ECO whose detailed route leaves violations is routed again from
   the guides; the partition's ECO route converged (P8).
+- The top routes with no overflow and no violation on the current flow, and
+  its scan chains shift on the final netlists (run T7).
 - Better tests for surviving mutants: five of ten survivors are now caught
   (a CONTROL read after a core reset on every partition, the link drop delay
   after a lane or transmit reset on every channel, restart frames lost on the
