@@ -211,9 +211,11 @@ minutes on eight threads. Its ECO was skipped for time: the routed database
 went to extraction, GDS and the final report as it was, which gave
 ``core_clk`` +60.5 ps and ``tx_clk`` +64.7 ps on the flow's extraction.
 
-T7 was then signed off on the timing, routing, placement, grid and macro
-checks only (``signoff run signoff/llr_top.toml --only
-timing,routing,placement,grid,macros``), for lack of time for a whole run:
+T7 was then signed off in part (``signoff run signoff/llr_top.toml --only
+timing,routing,placement,grid,macros``), for lack of time for a whole run. Of
+the timing group, the clocks, sdc, constrained and exceptions checks were
+still in their single-threaded audit at SS after 45 minutes and were
+stopped, so only slack, electrical, parasitics and corners have results:
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,10 @@ Figures come from the runs named. Run P8 is the partition on the RTL of
 commit `0e78572` and the flow of commit `2f8b231`; its sign-off is recorded in
 `runs/signoff.csv`. Run T7 is the top on the RTL of commit `13defd8`, the
 flow of commit `eb806f2` and the views of P8, routed without its ECO; its
-sign-off so far covers the timing, routing, placement, grid and macro checks
-(`signoff run ... --only`), so it is no full sign-off. Runs T4 and P6 are the
+sign-off so far covers the slack, electrical, parasitics, corners, routing,
+placement, grid and macro checks (`signoff run ... --only`; its clocks, sdc,
+constrained and exceptions checks were stopped unfinished after 45 minutes),
+so it is no full sign-off. Runs T4 and P6 are the
 first full pass (RTL `0e78572`, flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
 extraction and timing, and "flat timing" the project's own check across the
@@ -121,8 +123,8 @@ Open (each with its figure in `signoff/pending`):
   slew at SS (runs, record `fences_and_balance`).
 - The top has no full sign-off on the current flow. Run T7 (the balanced
   tree, hold repaired at SS after the tree, the P8 views) was routed with no
-  overflow and no violation, streamed, and signed off on timing, routing,
-  placement, grid and macros only: setup -53.9 ps on 27 scheduler inputs and
+  overflow and no violation, streamed, and signed off on slack, electrical,
+  routing, placement, grid and macros only: setup -53.9 ps on 27 scheduler inputs and
   -61.3 ps on 12 outputs, hold -30.9 ps at SS and -63.9 ps at FF, shift mode
   hold -378.8 ps, slew 423.8 ps on 86 pins, and 2,080 ports that run straight
   to a partition pin count as unbuffered. Its ECO was skipped for time. The
