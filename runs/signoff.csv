@@ -13,3 +13,17 @@ llr_channel,setup_slack_ns,-0.063143
 llr_channel,synth_cells,22401
 llr_channel,timed_endpoints,29939
 llr_channel,wire_length_um,188597
+llr_top,bench_line_gbps,127.49
+llr_top,cell_area_um2,8452.06
+llr_top,core_area_um2,129722
+llr_top,die_area_um2,131452
+llr_top,excepted_endpoints,52
+llr_top,exceptions,7
+llr_top,hold_slack_ns,-0.378812
+llr_top,max_delays_ns,0.7
+llr_top,period_ns,0.8889
+llr_top,power_mw,393.167
+llr_top,setup_slack_ns,-0.061306
+llr_top,synth_cells,44855
+llr_top,timed_endpoints,67420
+llr_top,wire_length_um,675746

@@ -31,10 +31,8 @@ Figures come from the runs named. Run P8 is the partition on the RTL of
 commit `0e78572` and the flow of commit `2f8b231`; its sign-off is recorded in
 `runs/signoff.csv`. Run T7 is the top on the RTL of commit `13defd8`, the
 flow of commit `eb806f2` and the views of P8, routed without its ECO; its
-sign-off so far covers the slack, electrical, parasitics, corners, routing,
-placement, grid and macro checks (`signoff run ... --only`; its clocks, sdc,
-constrained and exceptions checks were stopped unfinished after 45 minutes),
-so it is no full sign-off. Runs T4 and P6 are the
+full sign-off (`signoff run signoff/llr_top.toml --record`, 1 h 55 min at 8
+cores) is recorded in `runs/signoff.csv`. Runs T4 and P6 are the
 first full pass (RTL `0e78572`, flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
 extraction and timing, and "flat timing" the project's own check across the
@@ -51,8 +49,13 @@ hierarchy.
 | Static IR drop, partition | 1.5% per rail | 0.33% on VDD, 0.32% on VSS | P8, sign-off |
 | Power, partition | | 15.5 mW in the workload at TT | P8, sign-off |
 | Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P8, sign-off |
-| core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off of timing only |
-| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS | T7, sign-off of timing only |
+| core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off |
+| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS | T7, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 65.8 ps at SS on 108 of 1,644 scheduler port registers | T7, sign-off |
+| Clock pin slew at TT, top | 60 ps | 185.0 ps on 267 of 13,498 pins | T7, sign-off |
+| Static IR drop, top | 1.5% per rail | 6.17% on VDD, 7.92% on VSS, at a tag table | T7, sign-off |
+| Power, top | | 393.2 mW in the workload at TT, 350.9 mW of it in the SRAM views | T7, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 267 of 1,334 windows, as the command draws them); gate-level 22 of 22 runs | T7, sign-off |
 | Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T7 |
 | core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 232.4 ps and 800.1 ps at SS, missed | T7, flat timing |
 | rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 36.5 ps and 353.6 ps in lane 0 of each partition, missed by 3.6 ps | T7 on P8, flat timing |
@@ -121,20 +124,25 @@ Open (each with its figure in `signoff/pending`):
   to 97.5 ps of slew at TT, behind `core_clk` leaves that serve two lane
   fences from outside them, and 3 transmit register inputs see 332.6 ps of
   slew at SS (runs, record `fences_and_balance`).
-- The top has no full sign-off on the current flow. Run T7 (the balanced
-  tree, hold repaired at SS after the tree, the P8 views) was routed with no
-  overflow and no violation, streamed, and signed off on slack, electrical,
-  routing, placement, grid and macros only: setup -53.9 ps on 27 scheduler inputs and
-  -61.3 ps on 12 outputs, hold -30.9 ps at SS and -63.9 ps at FF, shift mode
-  hold -378.8 ps, slew 423.8 ps on 86 pins, and 2,080 ports that run straight
-  to a partition pin count as unbuffered. Its ECO was skipped for time. The
-  power, drop, DRC, LVS, gate-level and equivalence checks have not been run
-  on it.
+- The top's full sign-off (run T7, the balanced tree, hold repaired at SS
+  after the tree, the P8 views, no ECO) fails on two groups that were not
+  yet listed, clocks and constrained, and is open on slack, electrical, IR
+  drop and levels; 23 checks pass, DRC, LVS, equivalence, gate-level
+  simulation, power, mutants and coverage among them. Setup -53.9 ps on 27
+  scheduler inputs and -61.3 ps on 12 outputs; hold -30.9 ps at SS and
+  -63.9 ps at FF; shift mode hold -378.8 ps, since the partitions take
+  `scan_clk` straight from the port; scheduler port registers spread 65.8 ps
+  from the mean; clock pin slew 185.0 ps at TT on 267 pins; signal slew
+  423.8 ps on 86 pins; 2,080 ports that run straight to a partition pin
+  count as unbuffered; the functional mode leaves the partitions'
+  `scan_clk` pins without a clock and shift mode their `tx_clk` and
+  `ring_clk` pins.
 - The top's `core_clk` tree: its registers now lie within 60 ps of each
   other at SS (612.7 to 672.6 ps before the feed), but the mean insertion
   delay is about 730 ps against 600 ps. The planned fishbone is not built,
   and hold at FF is not repaired at the top.
-- The top's static drop (6.15% and 7.91% in run T4, limit 1.5%).
+- The top's static drop (6.17% and 7.92% in run T7, limit 1.5%), at the tag
+  tables, whose views draw 6.2 mW each through 9 vias to the core grid.
 - Two restart-state gaps that the link model found; the block recovers from
   both only through its 4096-cycle restart timeout (specification, section
   Protocol models).
