@@ -21,8 +21,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# At a fast corner a hold buffer's setup cost is judged at that corner, where setup slack overstates the
+# slow corner's: a path there takes hold buffers only while it keeps HOLD_SETUP_MARGIN_PS of setup slack.
 set before [instance_names]
-repair_hold_rounds
+repair_hold_rounds [expr {$corner eq "SS" ? 0 : $::env(HOLD_SETUP_MARGIN_PS)}]
 join_regions $before
 global_connect
 legalize

@@ -16,7 +16,9 @@ SYNTH_SETTINGS = DESIGN SYNTH_KEEP SYNTH_BLACKBOX ABC_PERIOD_PS
 export FABRIC_PERIOD = 30.0
 export FABRIC_WIDTH = 10.0
 export PARTITION_GAP = 10.8
-export PARTITION_SOUTH_MARGIN = 2.16
+# The partitions stand 6.48 um above the die's south edge, leaving 16 rows under their halo for the
+# buffers of the 2,080 PHY, clock and reset ports that run straight to a partition pin.
+export PARTITION_SOUTH_MARGIN = 6.48
 export DIE_SIDE_MARGIN = 10.8
 export COLUMN_GAP = 3.24
 export LOGIC_CHANNEL = 15.12
@@ -65,8 +67,8 @@ export CLOCK_LEAF_TOLERANCE_PS = 25
 export CLOCK_LEAF_PERCENTILE = 98
 export CLOCK_LEAF_ROUNDS = 14
 # The partitions' core_clk pins get a tree of their own, balanced against the top's registers by delay
-# buffers beside the clock mux, within half a buffer's delay.
-export PARTITION_CLOCK_PINS = core_clk
+# buffers beside the clock mux, within half a buffer's delay. Their scan_clk pins share that net and feed.
+export PARTITION_CLOCK_PINS = core_clk scan_clk
 export PARTITION_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export PARTITION_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export PARTITION_BALANCE_PS = 15
@@ -76,10 +78,13 @@ export PARTITION_BALANCE_PS = 15
 # such input, which then missed setup by 86 ps (a trial on the placed database of run T5).
 export REPAIR_HOLD = 1
 export HOLD_CELLS = HB1xp67 HB2xp67
-# Hold is repaired after the tree in a session of its own at SS alone; a session at FF alone would judge
-# the setup cost of its buffers at FF too. Global routing repairs setup only, and the ECO both at SS.
-# Hold at FF is not repaired at the top.
-export HOLD_CORNERS = SS
+# Hold is repaired after the tree in a session of its own per corner, FF first, then SS. The FF session
+# judges the setup cost of its buffers at FF, so a path there takes a hold buffer only while it keeps
+# 300 ps of setup slack at FF: the scheduler inputs, which miss setup at SS, have about 290 ps there.
+# Global routing repairs setup only, and the ECO both at SS. Run T7 repaired hold at SS alone and missed
+# it at FF by 63.9 ps on 2,081 endpoints, into the SRAMs' write data and between column registers.
+export HOLD_CORNERS = FF SS
+export HOLD_SETUP_MARGIN_PS = 300
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF
@@ -88,21 +93,22 @@ export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY CLOCK_LEAF_BALANCE CLOCK_LEAF_BUFFER \
   CLOCK_LEAF_TOLERANCE_PS CLOCK_LEAF_PERCENTILE CLOCK_LEAF_ROUNDS PARTITION_CLOCK_PINS \
-  PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
 # scheduler port and its hold buffers crowd the strip beside the pins in the middle of the north edge,
 # while M5 was 24% used over the die.
 export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.15 M6=0.1 M7=0.1
+export SLEW_MARGIN_PCT = 10
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
 # The ECO repairs setup and hold with the slow corner alone, as the hold session after the tree does.
 export ECO_CORNERS = SS
-ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS \
-  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS SLEW_MARGIN_PCT \
+  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
-ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_CORNERS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_CORNERS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

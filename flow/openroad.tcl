@@ -101,10 +101,11 @@ proc allow_hold_cells {} {
 # Repair hold in rounds until a round inserts nothing more
 # One call of the repair stops with misses left (RSZ-0064): at the top it put three HB2xp67 on each ring
 # input into the first partition, which needs about 600 ps there, and stopped (run T6, after the tree).
-proc repair_hold_rounds {} {
+proc repair_hold_rounds {{setup_margin 0}} {
   for {set round 1} {$round <= 6} {incr round} {
     set before [llength [[ord::get_db_block] getInsts]]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $setup_margin \
+      -max_utilization $::env(MAX_UTILIZATION)
     set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     puts "Hold repair round $round added $added cells"
     if {$added == 0 || [sta::worst_slack_cmd min] >= 0} break
@@ -479,33 +480,13 @@ proc tree_leaf_nets {root} {
 # Put a buffer at every port that switches
 # buffer_ports leaves out clock inputs and inputs held by case analysis; those get one by insert_buffer,
 # clock inputs a clock buffer, so that no port pin drives a long wire into the block. A port whose net has
-# no other pin, or that a tie cell drives, never switches and keeps none.
+# no other pin, or that a tie cell drives, never switches and keeps none. Ports wired straight to a
+# hardened partition's pin get one too (sign-off's electrical check wants a buffer at every port): the
+# top's floorplan leaves a strip of rows between the die edge and the partitions for them, since in a
+# strip of about 1 um global routing overflowed (run T5).
 proc buffer_every_port {data_buffer clock_buffer} {
   set block [ord::get_db_block]
-
-  # Ports wired straight to a hardened partition's pin keep no buffer of their own, since the partition
-  # buffers its pin: at the top, 2,200 such buffers filled the strip under the partitions and global
-  # routing overflowed there
-  set straight {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-    set cells 0
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
-    }
-    if {!$cells} {
-      lappend straight [$net getName]
-    }
-  }
-  foreach name $straight {
-    set_dont_touch [get_nets $name]
-  }
   buffer_ports -inputs -outputs -buffer_cell $data_buffer
-  foreach name $straight {
-    unset_dont_touch [get_nets $name]
-  }
-  puts "Left [llength $straight] ports wired straight to partition pins without a buffer"
 
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -522,7 +503,6 @@ proc buffer_every_port {data_buffer clock_buffer} {
     if {![llength $iterms]} continue
     set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
     if {[llength $iterms] == 1 && [regexp {^BUFx} [lindex $masters 0]]} continue
-    if {[$net getName] in $straight} continue
     if {[$bterm getIoType] eq "OUTPUT" && [lsearch -regexp $masters {^TIE}] >= 0} continue
     set cell [expr {[dict exists $clock_ports [$bterm getName]] ? $clock_buffer : $data_buffer}]
     # Start inside the core, where legalization moves a cell that sits in a fence it doesn't belong to

@@ -36,11 +36,13 @@ proc feed_partition_clocks {detached} {
     # Pad the earlier side one buffer at a time, beside the shared driver
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set pin_name [[[lindex $iterms 0] getMTerm] getName]
+    # Balance by the first pin named in PARTITION_CLOCK_PINS; the others share its net
+    set pin_name [lindex $::env(PARTITION_CLOCK_PINS) 0]
+    set balanced [lmap iterm $iterms {expr {[[$iterm getMTerm] getName] eq $pin_name ? $iterm : [continue]}}]
     set internal [partition_internal_latency $pin_name]
     for {set step 0} {$step < 40} {incr step} {
       set registers [mean_register_arrival $pin_name]
-      set pins [mean_pin_arrival $iterms]
+      set pins [mean_pin_arrival $balanced]
       set offset [expr {$pins + $internal - $registers}]
       puts [format "Partition registers %.1f ps (pins %.1f, inside %.1f), top registers %.1f ps" \
         [expr {$pins + $internal}] $pins $internal $registers]

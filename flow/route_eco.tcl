@@ -29,7 +29,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
+# Setup repair keeps every buffer, hold buffers of the shift mode among them (see the global route stage)
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 if {$::env(REPAIR_HOLD)} {
   repair_hold_rounds
 }

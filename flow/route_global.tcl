@@ -25,8 +25,12 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/conge
 set before [instance_names]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
+# Slew is repaired with a margin, since the extracted wires come out slower than the global route's: run P8
+# had 3 register inputs at 332.6 ps after routing against the limit of 320.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+# Setup repair keeps every buffer: on run P8 it removed a hold buffer that shift mode needs (u_ring,
+# shift hold -73.6 ps at sign-off), since the functional mode it reads doesn't see that path's hold.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 # Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
 if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
