@@ -80,11 +80,13 @@ export REPAIR_HOLD = 1
 export HOLD_CELLS = HB1xp67 HB2xp67
 # Hold is repaired after the tree in a session of its own per corner, FF first, then SS. The FF session
 # judges the setup cost of its buffers at FF, so a path there takes a hold buffer only while it keeps
-# 300 ps of setup slack at FF: the scheduler inputs, which miss setup at SS, have about 290 ps there.
-# Global routing repairs setup only, and the ECO both at SS. Run T7 repaired hold at SS alone and missed
-# it at FF by 63.9 ps on 2,081 endpoints, into the SRAMs' write data and between column registers.
+# 400 ps of setup slack at FF. That leaves the scheduler inputs (371 to 377 ps at FF before any repair)
+# to the SS session: with 300 ps the FF session put two HB2xp67 on such an input, the SS session a
+# third, and setup missed by 124.9 ps at SS (a trial of run T8 after the tree). Run T7 repaired hold at
+# SS alone and missed it at FF by 63.9 ps on 2,081 endpoints, into the SRAMs' write data and between
+# column registers. Global routing repairs setup only, and the ECO both at SS.
 export HOLD_CORNERS = FF SS
-export HOLD_SETUP_MARGIN_PS = 300
+export HOLD_SETUP_MARGIN_PS = 400
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF
