@@ -422,13 +422,30 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Hang each detached macro clock pin on the nearest leaf net of the tree that its old net fed
-# A leaf net is driven by a clock buffer and loads register clock pins, so the macro sees about the
-# registers' insertion delay.
+# Clock each macro from a buffer of its own beside its clock pins, a sibling of the nearest leaf buffer
+# of the tree that its old net fed, so that the macro sees about the registers' insertion delay.
+# Hung on the nearest leaf net itself, up to five macro pins joined one leaf of 20 registers, 35 um
+# from the farthest, and the top's clock pin slew reached 185.0 ps at TT on 267 pins (run T7,
+# clknet_leaf_63_core_clock_regs; limit 60 ps).
 proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set by_inst {}
   foreach entry $detached {
     lassign $entry iterm root
-    lassign [$iterm getAvgXY] found x y
+    dict lappend by_inst [[$iterm getInst] getName] $entry
+  }
+  set added 0
+  dict for {name entries} $by_inst {
+    set root [lindex $entries 0 1]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $entries]}]
+    set y [expr {$sum_y / [llength $entries]}]
     set best ""
     set best_distance Inf
     foreach leaf [tree_leaf_nets $root] {
@@ -441,10 +458,28 @@ proc attach_macro_clocks {detached} {
       }
     }
     if {$best eq ""} {
-      set best $root
+      foreach entry $entries { [lindex $entry 0] connect $root }
+      puts "Clocked [plain_name [$block findInst $name]] from its old net [$root getName]"
+      continue
     }
-    $iterm connect $best
-    puts "Clocked [plain_name [$iterm getInst]] from [$best getName], [format %.1f [micron $best_distance]] um away"
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set input [$leaf_driver findITerm A]
+    if {![regexp {^BUFx} [[$leaf_driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      foreach entry $entries { [lindex $entry 0] connect $best }
+      puts "Clocked [plain_name [$block findInst $name]] from [$best getName], [format %.1f [micron $best_distance]] um away"
+      continue
+    }
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries { [lindex $entry 0] connect $net }
+    incr added
+    puts "Clocked [plain_name [$block findInst $name]] from a buffer on [$parent getName], beside [$best getName] [format %.1f [micron $best_distance]] um away"
   }
 }
 
