@@ -101,10 +101,11 @@ proc allow_hold_cells {} {
 # Repair hold in rounds until a round inserts nothing more
 # One call of the repair stops with misses left (RSZ-0064): at the top it put three HB2xp67 on each ring
 # input into the first partition, which needs about 600 ps there, and stopped (run T6, after the tree).
-proc repair_hold_rounds {} {
+proc repair_hold_rounds {{setup_margin 0}} {
   for {set round 1} {$round <= 6} {incr round} {
     set before [llength [[ord::get_db_block] getInsts]]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $setup_margin \
+      -max_utilization $::env(MAX_UTILIZATION)
     set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     puts "Hold repair round $round added $added cells"
     if {$added == 0 || [sta::worst_slack_cmd min] >= 0} break
@@ -421,13 +422,30 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-# Hang each detached macro clock pin on the nearest leaf net of the tree that its old net fed
-# A leaf net is driven by a clock buffer and loads register clock pins, so the macro sees about the
-# registers' insertion delay.
+# Clock each macro from a buffer of its own beside its clock pins, a sibling of the nearest leaf buffer
+# of the tree that its old net fed, so that the macro sees about the registers' insertion delay.
+# Hung on the nearest leaf net itself, up to five macro pins joined one leaf of 20 registers, 35 um
+# from the farthest, and the top's clock pin slew reached 185.0 ps at TT on 267 pins (run T7,
+# clknet_leaf_63_core_clock_regs; limit 60 ps).
 proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set by_inst {}
   foreach entry $detached {
     lassign $entry iterm root
-    lassign [$iterm getAvgXY] found x y
+    dict lappend by_inst [[$iterm getInst] getName] $entry
+  }
+  set added 0
+  dict for {name entries} $by_inst {
+    set root [lindex $entries 0 1]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $entries]}]
+    set y [expr {$sum_y / [llength $entries]}]
     set best ""
     set best_distance Inf
     foreach leaf [tree_leaf_nets $root] {
@@ -440,10 +458,28 @@ proc attach_macro_clocks {detached} {
       }
     }
     if {$best eq ""} {
-      set best $root
+      foreach entry $entries { [lindex $entry 0] connect $root }
+      puts "Clocked [plain_name [$block findInst $name]] from its old net [$root getName]"
+      continue
     }
-    $iterm connect $best
-    puts "Clocked [plain_name [$iterm getInst]] from [$best getName], [format %.1f [micron $best_distance]] um away"
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set input [$leaf_driver findITerm A]
+    if {![regexp {^BUFx} [[$leaf_driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      foreach entry $entries { [lindex $entry 0] connect $best }
+      puts "Clocked [plain_name [$block findInst $name]] from [$best getName], [format %.1f [micron $best_distance]] um away"
+      continue
+    }
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries { [lindex $entry 0] connect $net }
+    incr added
+    puts "Clocked [plain_name [$block findInst $name]] from a buffer on [$parent getName], beside [$best getName] [format %.1f [micron $best_distance]] um away"
   }
 }
 
@@ -479,33 +515,13 @@ proc tree_leaf_nets {root} {
 # Put a buffer at every port that switches
 # buffer_ports leaves out clock inputs and inputs held by case analysis; those get one by insert_buffer,
 # clock inputs a clock buffer, so that no port pin drives a long wire into the block. A port whose net has
-# no other pin, or that a tie cell drives, never switches and keeps none.
+# no other pin, or that a tie cell drives, never switches and keeps none. Ports wired straight to a
+# hardened partition's pin get one too (sign-off's electrical check wants a buffer at every port): the
+# top's floorplan leaves a strip of rows between the die edge and the partitions for them, since in a
+# strip of about 1 um global routing overflowed (run T5).
 proc buffer_every_port {data_buffer clock_buffer} {
   set block [ord::get_db_block]
-
-  # Ports wired straight to a hardened partition's pin keep no buffer of their own, since the partition
-  # buffers its pin: at the top, 2,200 such buffers filled the strip under the partitions and global
-  # routing overflowed there
-  set straight {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-    set cells 0
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
-    }
-    if {!$cells} {
-      lappend straight [$net getName]
-    }
-  }
-  foreach name $straight {
-    set_dont_touch [get_nets $name]
-  }
   buffer_ports -inputs -outputs -buffer_cell $data_buffer
-  foreach name $straight {
-    unset_dont_touch [get_nets $name]
-  }
-  puts "Left [llength $straight] ports wired straight to partition pins without a buffer"
 
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -522,7 +538,6 @@ proc buffer_every_port {data_buffer clock_buffer} {
     if {![llength $iterms]} continue
     set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
     if {[llength $iterms] == 1 && [regexp {^BUFx} [lindex $masters 0]]} continue
-    if {[$net getName] in $straight} continue
     if {[$bterm getIoType] eq "OUTPUT" && [lsearch -regexp $masters {^TIE}] >= 0} continue
     set cell [expr {[dict exists $clock_ports [$bterm getName]] ? $clock_buffer : $data_buffer}]
     # Start inside the core, where legalization moves a cell that sits in a fence it doesn't belong to
