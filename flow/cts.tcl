@@ -22,6 +22,50 @@ proc detach_partition_clocks {} {
   return $detached
 }
 
+# Give each fenced region its own buffer on every clock net whose sinks lie in more than one region
+# A leaf whose registers lie in two lane regions joins neither, stays above the fences and drives its
+# registers from up to 51 um away: clock pin slew up to 97.5 ps at TT on 91 pins (run P8, limit 60 ps).
+# The new buffer takes the net's sinks in one region and sits among them, so that the repair session puts
+# it into that region; sinks outside every region stay on the net.
+proc split_region_sinks {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+  }
+  set added 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+      set region [[$iterm getInst] getRegion]
+      dict lappend groups [expr {$region eq "NULL" ? "" : [$region getName]}] $iterm
+    }
+    if {[dict size $groups] < 2} continue
+    dict for {region iterms} $groups {
+      if {$region eq ""} continue
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $iterms]}]
+      set y [expr {$sum_y / [llength $iterms]}]
+      set loads [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $::env(CLOCK_SPLIT_BUFFER) \
+        -location [list [micron $x] [micron $y]] -buffer_name region_split_$added
+      incr added
+    }
+  }
+  puts "Split $added clock sink groups into their fenced regions"
+}
+
 open_stage $::env(BUILD_DIR)/5_place_detail.odb
 read_constraints func
 source $rc_script
@@ -51,6 +95,9 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buff
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none \
   {*}$insertion_delay
 attach_macro_clocks $macro_clocks
+if {$::env(CLOCK_SPLIT_BUFFER) ne ""} {
+  split_region_sinks
+}
 
 # The partitions' pins stay off the tree until the feed session, since a second tree build in one
 # session stops in the builder's characterization (CTS-0065)
