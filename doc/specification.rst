@@ -514,13 +514,25 @@ each lane fence below the lane's clock mux, and ``core_clk``, ``tx_clk`` and
 a subtree of its own, and the builder balances the gated branches against
 the ungated ones. A leaf buffer drives at most 20 registers, since a
 ``BUFx8`` with 30 left 166 clock pins above the 60 ps slew limit at the
-typical corner (run P7). The SRAMs' clock pins are taken off the tree while
-it is built and then joined to the nearest leaf net of the register tree, so
-that they see about the registers' insertion delay. ``scan_clk`` reaches every
-tree through the clock muxes. Every clock port has a ``BUFx12`` at its pin.
+typical corner (run P7). In the partition, a clock net whose registers lie
+in more than one lane fence gets a ``BUFx8`` for each fence, placed among
+those registers and joined to the fence, since a leaf that served two lane
+fences from above them left 91 clock pins at up to 97.5 ps of slew at TT
+(run P8). The SRAMs' clock pins are taken off the tree while it is built;
+each SRAM then gets a buffer of its own beside its clock pins, driven from
+the net above the nearest leaf buffer, so that it sees about the registers'
+insertion delay without loading a leaf of 20 registers (run T7: five
+macros on one leaf, clock pin slew 185.0 ps at TT). ``scan_clk`` reaches
+every tree through the clock muxes. Every clock port has a ``BUFx12`` at its
+pin.
 
 At the top, the partitions take ``core_clk`` behind the top's clock mux, as
-the top's registers do. Their clock pins are taken off the net while the
+the top's registers do, and their ``scan_clk`` pins take the same net: in
+the shift mode the mux passes ``scan_clk``, which the partitions' own muxes
+select, so that the partitions shift on the same tree as the top. Taken
+straight from the port, the partitions' ``scan_clk`` reached their pins
+900 ps before the top's registers saw it, and shift hold missed by 378.8 ps
+(run T7). Their clock pins are taken off the net while the
 tree builder builds the top's register tree, which then counts the subtrees
 behind the clock gates into the branches above them. The flow then delays
 the early branches, one ``BUFx12`` a round after the driver of each highest
@@ -538,15 +550,20 @@ depth of the subtree behind it, so its enable has that much less of the
 period. Setup repair closes those paths.
 
 Hold is repaired with a 10 ps margin and the kit's hold buffers, which the
-platform bars otherwise. The partition repairs hold with the slow and the
-fast corner loaded together, with ``HB1xp67`` to ``HB4xp67`` allowed, and in
-a second pass in the shift mode, with ``scan_en`` held as the mode holds it,
-so that only the chains and resets are touched. The top repairs hold with
-``HB1xp67`` and ``HB2xp67`` in a session with the slow corner alone, after
-the tree and again in the ECO, because with both corners loaded the repair
-judged a buffer's setup cost at the fast corner and put about 430 ps on
-scheduler inputs that needed 100 ps. Hold at the fast corner is not repaired
-at the top.
+platform bars otherwise. After the tree, both levels repair hold in one
+session per corner, the fast corner first, then the slow one, since with
+both corners loaded the repair judged a buffer's setup cost at the fast
+corner: at the top it put about 430 ps on scheduler inputs that needed
+100 ps, and in the partition 186 ps on ``txq_valid``, which then missed
+setup (runs T6, P8). A path takes a hold buffer in the fast session only
+while it keeps a setup margin at that corner, 300 ps in the partition and
+400 ps at the top, which leaves the scheduler inputs to the slow session.
+The partition allows ``HB1xp67`` to ``HB4xp67`` and repairs again in the
+shift mode, with ``scan_en`` held as the mode holds it; the top allows
+``HB1xp67`` and ``HB2xp67``. The ECO repairs hold with both corners in the
+partition and with the slow corner at the top. Setup repair after the tree
+removes no buffer, since in run P8 it took out a hold buffer that only the
+shift mode needs.
 
 Scan
 ----
@@ -597,7 +614,12 @@ the ring enters on the west edge and leaves on the east edge.
 In each top column the replay bank is mirrored so that its pins face a
 15.1 um logic channel, and the two response buffer macros and the tag table
 stand on the other side of it. The scheduler port registers fill a strip
-along the north edge.
+along the north edge. The partitions stand 6.48 um above the die's south
+edge, which leaves 16 rows under their halo for the buffers of the 2,080
+PHY, lane clock and reset ports that run to a partition pin: every port has
+a buffer of its own at the top. In a strip of about 1 um those buffers
+overflowed global routing (run T5); in the strip of 16 rows the top routed
+globally with no overflow (run T8).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -869,5 +891,8 @@ Change control
 --------------
 
 The RTL is frozen from commit ``0e78572``. From then on, an RTL change names
-in its commit the report, review or failing test that calls for it.
+in its commit the report, review or failing test that calls for it. Two have
+been made: the partitions' ``core_clk`` behind the top's clock mux (commit
+``13defd8``, for the flat timing of run T4) and their ``scan_clk`` pins on
+the same net (commit ``670eaa2``, for the shift hold of run T7's sign-off).
 
