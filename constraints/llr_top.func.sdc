@@ -29,10 +29,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 150.0 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks ring_clk]
 
-# The partitions' scan_clk pins share the net of their core_clk pins behind the top's clock mux, and their
-# own clock muxes select that pin in scan mode only, so the core_clk that reaches it clocks nothing.
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_channel_*/scan_clk]
-
 # Scan controls
 # The timing view serves both modes of the chip, so it leaves them free and times every path of either.
 if {![info exists ::timing_view] || !$::timing_view} {

@@ -8,9 +8,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 # Every clock mux passes scan_clk in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The partitions take scan_clk at their scan_clk pins, which share the net of their core_clk pins behind the
-# top's clock mux. Their own clock muxes deselect core_clk in scan mode, so the scan_clk that reaches their
-# core_clk pins clocks nothing.
+# The partitions take scan_clk at their own scan_clk pins, and their clock muxes deselect core_clk in scan
+# mode, so the scan_clk that reaches their core_clk pins through the top's clock mux clocks nothing.
 set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins u_channel_*/core_clk]
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave the gated
 # registers untimed. The flow's own sessions therefore set ::scan_en_free and time both inputs of every

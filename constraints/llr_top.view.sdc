@@ -13,7 +13,6 @@ set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks {core_clk rx_clk_* tx_clk_* ring_clk}]
 
-# The partitions take scan_clk at their scan_clk pins, which share the net of their core_clk pins behind the
-# top's clock mux. Their own clock muxes deselect core_clk in scan mode, so the scan_clk that reaches their
-# core_clk pins clocks nothing.
+# The partitions take scan_clk at their own scan_clk pins, and their clock muxes deselect core_clk in scan
+# mode, so the scan_clk that reaches their core_clk pins through the top's clock mux clocks nothing.
 set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins u_channel_*/core_clk]

@@ -527,12 +527,13 @@ every tree through the clock muxes. Every clock port has a ``BUFx12`` at its
 pin.
 
 At the top, the partitions take ``core_clk`` behind the top's clock mux, as
-the top's registers do, and their ``scan_clk`` pins take the same net: in
-the shift mode the mux passes ``scan_clk``, which the partitions' own muxes
-select, so that the partitions shift on the same tree as the top. Taken
-straight from the port, the partitions' ``scan_clk`` reached their pins
-900 ps before the top's registers saw it, and shift hold missed by 378.8 ps
-(run T7). Their clock pins are taken off the net while the
+the top's registers do. Their ``scan_clk`` pins take ``scan_clk`` from the
+port, and nothing yet balances them with the top's tree: in the shift mode
+they see ``scan_clk`` about 900 ps before the top's registers do, and shift
+hold misses by 378.8 ps (run T7). A trial that put those pins on the net of
+the top's clock mux (run T8) ran ``core_clk`` into the partitions'
+``scan_clk`` pins in the functional mode, against the partition's 10 ns
+``scan_clk`` limit, and was taken back. Their clock pins are taken off the net while the
 tree builder builds the top's register tree, which then counts the subtrees
 behind the clock gates into the branches above them. The flow then delays
 the early branches, one ``BUFx12`` a round after the driver of each highest
@@ -891,8 +892,10 @@ Change control
 --------------
 
 The RTL is frozen from commit ``0e78572``. From then on, an RTL change names
-in its commit the report, review or failing test that calls for it. Two have
-been made: the partitions' ``core_clk`` behind the top's clock mux (commit
-``13defd8``, for the flat timing of run T4) and their ``scan_clk`` pins on
-the same net (commit ``670eaa2``, for the shift hold of run T7's sign-off).
+in its commit the report, review or failing test that calls for it. One has
+been made and kept: the partitions' ``core_clk`` behind the top's clock mux
+(commit ``13defd8``, for the flat timing of run T4). A second, the
+partitions' ``scan_clk`` pins on the same net (commit ``670eaa2``, for the
+shift hold of run T7's sign-off), was taken back, since the partition's
+bench then saw ``core_clk`` on its ``scan_clk`` pin.
 

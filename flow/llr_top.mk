@@ -69,8 +69,8 @@ export CLOCK_LEAF_ROUNDS = 14
 # The top's clock nets are not split by region.
 export CLOCK_SPLIT_BUFFER =
 # The partitions' core_clk pins get a tree of their own, balanced against the top's registers by delay
-# buffers beside the clock mux, within half a buffer's delay. Their scan_clk pins share that net and feed.
-export PARTITION_CLOCK_PINS = core_clk scan_clk
+# buffers beside the clock mux, within half a buffer's delay.
+export PARTITION_CLOCK_PINS = core_clk
 export PARTITION_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export PARTITION_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export PARTITION_BALANCE_PS = 15

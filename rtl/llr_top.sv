@@ -125,10 +125,7 @@ module llr_top (
 
   // Core clock and reset of the top
   // The partitions take core_clk behind this clock mux too, so that one tree
-  // serves the top's registers and the partitions' clock pins. Their scan_clk
-  // pins take the same clock: in scan mode it is scan_clk, which the
-  // partitions' own muxes select, so that their flops shift on the same tree
-  // as the top's. In the functional mode their muxes deselect that pin.
+  // serves the top's registers and the partitions' clock pins.
 
   logic core_clock;
   logic core_reset_n;
@@ -202,7 +199,7 @@ module llr_top (
     .ring_in_valid    (ring_in_valid),
     .ring_out_data    (ring_link_data[0]),
     .ring_out_valid   (ring_link_valid[0]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
@@ -251,7 +248,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[0]),
     .ring_out_data    (ring_link_data[1]),
     .ring_out_valid   (ring_link_valid[1]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
@@ -300,7 +297,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[1]),
     .ring_out_data    (ring_link_data[2]),
     .ring_out_valid   (ring_link_valid[2]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
@@ -349,7 +346,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[2]),
     .ring_out_data    (ring_link_data[3]),
     .ring_out_valid   (ring_link_valid[3]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
@@ -398,7 +395,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[3]),
     .ring_out_data    (ring_link_data[4]),
     .ring_out_valid   (ring_link_valid[4]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[9:8]),
@@ -447,7 +444,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[4]),
     .ring_out_data    (ring_link_data[5]),
     .ring_out_valid   (ring_link_valid[5]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:10]),
@@ -496,7 +493,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[5]),
     .ring_out_data    (ring_link_data[6]),
     .ring_out_valid   (ring_link_valid[6]),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[13:12]),
@@ -545,7 +542,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[6]),
     .ring_out_data    (ring_out_data),
     .ring_out_valid   (ring_out_valid),
-    .scan_clk         (core_clock),
+    .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:14]),

@@ -22,9 +22,10 @@ green. `runs/llr_channel_routed.png` shows one routed partition (run P8).
 **The design is not signed off.** Both levels have been through a full pass
 to GDS and the sign-off command, and every miss is listed in
 `signoff/pending` with its figure and cause. RTL freeze is declared from
-commit `0e78572`; the two RTL changes since, the partitions' clock behind the
-top's mux (commit `13defd8`) and their scan clock on the same net (commit
-`670eaa2`), name their reasons.
+commit `0e78572`; the one RTL change kept since, the partitions' clock behind
+the top's mux (commit `13defd8`), names its reason. A second, the partitions'
+scan clock on the same net (commit `670eaa2`), was taken back (specification,
+section Change control).
 
 ## Targets and results
 
