@@ -66,3 +66,125 @@ Causes read from the reports and the database:
 * Drop: a tag table draws 8.8 mA and reaches the core grid through 9 (VDD)
   and 6 (VSS) vias between M5 and M6, each of 11.8 ohm in the command's
   rules, and then along M6 straps to the nearest M7 strap, up to 15 um away.
+
+Partition (run P9)
+------------------
+
+Run P9 is the partition on the RTL of commit ``0e78572`` and the flow of
+commit ``d4a1729``, from synthesis on, at 4 threads. Against P8 it has:
+
+* a ``BUFx8`` for each lane fence on a clock net whose registers lie in
+  several fences, placed among them and joined to the fence (41 such
+  groups);
+* hold repaired after the tree in one session per corner, FF then SS, the FF
+  session with 300 ps of setup margin (1,299 buffers at FF, 151 at SS);
+* setup repair after the tree that removes no buffer;
+* ``repair_design`` at global route with a 10% slew margin.
+
+After the tree ``core_clk`` was at -3.2 ps (2 endpoints), with hold met at
+FF (+10.0 ps) and in shift at SS (+39.6 ps), both read by the same session
+as sign-off holds ``scan_en``. Global routing had no overflow, at -48.2 ps
+on one ``u_tracker`` output. The detailed route went from 9,479 violations
+to 0 in nine passes. The ECO repaired setup (55 cells resized) and put 583
+hold buffers in, but its route stayed at 344 violations (end-of-line
+keep-outs) through 16 passes, and again when every signal net was routed
+once more from its guides, so the flow kept the detailed route without the
+ECO, as it is meant to.
+
+Sign-off (``signoff run signoff/llr_channel.toml -j 6 --record``) against
+P8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P8
+     - P9
+   * - setup, func, SS
+     - -63.1 ps (26 endpoints from ``txq_valid``)
+     - -43.8 ps (25 endpoints from ``errlog_address`` into ``u_ring``)
+   * - output setup, func, SS
+     - -5.1 ps (4 ``phy_tx_data``)
+     - -9.9 ps (1 ``rxq_data``)
+   * - hold, func
+     - met at every corner
+     - -4.7 ps at FF on 8 scan inputs (SI)
+   * - hold, shift
+     - -73.6 ps at SS (27), -63.6 ps at TT (66), -60.4 ps at FF (100)
+     - -58.9 ps at SS (2), -52.4 ps at TT (35), -49.5 ps at FF (112)
+   * - clock pin slew at TT
+     - 97.5 ps on 91 pins
+     - passes
+   * - slew, SS
+     - 332.6 ps on 3 pins
+     - passes
+
+Top (run T8, a trial)
+---------------------
+
+Run T8 is the top from synthesis, on P8's views, with:
+
+* the partitions' ``scan_clk`` pins on the net of the top's clock mux (RTL
+  commit ``670eaa2``);
+* a buffer at every port, the 2,080 ports that run straight to a partition
+  pin too, with the partitions 6.48 um above the die's south edge, so that
+  16 rows under their halo take those buffers (die 574.1 by 233.3 um,
+  2.46:1);
+* hold repaired after the tree at FF, then at SS, each in a session of its
+  own;
+* setup repair after the tree that removes no buffer, and ``repair_design``
+  at global route with a 10% slew margin.
+
+The RTL change was taken back after the run had started (commit
+``69679bc``): through the top's bench, the partition's ``scan_clk`` pin
+carried ``core_clk`` in the functional mode, and the partition's bench check
+failed on its 10 ns ``scan_clk`` limit. T8 therefore stays a trial of the
+other changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS
+     - Notes
+   * - detailed placement
+     - -3.8 ps (1 endpoint)
+     - 3,808 port buffers (T7: -35.2 ps, 2 endpoints)
+   * - after the tree, FF session with 300 ps of setup margin
+     - -124.9 ps (63 endpoints)
+     - 8,160 hold buffers at FF; the FF session put two ``HB2xp67`` on
+       scheduler inputs and the SS session a third
+   * - after the tree, FF session with 400 ps of setup margin
+     - -59.9 ps (10 endpoints)
+     - 6,382 hold buffers at FF, 829 at SS; the FF session leaves the
+       scheduler inputs (371 to 377 ps of setup slack at FF before repair)
+       to the SS session; worst on a clock gate's enable from
+       ``sched_rx_ready``
+   * - global route
+     - -45.1 ps (8 endpoints)
+     - no overflow with every port buffered; ``tx_clk`` +5.1 ps
+
+Top clock tree with a buffer per SRAM (trial on T8's placement)
+----------------------------------------------------------------
+
+On T8's placed database, the tree was built again with each SRAM clocked
+from a buffer of its own beside its clock pins, driven from the net above
+the nearest leaf buffer (commit ``db06a26``), through the feed and the
+repair session (no hold sessions). The project's measurement at TT with
+placement parasitics (all register and SRAM clock pins of the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins over 60 ps
+     - Worst
+   * - SRAMs on the nearest leaf net (T8)
+     - 431 of 13,554
+     - 207.2 ps, ``g_column[0].u_replay_bank/u_ram/u_macro/clk``
+   * - a buffer per SRAM
+     - 8 of 13,554
+     - 82.8 ps, a ``u_sched_port`` register
+
+``core_clk`` after that repair session was at -30.0 ps (2 endpoints). This
+tree has not been routed.

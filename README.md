@@ -17,7 +17,7 @@ north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 The picture is the top after detailed routing (run T7), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P8).
+green. `runs/llr_channel_routed.png` shows one routed partition (run P9).
 
 **The design is not signed off.** Both levels have been through a full pass
 to GDS and the sign-off command, and every miss is listed in
@@ -29,9 +29,11 @@ section Change control).
 
 ## Targets and results
 
-Figures come from the runs named. Run P8 is the partition on the RTL of
-commit `0e78572` and the flow of commit `2f8b231`; its sign-off is recorded in
-`runs/signoff.csv`. Run T7 is the top on the RTL of commit `13defd8`, the
+Figures come from the runs named. Run P9 is the partition on the RTL of
+commit `0e78572` and the flow of commit `d4a1729`, routed without its ECO
+(whose route did not converge); its sign-off is recorded in
+`runs/signoff.csv`. Run P8 is the partition on the flow of commit `2f8b231`,
+whose views the top's run T7 reads. Run T7 is the top on the RTL of commit `13defd8`, the
 flow of commit `eb806f2` and the views of P8, routed without its ECO; its
 full sign-off (`signoff run signoff/llr_top.toml --record`, 1 h 55 min at 8
 cores) is recorded in `runs/signoff.csv`. Runs T4 and P6 are the
@@ -42,15 +44,16 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | -63.1 ps on 26 paths from the `txq_valid` input | P8, sign-off |
-| tx_clk setup, partition | met | -5.1 ps on 4 `phy_tx_data` outputs | P8, sign-off |
-| Hold, partition | met | met at every corner; shift mode -73.6 ps at SS on 27 endpoints | P8, sign-off |
-| Clock pin slew at TT, partition | 60 ps | 97.5 ps on 91 of 7,206 pins | P8, sign-off |
-| Registers on port paths, partition | within 44.4 ps of the mean | 30.8 ps at SS, `core_clk` | P8, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P8, sign-off |
-| Static IR drop, partition | 1.5% per rail | 0.33% on VDD, 0.32% on VSS | P8, sign-off |
-| Power, partition | | 15.5 mW in the workload at TT | P8, sign-off |
-| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P8, sign-off |
+| core_clk setup, partition | met | -43.8 ps on 25 paths from the `errlog_address` inputs; 1 `rxq_data` output -9.9 ps (P8: -63.1 ps on 26 from `txq_valid`) | P9, sign-off |
+| tx_clk setup, partition | met | met (P8: -5.1 ps on 4 `phy_tx_data` outputs) | P9, sign-off |
+| Hold, partition | met | -4.7 ps at FF on 8 scan inputs; shift mode -58.9 ps at SS on 2 endpoints, -49.5 ps at FF on 112 (P8: met in the functional mode, shift -73.6 ps) | P9, sign-off |
+| Clock pin slew at TT, partition | 60 ps | 30.5 ps at most on 7,206 pins (P8: 97.5 ps on 91) | P9, sign-off |
+| Slew, partition | 320 ps | passes (P8: 332.6 ps on 3 pins) | P9, sign-off |
+| Registers on port paths, partition | within 44.4 ps of the mean | 36.6 ps at SS, `core_clk` | P9, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P9, sign-off |
+| Static IR drop, partition | 1.5% per rail | 0.27% on VDD, 0.27% on VSS | P9, sign-off |
+| Power, partition | | 15.2 mW in the workload at TT | P9, sign-off |
+| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P9, sign-off |
 | core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off |
 | Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS | T7, sign-off |
 | Registers on port paths, top | within 44.4 ps of the mean | 65.8 ps at SS on 108 of 1,644 scheduler port registers | T7, sign-off |
@@ -109,6 +112,13 @@ Closed:
   the guides; the partition's ECO route converged (P8).
 - The top routes with no overflow and no violation on the current flow, and
   its scan chains shift on the final netlists (run T7).
+- The partition's clock pin slew and signal slew (run P9): a buffer for each
+  lane fence on a clock net whose registers lie in several fences, and a
+  10% slew margin at global route; its `txq_valid` setup miss, by hold
+  repaired in one session per corner.
+- Every top port has a buffer of its own, the 2,080 that run straight to a
+  partition pin too, in a strip of 16 rows under the partitions, and the top
+  still routes globally with no overflow (run T8, a trial).
 - Better tests for surviving mutants: five of ten survivors are now caught
   (a CONTROL read after a core reset on every partition, the link drop delay
   after a lane or transmit reset on every channel, restart frames lost on the
@@ -118,14 +128,12 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The partition (run P8) misses setup by 63.1 ps on 26 paths from the
-  `txq_valid` input, where hold repair with both corners loaded put 186 ps
-  of hold buffers, and by 5.1 ps on 4 transmit outputs. Its shift mode
-  misses hold by up to 73.6 ps on D paths inside `u_ring` that the shift
-  hold session does not repair. Its clock pins on 91 lane registers see up
-  to 97.5 ps of slew at TT, behind `core_clk` leaves that serve two lane
-  fences from outside them, and 3 transmit register inputs see 332.6 ps of
-  slew at SS (runs, record `fences_and_balance`).
+- The partition (run P9) is open on slack alone: setup -43.8 ps on 25
+  paths from the `errlog_address` inputs and -9.9 ps on one output, hold
+  -4.7 ps at FF on 8 scan inputs, and shift mode hold -58.9 ps at SS on 2
+  endpoints (-49.5 ps at FF on 112), from `u_ring`'s ring registers into a
+  core register. Its ECO's route stayed at 344 violations, so P9 is the
+  detailed route without the ECO (runs, record `top_signoff`).
 - The top's full sign-off (run T7, the balanced tree, hold repaired at SS
   after the tree, the P8 views, no ECO) fails on two groups that were not
   yet listed, clocks and constrained, and is open on slack, electrical, IR
