@@ -178,13 +178,35 @@ global-route overflow and DRC are not reached before routing.
    * - T7
      - llr_top
      - RTL of ``13defd8``, flow of ``eb806f2``, partition views of P8, ECO skipped for time
-     - GDS, sign-off of timing and routing only (-53.9 ps setup, -30.9 ps hold at SS)
+     - GDS, full sign-off (FAIL: clocks and constrained; open on slack, electrical, IR and levels; -53.9 ps setup, -30.9 ps hold at SS)
      - -28.9 at global route, +60.5 in the final report
      - -88.6 at global route
      - ``tx_clk`` +61.9 at global route
      - +5.2 ps at SS after the tree; FF not repaired
      - 0
      - 0 after ten passes
+     - not recorded
+   * - P9
+     - llr_channel
+     - RTL of ``0e78572``, flow of ``d4a1729``; ECO route did not converge, kept without the ECO
+     - GDS, views, sign-off (open on slack alone)
+     - -43.8 on 25 paths from ``errlog_address`` (sign-off)
+     - -421.2 (sign-off)
+     - ``tx_clk`` met (sign-off)
+     - -4.7 ps at FF on 8 scan inputs; -58.9 ps in shift (sign-off)
+     - 0
+     - 0
+     - 4,755 (sign-off, without fill)
+   * - T8
+     - llr_top
+     - RTL of ``670eaa2`` (taken back), flow of ``4994ab2``, partition views of P8; a trial
+     - see the record ``top_signoff``
+     - -3.8 placed, -59.9 after the tree, -45.1 at global route
+     - -132.4 at global route
+     - ``tx_clk`` +5.1 at global route
+     - FF then SS sessions after the tree; +10.2 ps at SS
+     - 0
+     - see the record
      - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
@@ -201,3 +223,4 @@ The records below give the cause and fix of each step.
 * The first full sign-off of both levels (run record ``signoff_first_pass``).
 * Port buffers, hold at every corner and the top's clock feed, P7 and T5 (run record ``clock_and_hold``).
 * Fences by loads, the balanced top tree and hold by corner, P8, T6 and T7 (run record ``fences_and_balance``).
+* The top's full sign-off (T7), the partition's split clock nets and hold by corner (P9), port buffers at every top port and the partitions' scan clock (T8), a buffer per SRAM clock (run record ``top_signoff``).
