@@ -163,6 +163,82 @@ other changes.
    * - global route
      - -45.1 ps (8 endpoints)
      - no overflow with every port buffered; ``tx_clk`` +5.1 ps
+   * - detailed route
+     - +63.1 ps in the flow's final report
+     - 20,064 violations after the first pass, 6 left where the router
+       stopped at its limit of 64 iterations (2 h 15 min at 6 threads); the
+       ECO was stopped and skipped for time
+
+T8 was streamed and signed off in part (``signoff run signoff/llr_top.toml
+-j 8 --only slack,electrical,parasitics,corners,routing,placement,grid,macros``,
+5 min), against the same groups of T7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T7
+     - T8
+   * - port buffers
+     - 2,080 ports without one
+     - passes
+   * - slew, SS
+     - 423.8 ps on 86 pins
+     - 399.0 ps on 81 pins, in ``u_read_order`` and ``u_sched_port``
+   * - setup, func, SS
+     - -53.9 ps (27 endpoints)
+     - -36.3 ps (13), worst into a ``u_sched_port`` clock gate's enable
+   * - output setup, func, SS
+     - -61.3 ps (12)
+     - -42.0 ps (3)
+   * - hold, func
+     - -30.9 ps at SS (189), -30.1 ps at TT (886), -63.9 ps at FF (2,081)
+     - -39.3 ps at SS (181), -33.2 ps at TT (404), -28.6 ps at FF (667),
+       worst from ``sched_rx_ready``
+   * - hold, shift
+     - -378.8 ps at SS, -307.6 ps at TT, -270.3 ps at FF
+     - -55.9 ps at SS (413), -45.4 ps at TT (551), -38.1 ps at FF (723),
+       worst from ``sched_rx_ready``
+   * - output hold, shift
+     - -359.7 ps on 1,029 outputs
+     - passes
+   * - removal, shift
+     - -9.2 ps on the 2 core reset synchronizer flops
+     - -48.3 ps on the same
+   * - routing
+     - passes
+     - passes (sign-off's own count)
+
+The shift hold figures are those of the RTL that was taken back; they show
+that the partitions' ``scan_clk`` pins need the tree's arrival, which the
+flow will have to give them on the port's own net.
+
+Top (run T9, to global route)
+-----------------------------
+
+Run T9 is the top on the flow of commit ``878675f`` (the RTL change taken
+back, a buffer per SRAM clock, the FF and SS hold sessions, port buffers at
+every port) and P9's views, from synthesis to global route at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS
+     - Notes
+   * - detailed placement
+     - -250.1 ps (2 endpoints)
+     - ``u_channel_7/scan_out`` to ``scan_out[15]`` on the west edge, 500 um
+       away, in the functional mode (100 ps outside budget)
+   * - after the tree
+     - -125.9 ps (8 endpoints)
+     - the same path; 6,192 hold buffers at FF, 1,502 at SS
+   * - global route
+     - -119.8 ps (21 endpoints)
+     - from scheduler inputs into ``u_sched_port``; no overflow; ``tx_clk``
+       +23.0 ps
+
+T9 has not been routed further.
 
 Top clock tree with a buffer per SRAM (trial on T8's placement)
 ----------------------------------------------------------------
@@ -187,4 +263,7 @@ placement parasitics (all register and SRAM clock pins of the top):
      - 82.8 ps, a ``u_sched_port`` register
 
 ``core_clk`` after that repair session was at -30.0 ps (2 endpoints). This
-tree has not been routed.
+tree is in run T9, above.
+
+The layout of T8 after detailed routing is ``runs/llr_top_t8_routed.png``
+(``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``).

@@ -117,8 +117,9 @@ Closed:
   10% slew margin at global route; its `txq_valid` setup miss, by hold
   repaired in one session per corner.
 - Every top port has a buffer of its own, the 2,080 that run straight to a
-  partition pin too, in a strip of 16 rows under the partitions, and the top
-  still routes globally with no overflow (run T8, a trial).
+  partition pin too, in a strip of 16 rows under the partitions; the top
+  still routes with no overflow, and sign-off's port buffer check passes
+  (run T8, a trial, signed off on slack, electrical and layout groups).
 - Better tests for surviving mutants: five of ten survivors are now caught
   (a CONTROL read after a core reset on every partition, the link drop delay
   after a lane or transmit reset on every channel, restart frames lost on the
@@ -149,8 +150,22 @@ Open (each with its figure in `signoff/pending`):
   `ring_clk` pins.
 - The top's `core_clk` tree: its registers now lie within 60 ps of each
   other at SS (612.7 to 672.6 ps before the feed), but the mean insertion
-  delay is about 730 ps against 600 ps. The planned fishbone is not built,
-  and hold at FF is not repaired at the top.
+  delay is about 730 ps against 600 ps. The planned fishbone is not built.
+  Hold at FF is repaired at the top since run T8, in a session of its own
+  before the SS one (T8: FF hold -28.6 ps on 667 endpoints, against
+  -63.9 ps on 2,081 in T7), but the scheduler inputs, whose budget leaves
+  a narrow window between hold and setup once the derates fall on 730 ps of
+  insertion, miss hold at SS and setup together.
+- The partitions' `scan_clk` pins at the top take the port's net, which
+  nothing yet balances with the top's tree: shift hold -378.8 ps (T7). The
+  trial that moved them onto the tree (T8) brought it to -55.9 ps but broke
+  the partition's `scan_clk` limit in the functional mode, and was taken
+  back; a feed on the port's own net, balanced in a shift-mode session,
+  is the next step.
+- The current flow at the top (commit `878675f`, with a buffer per SRAM
+  clock) has reached global route only (run T9): -119.8 ps on 21 scheduler
+  input paths and a partition's `scan_out` path to the west edge, no
+  overflow. Its sign-off has not been run.
 - The top's static drop (6.17% and 7.92% in run T7, limit 1.5%), at the tag
   tables, whose views draw 6.2 mW each through 9 vias to the core grid.
 - Two restart-state gaps that the link model found; the block recovers from
