@@ -267,3 +267,30 @@ tree is in run T9, above.
 
 The layout of T8 after detailed routing is ``runs/llr_top_t8_routed.png``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``).
+
+Clocks at the partitions' idle clock pins (early sign-off trial)
+----------------------------------------------------------------
+
+``signoff run signoff/llr_top.toml --early build/llr_top/synth.v`` on run
+T9's synthesized netlist with P9's views (14 min) gives the same three
+``constrained`` misses as T7's full run: ``scan_clk`` without an input delay
+and the partitions' ``scan_clk`` pins without a clock in the functional
+mode, and their ``tx_clk`` and ``ring_clk`` pins without a clock in shift.
+A trial copy of the SDCs that creates ``scan_clk`` in the functional mode and
+the transmit and ring clocks in shift, each physically exclusive with the
+mode's own clocks, clears those three and fails on others instead:
+
+* ``exceptions``: the two ``set_clock_groups`` had no reason right beside
+  them;
+* ``constrained``: crossings between the idle clocks and the mode's clocks
+  have no bound (``core_clk`` to ``scan_clk`` at the partitions'
+  ``errlog_address`` pins and 1,230 more; ``scan_clk`` to ``ring_clk`` at
+  ``ring_in_data``); exclusive groups are not taken as a bound;
+* ``sdc``: no ``[[timing.clock]]`` entry gives ``scan_clk`` an uncertainty in
+  the functional mode, nor the transmit and ring clocks in shift (the
+  specification lists them for the other mode only), and those clock ports
+  have no driving cell in those modes.
+
+The trial SDCs were not kept. Closing these needs bounds on those crossings
+and clock entries for the idle clocks, or views of the partition that leave
+the idle clock pins out.
