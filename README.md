@@ -168,6 +168,13 @@ Open (each with its figure in `signoff/pending`):
   overflow. Its sign-off has not been run.
 - The top's static drop (6.17% and 7.92% in run T7, limit 1.5%), at the tag
   tables, whose views draw 6.2 mW each through 9 vias to the core grid.
+- No routed top has been through its timing ECO yet (T7 and T8 skipped
+  it for time), and the partition's ECO route of P9 stayed at 344
+  violations.
+- The release run, `make -k signoff` from a clean checkout, has not been
+  run. By the runs above, the partition takes about 1 h 45 min to its views
+  at 4 threads, the top about 4 h to GDS at 6 threads, and their sign-offs
+  about 25 min and 2 h.
 - Two restart-state gaps that the link model found; the block recovers from
   both only through its 4096-cycle restart timeout (specification, section
   Protocol models).
