@@ -172,9 +172,10 @@ Open (each with its figure in `signoff/pending`):
   it for time), and the partition's ECO route of P9 stayed at 344
   violations.
 - The release run, `make -k signoff` from a clean checkout, has not been
-  run. By the runs above, the partition takes about 1 h 45 min to its views
-  at 4 threads, the top about 4 h to GDS at 6 threads, and their sign-offs
-  about 25 min and 2 h.
+  run. By the runs above, the partition took 2 h 40 min to its views at 4
+  threads (P9, an hour of it in an ECO route that did not converge), the top
+  about 3 h 15 min to GDS at 6 threads without its ECO (T8), and their
+  sign-offs 22 min and 1 h 55 min.
 - Two restart-state gaps that the link model found; the block recovers from
   both only through its 4096-cycle restart timeout (specification, section
   Protocol models).
