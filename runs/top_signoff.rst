@@ -86,10 +86,13 @@ FF (+10.0 ps) and in shift at SS (+39.6 ps), both read by the same session
 as sign-off holds ``scan_en``. Global routing had no overflow, at -48.2 ps
 on one ``u_tracker`` output. The detailed route went from 9,479 violations
 to 0 in nine passes. The ECO repaired setup (55 cells resized) and put 583
-hold buffers in, but its route stayed at 344 violations (end-of-line
-keep-outs) through 16 passes, and again when every signal net was routed
-once more from its guides, so the flow kept the detailed route without the
-ECO, as it is meant to.
+hold buffers in, but its route stayed at 344 violations (shorts,
+end-of-line keep-outs and spacing on M2 to M5) through 16 passes, and again
+when every signal net was routed once more from its guides, so the flow kept
+the detailed route without the ECO, as it is meant to. The router reported
+one pin without an access point (DRT-1231), the D input of
+``g_lane[2].u_lane/g_slot[0].stored_word[11]``; what the ECO placed beside
+it has not been traced.
 
 Sign-off (``signoff run signoff/llr_channel.toml -j 6 --record``) against
 P8:
