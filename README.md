@@ -110,16 +110,17 @@ Closed:
   their registers, went from -86.1 to -5.1 ps at sign-off.
 - A timing ECO whose detailed route leaves violations is routed again from
   the guides; the partition's ECO route converged (P8).
-- The top routes with no overflow and no violation on the current flow, and
-  its scan chains shift on the final netlists (run T7).
+- The top routes with no overflow and no violation on the flow of commit
+  `eb806f2`, and its scan chains shift on the final netlists (run T7).
 - The partition's clock pin slew and signal slew (run P9): a buffer for each
   lane fence on a clock net whose registers lie in several fences, and a
   10% slew margin at global route; its `txq_valid` setup miss, by hold
   repaired in one session per corner.
 - Every top port has a buffer of its own, the 2,080 that run straight to a
   partition pin too, in a strip of 16 rows under the partitions; the top
-  still routes with no overflow, and sign-off's port buffer check passes
-  (run T8, a trial, signed off on slack, electrical and layout groups).
+  still routes globally with no overflow, and sign-off's port buffer check
+  passes (run T8, a trial, signed off on slack, electrical and layout
+  groups; its detailed route stopped at 6 violations).
 - Better tests for surviving mutants: five of ten survivors are now caught
   (a CONTROL read after a core reset on every partition, the link drop delay
   after a lane or transmit reset on every channel, restart frames lost on the
