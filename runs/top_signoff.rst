@@ -174,7 +174,8 @@ other changes.
 
 T8 was streamed and signed off in part (``signoff run signoff/llr_top.toml
 -j 8 --only slack,electrical,parasitics,corners,routing,placement,grid,macros``,
-5 min), against the same groups of T7:
+16 min; placement, grid, macros, parasitics and corners pass), against the
+same groups of T7:
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,9 @@ T8 was streamed and signed off in part (``signoff run signoff/llr_top.toml
      - -48.3 ps on the same
    * - routing
      - passes
-     - passes (sign-off's own count)
+     - fails on the router's 6 violations: 5 shorts on M5 between
+       ``bank_data`` wires and the pins of partitions 2 and 5 on their north
+       edge, 1 short on M6 between ``bank_data[726]`` and ``[728]``
 
 The shift hold figures are those of the RTL that was taken back; they show
 that the partitions' ``scan_clk`` pins need the tree's arrival, which the
