@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-ir_drop_pct = 1.5
+# Static drop inside the partition; the top takes 2.5% of the 3% per rail
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -44,3 +45,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7750.0

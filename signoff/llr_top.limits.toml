@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 1.5
+# Static drop at the top; each partition takes 0.5% of the 3% per rail
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -112,3 +113,8 @@ macro_mw.fakeregfile_32x46 = 0.5
 [[goal]]
 figure = "bench_line_gbps"
 min = 127.0
+
+# Outline: eight partitions in one row with channels of 12 um at most, about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 134000.0
