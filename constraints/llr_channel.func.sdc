@@ -28,11 +28,8 @@ set_clock_uncertainty -setup 150.0 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks ring_clk]
 
 # Scan controls
-# The timing view serves both modes of the top, so it leaves them free and times every path of either.
-if {![info exists ::timing_view] || !$::timing_view} {
-  # Every clock mux passes its functional clock and every scan flop its D input in this mode.
-  set_case_analysis 0 [get_ports scan_mode]
-}
+# Every clock mux passes its functional clock in this mode.
+set_case_analysis 0 [get_ports scan_mode]
 # The flow's own sessions set ::scan_en_free, so that repair buffers the enable and mends hold along the
 # chains in the same pass. Every other reader holds it as the mode has it.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {

@@ -30,9 +30,12 @@ set_clock_uncertainty -setup 150.0 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks ring_clk]
 
 # Scan controls
-# The timing view serves both modes of the chip, so it leaves them free and times every path of either.
-if {![info exists ::timing_view] || !$::timing_view} {
-  # Every clock mux passes its functional clock and every scan flop its D input in this mode.
+# OpenSTA passes no clock edge through a clock gate whose enable is held at 1, and scan_mode enables the
+# gates in front of the partitions' clock pins. The flow's own sessions therefore set ::scan_mode_free and
+# leave it free, with only core_clk defined, so the clock mux passes core_clk alone there. Every other
+# reader holds it as the mode has it.
+if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
+  # Every clock mux passes its functional clock, and the partitions' scan_clk pins are held low.
   set_case_analysis 0 [get_ports scan_mode]
 }
 # The flow's own sessions set ::scan_en_free, so that repair buffers the enable and mends hold along the
@@ -71,6 +74,11 @@ set_input_delay {*}$core_outside -max 400.0 $scheduler_inputs
 set_input_delay {*}$core_outside -min 0.0 $scheduler_inputs
 set_output_delay {*}$core_outside -max 400.0 $scheduler_outputs
 set_output_delay {*}$core_outside -min 0.0 $scheduler_outputs
+
+# scan_mode in the flow's own sessions, where it stays free and enables the partitions' clock gates
+if {[info exists ::scan_mode_free] && $::scan_mode_free} {
+  set_input_delay -clock core_clk 0.0 [get_ports scan_mode]
+}
 
 # Scan ports, idle in this mode
 # Every chain starts and ends on core_clk flops. The ports carry nothing in this mode and the

@@ -5,12 +5,13 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
-# Every clock mux passes scan_clk in this mode.
-set_case_analysis 1 [get_ports scan_mode]
-
-# The partitions take scan_clk at their own scan_clk pins, and their clock muxes deselect core_clk in scan
-# mode, so the scan_clk that reaches their core_clk pins through the top's clock mux clocks nothing.
-set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins u_channel_*/core_clk]
+# OpenSTA passes no clock edge through a clock gate whose enable is held at 1, and scan_mode enables the
+# gates in front of the partitions' scan_clk pins. The flow's own sessions therefore set ::scan_mode_free
+# and leave it free; every other reader holds it as the mode has it.
+if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
+  # Every clock mux passes scan_clk, and the partitions' core_clk pins are held low.
+  set_case_analysis 1 [get_ports scan_mode]
+}
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave the gated
 # registers untimed. The flow's own sessions therefore set ::scan_en_free and time both inputs of every
 # scan flop instead, and every other reader holds scan_en as the mode has it.
@@ -30,8 +31,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46 */fakeregfile_128x64}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_clk]
+# The timing view is written without drivers, which would otherwise be counted into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_clk]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

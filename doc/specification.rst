@@ -472,6 +472,17 @@ lanes of one channel carry one transmitter's data, so their clocks share one
 frequency over time and differ in phase. Every clock passes a ``clock_mux``
 that selects ``scan_clk`` in the shift mode.
 
+At the top, ``core_clk`` and ``scan_clk`` meet in one ``clock_mux`` by
+``scan_mode``, and each partition takes the muxed clock through a pair of
+matched clock gates, one for each of its ``core_clk`` and ``scan_clk`` pins.
+The ``core_clk`` pin's gate is enabled while ``scan_mode`` is low and the
+``scan_clk`` pin's gate while it is high, so that a partition's ``core_clk``
+pin carries ``core_clk`` in the functional mode and is held low in scan
+mode, and its ``scan_clk`` pin carries ``scan_clk`` in scan mode and is held
+low in the functional mode. ``scan_mode`` must be static while either clock
+runs. The ``rx_clk``, ``tx_clk`` and ``ring_clk`` pins take their ports
+directly, and the partition's own muxes deselect them in scan mode.
+
 .. list-table::
    :header-rows: 1
 

@@ -2,17 +2,22 @@
 
 source [file dirname [info script]]/openroad.tcl
 
-# Take one corner per session, since with several loaded every view gets the slow clock-to-output.
+# Take one corner and one mode per session, since with several corners loaded every view gets the slow
+# clock-to-output. The functional view has the functional clocks with scan_mode low, the shift view
+# scan_clk alone with scan_mode high, so that no clock pin of the view is idle in the mode that reads it.
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set role [dict get {SS slow TT typical FF fast} $corner]
+set view_name [expr {$mode eq "func" ? $role : "${mode}_$role"}]
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 set view_dir $::env(BUILD_DIR)/[expr {$source eq "final" ? "views" : "views_$source"}]
 file mkdir $view_dir
 
-# Time the layout with both modes' clocks, on extracted wires once routed
+# Time the layout in one mode, on extracted wires once routed, without the inputs' driving cells
 open_stage $::env(BUILD_DIR)/$source.odb $corner
 set ::clock_tree_built 1
-read_constraints view
+set ::timing_view 1
+read_constraints $mode
 set_propagated_clock [all_clocks]
 if {$source eq "final"} {
   read_spef $::env(BUILD_DIR)/final.spef
@@ -22,8 +27,9 @@ if {$source eq "final"} {
   estimate_parasitics -global_routing
 }
 
-write_timing_model -library_name $::env(DESIGN)_$role -cell_name $::env(DESIGN) $view_dir/$::env(DESIGN)_$role.lib
-if {$corner eq "SS"} {
+write_timing_model -library_name $::env(DESIGN)_$view_name -cell_name $::env(DESIGN) \
+  $view_dir/$::env(DESIGN)_$view_name.lib
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
 }
-puts "Wrote the $role view of $::env(DESIGN)"
+puts "Wrote the $view_name view of $::env(DESIGN)"

@@ -141,22 +141,27 @@ $(B)/final.odb: $(B)/final.inputs
 $(B)/final.gds: $(B)/final.odb
 	$(call run,9_stream,flow/stream_gds.sh)
 
-# Abstract and timing views of the routed block, one session per corner
-VIEW_SDC := constraints/$(BLOCK).view.sdc
+# Abstract and timing views of the routed block, one session per mode and corner
+# The shift mode is timed at the slow and fast corners only.
+SHIFT_SDC := $(SDC_DIR)/$(BLOCK).shift.sdc
 $(B)/views.inputs: $(B)/final.odb FORCE
-	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(VIEW_SDC) $(B)/final.odb $(B)/final.spef
+	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/final.odb $(B)/final.spef
 $(B)/views/$(BLOCK).lef: $(B)/views.inputs
-	$(call run,views_slow,CORNER=SS $(OPENROAD) flow/abstract.tcl)
-	$(call run,views_typical,CORNER=TT $(OPENROAD) flow/abstract.tcl)
-	$(call run,views_fast,CORNER=FF $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_slow,MODE=func CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_typical,MODE=func CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_fast,MODE=func CORNER=FF $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_shift_slow,MODE=shift CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_shift_fast,MODE=shift CORNER=FF $(OPENROAD) flow/abstract.tcl)
 
 # Views of an earlier stage, VIEW_SOURCE, for a top that starts early
 $(B)/views_$(VIEW_SOURCE).inputs: $(B)/$(VIEW_SOURCE).odb FORCE
-	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(VIEW_SDC) $(B)/$(VIEW_SOURCE).odb
+	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/$(VIEW_SOURCE).odb
 $(B)/views_$(VIEW_SOURCE)/$(BLOCK).lef: $(B)/views_$(VIEW_SOURCE).inputs
-	$(call run,views_$(VIEW_SOURCE)_slow,CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
-	$(call run,views_$(VIEW_SOURCE)_typical,CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
-	$(call run,views_$(VIEW_SOURCE)_fast,CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_slow,MODE=func CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_typical,MODE=func CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_fast,MODE=func CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_shift_slow,MODE=shift CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
+	$(call run,views_$(VIEW_SOURCE)_shift_fast,MODE=shift CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl)
 
 # Design checks on a stage database, in both modes
 CHECK_STAGE ?= 4_place_global

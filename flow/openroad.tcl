@@ -74,10 +74,12 @@ proc save_stage {odb} {
 
 # Constraints of a mode, failing on any warning such as a name that matches nothing
 # By default scan_en is left free, so that repair buffers it and times both inputs of every scan flop.
-# The design checks hold it as the mode has it, as sign-off does.
+# The design checks hold it as the mode has it, as sign-off does. The top's scan_mode is always left free,
+# since it enables the clock gates in front of the partitions' clock pins.
 proc read_constraints {mode {scan_en_free 1}} {
   set sdc $::env(SDC_DIR)/$::env(DESIGN).$mode.sdc
   set ::scan_en_free $scan_en_free
+  set ::scan_mode_free 1
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]

@@ -137,6 +137,33 @@ module llr_top (
     .clk_out   (core_clock)
   );
 
+  // Partition clock pins
+  // Both pins of a partition take the muxed clock through a matched pair of
+  // gates, so that each mode drives exactly one of them: core_clk in the
+  // functional mode, scan_clk in scan mode, where the partition's own muxes
+  // select it. The idle pin is held low.
+  logic       functional_mode;
+  logic [7:0] partition_core_clock;
+  logic [7:0] partition_scan_clock;
+
+  assign functional_mode = ~scan_mode;
+
+  for (genvar c = 0; c < 8; c++) begin : g_partition_clock
+    clock_gate u_gate_core (
+      .clk       (core_clock),
+      .enable    (functional_mode),
+      .scan_en   (1'b0),
+      .gated_clk (partition_core_clock[c])
+    );
+
+    clock_gate u_gate_scan (
+      .clk       (core_clock),
+      .enable    (scan_mode),
+      .scan_en   (1'b0),
+      .gated_clk (partition_scan_clock[c])
+    );
+  end
+
   reset_sync u_reset_sync_core (
     .clk        (core_clock),
     .reset_in_n (core_rst_n),
@@ -178,7 +205,7 @@ module llr_top (
   // Channel partitions
 
   llr_channel u_channel_0 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[0]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_0),
     .rx_clk_1         (rx_clk_1),
@@ -199,7 +226,7 @@ module llr_top (
     .ring_in_valid    (ring_in_valid),
     .ring_out_data    (ring_link_data[0]),
     .ring_out_valid   (ring_link_valid[0]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[0]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
@@ -227,7 +254,7 @@ module llr_top (
   );
 
   llr_channel u_channel_1 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[1]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_8),
     .rx_clk_1         (rx_clk_9),
@@ -248,7 +275,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[0]),
     .ring_out_data    (ring_link_data[1]),
     .ring_out_valid   (ring_link_valid[1]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[1]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
@@ -276,7 +303,7 @@ module llr_top (
   );
 
   llr_channel u_channel_2 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[2]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_16),
     .rx_clk_1         (rx_clk_17),
@@ -297,7 +324,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[1]),
     .ring_out_data    (ring_link_data[2]),
     .ring_out_valid   (ring_link_valid[2]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[2]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
@@ -325,7 +352,7 @@ module llr_top (
   );
 
   llr_channel u_channel_3 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[3]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_24),
     .rx_clk_1         (rx_clk_25),
@@ -346,7 +373,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[2]),
     .ring_out_data    (ring_link_data[3]),
     .ring_out_valid   (ring_link_valid[3]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[3]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
@@ -374,7 +401,7 @@ module llr_top (
   );
 
   llr_channel u_channel_4 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[4]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_32),
     .rx_clk_1         (rx_clk_33),
@@ -395,7 +422,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[3]),
     .ring_out_data    (ring_link_data[4]),
     .ring_out_valid   (ring_link_valid[4]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[4]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[9:8]),
@@ -423,7 +450,7 @@ module llr_top (
   );
 
   llr_channel u_channel_5 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[5]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_40),
     .rx_clk_1         (rx_clk_41),
@@ -444,7 +471,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[4]),
     .ring_out_data    (ring_link_data[5]),
     .ring_out_valid   (ring_link_valid[5]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[5]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:10]),
@@ -472,7 +499,7 @@ module llr_top (
   );
 
   llr_channel u_channel_6 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[6]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_48),
     .rx_clk_1         (rx_clk_49),
@@ -493,7 +520,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[5]),
     .ring_out_data    (ring_link_data[6]),
     .ring_out_valid   (ring_link_valid[6]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[6]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[13:12]),
@@ -521,7 +548,7 @@ module llr_top (
   );
 
   llr_channel u_channel_7 (
-    .core_clk         (core_clock),
+    .core_clk         (partition_core_clock[7]),
     .core_rst_n       (core_rst_n),
     .rx_clk_0         (rx_clk_56),
     .rx_clk_1         (rx_clk_57),
@@ -542,7 +569,7 @@ module llr_top (
     .ring_in_valid    (ring_link_valid[6]),
     .ring_out_data    (ring_out_data),
     .ring_out_valid   (ring_out_valid),
-    .scan_clk         (scan_clk),
+    .scan_clk         (partition_scan_clock[7]),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:14]),

@@ -7,13 +7,34 @@ synth = "build/llr_top/synth.v"
 odb = "build/llr_top/final.odb"
 gds = "build/llr_top/final.gds"
 
+# Corners of the kit; the shift mode reads the partitions' shift views through corners of its own,
+# with the same Liberty and RC as the slow and fast ones
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "SS_rcmax"
+role = "slow"
+
+[[corner]]
+name = "FF_rcmin"
+role = "fast"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llr_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/llr_top.shift.sdc"]
+corners = ["SS_rcmax", "FF_rcmin"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,7 +52,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "llr_channel"
 lef = "build/llr_channel/views/llr_channel.lef"
 gds = "build/llr_channel/final.gds"
-lib = { slow = "build/llr_channel/views/llr_channel_slow.lib", typical = "build/llr_channel/views/llr_channel_typical.lib", fast = "build/llr_channel/views/llr_channel_fast.lib" }
+lib = { SS = "build/llr_channel/views/llr_channel_slow.lib", TT = "build/llr_channel/views/llr_channel_typical.lib", FF = "build/llr_channel/views/llr_channel_fast.lib", SS_rcmax = "build/llr_channel/views/llr_channel_shift_slow.lib", FF_rcmin = "build/llr_channel/views/llr_channel_shift_fast.lib" }
 
 # The ring reset is synchronous to ring_clk, with the timing of ring_in_valid
 [[timing.port]]
