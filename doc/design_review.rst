@@ -154,6 +154,90 @@ Second review
        testbench's partner reacts only to the line.
      - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``
 
+Review of the revisions
+-----------------------
+
+The plan was revised after the first full pass (partition run P9, top runs
+T7 to T9), and the revisions were worked through against the same misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The ``core_clk`` budget does not add up: the port buffer and mux took
+       145 ps at SS (T7), about 340 um of feed to partition 0 takes about
+       250 ps, and the partition's own tree adds 300 to 350 ps with bus
+       registers up to 55 ps after its mean, so partition registers land at
+       613 ps or later. A spine fed at its centre also leaves the middle
+       ribs about 70 ps ahead of the end ones.
+     - serious
+     - A fishbone built by script: mux beside the port (port buffer and mux
+       at most 80 ps), a trunk to a spine along the partitions' north edge,
+       taps of equal length to the ribs, a column tree from each rib. The
+       partition's tree is rebuilt to a mean of at most 280 ps with every
+       register within 45 ps.
+     - flat timing (skew and insertion per clock at SS and FF), sign-off's
+       port register check at the top
+   * - N2
+     - In shift mode the partitions' ``scan_clk`` pin sat on the west edge
+       behind its own gate (75 ps at SS, 36 ps at FF). A path repaired to a
+       10 ps hold margin in the functional mode misses in shift by about
+       26 ps at FF and 65 ps at SS, and the flow does not see it, because
+       OpenSTA passes no edge through a clock gate whose enable is held
+       at 1.
+     - serious
+     - The ``scan_clk`` pin moves beside ``core_clk`` on the north edge, both
+       pins take the rib through matched gates, and the flow's sessions
+       leave ``scan_mode`` free.
+     - sign-off's shift-mode hold at SS and FF at the top, flat timing in
+       shift mode, testbench ``scan_clock``
+   * - N3
+     - One partition view per corner cannot serve both modes at the top: a
+       view of both leaves ``scan_clk`` pins unclocked in the functional mode
+       and ``tx_clk`` and ``ring_clk`` pins unclocked in shift (T7's
+       constrained check), and a functional view alone leaves the boundary
+       untimed in shift.
+     - serious
+     - A view per mode, each corner in its own session, and shift corners of
+       the top's own (same Liberty and RC as SS and FF) that read the shift
+       view.
+     - sign-off's constrained and slack checks at the top in both modes; an
+       early sign-off of the gated netlist passes constrained in both modes
+   * - N4
+     - The limits held 1.5% of static drop at each level, so a top at 2.4%
+       over a partition at 0.27% would fail; gating the SRAM clocks saves
+       only about 11% of their clock power, since the workload keeps the
+       banks busy in about eight cycles of nine.
+     - serious
+     - The drop is shared as 2.5% at the top and 0.5% in the partition. The
+       top's grid carries the macros' current: a macro grid on every SRAM,
+       via arrays at the deck's cut pitch, straps dense enough that no pin
+       is more than about 10 um of strap from a feed, and a feed at every
+       M7 strap under the chip's M8.
+     - sign-off's ir check at both levels
+   * - N5
+     - The run-time budget rested on half the measured times: 2 h 40 min
+       for the partition to its views, 3 h 15 min for the top to GDS and
+       1 h 55 min for the top's sign-off, 1 h 51 min of it in a
+       single-threaded constraint audit.
+     - serious
+     - Four and a half hours for one ``make signoff`` from a clean checkout,
+       reached by cutting each long pole at its cause.
+     - the release run's stage times in the run records
+   * - N6
+     - A gate in series with an SRAM's clock buffer would add about 36 ps at
+       FF on 136 write-data pins a bank, where T7's worst FF hold already
+       was (-63.9 ps).
+     - minor
+     - None needed, since SRAM clock gating is dropped (N4).
+     - none
+
 Surviving mutants
 -----------------
 

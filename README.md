@@ -85,7 +85,7 @@ hierarchy.
 
 Closed:
 
-- Issue of the trial netlist: every unit at full size, placed on the designed
+- The trial netlist: every unit at full size, placed on the designed
   floorplan at both levels, with the top's placed `core_clk` at -2.3 ps after
   the RTL timing fixes of commit `0e78572` (was -100.4 ps), and at -35.2 ps
   on 2 endpoints on the current flow (run T7), within the -44 ps of 5% of
