@@ -72,16 +72,24 @@ module sequence_tracker (
   // Step the link state
 
   logic        link_is_up;
+  logic        receive_up;
   logic        retrain_event;
   logic        restart_accepted;
   logic        restart_seen;
   logic        confirm_received;
   logic        confirm_sent;
+  logic        far_end_up;
   logic [11:0] restart_timer;
   logic [1:0]  state_next;
 
   assign link_is_up    = (link_state == LINK_UP);
+  assign receive_up    = link_is_up || (state_next == LINK_UP);
   assign retrain_event = retrain_request && !training_entered;
+
+  // A good frame other than a restart frame (an idle frame, a NAK or a
+  // sequenced frame) comes only from a far end that is up. Once a confirm
+  // has gone out, it stands in for a confirm that was lost on the line.
+  assign far_end_up = good && !restart_frame && confirm_sent;
 
   always_comb begin
     case (link_state)
@@ -103,8 +111,10 @@ module sequence_tracker (
           end
         end
         LINK_RESTART: begin
-          if (confirm_received && confirm_sent) begin
+          if ((confirm_received && confirm_sent) || far_end_up) begin
             state_next = LINK_UP;
+          end else if (training_word && !frame_lock_flag) begin
+            state_next = LINK_TRAINING;
           end else if (restart_timer == 12'hFFF) begin
             state_next = LINK_TRAINING;
           end
@@ -184,7 +194,7 @@ module sequence_tracker (
   logic       nak_pending;
 
   assign sequence_offset = frame_sequence - expected;
-  assign in_order        = good && check_sequenced && (frame_sequence == expected) && link_is_up;
+  assign in_order        = good && check_sequenced && (frame_sequence == expected) && receive_up;
   assign duplicate       = sequence_offset[7];
   assign gap             = !duplicate && (sequence_offset != 8'd0);
 
@@ -202,7 +212,7 @@ module sequence_tracker (
     if (reset) begin
       rxq_valid <= 1'b0;
     end else begin
-      rxq_valid <= good && check_read_data && link_is_up && (in_order || duplicate);
+      rxq_valid <= good && check_read_data && receive_up && (in_order || duplicate);
     end
   end
 
@@ -214,7 +224,7 @@ module sequence_tracker (
   // Request NAKs
 
   always_ff @(posedge clk) begin
-    if (reset || !link_is_up) begin
+    if (reset || !receive_up) begin
       nak_request <= 1'b0;
       nak_pending <= 1'b0;
     end else begin
@@ -259,7 +269,7 @@ module sequence_tracker (
     end else begin
       ack_update   <= good && !(restart_frame && frame_reset_flag)
                    && (ack_offset != 8'd0) && (ack_offset <= window_span);
-      nak_received <= good && check_nak && link_is_up;
+      nak_received <= good && check_nak && receive_up;
     end
   end
 
