@@ -18,6 +18,8 @@ const
   CORRUPTIONS: 1;
   RESETS: 1;
   DRAIN_STEPS: 80;
+  -- false leaves out the 4096-cycle restart timeout (model.mk makes a copy)
+  RESTART_TIMEOUT: true;
   BLOCK: 0;
   MODULE: 1;
 
@@ -446,7 +448,12 @@ begin
     switch f.kind
     case REQUEST, CONFIRM:
       ReceiveRestartFrame(s, side, f);
-    case BAD, TRAIN:
+    case TRAIN:
+      -- only a far end that trains again sends words without the lock flag
+      if !f.flag then
+        EnterTraining(s, side);
+      end;
+    case BAD:
     else
       -- The far end is up, so it has had a confirm from this side.  A
       -- lost confirm would otherwise hold this side in the restart state.
@@ -527,7 +534,7 @@ begin
   case UP:
     return true;
   case RESTART:
-    return false;
+    return !s.endpoint[side].aligned;
   case TRAINING:
     return !s.endpoint[peer].aligned | s.endpoint[side].aligned;
   end;
@@ -593,7 +600,7 @@ end;
 
 function CanRestartTimeout(var s: System; side: Side): boolean;
 begin
-  return s.endpoint[side].link = RESTART
+  return RESTART_TIMEOUT & s.endpoint[side].link = RESTART
        & s.line[BLOCK].count = 0 & s.line[MODULE].count = 0;
 end;
 
