@@ -289,7 +289,10 @@ Each channel's link is in one of three states, which STATUS shows.
        a restart frame, has been received
    * - restart
      - restart requests until a restart frame arrives, then restart confirms
-     - a restart confirm has been received and at least one confirm sent
+     - to up when at least one confirm has been sent and a restart confirm
+       has been received or an idle frame, a NAK or a sequenced frame
+       arrives. To training when a training word without the lock flag
+       arrives.
    * - up
      - frames
      - a training word or a restart request arrives, a reset, or a retrain
@@ -323,12 +326,23 @@ flag restarts the sequences, ``acked_`` carries 255.
 The block honours the reset flag of a restart frame received in the training
 state once its lanes are aligned, in the restart state, and of a restart
 request in the up state. It ignores a restart confirm in the up state and
-training words in the restart state.
+training words with the lock flag in the restart state.
+
+Two kinds of frame end the restart state early. Once the block has sent a
+restart confirm, an idle frame, a NAK or a sequenced frame shows that the
+far end is up and that its own confirm was lost on the line. The block goes
+up in the cycle after such a frame and handles the frame as in the up state,
+so a sequenced frame is accepted or NAKed and a NAK replays. Before the
+first confirm has gone out, these frames are discarded. A training
+word without the lock flag comes only from a far end that trains again, so it
+takes the block back to training. Without these two rules both cases would
+wait for the 4096-cycle restart timeout.
 
 Without a reset flag the sequences are kept in both directions. The block
 takes the module's acknowledge from the restart frames, and it arms the
-replay from that acknowledge plus one in the edge that the link goes up, so
-no new frame goes out ahead of it. The module does
+replay from that acknowledge plus one in the edge that the link goes up, on
+a confirm as on a frame of the up state, so no new frame goes out ahead of
+it. The module does
 likewise from the block's acknowledge. So a reset of one channel's lanes or
 transmit clock loses no frame.
 
@@ -667,10 +681,12 @@ The replay and read-ordering protocol is checked by two Murphi models in
 ``model/``. ``link_messages.m`` follows the frames between the block and the
 memory module, and ``replay_pipeline.m`` follows the replay bank, the sequence
 tracker and the read-ordering unit cycle by cycle. You run both with
-``make model``, which needs the ``rumur`` package and is not part of CI. Each
-model is built at the smallest size at which requests collide, and each must
-finish within five minutes on four threads. ``make model`` fails on any error,
-deadlock or overrun.
+``make model``, which needs the ``rumur`` package and is not part of CI. It
+also runs ``link_messages_no_timeout``, a copy of the link model that it makes
+with the constant ``RESTART_TIMEOUT`` set to false. Each model is built at the
+smallest size at which requests collide, and each must finish within five
+minutes on four threads. ``make model`` fails on any error, deadlock or
+overrun.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -682,23 +698,30 @@ deadlock or overrun.
      - Result
    * - ``link_messages``
      - 3 sequences, window 2, 2 tags of 1 beat, one frame in flight each way
-     - 2,036,360
-     - 127 s
+     - 2,055,820
+     - 115 s
+     - no error
+   * - ``link_messages_no_timeout``
+     - as ``link_messages``, without the restart timeout
+     - 1,991,987
+     - 108 s
      - no error
    * - ``replay_pipeline``
      - 8 sequences, window 7, the block's buffer and queue depths, 2 tags of
        2 beats
      - 5,159,604
-     - 164 s
+     - 160 s
      - no error
 
 Check times are from one run of the verifiers on four threads of a shared
-machine, and other runs took up to 183 s. Generating and compiling the two
+machine, and other runs took up to 183 s. Generating and compiling the three
 verifiers takes about two more minutes. Copies of the
 models with one rule broken on purpose fail as they should: a replay that
 starts one frame late, a frame one ahead taken as in order, a replay read
 that skips the write buffer search, a framer that numbers in the armed
-cycle, and a park credit of five slots.
+cycle, a park credit of five slots, and the link model without its restart
+timeout and without either of the two restart rules of section Restart
+exchange.
 
 Both models keep every sequence number as its offset from the oldest
 unacknowledged frame and shift the whole state when the acknowledge moves, so
@@ -823,33 +846,34 @@ issues the first replay read one cycle early, from the partition's request
 register, still passes, because the arm cycle stops the numbering one cycle
 before the request.
 
-The link model shows three gaps in the link states and the restart exchange.
+The link model showed three gaps in the link states and the restart exchange.
 
-#. The restart state does not say what it does with an idle frame, a NAK or
+#. The restart state did not say what it does with an idle frame, a NAK or
    a sequenced frame. If it drops them, one corrupted restart confirm leaves
    that side in the restart state until its 4096-cycle timeout, since the far
    end is already up and ignores restart confirms, and both sides then train
-   again. The fix is that, once a side has sent a confirm, such a frame shows
-   that the far end is up. The side moves to the up state and handles the
-   frame there. The model uses this rule. The block does not have it yet: it
-   drops such frames and recovers through the restart timeout.
-#. The restart state ignores every training word. A side that goes back to
-   training while the far end is in the restart state is therefore followed
+   again. Once a side has sent a confirm, such a frame now takes it to the up
+   state, where the frame is handled.
+#. The restart state ignored every training word. A side that goes back to
+   training while the far end is in the restart state was therefore followed
    only after the far end's own 4096-cycle timeout. This happens, for
    example, when the scheduler resets the block after STATUS bit 12 while the
-   module is still in the restart state. The fix is that a
-   training word without the lock flag moves the restart state to training,
-   while training words with the lock flag are still ignored. Training words
-   without the lock flag come only from a side that trains again. The model
-   follows the specification as written here, as the block does, and
-   reaches rest through the timeout. With both fixes, a copy of the model with no restart timeout
-   still reaches rest from every state.
+   module is still in the restart state. A training word without the lock
+   flag now moves the restart state to training, while training words with
+   the lock flag are still ignored.
 #. The specification did not say what the module does with reads it has
    not answered when it sees the reset flag. If it keeps them, their data
    comes back after the restart for tags that the reset block no longer has
    outstanding, or for a new read that reuses the tag. Section Restart
    exchange now requires the module to discard such reads, and the model
    uses this rule.
+
+The block and the link model follow both restart rules of section Restart
+exchange, so the first two gaps are closed. The copy of the model without
+the restart timeout reaches rest from every state, so in every case that
+the model covers the two rules bring the link back up without the timeout.
+Without the first rule that copy fails after 48,386 states, and without the
+second after 4,354 states.
 
 The model also confirms the note on the duplicate span in section Receive
 path. A frame 128 or more sequences ahead of the expected one falls in the
@@ -898,4 +922,19 @@ been made and kept: the partitions' ``core_clk`` behind the top's clock mux
 partitions' ``scan_clk`` pins on the same net (commit ``670eaa2``, for the
 shift hold of run T7's sign-off), was taken back, since the partition's
 bench then saw ``core_clk`` on its ``scan_clk`` pin.
+
+A third change adds the two restart rules of section Restart exchange to
+``sequence_tracker`` (commit ``bcd1e81``). Its reason is the run of the link
+model without its restart timeout, whose bounded-progress invariant failed
+in two ways before the change. In the first, a read command is outstanding
+when a lane reset of the block sends both sides through training and the
+restart exchange. The block's restart confirm is corrupted on the line, and
+the block, which has the module's confirm, goes up and replays the read. The
+module, still in the restart state, drops the replay and waits for a confirm
+that the block, now up, never sends. In the second, a module reset restarts
+the link with the reset flag, which sets STATUS bit 12 while the module is
+in the restart state. The scheduler resets the block, which trains again,
+and the module ignores its training words. With the change, the same copy
+of the model reaches rest from every state, and the testbench passes at
+both levels.
 
