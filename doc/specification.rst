@@ -949,3 +949,14 @@ and the module ignores its training words. With the change, the same copy
 of the model reaches rest from every state, and the testbench passes at
 both levels.
 
+A fourth change gates each partition's ``core_clk`` and ``scan_clk`` pins
+from the top's clock mux (commit ``8c993d6``, section Clocks and crossings).
+Its reason is run T7's sign-off: shift hold missed by 378.8 ps at SS, since
+the partitions took ``scan_clk`` straight from the port about 900 ps ahead
+of the top's registers, and the constrained check found the partitions'
+``scan_clk`` pins without a clock in the functional mode and their
+``tx_clk`` and ``ring_clk`` pins without one in shift. With each mode driving
+exactly one of the two pins and the partition's views written per mode, an
+early sign-off of the new netlist passes its constrained check in both
+modes.
+
