@@ -49,14 +49,15 @@ handoff: flow
 	@ls -l $(HANDOFF)/*
 
 # Every level from its RTL to GDS, the sign-off command at both levels, then the project's own checks
-# Run it as 'make -k signoff', so that one failure leaves the other checks running.
+# Run it as 'make -k -j3 signoff', so that one failure leaves the other checks running and the
+# partition's sign-off runs beside the top's flow.
 # The partition's run stays in its default folder, where the top's check of its levels finds it.
 signoff: signoff-llr_channel signoff-llr_top own-checks
 
-signoff-llr_channel: handoff
+signoff-llr_channel: flow-llr_channel
 	$(SIGNOFF) run signoff/llr_channel.toml
 
-signoff-llr_top: handoff signoff-llr_channel
+signoff-llr_top: flow-llr_top signoff-llr_channel
 	$(SIGNOFF) run signoff/llr_top.toml
 
 # The project's own checks on the final netlists and layouts

@@ -75,9 +75,11 @@ set_input_delay {*}$core_outside -min 0.0 $scheduler_inputs
 set_output_delay {*}$core_outside -max 400.0 $scheduler_outputs
 set_output_delay {*}$core_outside -min 0.0 $scheduler_outputs
 
-# scan_mode in the flow's own sessions, where it stays free and enables the partitions' clock gates
+# scan_mode in the flow's own sessions, where it stays free
 if {[info exists ::scan_mode_free] && $::scan_mode_free} {
-  set_input_delay -clock core_clk 0.0 [get_ports scan_mode]
+  # scan_mode is static in each mode, so its paths into the clock gates, the reset synchronizers and the
+  # port gating need no repair; with an input delay, hold repair strung buffers on the scan_mode net (run T10).
+  set_false_path -from [get_ports scan_mode]
 }
 
 # Scan ports, idle in this mode

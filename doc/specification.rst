@@ -551,25 +551,27 @@ macros on one leaf, clock pin slew 185.0 ps at TT). ``scan_clk`` reaches
 every tree through the clock muxes. Every clock port has a ``BUFx12`` at its
 pin.
 
-At the top, the partitions take ``core_clk`` behind the top's clock mux, as
-the top's registers do. Their ``scan_clk`` pins take ``scan_clk`` from the
-port, and nothing yet balances them with the top's tree: in the shift mode
-they see ``scan_clk`` about 900 ps before the top's registers do, and shift
-hold misses by 378.8 ps (run T7). A trial that put those pins on the net of
-the top's clock mux (run T8) ran ``core_clk`` into the partitions'
-``scan_clk`` pins in the functional mode, against the partition's 10 ns
-``scan_clk`` limit, and was taken back. Their clock pins are taken off the net while the
-tree builder builds the top's register tree, which then counts the subtrees
-behind the clock gates into the branches above them. The flow then delays
-the early branches, one ``BUFx12`` a round after the driver of each highest
-clock net whose registers are all more than 25 ps earlier than the arrival
-that 98% of the top's registers reach. The partitions' pins then get a small
-tree of their own from a ``BUFx16f`` beside the mux, and ``BUFx12`` delay
-buffers go in front of whichever side is earlier until the partitions'
-registers, at the pin arrival plus the mean internal latency that the
-partition's slow view gives, are within 15 ps of the mean arrival at the
-top's own registers. The plan's fishbone is not built, and the mean insertion
-delay at the slow corner is about 730 ps against the plan's 600 ps (run T7).
+At the top, ``core_clk`` runs as a fishbone that the flow builds by script.
+The clock mux and a ``BUFx16f`` trunk buffer sit beside the port on the north
+edge, and the trunk drops through the channel between partitions 3 and 4 to a
+spine 1.5 um above the partitions' north edge. The spine reaches the eight
+rib points above the partitions' ``core_clk`` pins through taps of equal
+length, a binary tree of ``BUFx16f`` (SLVT) buffers whose last level drives
+two ribs each, so that every rib sees the same wire and the same buffers.
+Each rib feeds the two clock gates of its partition, ``ICGx4`` (SLVT) cells
+placed at the partition's ``core_clk`` and ``scan_clk`` pins, and a root
+buffer for the column above it. The tree builder then builds each column's
+tree and the trees behind its clock gates, and each column clock gate is
+moved up its column tree until its registers arrive within 15 ps of the
+column's ungated registers, since the builder, given the nets one by one,
+puts a gate at a leaf like any register. No branch is padded with delay
+buffers. The other clocks' nets with more than one sink (``ring_clk``) get
+a tree of their own from their port; the lane and transmit clocks run from
+their port buffers straight to one partition pin each.
+
+In scan mode the same mux selects ``scan_clk``, and the fishbone carries it to
+the top's registers and, through the ``scan_clk`` gates, to the partitions,
+so that both levels shift on one tree.
 
 A clock gate is clocked about 210 ps ahead of its registers at the top, the
 depth of the subtree behind it, so its enable has that much less of the

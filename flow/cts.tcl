@@ -85,16 +85,30 @@ set before [instance_names]
 set macro_clocks [detach_macro_clocks]
 set partition_clocks [detach_partition_clocks]
 
+# Build the top's core_clk fishbone, whose columns and gated nets alone get trees from the builder
+set fishbone [expr {[info exists ::env(FISHBONE_MUX)] && $::env(FISHBONE_MUX) ne ""}]
+set tree_nets {}
+if {$fishbone} {
+  source $flow_dir/fishbone.tcl
+  set column_nets [build_fishbone]
+  set tree_nets [concat $column_nets [gated_clock_nets $column_nets] [other_clock_nets]]
+  legalize
+}
+
 # Build one tree per clock net, each clock its own skew group
 # The tree's nets get no wide spacing rule: the partition has over a thousand short gated clock nets, whose
 # doubled spacing crowded the lane regions in global routing.
 set clock_buffers [lmap drive $::env(CLOCK_BUFFER_DRIVES) {string cat BUFx$drive _ASAP7_75t_$::env(CLOCK_VT)}]
 set insertion_delay [expr {$::env(CLOCK_INSERTION_DELAY) ? {} : {-no_insertion_delay}}]
+set tree_roots [expr {$fishbone ? [list -clk_nets [join [lmap net $tree_nets {$net getName}] " "]] : {}}]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none \
-  {*}$insertion_delay
+  {*}$insertion_delay {*}$tree_roots
 attach_macro_clocks $macro_clocks
+if {$fishbone} {
+  lift_clock_gates $column_nets
+}
 if {$::env(CLOCK_SPLIT_BUFFER) ne ""} {
   split_region_sinks
 }

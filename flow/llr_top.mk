@@ -55,25 +55,26 @@ export CLOCK_VT = L
 export CLOCK_BUFFER_DRIVES = 4 8 12
 export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
-# The tree builder counts the trees behind the clock gates into the branches above them: without that
-# (-no_insertion_delay) the top's registers spread from 658 to 905 ps at SS, with it from 696 to 875 ps
-# (trials on the placed database of run T5). The partitions' pins are off the tree by then.
+# The tree builder counts the trees behind the clock gates into the branches above them.
 export CLOCK_INSERTION_DELAY = 1
-# The early branches of core_clk then get delay buffers until each is within 25 ps, about one buffer's
-# delay, of the arrival that 98% of the top's registers reach.
-export CLOCK_LEAF_BALANCE = core_clk
-export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
-export CLOCK_LEAF_TOLERANCE_PS = 25
-export CLOCK_LEAF_PERCENTILE = 98
-export CLOCK_LEAF_ROUNDS = 14
+# core_clk runs as a fishbone built by script: the clock mux beside the port, a trunk down to a spine
+# along the partitions' north edge, taps of equal length to a rib above each partition, and one tap for
+# every two ribs. Each rib feeds the clock gates of its partition's core_clk and scan_clk pins and a root
+# buffer for its column, whose tree the builder makes. The gates are upsized, since a gate of the
+# wrapper's size in front of a partition pin took 75 ps at SS.
+export FISHBONE_MUX = u_clock_mux_core/u_mux
+export FISHBONE_PORT = core_clk
+export FISHBONE_PARTITION_PINS = core_clk scan_clk
+export FISHBONE_BUFFER = BUFx16f_ASAP7_75t_SL
+export FISHBONE_GATE = ICGx4_ASAP7_75t_SL
+export FISHBONE_SPINE_OFFSET = 1.5
+export FISHBONE_GATE_TOLERANCE_PS = 15
+# No branch is padded to meet a later one.
+export CLOCK_LEAF_BALANCE =
 # The top's clock nets are not split by region.
 export CLOCK_SPLIT_BUFFER =
-# The partitions' core_clk pins get a tree of their own, balanced against the top's registers by delay
-# buffers beside the clock mux, within half a buffer's delay.
-export PARTITION_CLOCK_PINS = core_clk
-export PARTITION_FEED_BUFFER = BUFx16f_ASAP7_75t_L
-export PARTITION_DELAY_BUFFER = BUFx12_ASAP7_75t_L
-export PARTITION_BALANCE_PS = 15
+# The partitions' clock pins hang on the fishbone's ribs, so none is fed apart.
+export PARTITION_CLOCK_PINS =
 # Hold is repaired with the two shorter hold buffers only. The scheduler inputs miss hold by about 61 ps at
 # SS and 36 ps at FF, most of it the 5% derates on about 770 ps of insertion with no common path credit
 # against an input's reference pin; with every hold buffer offered, the repair put two HB4xp67 on each
@@ -95,9 +96,9 @@ export REPAIR_CORNERS = SS FF
 export REPAIR_SHIFT_HOLD = 0
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
-  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY CLOCK_LEAF_BALANCE CLOCK_LEAF_BUFFER \
-  CLOCK_LEAF_TOLERANCE_PS CLOCK_LEAF_PERCENTILE CLOCK_LEAF_ROUNDS CLOCK_SPLIT_BUFFER PARTITION_CLOCK_PINS \
-  PARTITION_FEED_BUFFER PARTITION_DELAY_BUFFER PARTITION_BALANCE_PS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
+  FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_GATE_TOLERANCE_PS CLOCK_LEAF_BALANCE CLOCK_SPLIT_BUFFER \
+  PARTITION_CLOCK_PINS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's

@@ -81,7 +81,12 @@ if {[llength $unannotated]} {
 # does after the tree. That takes minutes, so a caller that times no port can set ideal_port_budgets.
 puts "Reading $sdc"
 set ::clock_tree_built [expr {![info exists ideal_port_budgets] || !$ideal_port_budgets}]
+# OpenSTA passes no edge through a clock gate whose enable is held at 1, so the top's scan_mode, which
+# enables the gates in front of the partitions' clock pins, stays free, and the partitions' own clock
+# muxes are held as the mode holds them.
+set ::scan_mode_free 1
 read_sdc $sdc
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_pins u_channel_*/scan_mode]
 set_propagated_clock [all_clocks]
 
 # Bound the partition's crossings by clock pair

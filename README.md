@@ -196,7 +196,7 @@ Verilog, KLayout, and rumur (Debian package `rumur`) for the protocol models.
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make flow` | both levels from the RTL to GDS, and their views |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (integration notes, section Hand-off views) |
-| `make -k signoff` | everything from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks; it takes hours and runs outside CI |
+| `make -k -j3 signoff` | everything from a clean checkout to GDS, the sign-off command at both levels (the partition's beside the top's flow), then the project's own checks; it takes hours and runs outside CI |
 | `make own-checks` | the project's own checks alone, on the final netlists and layouts |
 | `make power-sources` | the top's supply feed points for the drop analysis, written to `signoff/llr_top.sources.toml` |
 
