@@ -98,10 +98,9 @@ $(B)/5_place_detail.odb: $(B)/5_place_detail.inputs
 
 # Clock trees, repair and legalization
 $(B)/6_cts.inputs: $(B)/5_place_detail.odb FORCE
-	@flow/input_hash $@ $(call settings,CTS) flow/cts.tcl flow/fishbone.tcl flow/partition_clocks.tcl flow/cts_repair.tcl flow/hold_corner.tcl flow/shift_hold.tcl flow/report_timing.tcl $(SESSION) $(FUNC_SDC) $(SDC_DIR)/$(BLOCK).shift.sdc $(B)/5_place_detail.odb $(PARTITION_VIEWS)
+	@flow/input_hash $@ $(call settings,CTS) flow/cts.tcl flow/fishbone.tcl flow/cts_repair.tcl flow/hold_corner.tcl flow/shift_hold.tcl flow/report_timing.tcl $(SESSION) $(FUNC_SDC) $(SDC_DIR)/$(BLOCK).shift.sdc $(B)/5_place_detail.odb $(PARTITION_VIEWS)
 $(B)/6_cts.odb: $(B)/6_cts.inputs
 	$(call run,6_1_tree,$(OPENROAD) flow/cts.tcl)
-	$(call run,6_1_feed,$(OPENROAD) flow/partition_clocks.tcl)
 	$(call run,6_2_repair,$(OPENROAD) flow/cts_repair.tcl)
 	@for corner in $(HOLD_CORNERS); do \
 	  echo "[$(BLOCK)] 6_2_hold_$$corner started"; \

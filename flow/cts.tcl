@@ -2,26 +2,6 @@
 
 source [file dirname [info script]]/openroad.tcl
 
-# Disconnect the hardened partitions' clock pins named in PARTITION_CLOCK_PINS, returning {iterm net} pairs
-# The tree builder would balance them with its insertion delay arithmetic, which padded the top's
-# gated branches by about 450 ps. They get a tree of their own after the registers' tree is built.
-proc detach_partition_clocks {} {
-  set detached {}
-  if {![info exists ::env(PARTITION)] || $::env(PARTITION) eq ""} {
-    return $detached
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
-    foreach name $::env(PARTITION_CLOCK_PINS) {
-      set iterm [$inst findITerm $name]
-      lappend detached [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-  puts "Detached [llength $detached] partition clock pins"
-  return $detached
-}
-
 # Give each fenced region its own buffer on every clock net whose sinks lie in more than one region
 # A leaf whose registers lie in two lane regions joins neither, stays above the fences and drives its
 # registers from up to 51 um away: clock pin slew up to 97.5 ps at TT on 91 pins (run P8, limit 60 ps).
@@ -83,7 +63,6 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # them. They are hung on the register tree after it is built instead.
 set before [instance_names]
 set macro_clocks [detach_macro_clocks]
-set partition_clocks [detach_partition_clocks]
 
 # Build the top's core_clk fishbone, whose columns and gated nets alone get trees from the builder
 set fishbone [expr {[info exists ::env(FISHBONE_MUX)] && $::env(FISHBONE_MUX) ne ""}]
@@ -112,15 +91,6 @@ if {$fishbone} {
 if {$::env(CLOCK_SPLIT_BUFFER) ne ""} {
   split_region_sinks
 }
-
-# The partitions' pins stay off the tree until the feed session, since a second tree build in one
-# session stops in the builder's characterization (CTS-0065)
-set list [open $::env(BUILD_DIR)/6_1_tree.partition_clocks w]
-foreach entry $partition_clocks {
-  lassign $entry iterm net
-  puts $list [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
-}
-close $list
 
 # Keep the new cells apart, for the repair session to put into their regions
 set new_cells {}

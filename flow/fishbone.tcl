@@ -35,7 +35,9 @@ proc build_fishbone {} {
     [$port_buffer getInst] setLocation $port_x [expr {$port_y - [dbu 0.54]}]
   }
   $mux setLocation $port_x [expr {$port_y - [dbu 1.08]}]
-  set trunk_net [odb::dbNet_create $block fishbone_trunk]
+  # Each net is named apart from its driver, since a Verilog netlist keeps nets and instances in one name
+  # space: with equal names, flat timing found 64 clock nets without parasitics (run T10).
+  set trunk_net [odb::dbNet_create $block fishbone_trunk_clock]
   $trunk_net setSigType CLOCK
   set trunk [place_clock_buffer $buffer fishbone_trunk_buffer $port_x [expr {$port_y - [dbu 1.62]}]]
   [$trunk findITerm Y] connect $trunk_net
@@ -60,7 +62,7 @@ proc build_fishbone {} {
       set name fishbone_tap_${level}_$index
       set inst [place_clock_buffer $buffer $name $x $y]
       [$inst findITerm A] connect [lindex $parent 1]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$inst findITerm Y] connect $net
       lappend row [list $inst $net]
@@ -131,7 +133,7 @@ proc build_fishbone {} {
     }
     set column_root [place_clock_buffer $buffer fishbone_column_$index $x [expr {$y + [dbu 0.54]}]]
     [$column_root findITerm A] connect $rib_net
-    set column_net [odb::dbNet_create $block fishbone_column_$index]
+    set column_net [odb::dbNet_create $block fishbone_column_${index}_clock]
     $column_net setSigType CLOCK
     [$column_root findITerm Y] connect $column_net
     foreach iterm [expr {[dict exists $column_sinks $index] ? [dict get $column_sinks $index] : {}}] {

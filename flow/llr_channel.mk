@@ -49,8 +49,6 @@ export CLOCK_BUFFER_DRIVES = 4 8 12
 export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_INSERTION_DELAY = 1
-# The partition's leaves are not padded after the tree
-export CLOCK_LEAF_BALANCE =
 # A clock net's sinks in each lane region get a buffer of their own, inside the region.
 export CLOCK_SPLIT_BUFFER = BUFx8_ASAP7_75t_L
 export REPAIR_HOLD = 1

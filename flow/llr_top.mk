@@ -69,12 +69,8 @@ export FISHBONE_BUFFER = BUFx16f_ASAP7_75t_SL
 export FISHBONE_GATE = ICGx4_ASAP7_75t_SL
 export FISHBONE_SPINE_OFFSET = 1.5
 export FISHBONE_GATE_TOLERANCE_PS = 15
-# No branch is padded to meet a later one.
-export CLOCK_LEAF_BALANCE =
 # The top's clock nets are not split by region.
 export CLOCK_SPLIT_BUFFER =
-# The partitions' clock pins hang on the fishbone's ribs, so none is fed apart.
-export PARTITION_CLOCK_PINS =
 # Hold is repaired with the two shorter hold buffers only. The scheduler inputs miss hold by about 61 ps at
 # SS and 36 ps at FF, most of it the 5% derates on about 770 ps of insertion with no common path credit
 # against an input's reference pin; with every hold buffer offered, the repair put two HB4xp67 on each
@@ -97,8 +93,8 @@ export REPAIR_SHIFT_HOLD = 0
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
-  FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_GATE_TOLERANCE_PS CLOCK_LEAF_BALANCE CLOCK_SPLIT_BUFFER \
-  PARTITION_CLOCK_PINS REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_GATE_TOLERANCE_PS CLOCK_SPLIT_BUFFER \
+  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
