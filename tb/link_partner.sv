@@ -256,6 +256,8 @@ module link_partner #(
     if (state == STATE_UP)
       training_wait = training_delay[CHANNEL];
     state = STATE_TRAIN;
+    partner_trainings[CHANNEL]++;
+    training_heard[CHANNEL] = 0.0;
     train_seen = 0;
     rx_aligned = 0;
     peer_lock = 0;
@@ -297,6 +299,7 @@ module link_partner #(
   function automatic void enter_up();
     detail($sformatf("channel %0d: partner enters up, far acknowledge %0d, %0d outstanding", CHANNEL, far_ack, outstanding()));
     state = STATE_UP;
+    partner_up_time[CHANNEL] = $realtime;
     reset_flag_out = 0;
     ack_timer = 0;
 
@@ -420,6 +423,15 @@ module link_partner #(
       module_reset_request[CHANNEL] = 0;
       module_reset();
     end
+
+    // Train again at once, as a module whose own retrain starts now
+    if (train_again[CHANNEL]) begin
+      train_again[CHANNEL] = 0;
+      note($sformatf("channel %0d: partner trains again from state %0d", CHANNEL, state));
+      enter_train();
+      train_again_time[CHANNEL] = $realtime;
+    end
+
     case (state)
       STATE_TRAIN: begin
         // A transmitter that takes its time to start training sends fillers
@@ -444,6 +456,19 @@ module link_partner #(
             report_ack(ack_out());
           if (opcode == OP_RESTART_CONFIRM)
             sent_confirm = 1;
+
+          // Corrupt the confirm after which the partner goes up, so that the
+          // block never receives it
+          if (got_confirm && sent_confirm && confirm_corrupt[CHANNEL]) begin
+            int position;
+            position = rand_range(0, 123);
+            word[position] = !word[position];
+            confirm_corrupt[CHANNEL] = 0;
+            confirm_corrupted[CHANNEL] = 1;
+            corruptions_sent[CHANNEL]++;
+            note($sformatf("channel %0d: partner sends its restart confirm with bit %0d flipped and goes up", CHANNEL,
+                           position));
+          end
           if (got_confirm && sent_confirm)
             enter_up();
         end
@@ -826,6 +851,8 @@ module link_partner #(
         note($sformatf("channel %0d: partner sees training, back to training", CHANNEL));
         enter_train();
       end
+      if (train_seen == 0)
+        training_heard[CHANNEL] = $realtime;
       train_seen++;
       if (train_seen >= ALIGN_WORDS)
         rx_aligned = 1;
@@ -853,6 +880,14 @@ module link_partner #(
     if (restart_lost[CHANNEL] > 0 && state != STATE_UP && (opcode == OP_RESTART_REQUEST || opcode == OP_RESTART_CONFIRM)) begin
       restart_lost[CHANNEL]--;
       return;
+    end
+
+    // Restart requests lost on the line, so that the first restart frame the
+    // partner takes is a confirm
+    if (requests_lost[CHANNEL] && state != STATE_UP && opcode inside {OP_RESTART_REQUEST, OP_RESTART_CONFIRM}) begin
+      if (opcode == OP_RESTART_REQUEST)
+        return;
+      requests_lost[CHANNEL] = 0;
     end
 
     case (state)
