@@ -1391,6 +1391,181 @@ module llr_tb;
     drain('1, 2000.0);
   endtask
 
+  // Bounds far below the 4096-cycle restart timeout (3641 ns). In the restart
+  // state the block goes up on the first good frame after its confirm has
+  // gone out, and starts training on the first training word without the
+  // lock flag. Either takes about as long as a NAK's replay, and 100 ns
+  // leaves room for fillers and skew. Training again takes a deskew search
+  // and a restart exchange, which the retrain run sees done in under 250 ns.
+  localparam real FOLLOW_LIMIT_NS = 100.0;
+  localparam real RETRAIN_LIMIT_NS = 1000.0;
+
+  // Restart frames the partner loses while it holds the block in the restart state
+  localparam int RESTART_HOLD = 100000;
+
+  // The block has sent its confirm and the partner went up, but the
+  // partner's only confirm is corrupted on the line
+  task automatic confirm_lost_channel(int channel);
+    realtime start;
+    realtime took;
+    start = $realtime;
+    while (!confirm_corrupted[channel] && $realtime - start < 2000.0)
+      cycles(4);
+    if (!confirm_corrupted[channel]) begin
+      fail($sformatf("channel %0d: no corrupted restart confirm from the partner within 2000 ns", channel));
+      return;
+    end
+
+    // Wait for the block to come up on the partner's frames
+    while (!sched_link_up[channel] && $realtime - partner_up_time[channel] <= FOLLOW_LIMIT_NS)
+      cycles(1);
+    took = $realtime - partner_up_time[channel];
+    if (!sched_link_up[channel]) begin
+      fail($sformatf("channel %0d: sched_link_up still low %0.1f ns after the partner went up behind a corrupted restart confirm",
+                     channel, took));
+      return;
+    end
+    if (partner_state[channel] != STATE_UP)
+      fail($sformatf("channel %0d: the partner left the up state before the block came up", channel));
+    expect_up[channel] = 1;
+    note($sformatf("restart_confirm_lost: channel %0d up %0.1f ns after the partner", channel, took));
+  endtask
+
+  // The block is held in the restart state, and the partner goes back to
+  // training
+  task automatic retrain_channel(int channel);
+    realtime start;
+    logic [31:0] value;
+    bit lost;
+    longint id;
+
+    // Hold the block in the restart state: the partner loses every restart
+    // frame, so it never sends a confirm
+    start = $realtime;
+    while (!(partner_state[channel] == STATE_RESTART && restart_lost[channel] <= RESTART_HOLD - 16)
+           && $realtime - start < 2000.0)
+      cycles(4);
+    if (partner_state[channel] != STATE_RESTART || restart_lost[channel] > RESTART_HOLD - 16) begin
+      fail($sformatf("channel %0d: the partner did not hold the block in the restart state within 2000 ns (partner state %0d)",
+                     channel, partner_state[channel]));
+      return;
+    end
+    id = u_ring.post(0, channel, REG_STATUS, 32'h0);
+    u_ring.wait_for(id, value, lost);
+    if (lost || (value & 32'h0000_100F) != 32'h0000_0005)
+      fail($sformatf("channel %0d: STATUS reads %08h with the block held in the restart state, expected 00000005 under mask 0000100f",
+                     channel, value));
+
+    // The partner trains again, then takes the block's restart frames again
+    train_again[channel] = 1;
+    start = $realtime;
+    while (train_again[channel] && $realtime - start < 100.0)
+      cycles(1);
+    restart_lost[channel] = 0;
+    start = train_again_time[channel];
+    while (training_heard[channel] == 0.0 && $realtime - start <= FOLLOW_LIMIT_NS)
+      cycles(1);
+    if (training_heard[channel] == 0.0 || training_heard[channel] - start > FOLLOW_LIMIT_NS) begin
+      fail($sformatf("channel %0d: no training word from the block within %0.1f ns of the partner training again from the restart state",
+                     channel, FOLLOW_LIMIT_NS));
+      return;
+    end
+    note($sformatf("restart_retrain: channel %0d block training %0.1f ns after the partner", channel,
+                   training_heard[channel] - start));
+
+    // Train and restart again
+    while ((!sched_link_up[channel] || partner_state[channel] != STATE_UP) && $realtime - start <= RETRAIN_LIMIT_NS)
+      cycles(4);
+    if (!sched_link_up[channel] || partner_state[channel] != STATE_UP) begin
+      fail($sformatf("channel %0d: link not up within %0.1f ns of the partner training again (sched_link_up %0b, partner state %0d)",
+                     channel, RETRAIN_LIMIT_NS, sched_link_up[channel], partner_state[channel]));
+      return;
+    end
+    expect_up[channel] = 1;
+    note($sformatf("restart_retrain: channel %0d up %0.1f ns after the partner trained again", channel,
+                   $realtime - start));
+  endtask
+
+  // Retrain request on every channel in mid-traffic, then a lost restart
+  // confirm on the channels set in confirm_lost, and a partner that trains
+  // again from the restart state on the others
+  task automatic test_restart(logic [7:0] confirm_lost);
+    longint flags_before [CHANNELS];
+    longint trainings_before [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++)
+      plan_skew(channel, (channel * 3 + 2) % (SKEW_LIMIT + 1));
+    bring_up('1);
+    expect_up = '1;
+    traffic_on('1);
+    #(100.0);
+
+    // Set up each partner's line faults, then request the retrains
+    note($sformatf("restart: retrain request on every channel in mid-traffic, corrupted confirm on %08b, partner training again on %08b",
+                   confirm_lost, ~confirm_lost));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      flags_before[channel] = block_reset_flags[channel];
+      trainings_before[channel] = partner_trainings[channel];
+      if (confirm_lost[channel]) begin
+        requests_lost[channel] = 1;
+        confirm_corrupt[channel] = 1;
+      end else begin
+        restart_lost[channel] = RESTART_HOLD;
+      end
+    end
+    expect_up = '0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_write(channel, REG_CONTROL, 32'h0001_0400);
+
+    // Run each channel's case
+    running = CHANNELS;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      fork
+        automatic int index = channel;
+        begin
+          if (confirm_lost[index])
+            confirm_lost_channel(index);
+          else
+            retrain_channel(index);
+          running--;
+        end
+      join_none
+    wait (running == 0);
+
+    // No other training, no reset flag, every frame home
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      longint wanted;
+      wanted = trainings_before[channel] + (confirm_lost[channel] ? 1 : 2);
+      if (partner_trainings[channel] != wanted)
+        fail($sformatf("channel %0d: the partner trained %0d times, expected %0d", channel,
+                       partner_trainings[channel] - trainings_before[channel], wanted - trainings_before[channel]));
+      if (block_reset_flags[channel] != flags_before[channel])
+        fail($sformatf("channel %0d: the block restarted with the reset flag", channel));
+      queue_check(channel, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after the restart");
+      queue_check(channel, REG_STATUS, STATUS_UP, '1, "STATUS after the restart");
+      queue_skew_check(channel, skew_plan[channel]);
+    end
+    run_checks();
+
+    // Keep the traffic going for a restart timeout after the last partner
+    // went up, so that a training started by that timeout would show
+    begin
+      realtime latest;
+      latest = 0.0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (partner_up_time[channel] > latest)
+          latest = partner_up_time[channel];
+      while ($realtime < latest + 4096 * core_period_ns + 100.0)
+        cycles(16);
+    end
+    drain('1, 2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (partner_trainings[channel] != trainings_before[channel] + (confirm_lost[channel] ? 1 : 2))
+        fail($sformatf("channel %0d: the partner trained again after the link came up", channel));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_counters(channel, corruptions_sent[channel], -1, -1, -1);
+    run_checks();
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1417,6 +1592,9 @@ module llr_tb;
       "rx_reset": test_channel_reset(1);
       "tx_reset": test_channel_reset(0);
       "retrain": test_retrain();
+      "restart_confirm_lost": test_restart('1);
+      "restart_retrain": test_restart('0);
+      "restart": test_restart(8'b0101_0101);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
