@@ -517,7 +517,8 @@
       "+test=core_reset",
       "+test=rx_reset",
       "+test=tx_reset",
-      "+test=retrain"
+      "+test=retrain",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",
