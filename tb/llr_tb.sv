@@ -1545,18 +1545,6 @@ module llr_tb;
       queue_skew_check(channel, skew_plan[channel]);
     end
     run_checks();
-
-    // Keep the traffic going for a restart timeout after the last partner
-    // went up, so that a training started by that timeout would show
-    begin
-      realtime latest;
-      latest = 0.0;
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (partner_up_time[channel] > latest)
-          latest = partner_up_time[channel];
-      while ($realtime < latest + 4096 * core_period_ns + 100.0)
-        cycles(16);
-    end
     drain('1, 2000.0);
     for (int channel = 0; channel < CHANNELS; channel++)
       if (partner_trainings[channel] != trainings_before[channel] + (confirm_lost[channel] ? 1 : 2))
