@@ -1178,7 +1178,62 @@ module llr_tb;
     drain('1, 2000.0);
   endtask
 
-  // Module reset on every channel, then a core reset in mid-traffic
+  // Enter scan shift as a tester does, then leave it through a full reset
+  task automatic scan_shift();
+    longint flags_before [CHANNELS];
+    note("core_reset: scan shift entered from the functional mode");
+
+    // Stop both clocks low before scan_mode moves, since the top's clock mux
+    // and the partition gates must not see it change under a running clock.
+    // Their generators run free, so a force holds them.
+    expect_up = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reset_window[channel] = 1;
+      garbage_window[channel] = 1;
+    end
+    @(negedge core_clk);
+    force core_clk = 0;
+    @(negedge scan_clk);
+    force scan_clk = 0;
+    #(2.0);
+    scan_mode = 1;
+    scan_en = 1;
+    #(2.0);
+    release scan_clk;
+    note("core_reset: scan shift with core_clk stopped and scan_clk at 10 ns");
+    #(150.0);
+
+    // Leave scan mode with every reset asserted, as at power-up, since the
+    // shift leaves the flops and the ring stream in any state. scan_mode
+    // falls just after a falling ring_clk edge, so the partition's ring_clk
+    // mux switches with ring_clk low.
+    @(negedge scan_clk);
+    force scan_clk = 0;
+    scan_en = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      flags_before[channel] = block_reset_flags[channel];
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    core_rst_n = 0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    scan_mode = 0;
+    #(2.0);
+    release core_clk;
+    release scan_clk;
+    note("core_reset: functional mode again, every reset asserted");
+    bring_up('1);
+    expect_up = '1;
+
+    // Check the restart from scan mode. The ring reads that follow in the
+    // run serve as its register check after the return.
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (block_reset_flags[channel] == flags_before[channel])
+        fail($sformatf("channel %0d: no reset flag from the block after scan mode", channel));
+  endtask
+
+  // Scan shift and its return, a module reset on every channel, then a core
+  // reset in mid-traffic
   task automatic test_core_reset();
     longint flags_before [CHANNELS];
     longint last_writes [CHANNELS];
@@ -1186,6 +1241,7 @@ module llr_tb;
       plan_skew(channel, (channel * 3 + 1) % (SKEW_LIMIT + 1));
     bring_up('1);
     expect_up = '1;
+    scan_shift();
     traffic_on('1);
     #(100.0);
 
