@@ -152,7 +152,7 @@ Second review
      - The restart exchange of the specification: training with a lock
        flag, then restart frames with a reset flag and the acknowledge. The
        testbench's partner reacts only to the line.
-     - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``
+     - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``, ``restart``
 
 Review of the revisions
 -----------------------
@@ -196,7 +196,7 @@ T7 to T9), and the revisions were worked through against the same misses.
        pins take the rib through matched gates, and the flow's sessions
        leave ``scan_mode`` free.
      - sign-off's shift-mode hold at SS and FF at the top, flat timing in
-       shift mode, testbench ``scan_clock``
+       shift mode, the scan shift that opens testbench run ``core_reset``
    * - N3
      - One partition view per corner cannot serve both modes at the top: a
        view of both leaves ``scan_clk`` pins unclocked in the functional mode

@@ -880,11 +880,14 @@ The link model showed three gaps in the link states and the restart exchange.
    uses this rule.
 
 The block and the link model follow both restart rules of section Restart
-exchange, so the first two gaps are closed. The copy of the model without
-the restart timeout reaches rest from every state, so in every case that
-the model covers the two rules bring the link back up without the timeout.
-Without the first rule that copy fails after 48,386 states, and without the
-second after 4,354 states.
+exchange, so the first two gaps are closed. The testbench run ``restart``
+checks both rules on the block. On four channels the partner's restart
+confirm is corrupted on the line, and on the other four the partner trains
+again while it holds the block in the restart state. The copy of the model
+without the restart timeout reaches rest from every state, so in every case
+that the model covers the two rules bring the link back up without the
+timeout. Without the first rule that copy fails after 48,386 states, and
+without the second after 4,354 states.
 
 The model also confirms the note on the duplicate span in section Receive
 path. A frame 128 or more sequences ahead of the expected one falls in the
