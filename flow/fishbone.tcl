@@ -26,7 +26,8 @@ proc build_fishbone {} {
   set partitions [lsort -integer -index 0 $partitions]
   set spine_y [expr {[lindex $partitions 0 1] + [dbu $::env(FISHBONE_SPINE_OFFSET)]}]
 
-  # Mux and trunk buffer beside the port, the port buffer just above them
+  # Port buffer at the port, mux and trunk buffer FISHBONE_MUX_DROP below it
+  # Beside the port, in the scheduler strip, they overflowed global routing there (run T11, 13 overflows).
   set port [$block findBTerm $::env(FISHBONE_PORT)]
   lassign [$port getFirstPinLocation] found port_x port_y
   set port_y [expr {min($port_y, [[$block getCoreArea] yMax] - [dbu 0.27])}]
@@ -34,6 +35,7 @@ proc build_fishbone {} {
   if {$port_buffer ne "NULL"} {
     [$port_buffer getInst] setLocation $port_x [expr {$port_y - [dbu 0.54]}]
   }
+  set port_y [expr {$port_y - [dbu $::env(FISHBONE_MUX_DROP)]}]
   $mux setLocation $port_x [expr {$port_y - [dbu 1.08]}]
   # Each net is named apart from its driver, since a Verilog netlist keeps nets and instances in one name
   # space: with equal names, flat timing found 64 clock nets without parasitics (run T10).
@@ -131,7 +133,9 @@ proc build_fishbone {} {
     foreach iterm [expr {[dict exists $rib_sinks $index] ? [dict get $rib_sinks $index] : {}}] {
       $iterm connect $rib_net
     }
-    set column_root [place_clock_buffer $buffer fishbone_column_$index $x [expr {$y + [dbu 0.54]}]]
+    # The column's root buffer sits at the middle of its sinks, where its tree starts
+    set column_root [place_clock_buffer $buffer fishbone_column_$index {*}[centroid \
+      [expr {[dict exists $column_sinks $index] ? [dict get $column_sinks $index] : {}}] $x $y]]
     [$column_root findITerm A] connect $rib_net
     set column_net [odb::dbNet_create $block fishbone_column_${index}_clock]
     $column_net setSigType CLOCK
@@ -154,6 +158,21 @@ proc build_fishbone {} {
     }
   }
   return $column_nets
+}
+
+# Mean location of some pins, or the fallback point for none
+proc centroid {iterms x y} {
+  if {![llength $iterms]} {
+    return [list $x $y]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 proc place_clock_buffer {master name x y} {

@@ -57,17 +57,18 @@ export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
 # The tree builder counts the trees behind the clock gates into the branches above them.
 export CLOCK_INSERTION_DELAY = 1
-# core_clk runs as a fishbone built by script: the clock mux beside the port, a trunk down to a spine
-# along the partitions' north edge, taps of equal length to a rib above each partition, and one tap for
-# every two ribs. Each rib feeds the clock gates of its partition's core_clk and scan_clk pins and a root
-# buffer for its column, whose tree the builder makes. The gates are upsized, since a gate of the
-# wrapper's size in front of a partition pin took 75 ps at SS.
+# core_clk runs as a fishbone built by script: the clock mux under the scheduler strip below the port, a
+# trunk down to a spine along the partitions' north edge, taps of equal length to a rib above each
+# partition, and one tap for every two ribs. Each rib feeds the clock gates of its partition's core_clk and
+# scan_clk pins and a root buffer at the middle of its column, whose tree the builder makes. The gates are
+# upsized, since a gate of the wrapper's size in front of a partition pin took 75 ps at SS.
 export FISHBONE_MUX = u_clock_mux_core/u_mux
 export FISHBONE_PORT = core_clk
 export FISHBONE_PARTITION_PINS = core_clk scan_clk
 export FISHBONE_BUFFER = BUFx16f_ASAP7_75t_SL
 export FISHBONE_GATE = ICGx4_ASAP7_75t_SL
 export FISHBONE_SPINE_OFFSET = 1.5
+export FISHBONE_MUX_DROP = 13.0
 export FISHBONE_GATE_TOLERANCE_PS = 15
 # The top's clock nets are not split by region.
 export CLOCK_SPLIT_BUFFER =
@@ -93,7 +94,7 @@ export REPAIR_SHIFT_HOLD = 0
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
-  FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_GATE_TOLERANCE_PS CLOCK_SPLIT_BUFFER \
+  FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_MUX_DROP FISHBONE_GATE_TOLERANCE_PS CLOCK_SPLIT_BUFFER \
   REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
