@@ -11,17 +11,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M1 and M2 rails, M5 and M6 straps, M7 straps in the open two thirds between the fabric stripes
-# The M7 straps sit in the middle of each open span; their pitch is the fabric's.
+# Rails and core straps
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 1.2
+
+# M7 pairs spread over each open span between the fabric stripes
+# The chip feeds every M7 strap where its M8 straps cross it. The outer pairs stand close to the stripes,
+# which shortens the M6 path to the register files that lie under a stripe.
 set core_left [micron [[$block getCoreArea] xMin]]
-set open_middle [expr {$::env(FABRIC_WIDTH) + ($::env(FABRIC_PERIOD) - $::env(FABRIC_WIDTH)) / 2.0}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(FABRIC_PERIOD) \
-  -offset [expr {$open_middle - $core_left - 0.592}]
+set pair_width [expr {2 * 0.544 + 0.096}]
+set span [expr {$::env(FABRIC_PERIOD) - $::env(FABRIC_WIDTH) - 2 * $::env(M7_STRIPE_MARGIN) - $pair_width}]
+set pairs $::env(M7_PAIRS_PER_SPAN)
+for {set index 0} {$index < $pairs} {incr index} {
+  set left [expr {$::env(FABRIC_WIDTH) + $::env(M7_STRIPE_MARGIN) + $index * $span / max($pairs - 1, 1)}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(FABRIC_PERIOD) \
+    -offset [format %.3f [expr {$left + 0.272 - $core_left}]]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,7 +44,7 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 # SRAMs and register files: M5 straps over their M4 supply pins
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} \
   -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MACRO_M5_PITCH) -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
