@@ -34,7 +34,9 @@ FLOORPLAN_SETTINGS = PARTITION_GAP PARTITION_SOUTH_MARGIN DIE_SIDE_MARGIN COLUMN
 
 # Power grid
 export SUPPLY_PIN_LAYER = M7
-export M5_STRAP_PITCH = 10.8
+# Rows in the channels between macros are cut at the halos and fed along M1 and M2 from the nearest M5
+# strap only. At 10.8 um a clock leaf buffer at such a row end sat 10 um from its strap.
+export M5_STRAP_PITCH = 3.6
 # The register files under a fabric stripe draw their 10 mA over M6 from the M7 pairs on either side,
 # through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
 export M6_STRAP_PITCH = 2.7
