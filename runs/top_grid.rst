@@ -237,3 +237,7 @@ Not checked
 * pdngen reports 872 places where a macro M5 strap overlaps the edge of an
   M4 supply pin by less than a via (PDN-0110), and 88 VSS via pairs removed
   at the partitions' south edge (PDN-0195), as T9 did.
+* G2's repair after global route was stopped before its timing report, for
+  time. G1 ended global route at -178.4 ps on ``core_clk`` (48 endpoints),
+  against T9's -119.8 ps (21), from ``u_reset_sync_core`` to column 7's reset
+  synchronizer. Whether the grid has a part in that was not looked into.
