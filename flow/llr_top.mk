@@ -109,7 +109,9 @@ CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LA
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
 # scheduler port and its hold buffers crowd the strip beside the pins in the middle of the north edge,
 # while M5 was 24% used over the die.
-export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.15 M6=0.1 M7=0.1
+# M3 keeps less too: run T12 overflowed 9 times on the vertical layers in one row of the scheduler strip
+# between columns 3 and 4, with M3 at 21% over the die.
+export LAYER_ADJUSTMENTS = M2=0.5 M3=0.3 M4=0.3 M5=0.15 M6=0.1 M7=0.1
 export SLEW_MARGIN_PCT = 10
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
