@@ -203,14 +203,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 set_io_pin_constraint -pin_names [concat tx_clk tx_rst_n rx_rst_n [bus_bits phy_tx_data 0 127]] \
   -region [edge_span bottom $tx_left [expr {$margin + $core_width}]]
-set north_pins [concat core_clk core_rst_n txq_valid txq_replay txq_ready txq_replay_ready \
+set north_pins [concat core_clk scan_clk core_rst_n txq_valid txq_replay txq_ready txq_replay_ready \
   [bus_bits txq_data 0 127] bank_valid [bus_bits bank_data 0 127] \
   replay_valid [bus_bits replay_first 0 7] [bus_bits replay_last 0 7] \
   rxq_valid rxq_duplicate [bus_bits rxq_data 0 127] acked_valid [bus_bits acked_seq 0 7] link_up \
   errlog_valid [bus_bits errlog_tag 0 4] [bus_bits errlog_beat 0 1] [bus_bits errlog_address 0 37]]
 set_io_pin_constraint -pin_names $north_pins -region top:*
+# Keep scan_clk on the track beside core_clk
+# The top feeds both from one rib through matched clock gates, so the two pins must be adjacent, on one layer.
+set_io_pin_constraint -pin_names {core_clk scan_clk} -group -order
 set west_pins [concat ring_clk ring_rst_n [bus_bits ring_in_data 0 7] ring_in_valid \
-  scan_clk scan_mode scan_en [bus_bits scan_in 0 1]]
+  scan_mode scan_en [bus_bits scan_in 0 1]]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set east_pins [concat [bus_bits ring_out_data 0 7] ring_out_valid [bus_bits scan_out 0 1]]
 set_io_pin_constraint -pin_names $east_pins -region right:*
@@ -227,6 +230,23 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "[llength $unplaced] pins not placed: [lrange $unplaced 0 9]"
 }
+
+# Check that scan_clk landed on the next track beside core_clk
+proc pin_box {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [pin_box core_clk] core_layer core_x core_y
+lassign [pin_box scan_clk] scan_layer scan_x scan_y
+set pitch [[[ord::get_db_tech] findLayer $core_layer] getPitch]
+set apart [expr {abs($core_x - $scan_x) + abs($core_y - $scan_y)}]
+if {$core_layer ne $scan_layer || $apart != $pitch} {
+  error [format "scan_clk is on %s at (%.3f, %.3f), core_clk on %s at (%.3f, %.3f): not on adjacent tracks" \
+    $scan_layer [micron $scan_x] [micron $scan_y] $core_layer [micron $core_x] [micron $core_y]]
+}
+puts [format "core_clk at (%.3f, %.3f) and scan_clk at (%.3f, %.3f) on %s" \
+  [micron $core_x] [micron $core_y] [micron $scan_x] [micron $scan_y] $core_layer]
 
 # Taps and scan flops
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
