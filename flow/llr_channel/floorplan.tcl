@@ -248,6 +248,44 @@ if {$core_layer ne $scan_layer || $apart != $pitch} {
 puts [format "core_clk at (%.3f, %.3f) and scan_clk at (%.3f, %.3f) on %s" \
   [micron $core_x] [micron $core_y] [micron $scan_x] [micron $scan_y] $core_layer]
 
+# Fence the errlog input registers at their pins
+# Placed by their fanout in the ring node, 23 um west of the pins, they missed setup by 43.8 ps at SS on
+# 25 inputs (run P9): the wire and the hold buffer on it took the input's budget. The registers' own
+# fanout has the whole core period instead.
+set pin_registers {}
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {![string match errlog_* [$bterm getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  lappend pin_xs [micron $x]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && $inst ni $pin_registers} {
+      lappend pin_registers $inst
+    }
+  }
+}
+set pin_area 0.0
+foreach inst $pin_registers {
+  set pin_area [expr {$pin_area + [placed_area [$inst getMaster]]}]
+}
+set width [expr {max($::env(PIN_REGISTER_WIDTH), [tcl::mathfunc::max {*}$pin_xs] - [tcl::mathfunc::min {*}$pin_xs])}]
+set center [expr {([tcl::mathfunc::max {*}$pin_xs] + [tcl::mathfunc::min {*}$pin_xs]) / 2}]
+set left [snap [expr {max($margin, $center - $width / 2)}] $site_width]
+set right [expr {min($margin + $core_width, $left + $width)}]
+set depth [expr {ceil($pin_area / ($::env(PIN_REGISTER_UTILIZATION) / 100.0) / ($right - $left) / $row_height) * $row_height}]
+set top [expr {$margin + $core_height}]
+set region [odb::dbRegion_create $block errlog_input]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $left] [dbu [expr {$top - $depth}]] [dbu $right] [dbu $top]
+set group [odb::dbGroup_create $region errlog_input]
+foreach inst $pin_registers {
+  $region addInst $inst
+  $group addInst $inst
+}
+puts [format "Errlog input fence %.3f x %.3f um at x %.3f, %d registers of %.1f um2" \
+  [expr {$right - $left}] $depth $left [llength $pin_registers] $pin_area]
+
 # Taps and scan flops
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 source $flow_dir/scan_swap.tcl
