@@ -27,6 +27,19 @@ report_worst_slack -min -digits 1
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 join_regions $before
+
+# Keep the shift hold buffers as they are
+# The later sessions time the functional mode alone, in which these paths are crossings without a hold
+# check. Global route's setup repair resized such HB4xp67 to BUFx4 (SLVT), three of them on the worst
+# path, and shift hold missed by 58.9 ps at SS into u_ring/errlog_seen (run P9).
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Kept $kept shift hold buffers from later repair"
 global_connect
 legalize
 check_placement -verbose
