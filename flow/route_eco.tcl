@@ -169,7 +169,9 @@ if {$changed} {
       }
       # Keep the routed database as it was when the second route leaves violations too
       puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
+      # The copy keeps its source's time, which would leave the stage older than its inputs for make
       file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
+      file mtime $::env(BUILD_DIR)/9_route_eco.odb [clock seconds]
       exit
     }
     set nets {}
