@@ -208,6 +208,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - see the record
      - not recorded
+   * - P10
+     - llr_channel
+     - RTL of ``0e78572``, flow of ``b1e7e1d``; ECO route did not converge (467 violations), kept without the ECO
+     - GDS, views, sign-off of the timing groups
+     - -5.6 on 4 paths from ``txq_data`` (sign-off), +2.3 at global route
+     - -15.6 (sign-off)
+     - ``tx_clk`` met; ``rxq_data`` outputs -16.1 (sign-off)
+     - -7.9 ps at FF on 10 scan inputs; shift met at SS and TT, -12.5 ps at FF (sign-off)
+     - 0
+     - 0
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -224,3 +235,4 @@ The records below give the cause and fix of each step.
 * Port buffers, hold at every corner and the top's clock feed, P7 and T5 (run record ``clock_and_hold``).
 * Fences by loads, the balanced top tree and hold by corner, P8, T6 and T7 (run record ``fences_and_balance``).
 * The top's full sign-off (T7), the partition's split clock nets and hold by corner (P9), port buffers at every top port and the partitions' scan clock (T8), a buffer per SRAM clock (run record ``top_signoff``).
+* The partition's ``core_clk`` tree, its ``scan_clk`` pin beside ``core_clk``, P9's misses and the ECO route, P10 (run record ``llr_channel_tree``).
