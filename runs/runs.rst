@@ -210,7 +210,7 @@ global-route overflow and DRC are not reached before routing.
      - not recorded
    * - P10
      - llr_channel
-     - RTL of ``0e78572``, flow of ``b1e7e1d``; ECO route did not converge (467 violations), kept without the ECO
+     - RTL of ``0e78572``, flow of ``3384d08``; ECO route did not converge (467 violations), kept without the ECO
      - GDS, views, sign-off of the timing groups
      - -5.6 on 4 paths from ``txq_data`` (sign-off), +2.3 at global route
      - -15.6 (sign-off)
