@@ -29,6 +29,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# Repair slew and capacitance on the extracted wires where ECO_REPAIR_DESIGN is set
+# Run T8's routed top, which had no ECO, missed the slew limit on 81 pins, up to 399.0 ps at SS, where
+# detailed routing detoured from the global route.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION)
+}
 # Setup repair keeps every buffer, hold buffers of the shift mode among them (see the global route stage)
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 if {$::env(REPAIR_HOLD)} {
@@ -64,7 +70,6 @@ if {$changed} {
   }
   global_connect
   global_route -end_incremental
-  # A pin that the router finds no access to (DRT-1231) is cleared by routing its net again from scratch
   set rerouted 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -73,8 +78,9 @@ if {$changed} {
       detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
+    set counts [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $log] {set count}]
+    puts "ECO route attempt $attempt, violations by iteration: [join $counts {, }]"
     if {!$failed} {
-      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
       if {![llength $counts]} {
         error "the ECO route reported no count of violations"
       }
@@ -93,23 +99,33 @@ if {$changed} {
       }
       # Keep the routed database as it was when the second route leaves violations too
       puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
+      # The copy keeps its source's time, which would leave the stage older than its inputs for make
       file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
+      file mtime $::env(BUILD_DIR)/9_route_eco.odb [clock seconds]
       exit
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    # Route the nets of every pin that the router found no access to again from scratch
+    # The router stops with DRT-1231 on nets that the ECO did not touch (run P9: the D input of
+    # g_lane[2].u_lane/g_slot[0].stored_word[11]); their old wires block the pin.
+    set nets {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [[ord::get_db_block] findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is on no net: $message"
+      }
+      puts "Routing [[$iterm getNet] getName] again from scratch, for $pin_name"
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {$attempt >= 5 || ![dict size $nets]} {
       error $message
     }
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
-    }
-    set net [$iterm getNet]
-    puts "Routing [$net getName] again from scratch, for $pin_name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   set fill {}

@@ -1,0 +1,64 @@
+Run time of the release run
+===========================
+
+``make signoff`` from a clean checkout must finish within four and a half
+hours at pinned thread counts. The first full pass took 2 h 40 min for the
+partition to its views (run P9, 4 threads), 3 h 15 min for the top to GDS
+(run T8, 6 threads) and 1 h 55 min for the top's sign-off (run T7, 8
+threads). This record takes each long stage apart from its log.
+
+Top detailed route
+------------------
+
+Run T8's detailed route took 2 h 05 min at 6 threads: 9 min 40 s of pin
+access, then 53 iterations. The first five took the violations from 20,064
+down to 354 in about 80 minutes. The other 48 took them from 354 down to 6,
+and the last 35 of those did not get below 10, all of them at the
+partitions' ``bank_data`` pins on M5 and M6 (the routing row of T8 in
+``signoff/pending``).
+
+.. list-table:: Violations after each iteration, run T8
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+     - Time
+   * - 0
+     - 20,064
+     - 20 min 52 s
+   * - 1 to 4
+     - 4,281, 3,132, 761, 354
+     - 56 min 51 s
+   * - 5 to 52
+     - 295 down to 6
+     - about 38 min
+
+Most of the time goes into the first iterations, which follow from the
+global route's crowding, and into a tail of a few markers at pins that the
+router cannot reach cleanly. The tail is cut by the router's iteration limit
+only at the cost of a failing route, so the fix belongs to the pins.
+
+Partition ECO route
+-------------------
+
+Run P9's ECO route ran one detailed route of 37 min 19 s that ended at 344
+violations, and reported a pin without an access point (DRT-1231) on a net
+that the ECO had not touched. The ECO now clears the wires of every net that
+DRT-1231 names and routes again (runs, record ``llr_channel_tree``).
+
+Top constraint audit
+--------------------
+
+Run T7's sign-off spent 1 h 51 min in one single-threaded constraint audit
+of the functional mode at SS (15:53 to 17:44 by its log's times). The audit
+traces what is timed between every pair of clocks and at every port, before
+and after the exceptions. The top has 74 clocks in the functional mode
+(``core_clk``, 64 lane clocks, 8 transmit clocks and ``ring_clk``), which
+makes 5,476 ordered pairs, and about 3,300 ports, each traced on its own.
+On the synthesized netlist with ideal clocks the same audit took 11 min
+(the early sign-off of this change); with extracted parasitics and
+propagated clocks it took ten times as long. The design needs each lane
+clock as a clock of its own, so the project cannot shorten the audit
+itself. The Makefile therefore starts the partition's sign-off as soon as
+the partition's views exist, beside the top's flow, and the top's sign-off
+is the last long stage.
