@@ -205,9 +205,10 @@ from scratch, the cause lies in the ECO's placement rather than in the old
 wires. It has not been traced.
 
 These ECO changes were not kept. Run P10, the same tree and fences on the
-RTL with the restart rules and with the ECO script as it was before them
-(with the five DRT-1231 attempts, each now clearing every pin's net that the
-router names), routed its ECO of 251 cells clean in one pass of 11 min.
+RTL with the restart rules and with the ECO script as it was before them,
+routed its ECO of 251 cells clean in one detailed route of 11 min. The
+script kept from this work clears the net of every pin that a DRT-1231 line
+names, not only the first, and prints the violations of each pass.
 
 When the flow keeps the detailed route, it copies ``8_route_detail.odb``,
 and Tcl's ``file copy`` keeps the source's time (22:10 against 22:29 for the
