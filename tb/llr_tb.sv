@@ -1178,10 +1178,10 @@ module llr_tb;
     drain('1, 2000.0);
   endtask
 
-  // Enter scan shift as a tester does, then leave it through a full reset
-  task automatic scan_shift();
+  // Run capture cycles as a tester does, then leave scan mode through a full reset
+  task automatic scan_capture();
     longint flags_before [CHANNELS];
-    note("core_reset: scan shift entered from the functional mode");
+    note("core_reset: scan mode entered from the functional mode");
 
     // Stop both clocks low before scan_mode moves, since the top's clock mux
     // and the partition gates must not see it change under a running clock.
@@ -1197,19 +1197,23 @@ module llr_tb;
     force scan_clk = 0;
     #(2.0);
     scan_mode = 1;
-    scan_en = 1;
     #(2.0);
+
+    // Pulse scan_clk with scan_en held low, so that every flop captures its
+    // functional input at RTL and gate level alike. A shift would drive
+    // chain data out of every partition pin register into the top, which
+    // takes it as traffic on the same clock.
     release scan_clk;
-    note("core_reset: scan shift with core_clk stopped and scan_clk at 10 ns");
+    note("core_reset: capture cycles with core_clk stopped and scan_clk at 10 ns");
     #(150.0);
 
     // Leave scan mode with every reset asserted, as at power-up, since the
-    // shift leaves the flops and the ring stream in any state. scan_mode
+    // capture cycles sample the lane and ring inputs against clocks that run
+    // on, and leave the flops and the ring stream in any state. scan_mode
     // falls just after a falling ring_clk edge, so the partition's ring_clk
     // mux switches with ring_clk low.
     @(negedge scan_clk);
     force scan_clk = 0;
-    scan_en = 0;
     for (int channel = 0; channel < CHANNELS; channel++)
       flags_before[channel] = block_reset_flags[channel];
     @(negedge ring_clk);
@@ -1232,7 +1236,7 @@ module llr_tb;
         fail($sformatf("channel %0d: no reset flag from the block after scan mode", channel));
   endtask
 
-  // Scan shift and its return, a module reset on every channel, then a core
+  // Scan capture and its return, a module reset on every channel, then a core
   // reset in mid-traffic
   task automatic test_core_reset();
     longint flags_before [CHANNELS];
@@ -1241,7 +1245,7 @@ module llr_tb;
       plan_skew(channel, (channel * 3 + 1) % (SKEW_LIMIT + 1));
     bring_up('1);
     expect_up = '1;
-    scan_shift();
+    scan_capture();
     traffic_on('1);
     #(100.0);
 
