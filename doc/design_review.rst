@@ -196,7 +196,7 @@ T7 to T9), and the revisions were worked through against the same misses.
        pins take the rib through matched gates, and the flow's sessions
        leave ``scan_mode`` free.
      - sign-off's shift-mode hold at SS and FF at the top, flat timing in
-       shift mode, the scan shift that opens testbench run ``core_reset``
+       shift mode, the scan-mode capture cycles that open testbench run ``core_reset``
    * - N3
      - One partition view per corner cannot serve both modes at the top: a
        view of both leaves ``scan_clk`` pins unclocked in the functional mode
