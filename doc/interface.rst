@@ -278,7 +278,10 @@ The partition has the top's PHY, ring, scan, clock and reset ports with one
 channel's share (``rx_clk_0`` to ``rx_clk_7``, ``phy_rx_data[127:0]``,
 ``tx_clk``, ``tx_rst_n``, ``phy_tx_data[127:0]``, ``rx_rst_n``,
 ``scan_in[1:0]``, ``scan_out[1:0]``) and the buses below to the top. Each of
-them is registered at the pin on both sides.
+them is registered at the pin on both sides. The partition's ``scan_clk`` pin
+sits on the north edge beside its ``core_clk`` pin, one M5 track apart, and
+the top drives exactly one of the two in each mode (specification, section
+Clocks and crossings).
 
 .. list-table::
    :header-rows: 1

@@ -117,8 +117,8 @@ proc pin_side {bterm} {
 set interfaces {
   llr_channel {
     {^(phy_rx_data|rx_clk_|phy_tx_data|tx_clk$|tx_rst_n$|rx_rst_n$)} bottom
-    {^(core_clk|core_rst_n|txq_|bank_|replay_|rxq_|acked_|link_up|errlog_)} top
-    {^(ring_in_|ring_clk|ring_rst_n|scan_clk|scan_mode|scan_en|scan_in)} left
+    {^(core_clk|scan_clk|core_rst_n|txq_|bank_|replay_|rxq_|acked_|link_up|errlog_)} top
+    {^(ring_in_|ring_clk|ring_rst_n|scan_mode|scan_en|scan_in)} left
     {^(ring_out_|scan_out)} right
   }
   llr_top {
