@@ -58,8 +58,6 @@ export CLOCK_CLUSTER_DIAMETER = 30
 export CLOCK_INSERTION_DELAY = 1
 # core_clk keeps no delay buffer of the tree builder's
 export CLOCK_UNPADDED = core_clk
-# The partition's leaves are not padded after the tree
-export CLOCK_LEAF_BALANCE =
 # A clock net's sinks in each lane region get a leaf buffer of their own, inside the region.
 export CLOCK_SPLIT_BUFFER = BUFx8_ASAP7_75t_L
 export REPAIR_HOLD = 1
