@@ -32,6 +32,9 @@ join_regions $before
 # The later sessions time the functional mode alone, in which these paths are crossings without a hold
 # check. Global route's setup repair resized such HB4xp67 to BUFx4 (SLVT), three of them on the worst
 # path, and shift hold missed by 58.9 ps at SS into u_ring/errlog_seen (run P9).
+# Their supply pins are connected first, since global_connect skips a cell marked dont_touch (run P10:
+# 684 supply pins on no net).
+global_connect
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {
@@ -40,7 +43,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Kept $kept shift hold buffers from later repair"
-global_connect
 legalize
 check_placement -verbose
 estimate_parasitics -placement
