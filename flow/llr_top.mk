@@ -34,9 +34,17 @@ FLOORPLAN_SETTINGS = PARTITION_GAP PARTITION_SOUTH_MARGIN DIE_SIDE_MARGIN COLUMN
 
 # Power grid
 export SUPPLY_PIN_LAYER = M7
-export M5_STRAP_PITCH = 10.8
-export M6_STRAP_PITCH = 5.4
-PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH FABRIC_PERIOD FABRIC_WIDTH
+# Rows in the channels between macros are cut at the halos and fed along M1 and M2 from the nearest M5
+# strap only. At 10.8 um a clock leaf buffer at such a row end sat 10 um from its strap.
+export M5_STRAP_PITCH = 3.6
+# The register files under a fabric stripe draw their 10 mA over M6 from the M7 pairs on either side,
+# through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
+export M6_STRAP_PITCH = 2.7
+export MACRO_M5_PITCH = 1.08
+export M7_PAIRS_PER_SPAN = 5
+export M7_STRIPE_MARGIN = 0.4
+PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
+  FABRIC_PERIOD FABRIC_WIDTH
 
 # Placement
 export GLOBAL_PLACE_REGIONS = 0
@@ -101,7 +109,9 @@ CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LA
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
 # scheduler port and its hold buffers crowd the strip beside the pins in the middle of the north edge,
 # while M5 was 24% used over the die.
-export LAYER_ADJUSTMENTS = M2=0.5 M3=0.4 M4=0.3 M5=0.15 M6=0.1 M7=0.1
+# M3 keeps less too: run T12 overflowed 9 times on the vertical layers in one row of the scheduler strip
+# between columns 3 and 4, with M3 at 21% over the die.
+export LAYER_ADJUSTMENTS = M2=0.5 M3=0.3 M4=0.3 M5=0.15 M6=0.1 M7=0.1
 export SLEW_MARGIN_PCT = 10
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
