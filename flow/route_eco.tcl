@@ -7,6 +7,25 @@ foreach name {ECO_ROUTE_ITERATIONS ECO_CORNERS} {
   }
 }
 
+# Put a hold buffer right at each endpoint that the repair left within the hold margin
+# The repair stops on a few endpoints in every round (RSZ-0064): run P10b's sign-off read -0.4 ps at FF on
+# the scan input of g_lane[7].u_lane/read_gray[0], one of the three that its ECO left.
+proc mend_hold_endpoints {} {
+  set cell [lindex [get_lib_cells [lindex $::env(HOLD_CELLS) 0]_ASAP7_75t_R] 0]
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN_PS) -group_path_count 50 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    lassign [$db_pin getAvgXY] found x y
+    insert_buffer -net [get_nets [[$db_pin getNet] getName]] -load_pins [list $pin] -buffer_cell $cell \
+      -location [list [micron $x] [micron $y]] -buffer_name hold_mend_$mended
+    incr mended
+  }
+  puts "Mended $mended hold endpoints with [get_name $cell]"
+}
+
 open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(ECO_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
@@ -39,6 +58,7 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 if {$::env(REPAIR_HOLD)} {
   repair_hold_rounds
+  mend_hold_endpoints
 }
 join_regions $before
 
