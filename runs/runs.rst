@@ -219,6 +219,72 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - not recorded
+   * - P10
+     - llr_channel
+     - RTL of ``bcd1e81`` (restart rules), P10a's tree and fences, the ECO script before P10a's; ECO routed clean
+     - full sign-off: 23 pass, grid, IR, gate-level simulation and record fail
+     - +2.1 (sign-off)
+     - 0.0 (sign-off)
+     - met
+     - -0.4 ps at FF on 1 endpoint; shift met (sign-off)
+     - 0
+     - 0
+     - 4,668
+   * - P10b
+     - llr_channel
+     - as P10, flow of ``a6cea82`` (shift hold buffers' supplies connected)
+     - full sign-off, OPEN on slack alone: 26 pass
+     - +2.1 (sign-off)
+     - 0.0 (sign-off)
+     - met
+     - -0.4 ps at FF on 1 endpoint; shift met, +6.5 ps at FF (sign-off)
+     - 0
+     - 0
+     - 4,668
+   * - T10
+     - llr_top
+     - RTL of ``8c993d6`` (gated partition clock pins), first fishbone, views of P9's era
+     - after the tree; global route stopped on an SDC edit and was not repeated
+     - +21.9 placed, -311.7 after the tree (a partition's ``scan_out`` path to the west edge)
+     - not recorded
+     - met
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+   * - T11
+     - llr_top
+     - fishbone with ``ring_clk`` tree, views of P10 at its global route
+     - global route, 13 overflows in the scheduler strip
+     - -243.4 after the tree (the same ``scan_out`` path)
+     - -301.2 after the tree
+     - met
+     - not recorded
+     - 13
+     - not reached
+     - not recorded
+   * - T12
+     - llr_top
+     - as T11, mux and trunk buffer under the scheduler strip, column roots at their sinks' middle
+     - global route, 9 overflows in the same row
+     - see the record ``top_fishbone``
+     - not recorded
+     - met
+     - not recorded
+     - 9
+     - not reached
+     - not recorded
+   * - T13
+     - llr_top
+     - as T12 with the new power grid, 30% of M3 in reserve, views of P10
+     - global route with no overflow
+     - see the record ``top_fishbone``
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -236,3 +302,6 @@ The records below give the cause and fix of each step.
 * Fences by loads, the balanced top tree and hold by corner, P8, T6 and T7 (run record ``fences_and_balance``).
 * The top's full sign-off (T7), the partition's split clock nets and hold by corner (P9), port buffers at every top port and the partitions' scan clock (T8), a buffer per SRAM clock (run record ``top_signoff``).
 * The partition's ``core_clk`` tree, its ``scan_clk`` pin beside ``core_clk``, P9's misses and the ECO route, P10a (run record ``llr_channel_tree``).
+* The top's power grid for the static drop, G1 and G2 (run record ``top_grid``).
+* The top's fishbone, the gated partition clock pins and the per-mode views, T10 to T13, on the views of P10 (run record ``top_fishbone``).
+* Where the release run's time goes (run record ``run_time``).

@@ -17,52 +17,57 @@ north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 The picture is the top after detailed routing (run T7), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P9).
+green. `runs/llr_channel_routed.png` shows one routed partition (run P10b).
 
-**The design is not signed off.** Both levels have been through a full pass
-to GDS and the sign-off command, and every miss is listed in
-`signoff/pending` with its figure and cause. RTL freeze is declared from
-commit `0e78572`; the one RTL change kept since, the partitions' clock behind
-the top's mux (commit `13defd8`), names its reason. A second, the partitions'
-scan clock on the same net (commit `670eaa2`), was taken back (specification,
-section Change control).
+**The design is not signed off.** The partition (run P10b) is open on one
+hold endpoint at the fast corner, 0.4 ps short; every other sign-off check
+of it passes. The top's last full sign-off is run T7's, before this round's
+changes: the fishbone clock tree, the gated partition clock pins, the new
+power grid and the partition views per mode have reached the top's global
+route only (runs T10 to T13). Every miss is listed in `signoff/pending` with
+its figure and cause. RTL freeze is declared from commit `0e78572`; the RTL
+changes kept since each name their reason (specification, section Change
+control): the partitions' clock behind the top's mux (`13defd8`), the two
+restart-state rules (`bcd1e81`), and the gated partition clock pins
+(`8c993d6`).
 
 ## Targets and results
 
-Figures come from the runs named. Run P9 is the partition on the RTL of
-commit `0e78572` and the flow of commit `d4a1729`, routed without its ECO
-(whose route did not converge); its sign-off is recorded in
-`runs/signoff.csv`. Run P8 is the partition on the flow of commit `2f8b231`,
-whose views the top's run T7 reads. Run T7 is the top on the RTL of commit `13defd8`, the
-flow of commit `eb806f2` and the views of P8, routed without its ECO; its
-full sign-off (`signoff run signoff/llr_top.toml --record`, 1 h 55 min at 8
-cores) is recorded in `runs/signoff.csv`. Runs T4 and P6 are the
-first full pass (RTL `0e78572`, flow `e8e6fce`). Timing is at the slow corner with 5% OCV and the
+Figures come from the runs named. Run P10b is the partition on the RTL of
+commit `bcd1e81` (the restart rules) and the flow of commit `a6cea82`, ECO
+included; its full sign-off (`signoff run signoff/llr_channel.toml --record`,
+21 min) is recorded in `runs/signoff.csv`. Run T7 is the top on the RTL of
+commit `13defd8`, the flow of commit `eb806f2` and the views of run P8,
+routed without its ECO; its full sign-off (1 h 55 min at 8 cores) is the
+top's last. Runs T10 to T13 are the top on the current RTL and flow,
+through global route at most (runs, record `top_fishbone`). Runs T4 and P6
+are the first full pass. Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
 extraction and timing, and "flat timing" the project's own check across the
 hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | -43.8 ps on 25 paths from the `errlog_address` inputs; 1 `rxq_data` output -9.9 ps (P8: -63.1 ps on 26 from `txq_valid`) | P9, sign-off |
-| tx_clk setup, partition | met | met (P8: -5.1 ps on 4 `phy_tx_data` outputs) | P9, sign-off |
-| Hold, partition | met | -4.7 ps at FF on 8 scan inputs; shift mode -58.9 ps at SS on 2 endpoints, -49.5 ps at FF on 112 (P8: met in the functional mode, shift -73.6 ps) | P9, sign-off |
-| Clock pin slew at TT, partition | 60 ps | 30.5 ps at most on 7,206 pins (P8: 97.5 ps on 91) | P9, sign-off |
-| Slew, partition | 320 ps | passes (P8: 332.6 ps on 3 pins) | P9, sign-off |
-| Registers on port paths, partition | within 44.4 ps of the mean | 36.6 ps at SS, `core_clk` | P9, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P9, sign-off |
-| Static IR drop, partition | 1.5% per rail | 0.27% on VDD, 0.27% on VSS | P9, sign-off |
-| Power, partition | | 15.2 mW in the workload at TT | P9, sign-off |
-| Gate-level simulation, partition | every run passes | 22 of 22 runs, synthesized and final netlists | P9, sign-off |
+| core_clk setup, partition | met | +2.1 ps at SS (P9: -43.8 ps on 25 paths from `errlog_address`) | P10b, sign-off |
+| tx_clk setup, partition | met | met | P10b, sign-off |
+| Hold, partition | met | -0.4 ps at FF on 1 of 14,517 endpoints (a scan input in lane 7); shift mode met, +6.5 ps at FF (P9: shift -58.9 ps at SS) | P10b, sign-off |
+| core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
+| Clock pin slew at TT, partition | 60 ps | 28.2 ps at most | P10b, sign-off |
+| Slew, partition | 320 ps | passes | P10b, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P10b, sign-off |
+| Static IR drop, partition | 0.5% per rail | 0.30% | P10b, sign-off |
+| Power, partition | | 15.8 mW in the workload at TT | P10b, sign-off |
+| Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P10b, sign-off |
+| Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P10b, sign-off |
 | core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off |
-| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS | T7, sign-off |
+| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS, whose cause the gated partition clock pins remove (their pins within 2 ps of each other after the tree, T12) | T7, sign-off |
 | Registers on port paths, top | within 44.4 ps of the mean | 65.8 ps at SS on 108 of 1,644 scheduler port registers | T7, sign-off |
 | Clock pin slew at TT, top | 60 ps | 185.0 ps on 267 of 13,498 pins | T7, sign-off |
-| Static IR drop, top | 1.5% per rail | 6.17% on VDD, 7.92% on VSS, at a tag table | T7, sign-off |
+| Static IR drop, top | 2.5% per rail | 6.17% on VDD, 7.92% on VSS, at a tag table; 1.53% and 1.45% on the new grid by the project's own study after the tree, not a sign-off figure | T7, sign-off; G2, study |
 | Power, top | | 393.2 mW in the workload at TT, 350.9 mW of it in the SRAM views | T7, sign-off |
 | DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 267 of 1,334 windows, as the command draws them); gate-level 22 of 22 runs | T7, sign-off |
 | Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T7 |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 232.4 ps and 800.1 ps at SS, missed | T7, flat timing |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 232.4 ps and 800.1 ps at SS, missed; after the fishbone's tree about 200 ps and 600 ps at SS by the flow's estimates (partitions' pins 287 to 296 ps, top registers 397 to 523 ps) | T7, flat timing; T12, flow |
 | rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 36.5 ps and 353.6 ps in lane 0 of each partition, missed by 3.6 ps | T7 on P8, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
@@ -74,12 +79,12 @@ hierarchy.
 | Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
 | Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P8, P9); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
-| Coverage | 90% of lines and branches | partition 98.9% of lines, 97.8% of branches (P8); passes at the top; in CI | signoff coverage |
-| Protocol models | no error, under five minutes each | no error in 127 and 164 s | `make model` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P10b); top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
+| Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P10b); passes at the top; in CI | signoff coverage |
+| Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
 
 ## Closed and open
 
@@ -92,8 +97,8 @@ Closed:
   the period; the partition places at +19.0 ps (run P8).
 - The flow from placement to GDS: clock trees, global and detailed routing, a
   timing ECO that keeps a clean route, extraction, streaming, and timing views
-  per corner that hold both modes' clocks, so the top's shift mode is timed
-  through the partitions.
+  per mode and corner, so the top's shift mode is timed through the
+  partitions.
 - Gate-level simulation: the bench now asserts `core_rst_n` with an edge
   before the first clock, so the reset synchronizers start from reset at gate
   level; every run passes on both partition netlists (P7).
@@ -128,60 +133,54 @@ Closed:
   it). The five that stay are listed with their reasons in the design
   review's mutant section.
 
+- The two restart-state rules that the link model asked for: a frame that
+  shows the far end is up moves a side from restart to up, and a training
+  word without the lock flag moves it to training (commit `bcd1e81`). The
+  testbench run `restart` fails on the frozen RTL and passes on the new one,
+  and the link model without its restart timeout reaches rest from every
+  state.
+- The partitions' clock pins: each partition's `core_clk` and `scan_clk`
+  pins take the top's muxed clock through a matched pair of clock gates, so
+  that each mode drives one of them (commit `8c993d6`); the pins sit side by
+  side on the north edge and arrive within 2 ps of each other after the tree
+  (T12). The partition's views are written per mode and the top's shift mode
+  reads them through corners of its own; an early sign-off of the new netlist
+  passes its constrained check in both modes.
+- The partition's own `core_clk` tree (SLVT gates, muxes and trees, no
+  padding): mean insertion 237.5 ps at SS (P9: about 330 ps), its `errlog`
+  setup and shift-mode hold misses, and its ECO route, which routed clean in
+  P10 and P10b.
+
 Open (each with its figure in `signoff/pending`):
 
-- The partition (run P9) is open on slack alone: setup -43.8 ps on 25
-  paths from the `errlog_address` inputs and -9.9 ps on one output, hold
-  -4.7 ps at FF on 8 scan inputs, and shift mode hold -58.9 ps at SS on 2
-  endpoints (-49.5 ps at FF on 112), from `u_ring`'s ring registers into a
-  core register. Its ECO's route stayed at 344 violations, so P9 is the
-  detailed route without the ECO (runs, record `top_signoff`).
-- The top's full sign-off (run T7, the balanced tree, hold repaired at SS
-  after the tree, the P8 views, no ECO) fails on two groups that were not
-  yet listed, clocks and constrained, and is open on slack, electrical, IR
-  drop and levels; 23 checks pass, DRC, LVS, equivalence, gate-level
-  simulation, power, mutants and coverage among them. Setup -53.9 ps on 27
-  scheduler inputs and -61.3 ps on 12 outputs; hold -30.9 ps at SS and
-  -63.9 ps at FF; shift mode hold -378.8 ps, since the partitions take
-  `scan_clk` straight from the port; scheduler port registers spread 65.8 ps
-  from the mean; clock pin slew 185.0 ps at TT on 267 pins; signal slew
-  423.8 ps on 86 pins; 2,080 ports that run straight to a partition pin
-  count as unbuffered; the functional mode leaves the partitions'
-  `scan_clk` pins without a clock and shift mode their `tx_clk` and
-  `ring_clk` pins.
-- The top's `core_clk` tree: its registers now lie within 60 ps of each
-  other at SS (612.7 to 672.6 ps before the feed), but the mean insertion
-  delay is about 730 ps against 600 ps. The planned fishbone is not built.
-  Hold at FF is repaired at the top since run T8, in a session of its own
-  before the SS one (T8: FF hold -28.6 ps on 667 endpoints, against
-  -63.9 ps on 2,081 in T7), but the scheduler inputs, whose budget leaves
-  a narrow window between hold and setup once the derates fall on 730 ps of
-  insertion, miss hold at SS and setup together.
-- The partitions' `scan_clk` pins at the top take the port's net, which
-  nothing yet balances with the top's tree: shift hold -378.8 ps (T7). The
-  trial that moved them onto the tree (T8) brought it to -55.9 ps but broke
-  the partition's `scan_clk` limit in the functional mode, and was taken
-  back; a feed on the port's own net, balanced in a shift-mode session,
-  is the next step.
-- The current flow at the top (commit `878675f`, with a buffer per SRAM
-  clock) has reached global route only (run T9): -119.8 ps on 21 scheduler
-  input paths and a partition's `scan_out` path to the west edge, no
-  overflow. Its sign-off has not been run.
-- The top's static drop (6.17% and 7.92% in run T7, limit 1.5%), at the tag
-  tables, whose views draw 6.2 mW each through 9 vias to the core grid.
-- No routed top has been through its timing ECO yet (T7 and T8 skipped
-  it for time), and the partition's ECO route of P9 stayed at 344
-  violations.
-- The release run, `make -k signoff` from a clean checkout, has not been
-  run. By the runs above, the partition took 2 h 40 min to its views at 4
-  threads (P9, an hour of it in an ECO route that did not converge), the top
-  about 3 h 15 min to GDS at 6 threads without its ECO (T8), and their
-  sign-offs 22 min and 1 h 55 min.
-- Two restart-state gaps that the link model found; the block recovers from
-  both only through its 4096-cycle restart timeout (specification, section
-  Protocol models).
-- The top has 45,041 cells against the 16,000 of the plan, below the locked
-  ceiling of 48,000.
+- The partition (run P10b) is open on one hold endpoint at FF, 0.4 ps short,
+  which its ECO's hold repair left (RSZ-0064). The ECO now puts a hold buffer
+  at each such endpoint; no sign-off has seen that yet.
+- The top has not been signed off since run T7, and no routed top exists on
+  the current RTL and flow. T7's misses stand in `signoff/pending`: setup
+  -53.9 ps and -61.3 ps at the scheduler ports, hold at SS, FF and in shift
+  mode, port register spread 65.8 ps, clock pin slew 185.0 ps, signal slew,
+  static drop 6.17% and 7.92%, and the idle partition clock pins of its
+  constrained check.
+- The fishbone (runs T10 to T13, record `top_fishbone`) gives the port buffer
+  and mux 71.0 ps and equal ribs, but after the tree the partitions' pins see
+  `core_clk` at about 295 ps at SS against 250 ps, and the top's registers
+  arrive about 85 ps before the partitions' registers against 45 ps, so the
+  flat skew is about 200 ps against 100 ps by the flow's estimates.
+- Global routing of the top overflows 9 to 13 times in one row of the
+  scheduler strip between columns 3 and 4 since the fishbone went in (T11,
+  T12); T13, with the new grid and 30% of M3 in reserve, was still in global
+  route when this list was written.
+- The top's power grid (record `top_grid`) reads 1.53% and 1.45% by the
+  project's own drop study, against 2.5%; sign-off's ir check has not seen it,
+  and `signoff/llr_top.sources.toml` still holds run T7's feed points.
+- The release run, `make -k -j3 signoff` from a clean checkout, has not been
+  run. Its long stages are taken apart in the record `run_time`: the top's
+  detailed route (2 h 05 min in T8, a tail of 48 iterations on a few pin
+  markers) and the top's constraint audit (1 h 51 min in T7, single-threaded,
+  over 5,476 clock pairs), against a budget of four and a half hours.
+- The top has 45,071 cells of its own against the 16,000 of the plan, below
+  the locked ceiling of 48,000.
 
 ## Using it
 
