@@ -532,18 +532,23 @@ Clock trees
 -----------
 
 Each clock net gets a tree of its own, built by the flow's tree builder from
-LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), so that every clock domain
-is its own skew group. In the partition the lane clocks get a small tree in
-each lane fence below the lane's clock mux, and ``core_clk``, ``tx_clk`` and
-``ring_clk`` get one tree each below their muxes. A clock gate's output gets
-a subtree of its own, and the builder balances the gated branches against
-the ungated ones. A leaf buffer drives at most 20 registers, since a
-``BUFx8`` with 30 left 166 clock pins above the 60 ps slew limit at the
-typical corner (run P7). In the partition, a clock net whose registers lie
-in more than one lane fence gets a ``BUFx8`` for each fence, placed among
-those registers and joined to the fence, since a leaf that served two lane
-fences from above them left 91 clock pins at up to 97.5 ps of slew at TT
-(run P8). The SRAMs' clock pins are taken off the tree while it is built;
+``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers (SLVT in the partition, LVT at the
+top), so that every clock domain is its own skew group. In the partition the
+lane clocks get a small tree in each lane fence below the lane's clock mux,
+and ``core_clk``, ``tx_clk`` and ``ring_clk`` get one tree each below their
+muxes. The partition's clock gates and muxes are swapped for ``ICGx4`` and
+``AO22x2`` SLVT cells before the tree is built, and the builder's delay
+buffers are taken off ``core_clk``: with the RTL's ``ICGx1`` gates, RVT muxes
+and LVT buffers, ``core_clk`` reached the partition's registers at 327.5 ps
+on average at SS (run P9), and at 237.5 ps with them (run P10b). A clock
+gate's output gets a subtree of its own, and the builder balances the gated
+branches against the ungated ones. A leaf buffer drives at most 20
+registers, since a ``BUFx8`` with 30 left 166 clock pins above the 60 ps slew
+limit at the typical corner (run P7). In the partition, a leaf whose
+registers lie in more than one lane fence is copied once for each fence, fed
+from the leaf's own input, placed among those registers and joined to the
+fence, since a leaf that served two lane fences from above them left 91
+clock pins at up to 97.5 ps of slew at TT (run P8). The SRAMs' clock pins are taken off the tree while it is built;
 each SRAM then gets a buffer of its own beside its clock pins, driven from
 the net above the nearest leaf buffer, so that it sees about the registers'
 insertion delay without loading a leaf of 20 registers (run T7: five
