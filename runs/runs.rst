@@ -241,6 +241,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - 4,668
+   * - P10c
+     - llr_channel
+     - P10b's routed database through the ECO of ``403fd86`` (3 hold endpoints mended)
+     - ECO routed clean; sign-off of the slack group only, 39 of 39
+     - +2.1 (sign-off)
+     - 0.0 (sign-off)
+     - met
+     - met, +6.5 ps (sign-off)
+     - 0
+     - 0
+     - not recorded
    * - T10
      - llr_top
      - RTL of ``8c993d6`` (gated partition clock pins), first fishbone, views of P9's era

@@ -21,7 +21,8 @@ green. `runs/llr_channel_routed.png` shows one routed partition (run P10b).
 
 **The design is not signed off.** The partition (run P10b) is open on one
 hold endpoint at the fast corner, 0.4 ps short; every other sign-off check
-of it passes. The top's last full sign-off is run T7's, before this round's
+of it passes, and the ECO that mends that endpoint (run P10c) passes the
+slack group. The top's last full sign-off is run T7's, before this round's
 changes: the fishbone clock tree, the gated partition clock pins, the new
 power grid and the partition views per mode have reached the top's global
 route only (runs T10 to T13). Every miss is listed in `signoff/pending` with
@@ -155,7 +156,9 @@ Open (each with its figure in `signoff/pending`):
 
 - The partition (run P10b) is open on one hold endpoint at FF, 0.4 ps short,
   which its ECO's hold repair left (RSZ-0064). The ECO now puts a hold buffer
-  at each such endpoint; no sign-off has seen that yet.
+  at each such endpoint: run P10c, P10b's routed database through that ECO,
+  routed clean and passes sign-off's slack group (39 of 39, hold +6.5 ps),
+  but its full sign-off has not been run.
 - The top has not been signed off since run T7, and no routed top exists on
   the current RTL and flow. T7's misses stand in `signoff/pending`: setup
   -53.9 ps and -61.3 ps at the scheduler ports, hold at SS, FF and in shift
