@@ -288,8 +288,8 @@ global-route overflow and DRC are not reached before routing.
    * - T13
      - llr_top
      - as T12 with the new power grid, 30% of M3 in reserve, views of P10
-     - global route with no overflow
-     - see the record ``top_fishbone``
+     - global route with no overflow; stopped in the incremental route after its repair
+     - -29.5 after the repair at global route (``scan_out[15]``)
      - not recorded
      - not recorded
      - not recorded

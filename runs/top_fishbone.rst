@@ -121,7 +121,22 @@ of the scheduler strip between columns 3 and 4 (x 281 to 292 um,
 y 226 to 230 um), on the vertical layers. The cells there are the two
 columns' scheduler port logic (200 ``BUFx2``, 146 ``INVx1``). Run T9, on the
 builder's tree, had no overflow there after 11 extra iterations. Run T13
-keeps 30% of M3 in reserve instead of 40% and adds the new power grid.
+keeps 30% of M3 in reserve instead of 40% and adds the new power grid. Its
+global route ended with no overflow after 30 extra iterations:
+
+.. code-block:: text
+
+   M3             1750910        377188           21.54%             0 /  0 /  0
+   M5             1656967        328256           19.81%             0 /  0 /  0
+   M7             1466751        104301            7.11%             0 /  0 /  0
+   Total          8842431       1275232           14.42%             0 /  0 /  0
+
+Its repair on the global route's parasitics then left one setup miss,
+-29.5 ps at ``scan_out[15]`` (a partition's scan chain output, 500 um from
+its port on the west edge, which the functional mode times with 100 ps
+outside). The incremental global route after that repair ran on one thread
+for more than 35 minutes without a line of output and was stopped, so T13
+has no database after global route and no timing report of it.
 
 Not done
 --------

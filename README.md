@@ -170,10 +170,13 @@ Open (each with its figure in `signoff/pending`):
   `core_clk` at about 295 ps at SS against 250 ps, and the top's registers
   arrive about 85 ps before the partitions' registers against 45 ps, so the
   flat skew is about 200 ps against 100 ps by the flow's estimates.
-- Global routing of the top overflows 9 to 13 times in one row of the
-  scheduler strip between columns 3 and 4 since the fishbone went in (T11,
-  T12); T13, with the new grid and 30% of M3 in reserve, was still in global
-  route when this list was written.
+- Global routing of the top overflowed 9 to 13 times in one row of the
+  scheduler strip between columns 3 and 4 once the fishbone went in (T11,
+  T12). T13, with the new grid and 30% of M3 in reserve, routed globally with
+  no overflow, but the incremental route after its repair ran single-threaded
+  for over 35 minutes and was stopped; its one setup miss after the repair
+  was -29.5 ps at `scan_out[15]`, a partition's chain output 500 um from its
+  port.
 - The top's power grid (record `top_grid`) reads 1.53% and 1.45% by the
   project's own drop study, against 2.5%; sign-off's ir check has not seen it,
   and `signoff/llr_top.sources.toml` still holds run T7's feed points.
