@@ -215,8 +215,8 @@ proc other_clock_nets {} {
   return $nets
 }
 
-# Nets that need a tree below the column nets: those driven by clock gates, inverters and muxes on the way to
-# registers, found through every cell that is not sequential or a block
+# Nets that need a tree below the column nets: the outputs of the clock gates, buffers, inverters and
+# AO22 muxes on the way to the registers
 proc gated_clock_nets {roots} {
   set found {}
   set frontier $roots
