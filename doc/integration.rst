@@ -70,7 +70,7 @@ Power
 The block routes up to M7 and leaves a third of the M7 tracks, in evenly
 spaced vertical stripes, to the chip fabric. Feed the block's M7 straps from
 your M8 straps at their crossings, about every 20 um. The block's share of
-the static IR drop is 1.5% of the supply at the top level and 1.5% inside
+the static IR drop is 2.5% of the supply at the top level and 0.5% inside
 each partition.
 
 Hand-off views

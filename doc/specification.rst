@@ -683,12 +683,15 @@ Power
 ~~~~~
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add: 1.5% at the top and 1.5% inside each partition. The
-partition's grid is M1 and M2 rails with straps up to M5, and its supply
-pins are on M5. The top's grid is M1 and M2 rails, M5 straps, M6 straps that
-also land on the partitions' M5 pins, and M7 straps in the two thirds of the
-M7 tracks that the chip fabric leaves. The top is fed where its M7 straps
-cross the chip's M8 straps, about every 20 um. The macros draw 3 mW for each
+their drops add: 2.5% at the top, which carries the current of the 32 macros
+and of every partition, and 0.5% inside each partition (0.30% in run P10b).
+The partition's grid is M1 and M2 rails with straps up to M5, and its supply
+pins are on M5. The top's grid is M1 and M2 rails, M5 straps every 3.6 um
+(every 1.08 um over the SRAMs and register files, at their M4 supply pins),
+M6 straps every 2.7 um that also land on the partitions' M5 pins, and five
+pairs of M7 straps in each open span of the two thirds of the M7 tracks that
+the chip fabric leaves. The top is fed where its M7 straps cross the chip's
+M8 straps, about every 20 um (runs, record ``top_grid``). The macros draw 3 mW for each
 ``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and 0.5 mW for each
 ``fakeregfile_32x46``.
 
