@@ -80,6 +80,12 @@ if {[info exists ::scan_mode_free] && $::scan_mode_free} {
   # scan_mode is static in each mode, so its paths into the clock gates, the reset synchronizers and the
   # port gating need no repair; with an input delay, hold repair strung buffers on the scan_mode net (run T10).
   set_false_path -from [get_ports scan_mode]
+  # With scan_mode free, the partitions' chain outputs would pass the scan_mode gates to scan_out[15:0];
+  # every mode that sign-off times holds those ports low or times them on scan_clk, so repair leaves them
+  # alone (run T14 spent its repair after the tree on them).
+  set_false_path -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14] scan_out[15]}]
 }
 
 # Scan ports, idle in this mode

@@ -202,6 +202,15 @@ module llr_top (
   // Top-level scan chains are stitched in the flow
   assign scan_out[17:16] = 2'b00;
 
+  // The partitions' chain outputs reach the west edge only in scan shift.
+  // Held low in the functional mode, the ports don't follow each chain's last
+  // register, and the 500 um route from the far partitions carries no timed
+  // path there: run T13 missed the functional mode's output budget on
+  // scan_out[15] by 29.5 ps after its repair at global route.
+  logic [15:0] partition_scan_out;
+
+  assign scan_out[15:0] = partition_scan_out & {16{scan_mode}};
+
   // Channel partitions
 
   llr_channel u_channel_0 (
@@ -230,7 +239,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
-    .scan_out         (scan_out[1:0]),
+    .scan_out         (partition_scan_out[1:0]),
     .txq_valid        (txq_valid[0]),
     .txq_replay       (txq_replay[0]),
     .txq_data         (txq_data[0 +: 128]),
@@ -279,7 +288,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
-    .scan_out         (scan_out[3:2]),
+    .scan_out         (partition_scan_out[3:2]),
     .txq_valid        (txq_valid[1]),
     .txq_replay       (txq_replay[1]),
     .txq_data         (txq_data[128 +: 128]),
@@ -328,7 +337,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
-    .scan_out         (scan_out[5:4]),
+    .scan_out         (partition_scan_out[5:4]),
     .txq_valid        (txq_valid[2]),
     .txq_replay       (txq_replay[2]),
     .txq_data         (txq_data[256 +: 128]),
@@ -377,7 +386,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
-    .scan_out         (scan_out[7:6]),
+    .scan_out         (partition_scan_out[7:6]),
     .txq_valid        (txq_valid[3]),
     .txq_replay       (txq_replay[3]),
     .txq_data         (txq_data[384 +: 128]),
@@ -426,7 +435,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[9:8]),
-    .scan_out         (scan_out[9:8]),
+    .scan_out         (partition_scan_out[9:8]),
     .txq_valid        (txq_valid[4]),
     .txq_replay       (txq_replay[4]),
     .txq_data         (txq_data[512 +: 128]),
@@ -475,7 +484,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:10]),
-    .scan_out         (scan_out[11:10]),
+    .scan_out         (partition_scan_out[11:10]),
     .txq_valid        (txq_valid[5]),
     .txq_replay       (txq_replay[5]),
     .txq_data         (txq_data[640 +: 128]),
@@ -524,7 +533,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[13:12]),
-    .scan_out         (scan_out[13:12]),
+    .scan_out         (partition_scan_out[13:12]),
     .txq_valid        (txq_valid[6]),
     .txq_replay       (txq_replay[6]),
     .txq_data         (txq_data[768 +: 128]),
@@ -573,7 +582,7 @@ module llr_top (
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:14]),
-    .scan_out         (scan_out[15:14]),
+    .scan_out         (partition_scan_out[15:14]),
     .txq_valid        (txq_valid[7]),
     .txq_replay       (txq_replay[7]),
     .txq_data         (txq_data[896 +: 128]),

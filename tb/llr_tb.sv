@@ -267,6 +267,34 @@ module llr_tb;
       expect_up = '0;
     end
 
+  // Partition scan outputs in the functional mode
+  // The top's own chains end on scan_out[17:16], which follow their last
+  // registers in both modes.
+  longint scan_out_samples = 0;
+  longint scan_out_faults = 0;
+
+  // Start at the first core_clk edge after the first reset release, since
+  // gate-level runs begin with every flop and bench variable at random
+  initial begin
+    logic [15:0] seen;
+    @(posedge core_rst_n);
+    @(posedge core_clk);
+    note("scan_out[15:0]: checked low while scan_mode is low");
+    seen = '0;
+    forever begin
+      if (scan_mode == 1'b0) begin
+        scan_out_samples++;
+        if (scan_out[15:0] !== '0) begin
+          scan_out_faults++;
+          if (scan_out[15:0] !== seen)
+            fail($sformatf("scan_out[15:0] %04h with scan_mode low", scan_out[15:0]));
+        end
+        seen = scan_out[15:0];
+      end
+      @(scan_out[15:0] or scan_mode or core_clk);
+    end
+  end
+
   // Stop soon after the first error
   initial begin
     if (!$test$plusargs("keep_going")) begin
@@ -543,6 +571,7 @@ module llr_tb;
       $display("channel %0d: %0d fillers and %0d lost frames from the partner, %0d NAKs owed and %0d seen in time (longest %0.1f ns), %0d replays longer than 16 frames (longest %0d)",
                channel, fillers_sent[channel], drops_sent[channel], naks_owed[channel], naks_in_time[channel],
                nak_latency_max_ns[channel], long_replays[channel], replay_frames_max[channel]);
+    $display("scan_out[15:0]: %0d samples with scan_mode low, %0d of them high", scan_out_samples, scan_out_faults);
     if (error_count == 0)
       $display("BENCH PASS");
     else
