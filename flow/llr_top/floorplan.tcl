@@ -127,14 +127,20 @@ foreach inst $macros {
 
 # Scheduler ports in a strip along the north edge
 # The strip is a region without a placement group: the placers don't see it, and the flow's own
-# legalization keeps its members in and every other cell out.
+# legalization keeps its members in and every other cell out. The die is sized for the strip at
+# SCHEDULER_UTILIZATION, but the strip takes every row from the macros' halo to the core's top edge:
+# at 4.86 um deep, legalization pushed its cells up to 26 um along it, and run T14 missed setup by
+# 171.9 ps on a port register whose output inverter landed that far away.
 set region [odb::dbRegion_create $block scheduler]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [dbu $side] [dbu $strip_bottom] [dbu [expr {$die_width - $side}]] [dbu [expr {$strip_bottom + $strip_height}]]
+set strip_bottom [expr {[up [expr {$column_bottom + $column_height + $halo - $margin}] 0.27] + $margin}]
+set strip_top [expr {$die_height - $margin}]
+odb::dbBox_create $region [dbu $side] [dbu $strip_bottom] [dbu [expr {$die_width - $side}]] [dbu $strip_top]
 foreach inst $scheduler_insts {
   $region addInst $inst
 }
-puts [format "Scheduler strip %.3f um deep from y %.3f" $strip_height $strip_bottom]
+puts [format "Scheduler strip %.3f um deep from y %.3f, %.0f%% filled by its ports" [expr {$strip_top - $strip_bottom}] \
+  $strip_bottom [expr {100.0 * $scheduler_area / ($strip_top - $strip_bottom) / ($die_width - 2 * $side)}]]
 
 # Chip fabric: block one third of the M7 tracks in evenly spaced vertical stripes
 set m7 [[$db getTech] findLayer M7]
@@ -198,8 +204,12 @@ set_io_pin_constraint -pin_names {core_clk core_rst_n} \
 set_io_pin_constraint -pin_names [concat ring_clk ring_rst_n [bus_bits ring_in_data 0 7] ring_in_valid \
   scan_clk scan_mode scan_en [bus_bits scan_in 0 17] [bus_bits scan_out 0 17]] -region left:*
 set_io_pin_constraint -pin_names [concat [bus_bits ring_out_data 0 7] ring_out_valid] -region right:*
+# Pins stand PIN_SPACING_TRACKS tracks apart, which spreads each column's 267 scheduler pins over 51 of
+# its 59 um. Packed one track apart, the placer put them into about 25 um, and two columns' clusters met
+# at the middle of the north edge, where global routing needed 29 extra passes to clear its overflow and
+# took 35 minutes (run T13).
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance $side -min_distance 1 -min_distance_in_tracks
+  -corner_avoidance $side -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
