@@ -30,6 +30,36 @@ if {$source eq "final"} {
 write_timing_model -library_name $::env(DESIGN)_$view_name -cell_name $::env(DESIGN) \
   $view_dir/$::env(DESIGN)_$view_name.lib
 if {$corner eq "SS" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
+  set lef_file $view_dir/$::env(DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Open the chip fabric's M7 stripes in the top's obstruction
+  # The bloated abstract covers all of M7, and the chip could then route nothing over the block, although
+  # the floorplan keeps one third of the M7 tracks free for the fabric.
+  if {[info exists ::env(FABRIC_PERIOD)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set rects {}
+    for {set x 0.0} {$x < $width} {set x [expr {$x + $::env(FABRIC_PERIOD)}]} {
+      set left [expr {$x + $::env(FABRIC_WIDTH)}]
+      set right [expr {min($x + $::env(FABRIC_PERIOD), $width)}]
+      if {$left < $right} {
+        lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $left $right $height]
+      }
+    }
+    set stream [open $lef_file]
+    set text [read $stream]
+    close $stream
+    set whole [format "    LAYER M7 ;\n     RECT  0 0 %s %s ;\n" $width $height]
+    if {[string first $whole $text] < 0} {
+      error "no whole-die M7 obstruction in $lef_file"
+    }
+    set text [string map [list $whole "    LAYER M7 ;\n[join $rects \n]\n"] $text]
+    set stream [open $lef_file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "Left the fabric stripes open on M7, [llength $rects] obstructions between them"
+  }
 }
 puts "Wrote the $view_name view of $::env(DESIGN)"
