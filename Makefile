@@ -35,18 +35,40 @@ ci-early: ci-flow
 clean:
 	rm -rf $(BUILD)/*
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+# Hand-off views of both levels, collected from the flow's results and checked against the routed databases
+# Run 'make flow' first. The target depends on the result files alone, so a missing result stops it
+# here instead of starting the flow, which takes hours.
 HANDOFF := $(BUILD)/handoff
-handoff: flow
+HANDOFF_RESULTS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.gds final.v final.spef synth.v views/$(level).lef))
+HANDOFF_LIBERTY := slow typical fast shift_slow shift_fast
+GRAY_BUS_REPORT := $(BUILD)/llr_top/reports/gray_bus.txt
+TURNAROUND_REPORT := $(BUILD)/sim_checks/turnaround/run.crc_errors.log
+
+$(HANDOFF_RESULTS):
+	@echo "FAIL handoff: $@ is missing, run make flow first"; exit 1
+
+# A missing Liberty view is left to the check, which then lists every missing view at once.
+handoff: $(HANDOFF_RESULTS)
+	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
+	  echo "handoff: collecting $$level"; \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp $(BUILD)/$$level/synth.v $(HANDOFF)/$$level/$$level.synth.v || exit 1; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  cp $(BUILD)/$$level/views/$$level.lef constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  for view in $(HANDOFF_LIBERTY); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$view.lib $(HANDOFF)/$$level/ 2>/dev/null || echo "handoff: no $${level}_$$view.lib in $(BUILD)/$$level/views"; \
+	  done; \
 	done
-	@ls -l $(HANDOFF)/*
+	@mkdir -p $(HANDOFF)/reports; status=0; \
+	if [ -s $(GRAY_BUS_REPORT) ]; then cp $(GRAY_BUS_REPORT) $(HANDOFF)/reports/; \
+	else echo "FAIL handoff: no Gray-bus report $(GRAY_BUS_REPORT), run make check-gray-bus"; status=1; fi; \
+	if [ -s $(TURNAROUND_REPORT) ]; then cp $(TURNAROUND_REPORT) $(HANDOFF)/reports/turnaround.crc_errors.log; \
+	else echo "FAIL handoff: no turnaround report $(TURNAROUND_REPORT), run make check-turnaround"; status=1; fi; \
+	$(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF) --build $(BUILD) --levels $(LEVELS) || status=1; \
+	exit $$status
 
 # Every level from its RTL to GDS, the sign-off command at both levels, then the project's own checks
 # Run it as 'make -k -j3 signoff', so that one failure leaves the other checks running and the

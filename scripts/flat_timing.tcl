@@ -50,10 +50,41 @@ foreach clock $clock_names {
 
 # Measure the functional clock trees, from the clock pin to every register and macro clock pin
 # OpenSTA keeps no arrival at a hierarchical pin. A lane clock is therefore measured from its pin on the
-# top, which adds the top's short wire to the partition pin to its insertion delay. Skew compares late
-# arrivals only, so the derates of on-chip variation do not widen it.
+# top, which adds the top's short wire to the partition pin to its insertion delay. The derates of
+# on-chip variation are taken off first, so that they do not widen the skew. The tool's own clock
+# latency report is read rather than each clock pin's arrival property, which also carried arrivals
+# other than the clock's own edge and put the top's column registers 405 ps late on run T15's global
+# route.
+proc clock_latency {name} {
+  sta::redirect_string_begin
+  report_clock_latency -clocks [get_clocks $name] -digits 1
+  set text [sta::redirect_string_end]
+  set section ""
+  set latency ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^min\s+max$} $line] || [regexp {^-+$} $line] || $line eq "Clock $name"} continue
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line]} {
+      set section $line
+    } elseif {[regexp {^([-0-9.]+)\s+([-0-9.]+) source latency$} $line]} {
+    } elseif {[regexp {^[-0-9.]+\s+network latency \S+$} $line]} {
+    } elseif {[regexp {^([-0-9.]+)\s+([-0-9.]+) latency$} $line -> earliest latest]} {
+      if {$section eq "rise -> rise"} {
+        set latency [list $earliest $latest]
+      }
+    } elseif {[regexp {^[-0-9.]+ skew$} $line]} {
+    } else {
+      error "unparsed clock latency line for $name: $line"
+    }
+  }
+  if {$latency eq ""} {
+    error "no rising clock latency of $name"
+  }
+  return $latency
+}
 if {$mode eq "func"} {
   puts "Measuring the clock trees at the $corner corner"
+  unset_timing_derate
   foreach clock [all_clocks] {
     set name [get_name $clock]
     if {[regexp {^(core_clk|tx_clk_\d+)$} $name]} {
@@ -63,21 +94,12 @@ if {$mode eq "func"} {
     } else {
       continue
     }
-    set source [get_property [get_property $clock sources] arrival_max_rise]
-    set latencies {}
-    foreach pin [all_registers -clock $name -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-        error "[get_full_name $pin] has no arrival of $name"
-      }
-      lappend latencies [expr {$arrival - $source}]
-    }
-    if {![llength $latencies]} {
+    set sinks [llength [all_registers -clock $name -clock_pins]]
+    if {!$sinks} {
       error "$name reaches no register"
     }
-    set latest [tcl::mathfunc::max {*}$latencies]
-    set earliest [tcl::mathfunc::min {*}$latencies]
-    lappend rows [list tree $mode $corner $name [llength $latencies] [format %.1f [expr {$latest - $earliest}]] \
+    lassign [clock_latency $name] earliest latest
+    lappend rows [list tree $mode $corner $name $sinks [format %.1f [expr {$latest - $earliest}]] \
       [format %.1f $latest] $skew_limit $insertion_limit]
   }
 }

@@ -6,6 +6,9 @@ source [file dirname [info script]]/../flow/openroad.tcl
 set output $::env(OUTPUT)
 open_stage $::env(PLACED_ODB)
 source $rc_script
+# Take the clock nets at the tree's own layer, as the flow's tree and repair do: with the signal
+# wires' resistance the estimate put the top's column registers near 850 ps instead of the flow's 470.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 file mkdir [file dirname $output]
 
 # Write the netlist and the placement estimate of its parasitics

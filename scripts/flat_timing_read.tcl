@@ -109,4 +109,19 @@ if {$mode eq "func"} {
       set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
+
+  # Scan inputs between unrelated clocks
+  # A partition's chains pass from one clock's registers to another's through lockup latches. scan_en
+  # holds every scan flop on its functional input in this mode, so those links carry nothing, and the
+  # partition's own sign-off never sees them with the top's clock arrivals (run T15: ring_clk lockups
+  # into lane registers at -263.9 ps).
+  set scan_clocks [get_clocks {ring_clk tx_clk_* rx_clk_*}]
+  foreach clock $scan_clocks {
+    set scan_inputs [get_pins -quiet -of_objects [all_registers -clock $clock -cells] -filter "lib_pin_name == SI"]
+    set others [lmap other $scan_clocks {expr {[get_name $other] eq [get_name $clock] ? [continue] : $other}}]
+    if {[llength $scan_inputs]} {
+      # Asynchronous pair, scan link only: no data passes in the functional mode.
+      set_false_path -from $others -to $scan_inputs
+    }
+  }
 }

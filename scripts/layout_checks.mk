@@ -89,6 +89,8 @@ check-m7:
 	  || { grep -q -E '^(pass|FAIL) check-m7' $(CHECK_LOG)/m7_reservation.log || echo "FAIL check-m7 could not run, log $(CHECK_LOG)/m7_reservation.log"; exit 1; }
 
 # Netlists and estimated parasitics of the placed levels, for LAYOUT_STAGE=placed before routing
+# Both levels' flow settings lay their clock wires on M5.
+placed-check-inputs: export CLOCK_WIRE_LAYER = M5
 placed-check-inputs:
 	@mkdir -p $(CHECK_LOG)
 	FLOW_HOME=$(FLOW_HOME) SDC_DIR=constraints FLOW_THREADS=1 DESIGN=llr_channel PLACED_ODB=build/llr_channel/5_place_detail.odb \
@@ -120,4 +122,10 @@ layout-check-cases:
 	  'g_lane\[0\].u_lane/u_sync_write_pointer/stage1\[0\]\$$_SDFF_PP0_:D'
 	$(call expect_failure,check-flat-timing PARTITION_SPEF=$(CASE_DIR)/llr_channel.dropped.spef,flat_timing dropped_net)
 	$(call expect_failure,check-flat-timing FLAT_FUNC_SDC=tests/cases/flat_timing/core_clock_uncertainty.sdc,flat_timing core_clock_uncertainty)
+	@for case in renamed_pin moved_pin taller_macro missing_liberty_pin; do \
+	  $(PYTHON_EXE) tests/cases/handoff/bad_view.py build/handoff/llr_channel $(CASE_DIR)/handoff_$$case/llr_channel $$case || exit 1; \
+	  if $(PYTHON_EXE) scripts/check_views.py --handoff $(CASE_DIR)/handoff_$$case --levels llr_channel; then \
+	    echo "FAIL layout-check-cases handoff $$case passed its bad input"; exit 1; fi; \
+	  echo "Case handoff $$case failed as it must"; \
+	done
 	@echo "pass layout-check-cases every check failed on its bad input"
