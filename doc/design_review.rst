@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second set of cases was
-worked through it later. Each finding below gives the failing case, its
-severity, what the design does about it, and the test or run that covers it.
-Test names are runs of the top-level testbench (``+test=NAME``) or the
-protocol models of the specification (section Protocol models).
+The plan was reviewed before design work, a second set of cases was worked
+through it later, and the revisions after the first full pass and the later
+changes were reviewed in the same way. Each finding below gives the failing
+case, its severity, what the design does about it, and the test or run that
+covers it, with the state of that test or run where it is still open. Test
+names are runs of the top-level testbench (``+test=NAME``) or the protocol
+models of the specification (section Protocol models).
 
 First review
 ------------
@@ -76,10 +78,10 @@ First review
      - minor
      - The scheduler registers hang on one north-edge branch of the
        ``core_clk`` tree, within 40 ps of their mean.
-     - the clock skew script and sign-off's clock check, from the first
-       routed pass. Open: in run P7 the partition's port registers spread up
-       to 59.2 ps from the mean at SS (271 of 438 beyond 44.4 ps), since the
-       flow builds no dedicated north-edge branch yet.
+     - sign-off's clock check at both levels. It passes in the partition
+       (run P10b). At the top it is open: 65.8 ps on 108 of 1,644 scheduler
+       port registers (run T7 sign-off), and up to 52 ps after the
+       fishbone's tree (run T12, the flow's estimate).
    * - R7
      - Scan flops have no reset pin, so a transfer in the cycle that
        ``core_rst_n`` falls is accepted and lost.
@@ -183,7 +185,11 @@ T7 to T9), and the revisions were worked through against the same misses.
        partition's tree is rebuilt to a mean of at most 280 ps with every
        register within 45 ps.
      - flat timing (skew and insertion per clock at SS and FF), sign-off's
-       port register check at the top
+       port register check at the top. Open: after the tree of run T12 the
+       mux takes 71.0 ps and the ribs lie within 0.7 ps, but the partitions'
+       pins see the clock at 286.9 to 296.0 ps against 250 ps, and the
+       partition's mean is 237.5 ps (run P10b). No flat timing of the
+       fishbone on a routed block has been run.
    * - N2
      - In shift mode the partitions' ``scan_clk`` pin sat on the west edge
        behind its own gate (75 ps at SS, 36 ps at FF). A path repaired to a
@@ -196,7 +202,10 @@ T7 to T9), and the revisions were worked through against the same misses.
        pins take the rib through matched gates, and the flow's sessions
        leave ``scan_mode`` free.
      - sign-off's shift-mode hold at SS and FF at the top, flat timing in
-       shift mode, the scan-mode capture cycles that open testbench run ``core_reset``
+       shift mode, the scan-mode capture cycles that open testbench run
+       ``core_reset``. The pins of each partition arrive within 0.4 to 1.9 ps
+       at SS (run T12). The shift-mode sign-off of a routed top on this RTL
+       has not been run.
    * - N3
      - One partition view per corner cannot serve both modes at the top: a
        view of both leaves ``scan_clk`` pins unclocked in the functional mode
@@ -208,7 +217,8 @@ T7 to T9), and the revisions were worked through against the same misses.
        the top's own (same Liberty and RC as SS and FF) that read the shift
        view.
      - sign-off's constrained and slack checks at the top in both modes; an
-       early sign-off of the gated netlist passes constrained in both modes
+       early sign-off of the gated netlist passes constrained (19 of 19) in
+       both modes
    * - N4
      - The limits held 1.5% of static drop at each level, so a top at 2.4%
        over a partition at 0.27% would fail; gating the SRAM clocks saves
@@ -220,7 +230,10 @@ T7 to T9), and the revisions were worked through against the same misses.
        via arrays at the deck's cut pitch, straps dense enough that no pin
        is more than about 10 um of strap from a feed, and a feed at every
        M7 strap under the chip's M8.
-     - sign-off's ir check at both levels
+     - sign-off's ir check at both levels: 0.30% in the partition (run
+       P10b). At the top the project's drop study reads 1.53% and 1.45% on
+       the new grid (run G2, an estimate on run T7's power), and sign-off's
+       ir check has not seen that grid.
    * - N5
      - The run-time budget rested on half the measured times: 2 h 40 min
        for the partition to its views, 3 h 15 min for the top to GDS and
@@ -229,7 +242,8 @@ T7 to T9), and the revisions were worked through against the same misses.
      - serious
      - Four and a half hours for one ``make signoff`` from a clean checkout,
        reached by cutting each long pole at its cause.
-     - the release run's stage times in the run records
+     - the release run's stage times in the run records, once the release
+       run has been made
    * - N6
      - A gate in series with an SRAM's clock buffer would add about 36 ps at
        FF on 136 write-data pins a bank, where T7's worst FF hold already
@@ -237,6 +251,34 @@ T7 to T9), and the revisions were worked through against the same misses.
      - minor
      - None needed, since SRAM clock gating is dropped (N4).
      - none
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In the functional mode the partitions' chain outputs drive
+       ``scan_out[15:0]`` at the west edge, up to 500 um from partitions 5 to
+       7, and the mode keeps only 100 ps outside for them. After its repair
+       at global route, run T13 missed that budget by 29.5 ps at
+       ``scan_out[15]``, a port that carries nothing in that mode.
+     - serious
+     - The top gates each partition's chain outputs with ``scan_mode``
+       (commit ``c874218``), so ``scan_out[15:0]`` are held low in the
+       functional mode and follow their chains in scan shift. The top's own
+       chains end on registers beside the west edge, so ``scan_out[17:16]``
+       follow them in both modes.
+     - the testbench check that holds ``scan_out[15:0]`` low in every cycle
+       of the functional mode, the scan shift check through every chain, and the
+       functional-mode timing of the next routed top
 
 Surviving mutants
 -----------------

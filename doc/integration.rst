@@ -1,83 +1,201 @@
 Integration notes
 =================
 
-These notes are for you if you place Lebrija-LLR on a chip. The block is one
-hard macro, ``llr_top``, with its eight channel partitions inside. Ports,
-frames and registers are in the interface document, and the behaviour in the
-specification.
+Lebrija-LLR is one hard macro, ``llr_top``, that serves eight memory channels
+with its eight channel partitions inside. The chip carries two of them for
+16 channels. These notes are for you if you place the block on the chip.
+Ports, frames, registers and the port budgets are in the interface document,
+and the behaviour in the specification.
+
+Placing two blocks
+------------------
+
+Place the two blocks side by side in one row, both in the R0 orientation, so
+that each PHY edge faces south towards the PHYs and each scheduler edge faces
+north towards the memory schedulers. The west block's east edge then faces
+the east block's west edge.
+
+Do not abut them. Set their origins a multiple of 30 um apart, so that one
+fabric pitch serves both blocks (section Routing over the block). With the
+die of run T8 (574.1 um wide) the smallest such spacing is 600 um, which
+leaves a gap of 25.9 um between the two dies. That gap carries the chip's
+wires to the east block's west-edge ring and scan pins and from the west
+block's east-edge ring output. The final width comes from the release run,
+so take it from the LEF.
+
+Do not chain the two rings. Give each block a ring of its own from the ring
+master, into its west edge and back from its east edge. The 3-bit hop count
+names only the eight partitions of one block, so every packet is served, and
+marked done, inside the first block that it enters, and no packet could
+reach a register of a second block on the same ring.
 
 Clocks
 ------
 
-Bring ``core_clk`` in at the centre of the north edge, every ``rx_clk_N`` and
-``phy_rx_data`` lane under its lane region on the south edge, each
-``tx_clk_N`` beside its channel's ``phy_tx_data`` on the south edge, and
-``ring_clk`` and ``scan_clk`` on the west edge. Every clock pair is
-asynchronous. The block's timing views give each clock's insertion delay, so
-that you can balance ``core_clk`` and ``tx_clk_N`` against your own
-registers.
+.. list-table::
+   :header-rows: 1
 
-The PHY must launch each lane's word 420 ps after that lane's clock edge at
-the pin. The receive window is taken against the pin, and the lane's own
-clock insertion (at most 350 ps) uses the hold side of the window.
+   * - Clock
+     - Frequency
+     - Source
+     - Pin
+   * - ``core_clk``
+     - 1.125 GHz
+     - chip PLL
+     - middle of the north edge
+   * - ``rx_clk_0`` to ``rx_clk_63``
+     - 1.0 GHz
+     - recovered by the PHY, one per lane
+     - south edge, under its lane
+   * - ``tx_clk_0`` to ``tx_clk_7``
+     - 1.0 GHz
+     - PHY transmit PLL, one per channel
+     - south edge, beside its channel's ``phy_tx_data``
+   * - ``ring_clk``
+     - 200 MHz
+     - ring master
+     - west edge
+   * - ``scan_clk``
+     - 100 MHz
+     - tester, scan shift only
+     - west edge
 
-Resets
-------
+Every clock pair is asynchronous. The block's Liberty views give each clock's
+insertion delay, so that you can balance ``core_clk`` and ``tx_clk_N``
+against your own registers. ``scan_mode`` must be static while any clock
+runs, and every clock of a domain must run while its reset is asserted.
 
-Assert ``core_rst_n`` and ``ring_rst_n`` together at power-up. A core reset
-does not reach the ring side, so the ring needs its own reset once. Hold each
-reset for at least two cycles of the slowest clock that it reaches:
+Pins
+----
+
+The LEF gives every pin's position. The floorplan places them by the data
+flow:
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Minimum pulse
-     - Released
-   * - ``core_rst_n``
-     - two ``ring_clk`` cycles (10 ns)
-     - at any time
-   * - ``rx_rst_n_N``, ``tx_rst_n_N``
-     - two ``core_clk`` cycles
-     - at any time
-   * - ``ring_rst_n``
-     - two ``ring_clk`` cycles
-     - on a ``ring_clk`` edge, timed like ``ring_in_valid``
+   * - Edge
+     - Pins
+     - Order
+   * - south, M5
+     - ``phy_rx_data``, ``rx_clk_N``, ``phy_tx_data``, ``tx_clk_N``,
+       ``rx_rst_n_N``, ``tx_rst_n_N``
+     - each pin directly under the partition pin that it feeds, so channel
+       ``c`` lies under partition ``c``, channels 0 to 7 from west to east,
+       and in each channel lanes 0 to 7 run from west to east with the
+       transmit pins beside lane 7
+   * - north, M5
+     - ``sched_*`` of channel ``c``
+     - above column ``c``, four tracks apart, spread over 51 of the
+       column's 59 um
+   * - north, M5
+     - ``core_clk``, ``core_rst_n``
+     - within 10.8 um of the middle of the edge
+   * - west, M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - as the pin placer spreads them
+   * - east, M4
+     - ``ring_out_data``, ``ring_out_valid``
+     - as the pin placer spreads them
 
-After a core reset, or after a lane or transmit reset of one channel, the
-link trains and restarts on its own. ``sched_link_up`` shows when the channel
-takes frames again. A lane or transmit reset loses no frame.
+Routing over the block
+----------------------
 
-The ring
---------
+The block routes on M1 to M7 and leaves you M8 and above. It keeps one third
+of the M7 tracks free for the chip fabric, in vertical stripes 10 um wide
+every 30 um, from 0 to 10 um, 30 to 40 um and so on, measured from the
+block's west edge and running its full height. The last stripe is cut by the
+east edge. The block has no M7 shape in these stripes (run T7, 33.75% of the
+M7 tracks left free). Note that the LEF blocks M7 over the whole block, as it
+blocks every layer that the block uses, so it does not show the stripes.
+Give them to the fabric's router from this section.
 
-The ring master on the west edge sends six-byte packets and reads them back
-on the east edge 64 ``ring_clk`` cycles later, plus whatever registers you
-add between the block and the master. Packets may follow each other without a
-gap.
+Power
+-----
+
+The block's supply pins are its M7 straps, five pairs of 0.544 um VDD and
+VSS straps in each open span between the fabric stripes, running the full
+height of the die. Feed them from your M8 straps where they cross, about every
+20 um along each strap. The block's sign-off drop analysis takes a feed at
+every such crossing, on the strap's centre line, starting 10 um from the
+strap's south end (the configuration of the top's supply sources, written by
+``make power-sources`` from the routed block).
+
+The static IR-drop limit is 3% per rail from those feed points to any cell.
+It is shared as 2.5% for the top level and 0.5% inside each partition, since
+their drops add. Your own drop down to the feed points is outside that
+budget and must be held by the chip's grid. The block's latest figures are
+0.30% inside the partition (run P10b sign-off) and, at the top, 1.53% on VDD
+and 1.45% on VSS by the project's drop study on the current grid (run G2, an
+estimate that rests on run T7's power and the kit's placeholder SRAM views).
+The block drew 393.2 mW in the testbench's workload at TT, 350.9 mW of it in
+the SRAM views (run T7 sign-off). That figure too rests on the placeholder
+views, which draw about 3 mW per clock pin whatever their size.
+
+Timing at the ports
+-------------------
+
+The port budgets of both modes are listed in the interface document,
+section Port budgets. You read them as follows.
+
+* The scheduler, ring and scan budgets count from the block's mean clock
+  arrival at its own registers, so your side has the stated time from that
+  arrival, not from the clock pin.
+* The PHY must launch each lane's word 420 ps after that lane's clock edge
+  at the pin, and the block times the window against the pin.
+* ``phy_tx_data`` is timed against ``tx_clk_c`` at the pin, since the block
+  has no ``tx_clk`` register of its own at the top, and the PHY samples it
+  with ``tx_clk`` as it leaves the PHY.
+* The resets are asynchronous. Each needs at most 700 ps from the pin to the
+  block's synchronizers and has no hold relation to any clock, except
+  ``ring_rst_n``, which is synchronous and timed like ``ring_in_valid``.
+* In scan shift every port is timed against ``scan_clk`` with 4 ns outside
+  in each direction.
+
+Resets
+------
+
+Assert ``core_rst_n`` and ``ring_rst_n`` together at power-up, with the clocks
+running. A core reset does not reach the ring side, so the ring needs its own
+reset once. After a core reset, or after a lane or transmit reset of one
+channel, the link trains and restarts on its own, and ``sched_link_up`` shows
+when the channel takes frames again. A lane or transmit reset loses no frame.
+The minimum pulses and what each reset shows at the ports are in the
+interface document, section Resets.
 
 Scan
 ----
 
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift
-both are high and every flop runs on ``scan_clk``. The block has 18 chains,
-``scan_in[17:0]`` to ``scan_out[17:0]``, and every chain inverts, since the
-scan flops have only an inverted output.
+both are high and every flop runs on ``scan_clk``, and capture runs with
+``scan_mode`` high and ``scan_en`` low. The block has 18 chains from
+``scan_in[N]`` to ``scan_out[N]``, and every chain inverts, since the scan
+flops have only an inverted output.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block routes up to M7 and leaves a third of the M7 tracks, in evenly
-spaced vertical stripes, to the chip fabric. Feed the block's M7 straps from
-your M8 straps at their crossings, about every 20 um. The block's share of
-the static IR drop is 2.5% of the supply at the top level and 0.5% inside
-each partition.
+   * - Chains
+     - Flops per chain
+   * - ``scan_in[2c+1:2c]`` to ``scan_out[2c+1:2c]``, partition ``c``
+     - 3,587 (run P10b)
+   * - ``scan_in[17:16]`` to ``scan_out[17:16]``, the top
+     - 6,740 (run T7)
+
+A full load takes 6,740 ``scan_clk`` cycles, 67.4 us at 100 MHz. In the
+functional mode ``scan_out[15:0]`` are held low, whatever the partitions'
+chains hold, and ``scan_out[17:16]`` follow the last registers of the top's
+own chains.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from the RTL and collects their views in
-``build/handoff/llr_channel`` and ``build/handoff/llr_top``:
+Run ``make flow`` first. ``make handoff`` then collects the views of both
+levels from the flow's results into ``build/handoff/llr_channel`` and
+``build/handoff/llr_top``, checks them against the routed databases, and
+never starts the flow itself. You need the top's
+views to place the block, and the partition's only to look inside it.
 
 .. list-table::
    :header-rows: 1
@@ -85,24 +203,81 @@ Hand-off views
    * - View
      - File
    * - layout
-     - ``NAME.gds``, with the partitions' layout inside the top's
+     - ``NAME.gds``, the top's with the partitions' layout merged into it
    * - abstract
-     - ``NAME.lef``, every layer that the block uses blocked over its area
-   * - timing
-     - ``NAME_slow.lib``, ``NAME_typical.lib`` and ``NAME_fast.lib``
+     - ``NAME.lef``, with every layer that the block uses blocked over its
+       whole area, except the fabric stripes on the top's M7
+   * - timing, functional mode
+     - ``NAME_slow.lib``, ``NAME_typical.lib`` and ``NAME_fast.lib`` (SS,
+       TT and FF)
+   * - timing, scan shift
+     - ``NAME_shift_slow.lib`` and ``NAME_shift_fast.lib`` (SS and FF)
    * - netlist
-     - ``NAME.v``, without fill, decap and tap cells
+     - ``NAME.v``, the final netlist, without fill, decap and tap cells, and
+       ``NAME.synth.v``, the synthesized netlist
    * - parasitics
      - ``NAME.spef``, from the routed wires (the kit has one RC set)
    * - constraints
      - ``NAME.func.sdc`` and ``NAME.shift.sdc``
 
-The timing views hold the arcs of both modes: those of the functional
-clocks and those of ``scan_clk``, whose clock muxes never pass both. Time the
-block in the functional mode without ``scan_clk`` and in scan shift without
-the functional clocks. Each view is written from its own corner alone and
-without input drivers, so that it adds no driver of its own to your arcs.
+The timing views are written one mode and one corner at a time, without
+input drivers, so that they add no driver of their own to your arcs. The
+functional views hold the functional clocks with ``scan_mode`` low, and the
+shift views hold ``scan_clk`` alone with ``scan_mode`` high. Time the block
+in the functional mode with the functional views and in scan shift with the
+shift views. The SRAM and register file arcs inside them come from the kit's
+typical-only models, derated by 10% at each corner, so they are estimates.
+The kit's SRAM and register file macros have no layout, so the GDS holds them
+as empty cells, which you must fill from the memories' own layout.
 
-The constraints source ``sdc.tcl`` of the sign-off tool, which sets the port
-budgets against the mean clock arrival at the block's registers, so read them
-where that tool is installed.
+The constraints source ``/opt/signoff/sdc.tcl``, a Tcl file of the
+sign-off installation, for one procedure, ``at_mean_arrival``. Where that
+file is not installed, you must provide the procedure yourself, before the
+constraints are read, and remove or redirect the ``source`` line.
+``at_mean_arrival CLOCK`` returns the options that a port budget takes ahead
+of its delay value: ``-clock CLOCK``, and with the netlist, SPEF and
+propagated clocks also ``-reference_pin PIN``, where ``PIN`` is the clock
+pin of the block's register whose arrival is nearest the clock's mean
+arrival over the block's registers. Against the Liberty views, where no
+register is visible, it returns ``-clock CLOCK`` alone. The constraints also
+read the kit's SRAM and register file cells by name for their derate, so
+load those libraries with the block's netlist. Leave the variables
+``scan_mode_free``, ``scan_en_free`` and ``timing_view`` unset. The flow
+sets them in its own sessions only.
+
+Open items
+----------
+
+The block is not signed off. This list gives the open items as they stand
+and will be brought up to date by the release run.
+
+* The partition is signed off (run P11, SIGNOFF PASS); the top is not.
+* The top has not been signed off since run T7, and no routed top exists on
+  the current RTL and flow. Run T7's misses stand. Setup missed by 53.9 ps on
+  the ``sched_tx_data`` inputs and by 61.3 ps on the ``sched_rx_data``
+  outputs. Hold missed by 30.9 ps at SS, 63.9 ps at FF and 378.8 ps in scan
+  shift at SS. The scheduler port registers spread up to 65.8 ps from their
+  mean against 44.4 ps, clock pin slew reached 185.0 ps at TT against 60 ps,
+  and signal slew 423.8 ps at SS on 86 pins against 320 ps. Its constrained
+  check found idle partition clock pins. The gated partition clock pins
+  remove the cause of the scan shift hold miss and of the idle pins, and an
+  early sign-off of that netlist passes constrained in both modes.
+* Flat timing across the hierarchy on the top's placement estimate after
+  global route (run T15 with the partition of run P10b): ``core_clk`` skew
+  175.1 ps against 100 ps and insertion 550.5 ps against 600 ps at SS; every
+  ``rx_clk`` and ``tx_clk`` within its limits. The ring ports' budgets sit at
+  the ideal ``ring_clk`` edge, so setup into partition 7 from ``ring_rst_n``
+  misses by 262.6 ps there.
+* The top's check of its levels waits for a top routed on the partition of
+  run P11.
+* Static drop at the top: 6.17% on VDD and 7.92% on VSS against 2.5% (run T7
+  sign-off). The current grid reads 1.53% and 1.45% by the project's drop
+  study (run G2), but sign-off's ir check has not seen it, and its feed
+  points are still those of run T7's grid.
+* The top's detailed route on the current flow (run T15) stood at 654
+  violations after 16 passes, mostly spacing on M5 and M4, and did not
+  converge; its global route meets setup by the flow's own timing.
+* The release run, ``make -k -j3 signoff`` from a clean checkout, has not been
+  made. Its budget is four and a half hours.
+* The top has about 45,000 cells of its own against the 16,000 of the
+  original plan, below the locked ceiling of 48,000.

@@ -2,9 +2,12 @@ Lebrija-LLR interface
 =====================
 
 Lebrija-LLR connects eight memory schedulers to eight serial memory channels.
-This document gives what you see at the ports of the block (``llr_top``) and of
-its channel partition (``llr_channel``), the line protocol, and the ring
-registers. Behaviour inside the block is in the specification.
+You see it as one block, ``llr_top``, with eight copies of the channel
+partition ``llr_channel`` inside. This document gives what is seen at the
+ports of both levels and in the ring registers, with the timing of every
+port in each mode, the effect of each reset, and the outcome wherever two
+requests meet on one resource. Behaviour inside the block is in the
+specification.
 
 Frames
 ------
@@ -102,19 +105,21 @@ set.
 
 Restart frames use two more bits: bit 116 is the reset flag (the sender's
 sequence state was reset, so both directions restart at sequence 0), and bit
-115 is the lock flag (the sender's receive lanes are trained). All other
+115 is the lock flag (the sender's receive lanes are aligned). All other
 address and data bits of idle, NAK and restart frames are zero.
 
 Training pattern
 ~~~~~~~~~~~~~~~~
 
 Training is not framed. While a side trains, every lane of its line carries
-the word ``{8'hBC, count[7:0]}`` in each line cycle, where ``count`` rises by
-one each line cycle, modulo 256, and is the same on all eight lanes of one line
-cycle. Lane 7 then shows opcode 0xB, which no frame uses, so a receiver that is
-up sees training as soon as it arrives. The block aligns its lanes by this
-count, so it tolerates any skew below 128 words; skew above ``EB_DEPTH - 8``
-words is rejected (specification, section Lane deskew).
+the word ``{7'b1011110, lock, count[7:0]}`` in each line cycle. The upper byte
+therefore reads ``8'hBC``, or ``8'hBD`` once the sender's own lanes are
+aligned (the lock flag). ``count`` rises by one each line cycle, modulo 256,
+and is the same on all eight lanes of one line cycle. Lane 7 then shows opcode
+0xB, which no frame uses, so a receiver that is up sees training as soon as it
+arrives. The block aligns its lanes by this count. Skew above
+``EB_DEPTH - 8`` words (9 words at ``EB_DEPTH`` 17) is rejected
+(specification, section Lane deskew).
 
 Sequences and windows
 ~~~~~~~~~~~~~~~~~~~~~
@@ -132,243 +137,618 @@ Ports of llr_top
 
 Per-channel buses are packed vectors, channel ``c`` in the slice
 ``[W*c +: W]`` for a field of width ``W``. Lane ``l = 8c + k`` is lane ``k`` of
-channel ``c``. Every port is registered next to its pin.
+channel ``c``. Every data and control port is registered next to its pin:
+the scheduler ports at the top, and the PHY and ring ports in the partition
+that they run to. The scan outputs are gated by ``scan_mode``, and the resets
+go to reset synchronizers. The reset column gives what the port
+shows while the reset of its own domain is asserted. A data output
+marked "not reset" has no reset value and is meaningful only with its
+valid.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 6 8 12 16 36
 
    * - Port
      - Dir
      - Width
      - Clock
-     - Function
+     - In reset
+     - Meaning
    * - ``core_clk``
      - in
      - 1
      -
-     - core clock, 1.125 GHz
+     -
+     - core clock, 1.125 GHz (0.8889 ns); must run during a core reset
    * - ``core_rst_n``
      - in
      - 1
      - async
+     -
      - core reset, active low
-   * - ``sched_tx_valid``, ``sched_tx_ready``
-     - in, out
+   * - ``sched_tx_valid``
+     - in
      - 8
-     - core_clk
-     - frames from the scheduler
+     - ``core_clk``
+     -
+     - a frame from the scheduler is offered
+   * - ``sched_tx_ready``
+     - out
+     - 8
+     - ``core_clk``
+     - 0
+     - the channel takes a frame; low while its link is down
    * - ``sched_tx_data``
      - in
      - 1024
-     - core_clk
-     - opcode 0x1 to 0x3; bits 31:0 must be zero and are replaced
-   * - ``sched_rx_valid``, ``sched_rx_ready``
-     - out, in
+     - ``core_clk``
+     -
+     - frame with opcode 0x1 to 0x3; bits 31:0 are ignored and filled in
+       by the block
+   * - ``sched_rx_valid``
+     - out
      - 8
-     - core_clk
-     - read data to the scheduler, in issue order
+     - ``core_clk``
+     - 0
+     - a read data beat is offered, in issue order
+   * - ``sched_rx_ready``
+     - in
+     - 8
+     - ``core_clk``
+     -
+     - the scheduler takes the beat
    * - ``sched_rx_data``
      - out
      - 1024
-     - core_clk
-     - read data frames as received; bits 31:0 read as zero
+     - ``core_clk``
+     - not reset, bits 31:0 are 0
+     - read data frame as received, bits 31:0 zero
    * - ``sched_tag_free_valid``
      - out
      - 8
-     - core_clk
+     - ``core_clk``
+     - 0
      - one-cycle pulse: ``sched_tag_free_tag`` may be used again
    * - ``sched_tag_free_tag``
      - out
      - 40
-     - core_clk
+     - ``core_clk``
+     - not reset
      - tag freed, 5 bits per channel
    * - ``sched_link_up``
      - out
      - 8
-     - core_clk
+     - ``core_clk``
+     - 0
      - the channel's link is up
    * - ``rx_clk_0`` to ``rx_clk_63``
      - in
      - 1 each
      -
+     -
      - recovered lane clocks, 1.0 GHz
    * - ``phy_rx_data``
      - in
      - 1024
-     - rx_clk_l
-     - lane ``l`` at ``[16l +: 16]``, launched 420 ps after its clock
+     - ``rx_clk_l``
+     -
+     - lane ``l`` at ``[16l +: 16]``, launched 420 ps after its clock at the pin
    * - ``rx_rst_n_0`` to ``rx_rst_n_7``
      - in
      - 1 each
      - async
-     - reset of one channel's eight receive lanes
+     -
+     - reset of one channel's eight receive lanes, active low
    * - ``tx_clk_0`` to ``tx_clk_7``
      - in
      - 1 each
+     -
      -
      - PHY transmit clocks, 1.0 GHz
    * - ``phy_tx_data``
      - out
      - 1024
-     - tx_clk_c
-     - one frame per transmit clock cycle
+     - ``tx_clk_c``
+     - filler frame
+     - one frame per transmit clock cycle, channel ``c`` at ``[128c +: 128]``
    * - ``tx_rst_n_0`` to ``tx_rst_n_7``
      - in
      - 1 each
      - async
-     - reset of one channel's transmit clock domain
-   * - ``ring_clk``, ``ring_rst_n``
+     -
+     - reset of one channel's transmit clock domain, active low
+   * - ``ring_clk``
      - in
      - 1
      -
-     - ring clock, 200 MHz, and its reset
+     -
+     - ring clock, 200 MHz (5.0 ns)
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     -
+     - ring reset, active low, synchronous
    * - ``ring_in_data``, ``ring_in_valid``
      - in
      - 8, 1
-     - ring_clk
+     - ``ring_clk``
+     -
      - ring input, west edge
-   * - ``ring_out_data``, ``ring_out_valid``
+   * - ``ring_out_data``
      - out
-     - 8, 1
-     - ring_clk
+     - 8
+     - ``ring_clk``
+     - not reset
      - ring output, east edge
-   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - 0
+     - ring output byte is valid
+   * - ``scan_clk``
      - in
      - 1
      -
-     - scan shift clock (100 MHz), mode and shift enable
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     -
+     - scan shift clock, 100 MHz (10 ns)
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - high selects ``scan_clk`` for every flop and holds every
+       synchronized reset released
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - high shifts every chain
+   * - ``scan_in``
+     - in
      - 18
-     - scan_clk
-     - two chains per partition, two at the top
+     - ``scan_clk``
+     -
+     - chain inputs: ``[2c+1:2c]`` to partition ``c``, ``[17:16]`` to the top
+   * - ``scan_out``
+     - out
+     - 18
+     - ``scan_clk``
+     - see section Scan ports
+     - chain outputs, numbered as ``scan_in``
 
 Handshakes
 ~~~~~~~~~~
 
 A transfer takes place on a rising edge of ``core_clk`` at which valid and
-ready are both high. Valid, once high, stays high with its data unchanged
+ready are both high. Valid, once high, must stay high with its data unchanged
 until the transfer. Ready may rise and fall at any time.
 
-``sched_tx_ready`` is low while the channel's link is down. Frames with an
-opcode other than 0x1 to 0x3 are accepted and discarded. A read command's tag
-must not be reused until ``sched_tag_free_valid`` has returned it.
+``sched_tx_ready`` is a register, and it falls in the same cycle as
+``sched_link_up``. A frame with an opcode other than 0x1 to 0x3 is accepted
+and discarded. The scheduler must not reuse a read command's tag until
+``sched_tag_free_valid`` has returned it. A frame already accepted when the
+link drops is kept and sent once the link is up again.
 
 Read data leaves on ``sched_rx`` in the order of the read commands, four beats
-per read in beat order. The tag of a read is freed once its four beats have
-been transferred and its read command has been acknowledged by the module. A
-response that duplicates one already received is dropped.
+per read in beat order. When the scheduler refuses a beat, ``sched_rx_valid``
+and ``sched_rx_data`` hold it until the transfer. The tag of a read is freed
+once its four beats have been transferred and its read command has been
+acknowledged by the module, and ``sched_tag_free`` gives tags back in issue
+order. A response that duplicates one already received, a response for a tag
+that is not outstanding, and a second copy of a beat are dropped. The last two
+are logged in the ERRLOG registers.
 
-Reset at the ports
-~~~~~~~~~~~~~~~~~~
+Scan ports
+~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. From the
-moment ``core_rst_n`` falls, ``sched_tx_ready``, ``sched_rx_valid``,
-``sched_tag_free_valid`` and ``sched_link_up`` are low, without waiting for a
-clock edge, and they stay low until the reset has been released on
-``core_clk``. At every ``ring_clk`` edge at which ``ring_rst_n`` is low,
-``ring_in_valid`` is ignored, and ``ring_out_valid`` is low from that edge
-until the release. The first ``core_clk`` edge after the release may
-carry a transfer, which is accepted whenever ready is high.
+In the functional mode (``scan_mode`` low), ``scan_out[15:0]`` of
+``llr_top`` are held low, whatever the partitions' chains hold. In scan
+shift, ``scan_out[2c+1:2c]`` follows the chains of partition ``c``.
+``scan_out[17:16]`` follow the top's own two chains in both modes. Each chain inverts, since the
+kit's scan flop has only an inverted output. The chain lengths are in the
+integration notes, section Scan.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints of each mode set these budgets. "Mean arrival" means the
+clock's mean arrival at the block's own registers (``at_mean_arrival`` of the
+sign-off installation), so a budget counts from where the block's registers
+are clocked, not from the pin. Every input is driven by a ``BUFx2`` and every
+output loaded with 5 fF. Setup uncertainty is 26.7 ps on ``core_clk``, 30 ps
+on the lane and transmit clocks, 150 ps on ``ring_clk`` and 300 ps on
+``scan_clk``, and hold uncertainty is 8 ps on every clock. Timing is derated
+by 5% early and late, and by 10% on the kit's SRAM and register file views,
+which are typical only.
+
+.. list-table:: Functional mode (``scan_mode`` and ``scan_en`` low)
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Outside delay, max and min
+   * - ``sched_tx_valid``, ``sched_tx_data``, ``sched_rx_ready``
+     - ``core_clk``, mean arrival
+     - input 400 ps, 0 ps
+   * - ``sched_tx_ready``, ``sched_rx_valid``, ``sched_rx_data``,
+       ``sched_tag_free_valid``, ``sched_tag_free_tag``, ``sched_link_up``
+     - ``core_clk``, mean arrival
+     - output 400 ps, 0 ps
+   * - ``phy_rx_data`` of lane ``l``
+     - ``rx_clk_l`` at the pin
+     - input 420 ps, 420 ps
+   * - ``phy_tx_data`` of channel ``c``
+     - ``tx_clk_c`` at the pin (the top has no ``tx_clk`` register)
+     - output 400 ps, 0 ps
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_rst_n``
+     - ``ring_clk``, mean arrival
+     - input 2,500 ps, 0 ps
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``, mean arrival
+     - output 2,500 ps, 0 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``, mean arrival
+     - input and output 100 ps, 0 ps
+   * - ``core_rst_n``, ``rx_rst_n_*``, ``tx_rst_n_*``
+     - none
+     - at most 700 ps from the pin to the reset synchronizers, no hold check
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - held at 0
+
+.. list-table:: Scan shift mode (``scan_mode`` and ``scan_en`` high)
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Outside delay, max and min
+   * - every input other than ``scan_clk``
+     - ``scan_clk``, mean arrival
+     - input 4,000 ps, 0 ps
+   * - every output
+     - ``scan_clk``, mean arrival
+     - output 4,000 ps, 0 ps
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - held at 1
+
+In scan shift only ``scan_clk`` is defined, and every functional clock pin is
+deselected by its clock mux.
 
 Ports of llr_channel
 --------------------
 
 The partition has the top's PHY, ring, scan, clock and reset ports with one
-channel's share (``rx_clk_0`` to ``rx_clk_7``, ``phy_rx_data[127:0]``,
-``tx_clk``, ``tx_rst_n``, ``phy_tx_data[127:0]``, ``rx_rst_n``,
-``scan_in[1:0]``, ``scan_out[1:0]``) and the buses below to the top. Each of
-them is registered at the pin on both sides. The partition's ``scan_clk`` pin
-sits on the north edge beside its ``core_clk`` pin, one M5 track apart, and
-the top drives exactly one of the two in each mode (specification, section
-Clocks and crossings).
+channel's share, and the buses below to the top. Every port is registered at
+the pin on both sides. Each valid and ready output is its register ANDed with
+the partition's synchronized core reset, so it drops without a clock edge.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 6 8 12 12 40
 
    * - Port
      - Dir
      - Width
-     - Function
+     - Clock
+     - In reset
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - core clock in the functional mode, held low in scan mode; north edge
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - scan clock in scan mode, held low in the functional mode; north edge,
+       one M5 track beside ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - core reset, north edge
+   * - ``rx_clk_0`` to ``rx_clk_7``, ``phy_rx_data``
+     - in
+     - 1 each, 128
+     - ``rx_clk_k``
+     -
+     - lanes, each under its lane fence on the south edge
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - lane reset, south edge
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1, 1
+     - async (reset)
+     -
+     - transmit clock and its reset, south edge beside lane 7
+   * - ``phy_tx_data``
+     - out
+     - 128
+     - ``tx_clk``
+     - filler frame
+     - frames to the PHY, south edge
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 1, 1, 8, 1
+     - ``ring_clk``
+     -
+     - ring input, west edge
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - not reset, 0
+     - ring output, east edge
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 1, 1, 2
+     - ``scan_clk``
+     -
+     - scan controls and chain inputs, west edge
+   * - ``scan_out``
+     - out
+     - 2
+     - ``scan_clk``
+     - follows the chain
+     - chain outputs, east edge; not gated inside the partition
    * - ``txq_valid``, ``txq_replay``, ``txq_data``
      - in
      - 1, 1, 128
-     - frame to send; ``txq_replay`` marks a frame read back from the replay bank
+     - ``core_clk``
+     -
+     - frame to send; ``txq_replay`` marks a frame read back from the
+       replay bank, which carries its sequence in bits 23:16
    * - ``txq_ready``
      - out
      - 1
-     - the partition can take new frames (not replayed ones)
+     - ``core_clk``
+     - 0
+     - the partition can take new frames
    * - ``txq_replay_ready``
      - out
      - 1
+     - ``core_clk``
+     - 0
      - the partition can take replayed frames
    * - ``bank_valid``, ``bank_data``
      - out
      - 1, 128
-     - each new sequenced frame as numbered (sequence in bits 23:16, CRC bits zero)
+     - ``core_clk``
+     - 0, not reset
+     - each new sequenced frame as numbered (sequence in bits 23:16, CRC
+       bits zero)
    * - ``replay_valid``, ``replay_first``, ``replay_last``
      - out
      - 1, 8, 8
+     - ``core_clk``
+     - 0, not reset
      - one-cycle replay request for sequences ``first`` to ``last``
    * - ``rxq_valid``, ``rxq_duplicate``, ``rxq_data``
      - out
      - 1, 1, 128
+     - ``core_clk``
+     - 0, not reset
      - received read data frames in sequence order as received (bits 31:0
        included), and duplicates with the flag set
    * - ``acked_valid``, ``acked_seq``
      - out
      - 1, 8
-     - the far end's cumulative acknowledge, whenever it changes
+     - ``core_clk``
+     - 0, not reset
+     - the far end's cumulative acknowledge, whenever it changes; 255 when
+       the reset flag restarts the sequences
    * - ``link_up``
      - out
      - 1
+     - ``core_clk``
+     - 0
      - the link is up
-   * - ``errlog_valid``, ``errlog_tag``, ``errlog_beat``, ``errlog_address``
+   * - ``errlog_valid``, ``errlog_tag``, ``errlog_beat``,
+       ``errlog_address``
      - in
      - 1, 5, 2, 38
+     - ``core_clk``
+     -
      - a dropped unexpected read response, for the error log registers
 
-The ``txq_`` transfer is one frame per cycle with valid high; the top sends a
-new frame only when its registered copy of ``txq_ready`` is high, and a
-replayed frame only when its registered copy of ``txq_replay_ready`` is high.
-The partition keeps room for every frame that can be in flight when it lowers
-either ready. ``bank_``, ``replay_``, ``rxq_``, ``acked_`` and ``errlog_``
-have no ready: the receiving side always takes them.
+Every pin not named on another edge is on the north edge. The ``txq_``
+transfer is one frame per cycle with valid high. The top sends a new frame
+only when its registered copy of ``txq_ready`` is high, and a replayed frame
+only when its registered copy of ``txq_replay_ready`` is high. A new frame
+may arrive up to three cycles after ``txq_ready`` and a replayed frame up to
+four cycles after ``txq_replay_ready``, and the partition keeps room for
+every frame that can be in flight when it lowers either ready. ``bank_``,
+``replay_``, ``rxq_``, ``acked_`` and ``errlog_`` have no ready, and the
+receiving side takes every transfer.
+
+The partition's functional budgets differ from the top's only on the buses
+to the top and on the transmit outputs.
+
+.. list-table:: Partition budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Outside delay, max and min
+   * - ``txq_*`` and ``errlog_*`` inputs, every output to the top
+     - ``core_clk``, mean arrival
+     - 577.8 ps (65% of the period), 0 ps
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``, mean arrival
+     - 577.8 ps, 0 ps
+   * - ``phy_tx_data``
+     - ``tx_clk`` at the pin
+     - output 450 ps, 0 ps
+   * - ``phy_rx_data``, ring ports, resets
+     - as at the top
+     - as at the top
+
+In scan shift the partition's budgets are those of the top. Inside the
+partition every crossing between ``core_clk`` and a lane, transmit or ring
+clock is bounded at 700 ps without clock latency and has no hold check.
+
+Resets
+------
+
+Each reset asserts at once and is released on its own clock. The block's
+functional flops have no reset pin, so they take the synchronized reset at
+their next clock edge, and every clock of the domain must run while its reset
+is asserted. Every valid and ready output is gated by the synchronized reset
+directly, so no port accepts a transfer from the moment the reset of the
+logic behind it asserts. ``scan_mode`` holds every synchronized reset
+released, the ring reset included.
+
+.. list-table:: Minimum reset pulse
+   :header-rows: 1
+
+   * - Reset
+     - Minimum pulse
+     - Release
+   * - ``core_rst_n``
+     - two ``ring_clk`` cycles (10 ns)
+     - at any time
+   * - ``rx_rst_n_c``, ``tx_rst_n_c``
+     - two ``core_clk`` cycles
+     - at any time
+   * - ``ring_rst_n``
+     - two ``ring_clk`` cycles
+     - on a ``ring_clk`` edge, with the timing of ``ring_in_valid``
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Reset
+     - What it clears
+     - Ports while it is asserted
+     - Ports after the release
+   * - ``core_rst_n``
+     - All ``core_clk`` logic of both levels, every elastic buffer and
+       transmit FIFO from both sides, the ring registers and the core side
+       of the ring handshake.
+     - ``sched_tx_ready``, ``sched_rx_valid``, ``sched_tag_free_valid`` and
+       ``sched_link_up`` are low at once. ``phy_tx_data`` sends filler. The
+       ring stream passes on, a read served returns zero and a write is
+       lost.
+     - The scheduler ports stay low for four ``core_clk`` edges (two in the
+       top's synchronizer, two in the column's) and then until the link is
+       up. Every link trains and restarts with the reset flag, sequences
+       start at 0 and outstanding reads are lost. The ring registers read
+       their reset values.
+   * - ``rx_rst_n_c``
+     - Channel ``c``'s eight lanes and the core side of their buffers, held
+       eight ``core_clk`` cycles past the release.
+     - ``sched_link_up[c]`` and ``sched_tx_ready[c]`` fall within eight
+       ``core_clk`` cycles of the reset's assertion, the same on every
+       channel. Frames already accepted
+       are kept, and the block sends training on channel ``c``.
+     - The lanes align again, and the restart exchange without the reset
+       flag replays what was lost both ways, so no frame is lost. The ring
+       registers keep their values.
+   * - ``tx_rst_n_c``
+     - Channel ``c``'s transmit FIFO and ``tx_clk`` logic, and the core side
+       of the FIFO. Frames in the FIFO are lost on the line.
+     - ``phy_tx_data`` of channel ``c`` sends filler from the first
+       ``tx_clk`` edge that the reset reaches. The link drops as for
+       ``rx_rst_n_c``.
+     - As for ``rx_rst_n_c``.
+   * - ``ring_rst_n``
+     - The ring side of every ``ring_node`` and the ring side of its
+       handshake. A packet in flight is lost.
+     - ``ring_in_valid`` is ignored at every ``ring_clk`` edge with
+       ``ring_rst_n`` low, and ``ring_out_valid`` is low from the first such
+       edge. The links are not disturbed.
+     - The registers keep their values. A byte presented at the first
+       ``ring_clk`` edge with ``ring_rst_n`` high is taken as the first byte
+       of a packet.
+
+A reset of one channel's lanes or transmit clock leaves the other seven
+channels running. Since a core reset leaves the ring side alone,
+``ring_rst_n`` must be asserted once at power-up, together with
+``core_rst_n``. After a lane or transmit reset, ``sched_link_up`` shows when
+the channel takes frames again. The first ``core_clk`` edge at which a ready
+is high may carry a transfer.
 
 Requests that meet
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 36 46
 
    * - Resource
      - Requests
      - Outcome
+   * - replay bank SRAM port
+     - a replay read and the write of a buffered new frame in one cycle
+     - the read wins; the write waits in the four-entry write buffer, which
+       writes one entry in each cycle with no replay read and no read data
+       returning
    * - replay bank entry
-     - a replay read and a write of a new frame in one cycle
-     - the read wins the SRAM port; the write waits in the four-entry write
-       buffer, and every read searches the buffer, so it returns the newest
-       frame of that sequence
-   * - tag table entry
-     - a write at a read command and a read for release or the error log
-     - the order is free: a tag is written only while it is free, and read
-       only while it is outstanding; the read returns the stored row
+     - a replay read of a sequence whose frame is still in the write buffer
+       or in the bank register
+     - every read searches the buffer and the bank register when the SRAM
+       returns data, and the newest match replaces the SRAM data, so the
+       read returns the frame last numbered with that sequence
+   * - write buffer
+     - a new frame arrives while the buffer holds four
+     - cannot meet: no frame is numbered from the replay's arm on, and at
+       most two frames numbered before it are on their way; an assertion in
+       ``replay_bank`` checks it
+   * - tag table row
+     - a read command's write and the release read of the same tag
+     - cannot meet: the release reads only an outstanding tag, and a command
+       writes only a free one (reusing an outstanding tag is a scheduler
+       error, flagged by an assertion in ``read_order``)
+   * - tag table read port
+     - the release read and an error log read in one cycle
+     - the release read wins; the error log read waits, and a newer
+       unexpected response replaces a waiting one until its read is issued
+   * - tag table row
+     - an error log read and a read command's write of the same row at one
+       edge
+     - the order is free: the log holds either the row's previous address
+       or the new command's. The kit's views give no rule for this case,
+       and the project's model of the register file returns the old row
    * - response buffer entry
-     - a write of a beat and the read of the same entry
-     - cannot meet: an entry is read only after its valid bit is set, and a
-       beat whose valid bit is set is dropped without a write
-   * - transmit path
-     - a new frame and a replayed frame in one cycle
-     - the replayed frame wins; new frames wait in the four-entry park queue
-       and are numbered after the replay
-   * - transmit path
-     - a NAK to send and any other frame
-     - the NAK is sent first, then the other frame
-   * - ring register
-     - a ring write and a core update (counter increment) in one cycle
-     - the ring write wins and that cycle's increment is lost
-   * - ring register
-     - a ring read and a core update in one cycle
+     - the write of a beat and the read of the same entry
+     - cannot meet: an entry is read only in the cycle after its valid bit
+       is seen, and a beat whose valid bit is set is dropped without a write
+   * - response buffer
+     - a write and a read of different entries in one cycle
+     - both take place (one read port and one write port)
+   * - transmit framer
+     - a NAK to send, a replayed frame, a new frame and an idle frame
+     - one frame per cycle in that order; new frames wait in the four-entry
+       park queue and are numbered after the replay
+   * - ring counter
+     - a ring write and a count in one cycle
+     - the write wins and clears the counter, and that cycle's count is lost
+   * - STATUS
+     - a ring write and a sticky event in one cycle
+     - the write wins and clears bits 3, 11:4 and 12, and that cycle's event
+       is not recorded
+   * - CONTROL
+     - a ring write and the clearing of the retrain bit as training starts
+     - the write wins, and bit 16 takes the written value
+   * - ERRLOG_TAG
+     - a ring write and a new error log entry in one cycle
+     - the write wins: valid is cleared and the new entry is not logged
+   * - any ring register
+     - a ring read and an update in one cycle
      - the read returns the value before the update
 
 Ring
@@ -377,7 +757,8 @@ Ring
 The ring carries packets of six bytes, one byte per ``ring_clk`` cycle with
 ``ring_in_valid`` high, from the west port through ``u_channel_0`` to
 ``u_channel_7`` and out of the east port. Packets may follow each other with
-no gap. Each node passes the stream on eight ``ring_clk`` cycles later.
+no gap. Each node passes the stream on eight ``ring_clk`` cycles later, so a
+packet leaves the block 64 ``ring_clk`` cycles after it entered.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -393,11 +774,11 @@ no gap. Each node passes the stream on eight ``ring_clk`` cycles later.
      - done: set by the node that served the packet
    * - 0
      - 5:3
-     - hop count: the node that sees zero serves the packet; every other
+     - hop count: the node that sees zero serves the packet, and every other
        node decrements it
    * - 0
      - 2:0
-     - zero
+     - zero; passed on unchanged
    * - 1
      - 7:0
      - register address
@@ -408,26 +789,28 @@ no gap. Each node passes the stream on eight ``ring_clk`` cycles later.
 A node passes a packet whose done bit is set unchanged. The node that serves a
 packet sets done, and for a read it replaces the data bytes with the
 register's value. Hop counts 0 to 7 name ``u_channel_0`` to ``u_channel_7``,
-so every packet is served once. A write to a read-only or unused address is
-ignored, and a read of an unused address returns zero.
+so every packet is served once, inside the block that it enters first. A
+write to a read-only or unused address is ignored, and a read of an unused
+address returns zero. A read is answered within one ``ring_clk`` cycle, and
+the core side takes three ``core_clk`` cycles of it.
 
-``ring_rst_n`` is synchronous to ``ring_clk``: the ring master asserts and
-releases it on ``ring_clk`` edges, with the timing of ``ring_in_valid``. The
-ring side counts packet bytes from the first valid byte after the release,
-and it takes a byte presented at the first ``ring_clk`` edge at which
-``ring_rst_n`` is high. A core reset leaves the ring stream
-alone: a packet served while the partition's core logic is in reset returns
-zero data for a read, and a write is lost.
+``ring_rst_n`` is synchronous to ``ring_clk``. The ring master asserts and
+releases it on ``ring_clk`` edges, with the timing of ``ring_in_valid``, and
+the ring side uses it without a synchronizer. A packet served while the
+partition's core logic is in reset returns zero data for a read, and a write
+is lost.
 
 Ring registers
 ~~~~~~~~~~~~~~
 
-Each partition has the registers below. Counters are 16 bits wide, read in
-bits 15:0 with bits 31:16 zero, saturate at 0xFFFF, and a write of any value
-clears them.
+Each partition has the registers below, in its ``core_clk`` domain. Counters
+are 16 bits wide, read in bits 15:0 with bits 31:16 zero, and saturate at
+0xFFFF. A write of any value clears a counter. Every register keeps its value
+through a ring reset and takes its reset value in a core reset.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 18 12 12 50
 
    * - Address
      - Name
@@ -439,15 +822,14 @@ clears them.
      - read/write
      - 0x0000_0400
      - 15:0 acknowledge timeout in core cycles (0 acts as 1 and reads back
-       as 0); 16 retrain
-       request, cleared by hardware when training starts
+       as 0); 16 retrain request, cleared by hardware when training starts
    * - 0x01
      - STATUS
      - read, write clears
      - 0
      - 1:0 link state (0 training, 1 restart, 2 up); 2 lanes aligned; 3 skew
        error; 11:4 lane overflow, one bit per lane; 12 module reset seen.
-       Bits 3 and 11:4 stay set until a write
+       Bits 3, 11:4 and 12 stay set until a write of any value
    * - 0x02
      - CRC_ERRORS
      - counter
@@ -489,7 +871,7 @@ clears them.
      - read-only
      - 0
      - 4:0 measured skew in words between the earliest and latest lane at
-       the last training
+       the last training, saturating at 31
 
-Ring register values live in the ``core_clk`` domain and keep their values
-through a ring reset. A core reset restores them.
+The tag table is not reset, so the address logged for a tag never used since
+power-up is unknown.

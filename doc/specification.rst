@@ -27,7 +27,7 @@ partition.
    * - top
      - ``llr_top``
      - 1
-     - 16,000 of its own
+     - 45,000 of its own
      - 32
    * - partition
      - ``llr_channel``
@@ -392,69 +392,38 @@ Resets
 
 Each reset asserts at once and is released on its own clock. The functional
 flops are scan flops without a reset pin, so they take the synchronized reset
-at their next edge. At the top, each column has a reset synchronizer of its
-own behind the top's, so that the reset net stays inside the column. It
-asserts with the top's reset and releases two cycles after it. Every port's valid and ready are gated directly by the
-synchronized reset, so that no port accepts a transfer from the moment its
-reset asserts.
+at their next edge, and the clocks must run while a reset is asserted. At the
+top, each column has a reset synchronizer of its own behind the top's, so
+that the reset net stays inside the column. It asserts with the top's reset
+and releases two cycles after it. Every port's valid and ready are gated
+directly by the synchronized reset, so that no port accepts a transfer from
+the moment its reset asserts. At the partition boundary, each valid and ready
+output is a register ANDed with the synchronized core reset.
 
 ``rx_rst_n`` and ``tx_rst_n`` reach ``core_clk`` through a two-flop
 synchronizer on both edges, so the core logic sees them change only at a
 clock edge. The core side of the channel's elastic buffers or transmit FIFO
-is then held in reset, and only that held signal resets the lane or
-transmit pointers, through a reset synchronizer in each lane and in the
-``tx_clk`` domain. The held signals stay asserted for eight core cycles after their
-last source drops, so that the far side has cleared its pointers and the
+is then held in reset, and only that held signal resets the lane or transmit
+pointers, through a reset synchronizer in each lane and in the ``tx_clk``
+domain. The held signals stay asserted for eight core cycles after their last
+source drops, so that the far side has cleared its pointers and the
 synchronizers are flushed before the core side runs. A buffer's two sides
 therefore restart together and no running synchronizer sees a pointer jump.
+While either side of the ring handshake is in reset, the core side follows
+the request toggle without acting on it.
 
-A pulse on ``rx_rst_n`` or ``tx_rst_n`` must last at least two core cycles,
-and one on ``ring_rst_n`` or ``core_rst_n`` at least two ``ring_clk`` cycles,
-to be seen. At the partition boundary, each valid and ready output is a
-register ANDed with the synchronized core reset, so it drops without a clock
-edge. While either side of the ring handshake is in reset, the core side
-follows the request toggle without acting on it.
-
-.. list-table:: A reset of one domain alone
-   :header-rows: 1
-
-   * - Reset
-     - What it clears
-     - What follows
-   * - ``core_rst_n``
-     - all core logic of the top and the partitions, every buffer and FIFO
-       from both sides, the core side of the ring handshake, the ring
-       registers; the ring stream itself passes on
-     - every link trains and restarts with the reset flag; sequences restart
-       at 0
-   * - ``rx_rst_n_c``
-     - channel ``c``'s eight lanes and the core side of their buffers
-     - the link drops to training, the block sends training, the lanes are
-       aligned again, and the restart exchange without the reset flag replays
-       what was lost both ways
-   * - ``tx_rst_n_c``
-     - channel ``c``'s transmit FIFO and ``tx_clk`` logic; frames in the FIFO
-       are lost
-     - as for ``rx_rst_n_c``
-   * - ``ring_rst_n``
-     - the ring side of every ``ring_node`` and the core side of its
-       handshake; a ring packet in flight is lost
-     - the registers keep their values and the links are not disturbed; the
-       ring takes a packet from the first ``ring_clk`` edge after the
-       release
-
-``ring_rst_n`` is the one synchronous reset: the ring master asserts and
+``ring_rst_n`` is the one synchronous reset. The ring master asserts and
 releases it on ``ring_clk`` edges, and the ring side uses it without a
 synchronizer, so that the first packet after the release is taken. It still
-crosses into ``core_clk`` through a synchronizer.
+crosses into ``core_clk`` through a synchronizer. ``scan_mode`` holds every
+synchronized reset released, and the ring reset too.
 
 After a retrain request, or any other entry into the training state, the
 block sends training words without the lock flag until its lanes are aligned
 again, so the peer never leaves training on a stale lock flag.
 
-``scan_mode`` holds every synchronized reset released, and the ring reset
-too. Since a core reset leaves the ring side alone, ``ring_rst_n`` must be
-asserted at power-up.
+The minimum pulse of each reset and what each one alone shows at the ports
+are in the interface document, section Resets.
 
 Clocks and crossings
 --------------------
@@ -467,7 +436,7 @@ Clocks and crossings
      - Source
    * - ``core_clk``
      - 0.8889 ns
-     - chip PLL, north edge
+     - chip PLL, north edge, centre
    * - ``rx_clk_0`` to ``rx_clk_63``
      - 1.0 ns
      - recovered, one per lane, south edge
@@ -484,14 +453,15 @@ Clocks and crossings
 Every clock pair is asynchronous, the lane clocks among themselves too. The
 lanes of one channel carry one transmitter's data, so their clocks share one
 frequency over time and differ in phase. Every clock passes a ``clock_mux``
-that selects ``scan_clk`` in the shift mode.
+that selects ``scan_clk`` in scan mode, and each clock domain is its own skew
+group.
 
 At the top, ``core_clk`` and ``scan_clk`` meet in one ``clock_mux`` by
 ``scan_mode``, and each partition takes the muxed clock through a pair of
 matched clock gates, one for each of its ``core_clk`` and ``scan_clk`` pins.
 The ``core_clk`` pin's gate is enabled while ``scan_mode`` is low and the
-``scan_clk`` pin's gate while it is high, so that a partition's ``core_clk``
-pin carries ``core_clk`` in the functional mode and is held low in scan
+``scan_clk`` pin's gate while it is high. A partition's ``core_clk`` pin
+therefore carries ``core_clk`` in the functional mode and is held low in scan
 mode, and its ``scan_clk`` pin carries ``scan_clk`` in scan mode and is held
 low in the functional mode. ``scan_mode`` must be static while either clock
 runs. The ``rx_clk``, ``tx_clk`` and ``ring_clk`` pins take their ports
@@ -516,6 +486,9 @@ directly, and the partition's own muxes deselect them in scan mode.
    * - resets
      - as in section Resets
 
+Run T7 on the partition of run P8 measured 288 Gray-bus crossings, with the
+largest delay 404.0 ps and the largest spread between bits 50.3 ps.
+
 Ring node
 ---------
 
@@ -526,148 +499,268 @@ write, the data) into ``core_clk``, and the core side answers with a toggle
 and the read value, which the node puts into the data bytes before they
 leave. A read request leaves when byte 3 passes the node's second stage, a
 write when byte 5 does. The answer is needed within one ring cycle, and the
-core side takes three core cycles. Otherwise it decrements the hop count, unless done is set.
-
-Clock trees
------------
-
-Each clock net gets a tree of its own, built by the flow's tree builder from
-``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers (SLVT in the partition, LVT at the
-top), so that every clock domain is its own skew group. In the partition the
-lane clocks get a small tree in each lane fence below the lane's clock mux,
-and ``core_clk``, ``tx_clk`` and ``ring_clk`` get one tree each below their
-muxes. The partition's clock gates and muxes are swapped for ``ICGx4`` and
-``AO22x2`` SLVT cells before the tree is built, and the builder's delay
-buffers are taken off ``core_clk``: with the RTL's ``ICGx1`` gates, RVT muxes
-and LVT buffers, ``core_clk`` reached the partition's registers at 327.5 ps
-on average at SS (run P9), and at 237.5 ps with them (run P10b). A clock
-gate's output gets a subtree of its own, and the builder balances the gated
-branches against the ungated ones. A leaf buffer drives at most 20
-registers, since a ``BUFx8`` with 30 left 166 clock pins above the 60 ps slew
-limit at the typical corner (run P7). In the partition, a leaf whose
-registers lie in more than one lane fence is copied once for each fence, fed
-from the leaf's own input, placed among those registers and joined to the
-fence, since a leaf that served two lane fences from above them left 91
-clock pins at up to 97.5 ps of slew at TT (run P8). The SRAMs' clock pins are taken off the tree while it is built;
-each SRAM then gets a buffer of its own beside its clock pins, driven from
-the net above the nearest leaf buffer, so that it sees about the registers'
-insertion delay without loading a leaf of 20 registers (run T7: five
-macros on one leaf, clock pin slew 185.0 ps at TT). ``scan_clk`` reaches
-every tree through the clock muxes. Every clock port has a ``BUFx12`` at its
-pin.
-
-At the top, ``core_clk`` runs as a fishbone that the flow builds by script.
-The clock mux and a ``BUFx16f`` trunk buffer sit beside the port on the north
-edge, and the trunk drops through the channel between partitions 3 and 4 to a
-spine 1.5 um above the partitions' north edge. The spine reaches the eight
-rib points above the partitions' ``core_clk`` pins through taps of equal
-length, a binary tree of ``BUFx16f`` (SLVT) buffers whose last level drives
-two ribs each, so that every rib sees the same wire and the same buffers.
-Each rib feeds the two clock gates of its partition, ``ICGx4`` (SLVT) cells
-placed at the partition's ``core_clk`` and ``scan_clk`` pins, and a root
-buffer for the column above it. The tree builder then builds each column's
-tree and the trees behind its clock gates, and each column clock gate is
-moved up its column tree until its registers arrive within 15 ps of the
-column's ungated registers, since the builder, given the nets one by one,
-puts a gate at a leaf like any register. No branch is padded with delay
-buffers. The other clocks' nets with more than one sink (``ring_clk``) get
-a tree of their own from their port; the lane and transmit clocks run from
-their port buffers straight to one partition pin each.
-
-In scan mode the same mux selects ``scan_clk``, and the fishbone carries it to
-the top's registers and, through the ``scan_clk`` gates, to the partitions,
-so that both levels shift on one tree.
-
-A clock gate is clocked about 210 ps ahead of its registers at the top, the
-depth of the subtree behind it, so its enable has that much less of the
-period. Setup repair closes those paths.
-
-Hold is repaired with a 10 ps margin and the kit's hold buffers, which the
-platform bars otherwise. After the tree, both levels repair hold in one
-session per corner, the fast corner first, then the slow one, since with
-both corners loaded the repair judged a buffer's setup cost at the fast
-corner: at the top it put about 430 ps on scheduler inputs that needed
-100 ps, and in the partition 186 ps on ``txq_valid``, which then missed
-setup (runs T6, P8). A path takes a hold buffer in the fast session only
-while it keeps a setup margin at that corner, 300 ps in the partition and
-400 ps at the top, which leaves the scheduler inputs to the slow session.
-The partition allows ``HB1xp67`` to ``HB4xp67`` and repairs again in the
-shift mode, with ``scan_en`` held as the mode holds it; the top allows
-``HB1xp67`` and ``HB2xp67``. The ECO repairs hold with both corners in the
-partition and with the slow corner at the top. Setup repair after the tree
-removes no buffer, since in run P8 it took out a hold buffer that only the
-shift mode needs.
-
-Scan
-----
-
-Flops are scan flops (SDFH) and are stitched by location after placement,
-two chains in each partition and two at the top. The ASAP7 scan flop has only
-an inverted output, so the chains invert. A chain that changes clock domain
-passes a lockup latch, and no chain ends on a synchronizer's first stage.
-Reset synchronizers keep their asynchronous flops and stay out of the chains.
+core side takes three core cycles. Otherwise the node decrements the hop
+count, unless done is set.
 
 Floorplan
 ---------
 
 The block is about 2.5 times as wide as it is tall, with the eight
 partitions in one row along the south edge and each channel's top logic and
-macros in a column directly north of its partition.
+macros in a column directly north of its partition. The scheduler port
+registers fill a strip along the north edge. The floorplan scripts size the
+die from the partition's view and the macros' views, so the figures below
+follow the partition.
 
-The partition's core is sized from its measured cell area after the scan
-flops are swapped in, at a starting utilization of 58%. Its core is 2.2 times
-as tall as it is wide, which makes the whole block come out near 2.5:1.
-
-.. list-table::
+.. list-table:: Outlines
    :header-rows: 1
 
    * - Figure
      - Partition
      - Top
-   * - die
-     - 59.1 by 127.7 um
-     - 570.7 by 229.0 um (2.49:1)
+   * - outline
+     - 59.3 by 128.3 um, 7,611 um2 (run P10b)
+     - 574.1 by 233.3 um, 2.46:1 (run T8)
    * - starting utilization
-     - 57.9%
-     - 26% of the free column area
+     - 58% of the core (58.0% in run P6)
+     - at most 50% of the free column area
+   * - core aspect
+     - 2.2 (height to width)
+     -
    * - placement pitch
      -
-     - 70.0 um, leaving 10.9 um channels between partitions
+     - 70.416 um, which leaves 11.07 um channels between partitions (run T7)
+   * - margins
+     - 1.08 um core margin
+     - 10.8 um at the west and east edges, partitions 6.48 um above the
+       south edge, 3.24 um between the partitions and the columns and
+       between the columns and the scheduler strip
+
+The partition's core is sized from its measured cell area after the scan
+flops are swapped in. Its core is 2.2 times as tall as it is wide, which
+makes the whole block come out near 2.5:1. The top's die is
+``2 x 10.8 + 7 x pitch + partition width`` wide, with the pitch the
+partition width plus 10.8 um rounded up to the 0.432 um site grid. Its
+height is the partition, the column (84 um, set by the replay bank and by the
+two response buffers and the tag table stacked) and the scheduler strip, each
+rounded up to the 2.16 um row grid.
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and
 ``phy_rx_data`` pins below it. The transmit FIFO's ``tx_clk`` registers sit
-in a region beside lane 7, as deep as the lane row, with ``phy_tx_data`` below
-them. The FIFO's slot storage and its 8-to-1 read multiplexer stay outside
-that region, north of it, so that only the 128 selected bits enter it. With
-the multiplexer inside, its 1,024 inputs overflowed global routing at the
-region's edge. The buses to the top and ``core_clk`` are on the north edge,
-the ring enters on the west edge and leaves on the east edge.
+in a region beside lane 7, as deep as the lane row, with ``tx_clk``,
+``tx_rst_n``, ``rx_rst_n`` and ``phy_tx_data`` below them. The FIFO's slot
+storage and its 8-to-1 read multiplexer stay outside that region, north of
+it, so that only the 128 selected bits enter it. With the multiplexer inside,
+its 1,024 inputs overflowed global routing at the region's edge. The
+``errlog`` input registers have a fence of their own at their pins. The
+buses to the top, ``core_clk``, ``scan_clk`` and ``core_rst_n`` are on the
+north edge, with ``scan_clk`` on the M5 track beside ``core_clk``. The ring
+input, ``scan_mode``, ``scan_en`` and ``scan_in`` are on the west edge, and
+the ring output and ``scan_out`` on the east edge. Pins are on M4 on the
+west and east edges and on M5 on the north and south edges.
 
 In each top column the replay bank is mirrored so that its pins face a
-15.1 um logic channel, and the two response buffer macros and the tag table
-stand on the other side of it. The scheduler port registers fill a strip
-along the north edge. The partitions stand 6.48 um above the die's south
-edge, which leaves 16 rows under their halo for the buffers of the 2,080
-PHY, lane clock and reset ports that run to a partition pin: every port has
-a buffer of its own at the top. In a strip of about 1 um those buffers
-overflowed global routing (run T5); in the strip of 16 rows the top routed
-globally with no overflow (run T8).
+15.12 um logic channel, and the two response buffer macros and the tag table
+stand stacked on the other side of it, pins facing the channel. Every macro
+and partition has a 1.08 um halo. The partitions stand 6.48 um above the
+die's south edge, which leaves 16 rows under their halo for the buffers of
+the 2,080 PHY, lane clock and reset ports that run to a partition pin: every
+port has a buffer of its own at the top. In a strip of about 1 um those
+buffers overflowed global routing (run T5). In the strip of 16 rows the top
+routed globally with no overflow (run T8).
+
+The top's pins are placed by the data flow:
+
+* each ``phy_rx_data``, ``phy_tx_data``, ``rx_clk``, ``tx_clk``, ``rx_rst_n``
+  and ``tx_rst_n`` pin on the south edge, directly under the partition pin
+  that it feeds, on M5;
+* each channel's 267 scheduler pins on the north edge above its column, four
+  tracks apart, which spreads them over 51 of the column's 59 um;
+* ``core_clk`` and ``core_rst_n`` within 10.8 um of the middle of the north
+  edge;
+* ``ring_clk``, ``ring_rst_n``, the ring input and every scan port on the west
+  edge, and the ring output on the east edge.
+
+The chip fabric takes one third of the M7 tracks, in vertical stripes 10 um
+wide every 30 um from the die's west edge. The top places no shape in them.
+Run T7 measured 33.75% of the M7 tracks left to the fabric, in 20 stripes.
+
+Clock trees
+-----------
+
+Each clock net gets a tree of its own, built by the flow's tree builder from
+``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers (SLVT in the partition, LVT at the
+top). A leaf buffer drives at most 20 registers, since a ``BUFx8`` with 30
+left 166 clock pins above the 60 ps slew limit at the typical corner (run P7).
+Every clock port has a ``BUFx12`` at its pin, except the top's ``ring_clk``.
+The tree builder skips a net that a buffer already drives, so its root
+buffer stands at that port instead. No branch of ``core_clk`` is padded with
+delay buffers to reach the latest register, and the early side is shortened
+instead.
+
+The partition's clock gates and muxes are swapped for ``ICGx4`` and ``AO22x2``
+SLVT cells before its tree is built, and the builder's delay buffers are
+taken off ``core_clk``. The lane clocks get a small tree in each lane fence
+below the lane's clock mux, and ``core_clk``, ``tx_clk`` and ``ring_clk`` get
+one tree each below their muxes. A clock gate's output gets a subtree of its
+own, balanced against the ungated branches. A leaf whose registers lie in
+more than one lane fence is copied once for each fence, fed from the leaf's
+own input, placed among those registers and joined to the fence, since a leaf
+that served two lane fences from above them left 91 clock pins at up to
+97.5 ps of slew at TT (run P8). The SRAMs' clock pins are taken off the tree
+while it is built. Each SRAM then gets a buffer of its own beside its clock
+pins, driven from the net above the nearest leaf buffer, so that it sees
+about the registers' insertion delay without loading a leaf of 20 registers
+(run T7: five macros on one leaf, clock pin slew 185.0 ps at TT).
+
+Core clock fishbone
+~~~~~~~~~~~~~~~~~~~
+
+At the top, ``core_clk`` runs as a fishbone that the flow builds by script
+before the tree builder runs:
+
+#. The port's ``BUFx12`` sits at the port in the middle of the north edge,
+   and the clock mux and a ``BUFx16f`` trunk buffer sit 13 um below it,
+   under the scheduler strip, since beside the port they overflowed global
+   routing (run T11).
+#. The trunk drops through the channel between partitions 3 and 4 to a spine
+   1.5 um above the partitions' north edge.
+#. The spine reaches the eight rib points above the partitions' ``core_clk``
+   pins through taps of equal length, a binary tree of ``BUFx16f`` (SLVT)
+   buffers whose last level drives two ribs each, so that every rib sees the
+   same wire and the same buffers.
+#. Each rib feeds the two clock gates of its partition, ``ICGx4`` (SLVT)
+   cells placed at the partition's ``core_clk`` and ``scan_clk`` pins, and a
+   root buffer at the middle of its column's sinks.
+#. The tree builder builds each column's tree from that root and the trees
+   behind the column's clock gates. Each column clock gate is then moved up
+   its column tree until its registers arrive within 15 ps of the column's
+   ungated registers, since the builder, given the nets one by one, puts a
+   gate at a leaf like any register.
+
+Repair leaves the trunk and the taps alone. In scan mode the same mux selects
+``scan_clk``, and the fishbone carries it to the top's registers and, through
+the ``scan_clk`` gates, to the partitions, so that both levels shift on one
+tree. ``ring_clk`` gets a tree of its own from its port to the eight
+partition pins. The lane and transmit clocks run from their port buffers
+straight to one partition pin each.
+
+A clock gate at the top is clocked about 210 ps ahead of its registers, the
+depth of the subtree behind it, so its enable has that much less of the
+period. Setup repair closes those paths.
+
+Clock budget
+~~~~~~~~~~~~
+
+The ``core_clk`` limit is 100 ps of skew and 600 ps of insertion from the top
+pin to any flop of either level, and the ``tx_clk`` limit is the same. Each
+lane clock is held to 80 ps of skew and 350 ps of insertion from its
+partition pin. The ``core_clk`` budget is split between the levels as below.
+Figures are at SS unless marked. Those of run T12 are the flow's own, after
+the tree with placement estimates, and are not sign-off figures.
+
+.. list-table:: ``core_clk`` budget at SS
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Measured
+   * - port buffer and clock mux
+     - 80 ps
+     - 71.0 ps (38.3 ps at FF), run T12
+   * - spread of the ribs
+     - 15 ps
+     - 0.7 ps (255.6 to 256.3 ps), run T12
+   * - port to partition ``core_clk`` pin
+     - 250 ps
+     - 286.9 to 296.0 ps (194.2 to 203.1 ps at FF), run T12
+   * - ``scan_clk`` pin against ``core_clk`` pin of one partition
+     - 10 ps at SS and FF
+     - 0.4 to 1.9 ps (0.4 to 1.1 ps at FF), run T12
+   * - partition pin to its registers, mean
+     - 280 ps
+     - 237.5 ps, run P10b sign-off
+   * - partition registers about their mean
+     - 45 ps
+     - 30.7 ps, and one lockup latch at 45.3 ps, run P10a
+   * - top registers against the partitions' mean
+     - 45 ps
+     - about 85 ps early on average (top registers 396.6 to 522.9 ps,
+       mean 465.3 ps), run T12
+   * - scheduler port registers about their mean
+     - 40 ps (sign-off holds 44.4 ps, 5% of the period)
+     - up to 52 ps after the tree (run T12), 65.8 ps at sign-off (run T7)
+   * - every flop of both levels, top pin to flop
+     - skew 100 ps, insertion 600 ps
+     - about 200 ps and about 600 ps by the flow's estimates (run T12),
+       232.4 ps and 800.1 ps by flat timing on the routed block (run T7)
+
+The fishbone meets its own stages, but the partitions' pins see the clock
+37 to 46 ps late and the top's registers arrive early, so the flat skew is
+open. No flat timing of the fishbone on a routed block has been run yet.
+
+.. list-table:: Other clocks
+   :header-rows: 1
+
+   * - Clock
+     - Limit
+     - Measured
+   * - ``rx_clk``, each lane, from the partition pin
+     - skew 80 ps, insertion 350 ps
+     - latest register 227.8 ps and widest lane spread 27.3 ps after the
+       tree (run P10a), 36.5 ps and 353.6 ps by flat timing on the partition
+       of run P8 (run T7)
+   * - ``tx_clk``, top pin to any flop
+     - skew 100 ps, insertion 600 ps
+     - inside the partition, mean 194.8 ps with 9.1 ps of spread after the
+       tree (run P10a), and from the top pin not yet measured
+   * - ``scan_clk`` in scan mode, inside the partition
+     -
+     - mean 307.0 ps, 203.1 to 395.2 ps after the tree, run P10a
+   * - ``ring_clk``
+     -
+     - not yet measured
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired with a 10 ps margin and the kit's hold buffers, which the
+platform bars otherwise. After the tree, both levels repair hold in one
+session per corner, the fast corner first, then the slow one, since with
+both corners loaded the repair judged a buffer's setup cost at the fast
+corner. At the top it put about 430 ps on scheduler inputs that needed
+100 ps, and in the partition 186 ps on ``txq_valid``, which then missed setup
+(runs T6, P8). A path takes a hold buffer in the fast session only while it
+keeps a setup margin at that corner, 300 ps in the partition and 400 ps at
+the top, which leaves the scheduler inputs to the slow session. The
+partition allows ``HB1xp67`` to ``HB4xp67`` and repairs again in the shift
+mode, with ``scan_en`` held as the mode holds it. The top allows ``HB1xp67``
+and ``HB2xp67``. The ECO repairs hold with both corners in the partition and
+with the slow corner at the top, and puts a hold buffer at each endpoint that
+its repair leaves within the margin. Setup repair after the tree removes no
+buffer, since in run P8 it took out a hold buffer that only the shift mode
+needs.
 
 Partition budgets
-~~~~~~~~~~~~~~~~~
+-----------------
+
+The port budgets of both levels in each mode are listed in the interface
+document, section Port budgets. The ones that follow from a split between
+the levels are derived here.
 
 Every ``core_clk`` bus between a partition and the top is registered at both
 pins, so one crossing is one register-to-register path. The partition keeps
 35% of the period (311 ps) for its clock-to-output, its port buffer and its
-wire to the pin, and the top takes 65% (578 ps) for its wire over the
-partition and its own register. The partition is therefore timed with 578 ps
-of input and output delay on these buses. An output takes 117 ps from the
-scan flop's clock, about 60 ps in the inverter behind its QN output and 70 ps
-in the port buffer, and a register of the bus may be clocked up to 55 ps after
-the tree's mean arrival, so the first split of 30% and 70% left these outputs
-69 ps short once the port buffers were in (run P7, after the clock tree). The PHY receive, ring and scan budgets of the partition
-equal the top's.
+wire to the pin, and the top takes 65% (577.8 ps) for its wire over the
+partition and its own register. The partition is therefore timed with
+577.8 ps of input and output delay on these buses. An output takes 117 ps
+from the scan flop's clock, about 60 ps in the inverter behind its QN output
+and 70 ps in the port buffer, and a register of the bus may be clocked up to
+55 ps after the tree's mean arrival, so the first split of 30% and 70% left
+these outputs 69 ps short once the port buffers were in (run P7, after the
+clock tree). The PHY receive, ring and scan budgets of the partition equal
+the top's, except that its scan ports take the buses' budget.
 
 The PHY samples ``phy_tx_data`` with ``tx_clk`` as it leaves the PHY, and the
 top has no ``tx_clk`` register of its own, so the top's 400 ps of output delay
@@ -679,21 +772,192 @@ partition's south edge to the die edge. A budget against the partition's mean
 arrival, as the first full pass had it, left the top 159 ps short on these
 outputs (run T4).
 
+The PHY launches each lane's word 420 ps after that lane's clock edge at the
+pin, so the receive budget is taken against the pin. The lane's insertion
+delay (at most 350 ps) moves the capture later, which adds to the setup side
+of the window and is taken from its hold side.
+
+In the functional mode the top keeps 100 ps outside for the scan ports. The
+partitions' chains run up to 500 um to the west edge, so ``scan_out[15:0]``
+is gated by ``scan_mode`` (section Scan) and carries no timed path in that
+mode. Run T13 missed the old budget by 29.5 ps at ``scan_out[15]`` after its
+repair at global route.
+
 Power
-~~~~~
+-----
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 2.5% at the top, which carries the current of the 32 macros
-and of every partition, and 0.5% inside each partition (0.30% in run P10b).
-The partition's grid is M1 and M2 rails with straps up to M5, and its supply
-pins are on M5. The top's grid is M1 and M2 rails, M5 straps every 3.6 um
-(every 1.08 um over the SRAMs and register files, at their M4 supply pins),
-M6 straps every 2.7 um that also land on the partitions' M5 pins, and five
-pairs of M7 straps in each open span of the two thirds of the M7 tracks that
-the chip fabric leaves. The top is fed where its M7 straps cross the chip's
-M8 straps, about every 20 um (runs, record ``top_grid``). The macros draw 3 mW for each
-``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and 0.5 mW for each
-``fakeregfile_32x46``.
+and of every partition, and 0.5% inside each partition. The macros draw
+3 mW for each ``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and
+0.5 mW for each ``fakeregfile_32x46``. Sign-off adds these figures to the
+kit views' own power, which is about 3 mW per clock pin at 1.125 GHz whatever
+the macro's size, so the top's figures rest on placeholder views and are
+estimates.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - rails, 0.018 um every 0.54 um
+     - rails, 0.018 um every 0.54 um
+   * - M5
+     - 0.12 um straps every 5.4 um, which are also the supply pins
+     - 0.12 um straps every 3.6 um, and every 1.08 um over the SRAMs and
+       register files at their M4 supply pins
+   * - M6
+     -
+     - 0.288 um straps every 2.7 um, landing on the partitions' M5 pins
+   * - M7
+     -
+     - five pairs of 0.544 um straps in each open span between the fabric
+       stripes, the outer pairs 0.4 um from the stripes, which are the
+       supply pins
+
+The top's M6 runs over the macros, which block M1 to M4 only, and serves as
+the M6 of their grid. The V6 arrays between M6 and M7 use a cut pitch of
+0.34 by 0.08 um, since the kit's default pitch breaks the V6 spacing rule.
+The chip feeds the top where its M8 straps cross the top's M7 straps, about
+every 20 um. With 95 M7 straps per net, that is 1,140 feed points per net on
+the current die (runs, record ``top_grid``).
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured
+   * - partition
+     - 0.5%
+     - 0.30%, run P10b sign-off
+   * - top, grid of run T7
+     - 2.5%
+     - 6.17% on VDD and 7.92% on VSS at the tag table of column 2, run T7
+       sign-off
+   * - top, current grid
+     - 2.5%
+     - 1.53% on VDD and 1.45% on VSS at the same tag table, by the
+       project's drop study on run G2 after the tree with run T7's instance
+       power, an estimate and not a sign-off figure
+
+Sign-off has not seen the current grid, and the feed points that its
+configuration holds are still those of run T7's grid. They are written again
+from the routed database by ``make power-sources``.
+
+Scan
+----
+
+Flops are swapped to scan flops (``SDFH``) after the floorplan and stitched
+by location after global placement. The ASAP7 scan flop has only an inverted
+output, so the chains invert. A chain that changes clock domain passes a
+lockup latch (``DLLx1``) clocked by the launching domain. No chain ends on a
+synchronizer's first stage, since its second stage always follows it. Reset
+synchronizers keep their asynchronous flops and stay out of the chains.
+
+Each chain starts and ends on ``core_clk`` flops, so its ports are timed
+against ``core_clk`` in the functional mode. In the partition, each of the
+two chains takes eight ``core_clk`` flops, then its half of the other ten
+clock domains in turn, then the rest of its ``core_clk`` flops, ordered in
+strips that alternate direction. That makes six lockup latches in each
+partition chain. The top's two chains hold ``core_clk`` flops alone and run
+out from the west edge and back to it.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Length
+   * - two in each partition, 16 in all
+     - ``scan_in[2c+1:2c]`` to ``scan_out[2c+1:2c]`` for partition ``c``
+     - 3,587 flops each (run P10b)
+   * - two at the top
+     - ``scan_in[17:16]`` to ``scan_out[17:16]``
+     - 6,740 flops each (run T7)
+
+A full load takes 6,740 ``scan_clk`` cycles, 67.4 us at 100 MHz.
+
+In the functional mode (``scan_mode`` low), ``scan_out[15:0]`` of
+``llr_top`` are held low, whatever the partitions' chains hold. In scan shift
+``scan_out[2c+1:2c]`` follows the chains of partition ``c``. The RTL gates the
+partitions' chain outputs with ``scan_mode`` at the top, since partition 7's
+chain output runs 500 um to the west edge. ``scan_out[17:16]`` are tied low
+in the RTL until the flow stitches the top's chains, which end on registers
+beside the west edge, and then follow those chains in both modes.
+
+Scan capture runs with ``scan_mode`` high and ``scan_en`` low, every flop on
+``scan_clk``.
+
+Sizes and margins
+-----------------
+
+The plan gave the top 16,000 cells of its own. Every 128-bit bus is
+registered on both sides of the partition boundary and at the scheduler
+pins, and each channel has its bank write buffer and replay queue, so the top
+synthesizes to about 45,000 (44,855 in run T7's sign-off). The locked limit
+of 32,000 is a ceiling on the synthesized count with a tolerance of half
+again, which holds the top to 48,000. The partition is sized by ``EB_DEPTH``:
+17 words came nearest the planned 22,000 cells at the first synthesis
+(22,168), and the partition synthesizes to 22,414 cells in run P10b against a
+ceiling of 44,000. At that depth each elastic buffer absorbs 9 words of lane
+skew at full throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Derivation and margin
+   * - partition outline
+     - 7,750 um2
+     - 7,611 um2 at 58% starting utilization (run P10b), 1.8% in hand
+   * - top outline
+     - 134,000 um2
+     - 131,452 um2 in run T7. The current die, 4.32 um taller, is about
+       133,900 um2, so the die can't grow by another 2.16 um row
+       (1,240 um2)
+   * - channels between partitions
+     - 12 um
+     - 10.8 um plus the rounding of the pitch to the 0.432 um site grid,
+       so between 10.8 and 11.23 um whatever the partition's width (11.07 um
+       in run T7)
+   * - M7 tracks left to the chip fabric
+     - one third
+     - stripes of 10 um every 30 um, 33.75% with the partial stripe at the
+       east edge (run T7)
+   * - static drop
+     - 3% per rail
+     - 2.5% at the top and 0.5% in the partition, which add to exactly 3%.
+       The partition's 0.30% (run P10b) leaves 0.20%
+   * - ``core_clk`` insertion
+     - 600 ps
+     - 80 ps port buffer and mux, 170 ps of trunk, spine and rib to the
+       partition pin, 280 ps mean in the partition and 45 ps about the mean,
+       575 ps in all
+   * - ``core_clk`` skew
+     - 100 ps
+     - every register of both levels within 45 ps of the partitions' mean,
+       90 ps in all
+   * - scheduler port registers
+     - 44.4 ps from their mean (5% of the period, sign-off)
+     - 40 ps planned on ribs of equal delay
+   * - setup uncertainty
+     - 3% of the period
+     - 26.7 ps on ``core_clk``, 30 ps on the lane and transmit clocks
+   * - replay turnaround
+     - 11 core cycles
+     - 7 cycles, 8 when the framer sends a NAK of its own in cycle 4
+       (section Turnaround, and the pipeline model's largest value)
+   * - line rate
+     - at least 127 Gb/s per channel and direction
+     - 128 Gb/s on the line, with 12.5% in hand on the core side, and
+       127.49 Gb/s in the testbench's workload run (run P10b sign-off)
+   * - SLVT share
+     - 25% at each level
+     - 1.9% at the top (run T7) and 3.5% in the partition (run P9)
 
 Protocol models
 ---------------
@@ -940,8 +1204,8 @@ Change control
 --------------
 
 The RTL is frozen from commit ``0e78572``. From then on, an RTL change names
-in its commit the report, review or failing test that calls for it. One has
-been made and kept: the partitions' ``core_clk`` behind the top's clock mux
+in its commit the report, review or failing test that calls for it. The
+first, kept, puts the partitions' ``core_clk`` behind the top's clock mux
 (commit ``13defd8``, for the flat timing of run T4). A second, the
 partitions' ``scan_clk`` pins on the same net (commit ``670eaa2``, for the
 shift hold of run T7's sign-off), was taken back, since the partition's
@@ -973,3 +1237,9 @@ exactly one of the two pins and the partition's views written per mode, an
 early sign-off of the new netlist passes its constrained check in both
 modes.
 
+A fifth change gates the partitions' chain outputs with ``scan_mode`` at the
+top, so that ``scan_out[15:0]`` is held low in the functional mode (commit
+``c874218``, section Scan). Its reason is run T13: after its repair at global
+route the functional mode missed the 100 ps output budget of ``scan_out[15]``
+by 29.5 ps, on a chain output of partition 7 that runs 500 um to the west
+edge. Gated, the ports carry no timed path in the functional mode.
