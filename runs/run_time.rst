@@ -62,3 +62,36 @@ clock as a clock of its own, so the project cannot shorten the audit
 itself. The Makefile therefore starts the partition's sign-off as soon as
 the partition's views exist, beside the top's flow, and the top's sign-off
 is the last long stage.
+
+Top on the new scheduler edge
+-----------------------------
+
+Run T15 (record ``top_strip``) took its stages as below, by its logs' times.
+Placement ran at 4 threads, the rest at 8.
+
+.. list-table:: Stage times, run T15
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - floorplan and grid
+     - 1 min
+   * - global placement (4 threads)
+     - 31 min (T14 at 8 threads: 22 min)
+   * - detailed placement and tree
+     - 5 min
+   * - repair and hold after the tree
+     - 13 min
+   * - global route, repair and incremental route
+     - 8 min (T13: stopped after more than 70 min)
+   * - detailed route, pin access
+     - 7 min
+   * - detailed route, passes 0 to 3
+     - 49 min (19,737, 3,991, 3,238 and 832 violations)
+   * - detailed route, passes 4 to 15
+     - 1 to 3 min each, 733 down to 654 violations
+
+The detailed route's first passes now take less than T8's (20 min and
+57 min for passes 0 to 4), but the tail does not close: 79 violations went
+in eleven passes. It was stopped and run again with 12 passes to write its
+marker report.

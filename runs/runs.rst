@@ -296,6 +296,39 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - not reached
      - not recorded
+   * - P11
+     - llr_channel
+     - RTL of ``bcd1e81``, flow of ``b04391c`` (P10c's hold mending in the ECO), rebuilt from the floorplan by ``make flow-llr_channel``
+     - full sign-off PASS (27 pass), after a first run that was OPEN only on its stale pending row
+     - +2.6 (sign-off)
+     - 0.0 (sign-off)
+     - met
+     - met, +6.1 ps (sign-off)
+     - 0
+     - 0
+     - 4,670
+   * - T14
+     - llr_top
+     - RTL of ``c874218`` (scan outputs gated by ``scan_mode``), scheduler pins four tracks apart, views of P10b
+     - detailed route, stopped after its second pass (6,926 violations)
+     - +36.7 placed, -41.9 after the tree, -171.9 at global route (``sched_rx_data[850]``)
+     - -792.7 at global route
+     - met
+     - not recorded
+     - 0
+     - not reached
+     - not recorded
+   * - T15
+     - llr_top
+     - as T14, the scheduler strip from the macros' halo to the core's top edge (8.64 um deep)
+     - detailed route, 663 markers at the partitions' north pins after 12 passes; no ECO; sign-off's slack items only
+     - +55.9 placed, +0.3 at global route, -11.5 at sign-off (2 clock gate enables)
+     - -22.8 (sign-off)
+     - met
+     - -20.1 ps at FF on 293 endpoints; shift -57.9 ps (sign-off)
+     - 0
+     - 663
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -316,3 +349,4 @@ The records below give the cause and fix of each step.
 * The top's power grid for the static drop, G1 and G2 (run record ``top_grid``).
 * The top's fishbone, the gated partition clock pins and the per-mode views, T10 to T13, on the views of P10 (run record ``top_fishbone``).
 * Where the release run's time goes (run record ``run_time``).
+* The scan outputs, the scheduler pins and the scheduler strip, T14 and T15 (run record ``top_strip``).

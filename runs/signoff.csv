@@ -1,18 +1,18 @@
 name,figure,value
 llr_channel,bench_line_gbps,127.49
-llr_channel,cell_area_um2,4668.12
+llr_channel,cell_area_um2,4669.62
 llr_channel,core_area_um2,7210.58
 llr_channel,die_area_um2,7611.12
 llr_channel,excepted_endpoints,1196
 llr_channel,exceptions,8
-llr_channel,hold_slack_ns,-0.000436
+llr_channel,hold_slack_ns,0.006078
 llr_channel,max_delays_ns,0.7
 llr_channel,period_ns,0.8889
-llr_channel,power_mw,15.7958
-llr_channel,setup_slack_ns,0.002079
+llr_channel,power_mw,15.7967
+llr_channel,setup_slack_ns,0.002594
 llr_channel,synth_cells,22414
 llr_channel,timed_endpoints,29939
-llr_channel,wire_length_um,161259
+llr_channel,wire_length_um,161251
 llr_top,bench_line_gbps,127.49
 llr_top,cell_area_um2,8452.06
 llr_top,core_area_um2,129722

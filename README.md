@@ -17,27 +17,29 @@ north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 The picture is the top after detailed routing (run T7), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P10b).
+green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
-**The design is not signed off.** The partition (run P10b) is open on one
-hold endpoint at the fast corner, 0.4 ps short; every other sign-off check
-of it passes, and the ECO that mends that endpoint (run P10c) passes the
-slack group. The top's last full sign-off is run T7's, before this round's
-changes: the fishbone clock tree, the gated partition clock pins, the new
-power grid and the partition views per mode have reached the top's global
-route only (runs T10 to T13). Every miss is listed in `signoff/pending` with
+**The design is not signed off.** The partition is: run P11, rebuilt by
+`make flow-llr_channel` on the flow of commit `b04391c`, gives SIGNOFF PASS
+(`signoff run signoff/llr_channel.toml --record`). The top's last full
+sign-off is run T7's, before this round's changes: the fishbone clock tree,
+the gated partition clock pins, the new power grid, the per-mode partition
+views, the gated scan outputs and the new scheduler edge have reached the
+top's detailed route in run T15 (record `top_strip`). Every miss is listed in `signoff/pending` with
 its figure and cause. RTL freeze is declared from commit `0e78572`; the RTL
 changes kept since each name their reason (specification, section Change
 control): the partitions' clock behind the top's mux (`13defd8`), the two
-restart-state rules (`bcd1e81`), and the gated partition clock pins
-(`8c993d6`).
+restart-state rules (`bcd1e81`), the gated partition clock pins
+(`8c993d6`), and the partitions' scan outputs held low outside scan shift
+(`c874218`).
 
 ## Targets and results
 
-Figures come from the runs named. Run P10b is the partition on the RTL of
-commit `bcd1e81` (the restart rules) and the flow of commit `a6cea82`, ECO
-included; its full sign-off (`signoff run signoff/llr_channel.toml --record`,
-21 min) is recorded in `runs/signoff.csv`. Run T7 is the top on the RTL of
+Figures come from the runs named. Run P11 is the partition on the RTL of
+commit `bcd1e81` (the restart rules) and the flow of commit `b04391c`, ECO
+included; its full sign-off (`signoff run signoff/llr_channel.toml -j 4
+--record`, 38 min) is recorded in `runs/signoff.csv`. Run P10b is the same
+partition before the ECO mended its last hold endpoints. Run T7 is the top on the RTL of
 commit `13defd8`, the flow of commit `eb806f2` and the views of run P8,
 routed without its ECO; its full sign-off (1 h 55 min at 8 cores) is the
 top's last. Runs T10 to T13 are the top on the current RTL and flow,
@@ -49,17 +51,17 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +2.1 ps at SS (P9: -43.8 ps on 25 paths from `errlog_address`) | P10b, sign-off |
-| tx_clk setup, partition | met | met | P10b, sign-off |
-| Hold, partition | met | -0.4 ps at FF on 1 of 14,517 endpoints (a scan input in lane 7); shift mode met, +6.5 ps at FF (P9: shift -58.9 ps at SS) | P10b, sign-off |
+| core_clk setup, partition | met | +2.6 ps at SS (P9: -43.8 ps on 25 paths from `errlog_address`) | P11, sign-off |
+| tx_clk setup, partition | met | met | P11, sign-off |
+| Hold, partition | met | +6.1 ps, both modes (P10b: -0.4 ps at FF on one scan input; P9: shift -58.9 ps at SS) | P11, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
-| Clock pin slew at TT, partition | 60 ps | 28.2 ps at most | P10b, sign-off |
-| Slew, partition | 320 ps | passes | P10b, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P10b, sign-off |
-| Static IR drop, partition | 0.5% per rail | 0.30% | P10b, sign-off |
-| Power, partition | | 15.8 mW in the workload at TT | P10b, sign-off |
-| Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P10b, sign-off |
-| Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P10b, sign-off |
+| Clock pin slew at TT, partition | 60 ps | 28.0 ps at most | P11, sign-off |
+| Slew, partition | 320 ps | passes | P11, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P11, sign-off |
+| Static IR drop, partition | 0.5% per rail | 0.30% | P11, sign-off |
+| Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
+| Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
+| Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
 | core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off |
 | Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS, whose cause the gated partition clock pins remove (their pins within 2 ps of each other after the tree, T12) | T7, sign-off |
 | Registers on port paths, top | within 44.4 ps of the mean | 65.8 ps at SS on 108 of 1,644 scheduler port registers | T7, sign-off |
@@ -68,8 +70,8 @@ hierarchy.
 | Power, top | | 393.2 mW in the workload at TT, 350.9 mW of it in the SRAM views | T7, sign-off |
 | DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 267 of 1,334 windows, as the command draws them); gate-level 22 of 22 runs | T7, sign-off |
 | Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T7 |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 232.4 ps and 800.1 ps at SS, missed; after the fishbone's tree about 200 ps and 600 ps at SS by the flow's estimates (partitions' pins 287 to 296 ps, top registers 397 to 523 ps) | T7, flat timing; T12, flow |
-| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 36.5 ps and 353.6 ps in lane 0 of each partition, missed by 3.6 ps | T7 on P8, flat timing |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 175.1 ps and 550.5 ps at SS on the top's placement estimate after global route, missed on skew (T7's 232.4 and 800.1 ps came from the check's old measurement) | T15 with P10b's partition, flat timing |
+| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 24.1 ps and 246.8 ps at most, every lane of every partition (T7 on P8, old measurement: 353.6 ps in lane 0) | T15 with P10b's partition, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
@@ -83,8 +85,8 @@ hierarchy.
 | Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P10b); top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
-| Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P10b); passes at the top; in CI | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P11); top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
+| Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P11); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
 
 ## Closed and open
@@ -152,39 +154,52 @@ Closed:
   setup and shift-mode hold misses, and its ECO route, which routed clean in
   P10 and P10b.
 
+- The partition's sign-off: run P11 gives SIGNOFF PASS, its ECO mending the
+  hold endpoints that the repair left (P10b: -0.4 ps at FF).
+- The top's global route: the scheduler pins four tracks apart and the
+  scheduler strip from the macros' halo to the core's top edge took it from
+  35 minutes and a stalled incremental route (T13) to 2 minutes with 3 extra
+  passes and setup met by the flow's timing (T15); the partitions' scan
+  outputs are held low in the functional mode (commit `c874218`), which
+  removes T13's `scan_out[15]` miss, and the testbench checks it.
+- The flat timing check reads the tool's clock latency report; it had read
+  arrivals other than the clock's own edge into its tree figures.
+- `make handoff` collects the views of both levels and checks them with
+  `scripts/check_views.py`, which fails on its bad cases under
+  `tests/cases/handoff/`; the top's LEF leaves the fabric's M7 stripes open.
+
 Open (each with its figure in `signoff/pending`):
 
-- The partition (run P10b) is open on one hold endpoint at FF, 0.4 ps short,
-  which its ECO's hold repair left (RSZ-0064). The ECO now puts a hold buffer
-  at each such endpoint: run P10c, P10b's routed database through that ECO,
-  routed clean and passes sign-off's slack group (39 of 39, hold +6.5 ps),
-  but its full sign-off has not been run.
 - The top has not been signed off since run T7, and no routed top exists on
   the current RTL and flow. T7's misses stand in `signoff/pending`: setup
   -53.9 ps and -61.3 ps at the scheduler ports, hold at SS, FF and in shift
   mode, port register spread 65.8 ps, clock pin slew 185.0 ps, signal slew,
   static drop 6.17% and 7.92%, and the idle partition clock pins of its
   constrained check.
-- The fishbone (runs T10 to T13, record `top_fishbone`) gives the port buffer
-  and mux 71.0 ps and equal ribs, but after the tree the partitions' pins see
-  `core_clk` at about 295 ps at SS against 250 ps, and the top's registers
-  arrive about 85 ps before the partitions' registers against 45 ps, so the
-  flat skew is about 200 ps against 100 ps by the flow's estimates.
-- Global routing of the top overflowed 9 to 13 times in one row of the
-  scheduler strip between columns 3 and 4 once the fishbone went in (T11,
-  T12). T13, with the new grid and 30% of M3 in reserve, routed globally with
-  no overflow, but the incremental route after its repair ran single-threaded
-  for over 35 minutes and was stopped; its one setup miss after the repair
-  was -29.5 ps at `scan_out[15]`, a partition's chain output 500 um from its
-  port.
+- The top's detailed route on the current flow (run T15) did not converge:
+  19,737 violations after its first pass, then 832 after the fifth and 654
+  after the sixteenth. Every marker lies at the partitions' north pins,
+  where the new grid lays an M6 strap and the M5 strap ends. Sign-off's slack
+  items on that database, before any ECO: setup -11.5 ps on 2 endpoints,
+  hold -20.1 ps at FF, shift hold -57.9 ps (record `top_strip`).
+- `core_clk` across the hierarchy: by the flat timing check on T15's global
+  route (top placement estimate), skew 175.1 ps against 100 ps and insertion
+  550.5 ps against 600 ps at SS. The top's column registers arrive before
+  the partitions' registers, which the record `top_fishbone` takes apart.
+- The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
+  has no `ring_clk` register, so hold repair strung 25 delay cells on
+  `ring_rst_n` and flat timing misses setup by 262.6 ps into partition 7
+  (T15's global route).
 - The top's power grid (record `top_grid`) reads 1.53% and 1.45% by the
   project's own drop study, against 2.5%; sign-off's ir check has not seen it,
   and `signoff/llr_top.sources.toml` still holds run T7's feed points.
 - The release run, `make -k -j3 signoff` from a clean checkout, has not been
-  run. Its long stages are taken apart in the record `run_time`: the top's
-  detailed route (2 h 05 min in T8, a tail of 48 iterations on a few pin
-  markers) and the top's constraint audit (1 h 51 min in T7, single-threaded,
-  over 5,476 clock pairs), against a budget of four and a half hours.
+  run, and the hand-off views (`make handoff`) have not been built from one.
+  The run's long stages are taken apart in the record `run_time`: the top's
+  detailed route and the top's constraint audit (1 h 51 min in T7,
+  single-threaded, over 5,476 clock pairs), against a budget of four and a
+  half hours. T15's global route stage took 8 min (T13: stopped after more
+  than 70).
 - The top has 45,071 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
