@@ -42,9 +42,13 @@ export M5_STRAP_PITCH = 3.6
 # through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
 export M6_STRAP_PITCH = 2.7
 export MACRO_M5_PITCH = 1.08
+# The core straps stop this far above the partitions' north edge, clear of their bus pins, where run T15's
+# detailed route stopped at 654 violations against the straps. It stays below half the M6 pitch, so that
+# the M6 straps either side of the edge are whole.
+export PARTITION_PIN_EDGE_HALO = 1.0
 export M7_PAIRS_PER_SPAN = 5
 export M7_STRIPE_MARGIN = 0.4
-PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
+PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH PARTITION_PIN_EDGE_HALO M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
   FABRIC_PERIOD FABRIC_WIDTH
 
 # Placement
@@ -54,8 +58,10 @@ export CHAINS = 2
 export SCAN_ORDER = u_turn
 export SCAN_FIRST_PORT = 16
 export PLACE_REPAIR_TIMING = 1
+# A tie cell for each constant input, placed this far from it (um)
+export TIE_SEPARATION = 1.0
 PLACE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_PLACE_REGIONS PLACE_DENSITY CHAINS SCAN_ORDER SCAN_FIRST_PORT
-PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING
+PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING TIE_SEPARATION
 
 # Clock trees
 export MIN_CLOCK_LAYER = M4
@@ -99,7 +105,12 @@ export HOLD_SETUP_MARGIN_PS = 400
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF
-export REPAIR_SHIFT_HOLD = 0
+# Shift hold is repaired at the top too: sign-off's timing of run T15 missed shift hold by 57.9 ps at FF on
+# 1,789 endpoints and 57.7 ps at SS on 1,164, from the PHY and reset inputs into the partitions' pins, and
+# removal by 57.5 ps at the core reset synchronizer. Those inputs are budgeted at scan_clk's mean arrival,
+# and the late derate on the partitions' longer insertion takes the rest. In the functional mode the PHY
+# inputs arrive 420 ps into a 1,000 ps lane clock period and the resets have a 700 ps budget.
+export REPAIR_SHIFT_HOLD = 1
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
@@ -116,9 +127,10 @@ export LAYER_ADJUSTMENTS = M2=0.5 M3=0.3 M4=0.3 M5=0.15 M6=0.1 M7=0.1
 export SLEW_MARGIN_PCT = 10
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
-# The ECO repairs slew, then setup and hold with the slow corner alone, as the hold session after the
-# tree does.
-export ECO_CORNERS = SS
+# The ECO repairs slew, then setup and hold with the slow and the fast corner loaded, as the partition's
+# does. With the slow corner alone, sign-off's timing of run T15 (no ECO yet) held at SS but missed hold
+# by 20.1 ps at FF on 293 scheduler input endpoints and by 8.4 ps at TT on 33.
+export ECO_CORNERS = SS FF
 export ECO_REPAIR_DESIGN = 1
 ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS SLEW_MARGIN_PCT \
   REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION

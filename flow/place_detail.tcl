@@ -13,6 +13,16 @@ set before [instance_names]
 estimate_parasitics -placement
 buffer_every_port BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_$::env(CLOCK_VT)
 
+# One tie cell beside each load, where TIE_SEPARATION is set
+# Synthesis leaves one tie cell per module. At the top its low output ran across the die to the test
+# enables of the partitions' clock gates, with 0.49 ns of slew at sign-off (run T15), and repair_design
+# leaves constant nets alone.
+if {[info exists ::env(TIE_SEPARATION)] && $::env(TIE_SEPARATION) ne ""} {
+  foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $port
+  }
+}
+
 # Repair scan_mode's net too, which its case analysis hides from repair_design: unbuffered, it crossed the
 # top with 3 ns of slew at the reset synchronizers and clock muxes
 unset_case_analysis [get_ports scan_mode]

@@ -16,7 +16,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 1.2
+# The partitions' bus pins leave their north edge on M4 and M5. Run T15's detailed route stopped at 654
+# violations, every one at that edge and 404 of them against a supply strap: an M6 strap lay 0.09 um
+# above the edge, across the die, and the core M5 straps began there. The M6 straps therefore stand
+# half a pitch either side of the edge, and the partitions' grid below keeps the core straps a halo
+# away from it.
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+    set partition_top [expr {max($partition_top, [micron [[$inst getBBox] yMax]])}]
+  }
+}
+if {$partition_top == 0} {
+  error "no instance of $::env(PARTITION) to keep the M6 straps clear of"
+}
+set core_bottom [micron [[$block getCoreArea] yMin]]
+set m6_width 0.288
+set m6_offset [expr {fmod($partition_top - $core_bottom + $::env(M6_STRAP_PITCH) / 2.0 - $m6_width / 2.0, \
+  $::env(M6_STRAP_PITCH))}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) \
+  -offset [format %.3f $m6_offset]
 
 # M7 pairs spread over each open span between the fabric stripes
 # The chip feeds every M7 strap where its M8 straps cross it. The outer pairs stand close to the stripes,
@@ -38,7 +57,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions: the top's M6 straps land on their M5 supply pins
-define_pdn_grid -name partitions -macro -cells $::env(PARTITION) -voltage_domains CORE
+define_pdn_grid -name partitions -macro -cells $::env(PARTITION) -voltage_domains CORE \
+  -halo [list 0 0 0 $::env(PARTITION_PIN_EDGE_HALO)]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs and register files: M5 straps over their M4 supply pins
