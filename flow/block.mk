@@ -25,11 +25,14 @@ ifneq ($(PARTITION),)
 # partition is routed; its views then come from that stage with estimated wires.
 PARTITION_VIEW_SOURCE ?= final
 PARTITION_DIR := build/$(PARTITION)/$(if $(filter final,$(PARTITION_VIEW_SOURCE)),views,views_$(PARTITION_VIEW_SOURCE))
+# The shift views serve the shift mode's sessions (shift_lib_ kinds), the others every other session.
 PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef \
-  $(PARTITION_DIR)/$(PARTITION)_slow.lib $(PARTITION_DIR)/$(PARTITION)_typical.lib $(PARTITION_DIR)/$(PARTITION)_fast.lib
+  $(PARTITION_DIR)/$(PARTITION)_slow.lib $(PARTITION_DIR)/$(PARTITION)_typical.lib $(PARTITION_DIR)/$(PARTITION)_fast.lib \
+  $(PARTITION_DIR)/$(PARTITION)_shift_slow.lib $(PARTITION_DIR)/$(PARTITION)_shift_fast.lib
 export BLOCK_VIEWS = lef=$(PARTITION_DIR)/$(PARTITION).lef \
   lib_SS=$(PARTITION_DIR)/$(PARTITION)_slow.lib lib_TT=$(PARTITION_DIR)/$(PARTITION)_typical.lib \
-  lib_FF=$(PARTITION_DIR)/$(PARTITION)_fast.lib
+  lib_FF=$(PARTITION_DIR)/$(PARTITION)_fast.lib \
+  shift_lib_SS=$(PARTITION_DIR)/$(PARTITION)_shift_slow.lib shift_lib_FF=$(PARTITION_DIR)/$(PARTITION)_shift_fast.lib
 endif
 
 OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)

@@ -3,6 +3,9 @@
 export DESIGN = llr_top
 export DESIGN_JSON = design.json
 export PARTITION = llr_channel
+# The top's stages run at 8 threads, the partition's at 4, so that the partition's sign-off runs beside the
+# top's flow on the 15 cores. Runs repeat exactly only at a fixed count.
+FLOW_THREADS = 8
 
 # Synthesis
 export SYNTH_KEEP = replay_bank read_order sched_port sram_256x128 regfile_32x46 regfile_128x64 \

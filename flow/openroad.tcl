@@ -18,7 +18,8 @@ proc read_views {{corners SS}} {
 }
 
 # With several corners, each gets its own Liberty, so that repair sees hold at the fast corner and setup
-# at the slow one in the same pass. The macros have one view, read for every corner.
+# at the slow one in the same pass. The macros have one view, read for every corner. A session that sets
+# ::view_mode to shift reads the hardened blocks' shift views, whose only clock is scan_clk.
 proc read_timing_views {corners} {
   global cell_libs macro_libs
   # The kit's Liberty has timing groups on output pins, reported once per flavour
@@ -32,7 +33,8 @@ proc read_timing_views {corners} {
     foreach lib [concat $cell_libs($corner) $macro_libs] {
       read_liberty {*}$option $lib
     }
-    foreach lib [extra_views lib_$corner] {
+    set kind [expr {[info exists ::view_mode] && $::view_mode eq "shift" ? "shift_lib_$corner" : "lib_$corner"}]
+    foreach lib [extra_views $kind] {
       read_liberty {*}$option $lib
     }
   }

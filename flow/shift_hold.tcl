@@ -11,6 +11,9 @@ if {!$::env(REPAIR_SHIFT_HOLD)} {
   exit
 }
 
+# The partitions' shift views time their pins against scan_clk. With their functional views this session
+# saw 31 endpoints at the top (run T16), and sign-off's shift mode missed hold on 1,789 (run T15).
+set ::view_mode shift
 open_stage $::env(BUILD_DIR)/6_2_repair.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
 read_constraints shift 0
