@@ -23,8 +23,11 @@ report_worst_slack -min -digits 1
 
 # At a fast corner a hold buffer's setup cost is judged at that corner, where setup slack overstates the
 # slow corner's: a path there takes hold buffers only while it keeps HOLD_SETUP_MARGIN_PS of setup slack.
+# At the slow corner it keeps HOLD_SETUP_MARGIN_SS_PS where that is set, for the change from placement
+# to routed parasitics.
+set margin_ss [expr {[info exists ::env(HOLD_SETUP_MARGIN_SS_PS)] ? $::env(HOLD_SETUP_MARGIN_SS_PS) : 0}]
 set before [instance_names]
-repair_hold_rounds [expr {$corner eq "SS" ? 0 : $::env(HOLD_SETUP_MARGIN_PS)}]
+repair_hold_rounds [expr {$corner eq "SS" ? $margin_ss : $::env(HOLD_SETUP_MARGIN_PS)}]
 join_regions $before
 global_connect
 legalize

@@ -45,9 +45,9 @@ export M5_STRAP_PITCH = 3.6
 # through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
 export M6_STRAP_PITCH = 2.7
 export MACRO_M5_PITCH = 1.08
-# The core straps stop this far above the partitions' north edge, clear of their bus pins, where run T15's
-# detailed route stopped at 654 violations against the straps. It stays below half the M6 pitch, so that
-# the M6 straps either side of the edge are whole.
+# The core straps stop this far from the partitions' north and south edges, clear of their bus pins, where
+# runs T15 and T17 stopped their detailed routes at 654 and 360 violations against the straps. It stays
+# below the M6 straps' clearance from the edges, so that the M6 straps either side of an edge are whole.
 export PARTITION_PIN_EDGE_HALO = 1.0
 export M7_PAIRS_PER_SPAN = 5
 export M7_STRIPE_MARGIN = 0.4
@@ -105,6 +105,10 @@ export HOLD_CELLS = HB1xp67 HB2xp67
 # column registers. Global routing repairs setup only, and the ECO both at SS.
 export HOLD_CORNERS = FF SS
 export HOLD_SETUP_MARGIN_PS = 400
+# The slow corner's session keeps 30 ps of setup slack on the paths that it buffers: in run T17 the hold
+# sessions put three HB2xp67 on sched_rx_ready[6], whose path runs into the enable of a clock gate near
+# the root of its column's tree, and global route then read -19.9 ps there, the only setup miss.
+export HOLD_SETUP_MARGIN_SS_PS = 30
 export HOLD_MARGIN_PS = 10
 # Repair sessions time the slow corner for setup and the fast one for hold together.
 export REPAIR_CORNERS = SS FF
@@ -118,7 +122,7 @@ export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
   CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
   FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_MUX_DROP FISHBONE_GATE_TOLERANCE_PS CLOCK_SPLIT_BUFFER \
-  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing
 # M5 to M7 keep less in reserve: run T7 overflowed 416 times, 395 of them on M5, all where column 3's
@@ -136,9 +140,9 @@ export ECO_ROUTE_ITERATIONS = 16
 export ECO_CORNERS = SS FF
 export ECO_REPAIR_DESIGN = 1
 ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS SLEW_MARGIN_PCT \
-  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+  REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
-ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_CORNERS ECO_REPAIR_DESIGN SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_CORNERS ECO_REPAIR_DESIGN SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

@@ -16,15 +16,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.2
-# The partitions' bus pins leave their north edge on M4 and M5. Run T15's detailed route stopped at 654
-# violations, every one at that edge and 404 of them against a supply strap: an M6 strap lay 0.09 um
-# above the edge, across the die, and the core M5 straps began there. The M6 straps therefore stand
-# half a pitch either side of the edge, and the partitions' grid below keeps the core straps a halo
-# away from it.
+# The partitions' bus pins leave their north and south edges on M4 and M5. Run T15's detailed route
+# stopped at 654 violations at the north edge, 404 of them against an M6 strap 0.09 um above it and the
+# core M5 straps that began there; with that edge cleared, run T17's stopped at 360, 355 of them at the
+# south edge, against the core M5 straps that ended 0.1 um below it and an M6 strap just inside it. The
+# M6 pitch is therefore the nearest that fits a whole number of times into the partitions' height, with
+# each pair of straps centred between the edges, and the partitions' grid below keeps the core straps a
+# halo away from both edges.
 set partition_top 0
+set partition_bottom Inf
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
-    set partition_top [expr {max($partition_top, [micron [[$inst getBBox] yMax]])}]
+    set box [$inst getBBox]
+    set partition_top [expr {max($partition_top, [micron [$box yMax]])}]
+    set partition_bottom [expr {min($partition_bottom, [micron [$box yMin]])}]
   }
 }
 if {$partition_top == 0} {
@@ -32,9 +37,15 @@ if {$partition_top == 0} {
 }
 set core_bottom [micron [[$block getCoreArea] yMin]]
 set m6_width 0.288
-set m6_offset [expr {fmod($partition_top - $core_bottom + $::env(M6_STRAP_PITCH) / 2.0 - $m6_width / 2.0, \
-  $::env(M6_STRAP_PITCH))}]
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) \
+set m6_spacing 0.096
+set height [expr {$partition_top - $partition_bottom}]
+set m6_pitch [format %.3f [expr {$height / round($height / $::env(M6_STRAP_PITCH))}]]
+# The offset places the centre of a pair's lower strap; the pair's centre falls half a pitch from the edges.
+set pair_centre [expr {$partition_bottom + $m6_pitch / 2.0}]
+set m6_offset [expr {fmod($pair_centre - ($m6_width + $m6_spacing) / 2.0 - $core_bottom + 100 * $m6_pitch, $m6_pitch)}]
+puts [format "M6 straps: pitch %.3f um, offset %.3f um, partitions' edges at %.3f and %.3f um" $m6_pitch $m6_offset \
+  $partition_bottom $partition_top]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset [format %.3f $m6_offset]
 
 # M7 pairs spread over each open span between the fabric stripes
@@ -58,7 +69,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions: the top's M6 straps land on their M5 supply pins
 define_pdn_grid -name partitions -macro -cells $::env(PARTITION) -voltage_domains CORE \
-  -halo [list 0 0 0 $::env(PARTITION_PIN_EDGE_HALO)]
+  -halo [list 0 $::env(PARTITION_PIN_EDGE_HALO) 0 $::env(PARTITION_PIN_EDGE_HALO)]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs and register files: M5 straps over their M4 supply pins
