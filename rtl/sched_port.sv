@@ -107,9 +107,15 @@ module sched_port
   assign move_to_skid = tx_ready_q && capture_live && !take_capture;
   assign capture_held = !tx_ready_q && capture_live && !take_capture;
 
+  // The skid register is loaded in every reload cycle with a live frame, also
+  // when the frame is taken: take_capture needs an empty skid register, which
+  // then stays empty, and an empty skid register's content is never read. The
+  // gate's enable therefore leaves out frame_take, which comes late from the
+  // replay bank, since a clock gate is clocked about 210 ps ahead of its
+  // registers (sign-off's timing of run T15: -11.5 ps at this enable).
   clock_gate u_clock_gate_skid (
     .clk       (clk),
-    .enable    (move_to_skid),
+    .enable    (tx_ready_q && capture_live),
     .scan_en   (scan_en),
     .gated_clk (skid_clock)
   );
@@ -166,15 +172,20 @@ module sched_port
   assign rx_transfer = sched_rx_valid & sched_rx_ready;
   assign rx_accept   = response_valid && (!rx_valid_q || rx_transfer);
 
+  // The gate opens whenever a response is offered, and rx_accept selects
+  // between the new beat and the kept one. With rx_accept as its enable,
+  // sched_rx_ready ran into a clock gate clocked about 210 ps ahead of its
+  // registers, through the hold buffers that the registers behind it need,
+  // and missed setup by 45.7 ps at global route (run T18; T17: -19.9 ps).
   clock_gate u_clock_gate_rx (
     .clk       (clk),
-    .enable    (rx_accept),
+    .enable    (response_valid),
     .scan_en   (scan_en),
     .gated_clk (rx_clock)
   );
 
   always_ff @(posedge rx_clock) begin
-    rx_data_q <= response_data;
+    rx_data_q <= rx_accept ? response_data : rx_data_q;
   end
 
   always_ff @(posedge clk) begin
