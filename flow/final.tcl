@@ -10,6 +10,27 @@ set_propagated_clock [all_clocks]
 set block_dir $::env(BUILD_DIR)
 set report_dir $block_dir/reports
 
+# Supply pins of the cells marked dont_touch, which global_connect skips
+# The fishbone's trunk and tap buffers are marked when they are placed, before any global connection, and
+# the top's sign-off found their 16 supply pins on no net (run T19n).
+set tied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+    set net [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    if {$net eq "NULL"} {
+      error "no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    incr tied
+  }
+}
+puts "Tied $tied supply pins of cells marked dont_touch"
+
 # Write the netlist without physical cells, the DEF for streaming and the database
 # Extraction drops the router's patches, so the layout is written first.
 write_verilog -remove_cells $physical_only_cells $block_dir/final.v
