@@ -648,7 +648,8 @@ straight to one partition pin each.
 
 A clock gate at the top is clocked about 210 ps ahead of its registers, the
 depth of the subtree behind it, so its enable has that much less of the
-period. Setup repair closes those paths.
+period. The scheduler ports' gates therefore take no port input and no
+signal from the replay bank into their enables (section Change control).
 
 Clock budget
 ~~~~~~~~~~~~
@@ -1243,3 +1244,15 @@ top, so that ``scan_out[15:0]`` is held low in the functional mode (commit
 route the functional mode missed the 100 ps output budget of ``scan_out[15]``
 by 29.5 ps, on a chain output of partition 7 that runs 500 um to the west
 edge. Gated, the ports carry no timed path in the functional mode.
+
+A sixth change takes the late inputs out of the enables of two clock gates in
+``sched_port`` (commit ``7908326``). ``u_clock_gate_rx`` opens whenever a
+response is offered, and ``rx_accept`` selects the new or the kept beat at its
+registers' inputs; ``u_clock_gate_skid`` opens on every reload with a live
+frame, also when the frame is taken, since a taken capture frame needs an
+empty skid register, which stays empty and is never read. Its reason is the
+top's global route in runs T17 and T18, which missed setup at the receive
+gate's enable by 19.9 and 45.7 ps, and sign-off's timing of run T15, which
+missed it at the skid gate's by 11.5 ps. Each gate is clocked about 180 ps
+ahead of its registers, and ``sched_rx_ready`` carries the hold buffers that
+the registers behind the gate need.

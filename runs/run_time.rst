@@ -95,3 +95,46 @@ The detailed route's first passes now take less than T8's (20 min and
 57 min for passes 0 to 4), but the tail does not close: 79 violations went
 in eleven passes. It was stopped and run again with 12 passes to write its
 marker report.
+
+On the machine of runs P12 and T16 to T19
+-----------------------------------------
+
+The build folder of this session started empty, on a machine of the same
+kind as before, and every stage ran much faster than the earlier runs'
+records show; the figures below are by this session's logs and are not
+comparable with T7's or T15's.
+
+.. list-table:: Stage times, runs P12 (4 threads) and T19 (8 threads, beside other runs)
+   :header-rows: 1
+
+   * - Stage
+     - P12
+     - T19
+   * - synthesis to the grid
+     - 41 s
+     - 43 s
+   * - global placement
+     - 1 min 3 s
+     - 12 min 18 s
+   * - detailed placement, tree, repair and hold sessions
+     - 2 min 48 s
+     - 7 min 36 s
+   * - global route
+     - 1 min 9 s
+     - 4 min 51 s
+   * - detailed route
+     - 16 min 10 s (0 violations)
+     - 45 min 36 s (21 passes, 0 violations)
+   * - extraction and ECO with its route
+     - 9 min 21 s
+     - stopped after 64 min, not converged
+   * - final, stream and views
+     - 2 min 14 s
+     - 1 min 25 s (final and stream of T19n)
+   * - sign-off
+     - 20 min 10 s (``-j 4``)
+     - 52 min 43 s (T19n, ``-j 6``)
+
+The top's sign-off now takes under an hour, its constraint audit included,
+so the long stage of a release run is the top's detailed route and, until it
+converges, its ECO route.

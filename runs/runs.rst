@@ -329,6 +329,61 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 663
      - not recorded
+   * - P12
+     - llr_channel
+     - as P11 (flow and RTL of ``9589016``), from an empty build folder, 33 min 26 s at 4 threads
+     - full sign-off PASS (27 pass), figures equal to P11's
+     - +2.6 (sign-off)
+     - 0.0 (sign-off)
+     - met
+     - met, +6.1 ps (sign-off)
+     - 0
+     - 0
+     - 4,670
+   * - P13
+     - llr_channel
+     - flow of ``822571c`` (shared scripts changed for the top), from an empty build folder
+     - views; netlist, DEF, views and SPEF equal to P12's (SPEF but for its date line), so P12's sign-off stands
+     - as P12
+     - as P12
+     - met
+     - as P12
+     - 0
+     - 0
+     - 4,670
+   * - T16
+     - llr_top
+     - flow of ``1f86e17`` (grid clear of the north edge), views of P12's global route
+     - detailed route, stopped after 14 passes at 331 violations
+     - -3.9 at global route
+     - -3.9 at global route
+     - met
+     - not reached
+     - 0
+     - 331
+     - not recorded
+   * - T17
+     - llr_top
+     - flow of ``7dc1c95`` (shift views in the shift hold session), views of P12
+     - detailed route, stopped after 20 passes at 404 violations, 355 of 360 at the south edge after pass 16
+     - -19.9 at global route (``sched_rx_ready`` into a clock gate enable)
+     - -19.9 at global route
+     - met
+     - not reached
+     - 0
+     - 404
+     - not recorded
+   * - T18
+     - llr_top
+     - flow of ``822571c`` (grid clear of both edges), views of P12
+     - detailed route clean after 12 passes; ECO stopped in its route
+     - -45.7 at global route on 6 endpoints, -28.8 on 2 after the ECO's repair
+     - -113.8 at global route
+     - met
+     - +10.0 ps after the ECO's repair (flow's timing)
+     - 0
+     - 0 before the ECO
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -350,3 +405,4 @@ The records below give the cause and fix of each step.
 * The top's fishbone, the gated partition clock pins and the per-mode views, T10 to T13, on the views of P10 (run record ``top_fishbone``).
 * Where the release run's time goes (run record ``run_time``).
 * The scan outputs, the scheduler pins and the scheduler strip, T14 and T15 (run record ``top_strip``).
+* The partitions' pin edges in the top's grid, shift hold at the top and the scheduler port's clock gates, P12, P13 and T16 to T19 (run record ``top_edge``).

@@ -14,35 +14,43 @@ hardened channel partition, `llr_channel`.
 with its replay bank, response buffers and tag table in a column to the
 north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 
-The picture is the top after detailed routing (run T7), drawn by
+The picture is the top after detailed routing (run T19f, on the current RTL
+and flow, without its ECO), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
 SRAM macros dark, replay banks red, read ordering blue, scheduler ports
 green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
-**The design is not signed off.** The partition is: run P11, rebuilt by
-`make flow-llr_channel` on the flow of commit `b04391c`, gives SIGNOFF PASS
-(`signoff run signoff/llr_channel.toml --record`). The top's last full
-sign-off is run T7's, before this round's changes: the fishbone clock tree,
-the gated partition clock pins, the new power grid, the per-mode partition
-views, the gated scan outputs and the new scheduler edge have reached the
-top's detailed route in run T15 (record `top_strip`). Every miss is listed in `signoff/pending` with
-its figure and cause. RTL freeze is declared from commit `0e78572`; the RTL
-changes kept since each name their reason (specification, section Change
-control): the partitions' clock behind the top's mux (`13defd8`), the two
-restart-state rules (`bcd1e81`), the gated partition clock pins
-(`8c993d6`), and the partitions' scan outputs held low outside scan shift
-(`c874218`).
+**The design is not signed off.** The partition is: run P12, rebuilt by
+`make flow-llr_channel` from an empty build folder, gives SIGNOFF PASS with
+run P11's figures, and run P13 shows that the current flow builds the same
+netlist, DEF, SPEF and views. The top on the current RTL and flow (run T19)
+routes with no violation, but its ECO's route did not converge, so its
+sign-off (run T19f) is of the routed database without the ECO: it fails on
+setup, hold, slew, the scheduler port registers' spread, its outline goal
+and its record of figures, and its check of levels waits for the
+partition's sign-off on the new RTL (record `top_edge`). Every miss is
+listed in `signoff/pending` with its figure and cause. RTL freeze is
+declared from commit `0e78572`; the RTL changes kept since each name their
+reason (specification, section Change control): the partitions' clock
+behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
+the gated partition clock pins (`8c993d6`), the partitions' scan outputs
+held low outside scan shift (`c874218`), and the scheduler port's clock gate
+enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run P11 is the partition on the RTL of
-commit `bcd1e81` (the restart rules) and the flow of commit `b04391c`, ECO
+Figures come from the runs named. Run T19f is the top on the current RTL and
+flow and the views of run P12, routed without its ECO; its full sign-off
+(`signoff run signoff/llr_top.toml -j 6`) is the top's last (record
+`top_edge`). Run P12 is run P11 rebuilt from an empty build folder, with the
+same sign-off figures. Run P11 is the partition on the RTL of commit
+`bcd1e81` (the restart rules) and the flow of commit `b04391c`, ECO
 included; its full sign-off (`signoff run signoff/llr_channel.toml -j 4
 --record`, 38 min) is recorded in `runs/signoff.csv`. Run P10b is the same
-partition before the ECO mended its last hold endpoints. Run T7 is the top on the RTL of
-commit `13defd8`, the flow of commit `eb806f2` and the views of run P8,
-routed without its ECO; its full sign-off (1 h 55 min at 8 cores) is the
-top's last. Runs T10 to T13 are the top on the current RTL and flow,
+partition before the ECO mended its last hold endpoints. Run T7 is the top
+on the RTL of commit `13defd8`, the flow of commit `eb806f2` and the views
+of run P8, routed without its ECO; its full sign-off took 1 h 55 min at 8
+cores. Runs T10 to T13 are the top on the RTL and flow of their day,
 through global route at most (runs, record `top_fishbone`). Runs T4 and P6
 are the first full pass. Timing is at the slow corner with 5% OCV and the
 specification's uncertainties. "Sign-off" means the `signoff` command's own
@@ -62,25 +70,26 @@ hierarchy.
 | Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
-| core_clk setup, top | met | -53.9 ps on 27 paths from `sched_tx_data`; `sched_rx_data` outputs -61.3 ps on 12 | T7, sign-off |
-| Hold, top | met | -30.9 ps at SS on 189 endpoints, -63.9 ps at FF on 2,081; shift mode -378.8 ps at SS, whose cause the gated partition clock pins remove (their pins within 2 ps of each other after the tree, T12) | T7, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 65.8 ps at SS on 108 of 1,644 scheduler port registers | T7, sign-off |
-| Clock pin slew at TT, top | 60 ps | 185.0 ps on 267 of 13,498 pins | T7, sign-off |
-| Static IR drop, top | 2.5% per rail | 6.17% on VDD, 7.92% on VSS, at a tag table; 1.53% and 1.45% on the new grid by the project's own study after the tree, not a sign-off figure | T7, sign-off; G2, study |
-| Power, top | | 393.2 mW in the workload at TT, 350.9 mW of it in the SRAM views | T7, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 267 of 1,334 windows, as the command draws them); gate-level 22 of 22 runs | T7, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow, 0 violations; routing passes sign-off | T7 |
+| core_clk setup, top | met | -69.6 ps at SS on 48 endpoints in the replay banks, without the ECO, whose own timing read +0.3 ps (T7: -53.9 ps on 27 paths from `sched_tx_data`) | T19f, sign-off |
+| Hold, top | met | without the ECO: -10.1 ps at SS on 63 endpoints, -21.5 ps at TT on 168, -29.8 ps at FF on 377, from `sched_tx_data`; shift mode -39.7 ps at SS and -45.6 ps at FF from the same inputs (T7: shift -378.8 ps); the ECO's own timing read +10.0 ps at SS and FF | T19f, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 48.6 ps at SS on 121 of 1,643 scheduler port registers (T7: 65.8 ps on 108) | T19f, sign-off |
+| Clock pin slew at TT, top | 60 ps | passes (T7: 185.0 ps on 267 pins) | T19f, sign-off |
+| Slew, top | 320 ps | 404.6 ps at SS on 64 pins, without the ECO's slew repair (T7: 423.8 ps on 86) | T19f, sign-off |
+| Static IR drop, top | 2.5% per rail | 1.52% on VDD, 1.47% on VSS, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T7: 6.17% and 7.92%) | T19f, sign-off |
+| Power, top | | 396.0 mW in the workload at TT | T19n, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 279 of 1,392 windows, as the command draws them); gate-level 24 of 24 runs | T19f, sign-off |
+| Routing, top | no overflow, no violation | 0 overflow, 0 violations after 21 passes of detailed route; routing passes sign-off; the ECO's route did not converge (1,276 violations) | T19, T19f |
 | core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 175.1 ps and 550.5 ps at SS on the top's placement estimate after global route, missed on skew (T7's 232.4 and 800.1 ps came from the check's old measurement) | T15 with P10b's partition, flat timing |
 | rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 24.1 ps and 246.8 ps at most, every lane of every partition (T7 on P8, old measurement: 353.6 ps in lane 0) | T15 with P10b's partition, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
-| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 45,041 (39,812 logic) | flow synthesis |
+| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
 | SLVT share | at most 25% per level | 1.9% top, 3.5% partition (P8: 4.4%) | T7, P9, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
 | Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
-| Outline | about 2.5:1 | 574.1 by 229.0 um, 2.51:1 | T4 |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 235.4 um, 2.44:1, 135,172 um2 | T19f, sign-off |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
 | Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
@@ -168,39 +177,58 @@ Closed:
   `scripts/check_views.py`, which fails on its bad cases under
   `tests/cases/handoff/`; the top's LEF leaves the fabric's M7 stripes open.
 
+- The top's grid keeps clear of the partitions' pin edges: M6 straps at a
+  pitch that fits the partitions' height, each pair centred between the
+  edges, and the core straps 1 um from both edges. The top's detailed route
+  converges again, in 12 passes (T18) and 21 passes (T19), where T15 and
+  T17 stalled at 654 and 404 violations at the edges (record `top_edge`).
+- Shift hold at the top is repaired against the partitions' shift views
+  (T17: 1,078 endpoints found, where the functional views showed 31); each
+  constant input has a tie cell of its own, which removes the 0.49 ns slew
+  that T15's sign-off read at the partitions' clock gate enables.
+- The scheduler port's clock gates take no port input and no replay bank
+  signal into their enables (commit `7908326`), after three runs missed
+  setup there; the top's bench passes, and its mutants and coverage pass.
+- The top's static drop: 1.52% and 1.47% at sign-off (T19f) on the grid of
+  the record `top_grid`, with the feed points written again by
+  `make power-sources`; its constrained check passes in both modes.
+- The final stage ties the supply pins of cells marked dont_touch (the
+  fishbone's buffers), which the grid check found on no net (T19n).
+
 Open (each with its figure in `signoff/pending`):
 
-- The top has not been signed off since run T7, and no routed top exists on
-  the current RTL and flow. T7's misses stand in `signoff/pending`: setup
-  -53.9 ps and -61.3 ps at the scheduler ports, hold at SS, FF and in shift
-  mode, port register spread 65.8 ps, clock pin slew 185.0 ps, signal slew,
-  static drop 6.17% and 7.92%, and the idle partition clock pins of its
-  constrained check.
-- The top's detailed route on the current flow (run T15) did not converge:
-  19,737 violations after its first pass, then 832 after the fifth and 654
-  after the sixteenth. Every marker lies at the partitions' north pins,
-  where the new grid lays an M6 strap and the M5 strap ends. Sign-off's slack
-  items on that database, before any ECO: setup -11.5 ps on 2 endpoints,
-  hold -20.1 ps at FF, shift hold -57.9 ps (record `top_strip`).
+- The top's ECO: on T19 it repaired setup and hold by its own timing (+0.3 ps
+  and +10.0 ps at SS and FF), but its route stood at 1,269 violations after 16
+  passes and at 1,276 after 17 passes from the guides. The cause is not traced
+  yet. So the top's sign-off (T19f) is of the routed database without the
+  ECO: setup -69.6 ps on 48 endpoints, functional hold down to -29.8 ps at FF
+  and shift hold down to -45.6 ps, from `sched_tx_data`, and slew 404.6 ps on
+  64 pins.
+- The scheduler port registers spread 48.6 ps from the `core_clk` mean at SS
+  on 121 of 1,643 (limit 44.4 ps).
+- The top's outline is 135,172 um2 against its goal of 134,000 um2, since
+  the scheduler strip of commit `d190601` made it 6.4 um taller.
+- The top's check of its levels waits for the partition's sign-off on the
+  current RTL, since commit `7908326` changed a file of the design's shared
+  list; and `runs/signoff.csv` still holds run T7's top figures, which the
+  next full sign-off with `--record` renews.
 - `core_clk` across the hierarchy: by the flat timing check on T15's global
   route (top placement estimate), skew 175.1 ps against 100 ps and insertion
   550.5 ps against 600 ps at SS. The top's column registers arrive before
   the partitions' registers, which the record `top_fishbone` takes apart.
+  The check has not been run on T19.
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
   has no `ring_clk` register, so hold repair strung 25 delay cells on
   `ring_rst_n` and flat timing misses setup by 262.6 ps into partition 7
   (T15's global route).
-- The top's power grid (record `top_grid`) reads 1.53% and 1.45% by the
-  project's own drop study, against 2.5%; sign-off's ir check has not seen it,
-  and `signoff/llr_top.sources.toml` still holds run T7's feed points.
 - The release run, `make -k -j3 signoff` from a clean checkout, has not been
   run, and the hand-off views (`make handoff`) have not been built from one.
-  The run's long stages are taken apart in the record `run_time`: the top's
-  detailed route and the top's constraint audit (1 h 51 min in T7,
-  single-threaded, over 5,476 clock pairs), against a budget of four and a
-  half hours. T15's global route stage took 8 min (T13: stopped after more
-  than 70).
-- The top has 45,071 cells of its own against the 16,000 of the plan, below
+  On this session's machine the partition took 33 min to its views (P12)
+  and 20 min to sign off, and the top 20 to 29 min to global route (T17,
+  T19), 46 min of detailed route and 53 min to sign off (T19n, its
+  constraint audit included), but the top's ECO route did not converge, so
+  the run's length is not known (record `run_time`).
+- The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
 ## Using it
