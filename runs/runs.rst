@@ -384,6 +384,28 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0 before the ECO
      - not recorded
+   * - T19
+     - llr_top
+     - RTL of ``7908326`` (scheduler port gate enables), flow of ``822571c``, views of P12
+     - detailed route clean after 21 passes; ECO route stalled at 1,276 violations and was stopped
+     - +21.6 after the tree, -3.7 at global route, +0.3 by the ECO's own timing
+     - -42.1 at global route
+     - met
+     - +10.0 ps after the ECO's repair (flow's timing)
+     - 0
+     - 0 before the ECO
+     - 9,588 (sign-off)
+   * - T19n, T19f
+     - llr_top
+     - T19's detailed route through the final stage without the ECO; T19f with the supply ties of commit ``f042438``
+     - full sign-off (record ``top_edge``)
+     - -69.6 (sign-off, 48 endpoints)
+     - see record
+     - met
+     - -29.8 ps at FF, shift -45.6 ps (sign-off)
+     - 0
+     - 0
+     - 9,588
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the

@@ -203,4 +203,44 @@ route was taken to the final stage without the ECO (run T19n: its
 ``signoff run signoff/llr_top.toml -j 6``. Its grid check failed on 16
 supply pins of the fishbone's buffers, which the final stage now ties;
 T19f is the same database through the new final stage, whose netlist and
-SPEF equal T19n's.
+SPEF equal T19n's. T19f's sign-off (58 min at ``-j 6``, beside P12b) gave
+the same figures as T19n's wherever both ran:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.069551 ns, g_column[3].u_replay_bank/replay_first_q[5] to entry_pick_q[3]; 48 of 31809 endpoints
+   fail hold/func/SS: -0.010102 ns, sched_tx_data[383] to g_column[2].u_sched_port/capture_q[127]; 63 endpoints
+   fail hold/func/TT: -0.021484 ns, same path; 168 endpoints
+   fail hold/func/FF: -0.029774 ns, sched_tx_data[471] to g_column[3].u_sched_port/capture_q[87]; 377 endpoints
+   fail removal/func/FF: -0.006169 ns, u_reset_sync_core/stage2 to g_column[3].u_reset_sync_column/stage2; 1 of 16
+   fail hold/shift/SS_rcmax: -0.039712 ns, sched_tx_data[383] to g_column[2].u_sched_port/capture_q[127]; 293 endpoints
+   fail hold/shift/FF_rcmin: -0.045588 ns, sched_tx_data[471] to g_column[3].u_sched_port/capture_q[87]; 749 endpoints
+   fail slew, both modes: 64 pins over, 0.4046 ns at g_column[3].u_replay_bank/wire21655/A
+   fail port_skew/func/SS/core_clk: 0.048573 ns (at most 0.044445), rx_data_q[73] at 0.4758, mean 0.4273; 121 of 1643
+   fail goals: die_area_um2 1.3517e+05 (at most 1.34e+05)
+   fail record: 7 of 16 figures moved from run T7's
+   within the limits: grid 7 of 7, ir (1.52% VDD, 1.47% VSS, limit 2.5%), constrained 19 items, sdc 96,
+        exceptions, clocks but port_skew, drc (279 of 1,392 windows), lvs, equiv, rtl, gatesim 24 of 24,
+        mutants, coverage, power (396.0 mW), routing
+
+The setup and hold misses are those that the ECO repaired by its own timing;
+the shift hold misses are the same ``sched_tx_data`` paths, which the
+shift session had left at +10 ps on placement parasitics. Its levels item
+failed on the partition's report, written before the RTL change; after P12b
+a run of ``--only levels`` on T19f passes it. Its verdict was SIGNOFF FAIL,
+since its ir, constrained and levels rows in ``signoff/pending`` no longer
+had a miss under them and its goals and record misses had no row yet; the
+rows are now as the misses stand.
+
+P12b: the partition's sign-off on the new RTL
+---------------------------------------------
+
+The top's check of its levels reads the partition's sign-off report and
+finds it stale when a file of the design's list has changed since, and
+commit ``7908326`` changed ``rtl/sched_port.sv``. The partition's sign-off
+was therefore run again on P12's layout with the current RTL (run P12b,
+``signoff run signoff/llr_channel.toml -j 4``, 24 min 50 s beside the top's
+sign-off): SIGNOFF PASS, 27 passed, with P12's figures. It ran from a
+working copy outside the project's usual place, where the lock is not
+reachable, so its lock check was not applicable; P12's run, from the usual
+place, passed it.

@@ -25,10 +25,11 @@ green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 run P11's figures, and run P13 shows that the current flow builds the same
 netlist, DEF, SPEF and views. The top on the current RTL and flow (run T19)
 routes with no violation, but its ECO's route did not converge, so its
-sign-off (run T19f) is of the routed database without the ECO: it fails on
+sign-off (run T19f) is of the routed database without the ECO: it misses
 setup, hold, slew, the scheduler port registers' spread, its outline goal
-and its record of figures, and its check of levels waits for the
-partition's sign-off on the new RTL (record `top_edge`). Every miss is
+and its record of figures, and passes the rest, the static drop, the
+constrained check and, after the partition's sign-off was taken again on
+the new RTL (P12b), the check of its levels (record `top_edge`). Every miss is
 listed in `signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
@@ -194,6 +195,8 @@ Closed:
   `make power-sources`; its constrained check passes in both modes.
 - The final stage ties the supply pins of cells marked dont_touch (the
   fishbone's buffers), which the grid check found on no net (T19n).
+- The top's check of its levels passes (T19f, run alone after P12b): the
+  partition signs off on the current RTL and the top reads that run.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -208,10 +211,13 @@ Open (each with its figure in `signoff/pending`):
   on 121 of 1,643 (limit 44.4 ps).
 - The top's outline is 135,172 um2 against its goal of 134,000 um2, since
   the scheduler strip of commit `d190601` made it 6.4 um taller.
-- The top's check of its levels waits for the partition's sign-off on the
-  current RTL, since commit `7908326` changed a file of the design's shared
-  list; and `runs/signoff.csv` still holds run T7's top figures, which the
-  next full sign-off with `--record` renews.
+- `runs/signoff.csv` still holds run T7's top figures, which the next full
+  sign-off of the top with `--record` renews; T19f's record check fails on
+  7 of them.
+- T19f's own verdict was SIGNOFF FAIL: besides the misses above, its ir,
+  constrained and levels items passed under pending rows that had to go,
+  and its goals and record items had no row. The rows are now as the
+  misses stand; no full run has read them yet.
 - `core_clk` across the hierarchy: by the flat timing check on T15's global
   route (top placement estimate), skew 175.1 ps against 100 ps and insertion
   550.5 ps against 600 ps at SS. The top's column registers arrive before
