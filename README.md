@@ -95,7 +95,7 @@ hierarchy.
 | Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P11); top 28/30 and 19/20 (bench of commit `48df9ba`) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P11); top 28/30 and 19/20 (T19f, RTL of commit `7908326`) | signoff mutants |
 | Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P11); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
 
