@@ -40,8 +40,8 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run T19f is the top on the current RTL and
-flow and the views of run P12, routed without its ECO; its full sign-off
+Figures come from the runs named. Run T19f is the top on the RTL and flow
+of commit `f042438` and the views of run P12, routed without its ECO; its full sign-off
 (`signoff run signoff/llr_top.toml -j 6`) is the top's last (record
 `top_edge`). Run P12 is run P11 rebuilt from an empty build folder, with the
 same sign-off figures. Run P11 is the partition on the RTL of commit
