@@ -284,20 +284,25 @@ proc lift_clock_gates {column_nets} {
       if {![llength $times]} continue
       set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
       if {$late < $tolerance} continue
-      # Walk up through the tree's buffers to the net that arrives early enough
+      # Walk up through the tree's buffers to the net that arrives early enough, no higher than the column net
       set wanted [expr {[pin_arrival $clock_pin] - $late}]
       set best $net
       set up $net
-      while {1} {
+      while {$up ne $column_net} {
         set driver [$up getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} break
         set up [[[$driver getInst] findITerm A] getNet]
         set best $up
         if {[pin_arrival [[$driver getInst] findITerm A]] <= $wanted + $tolerance} break
       }
+      # Estimate again after each move
+      # A moved pin leaves its nets without estimated wires, so the gates judged after it look early: in
+      # run T19 the rx and capture gates of seven columns read 11 to 15 ps late once the skid gate on their
+      # leaf net had moved, so they stayed there, and the final estimate put them 47 to 54 ps late.
       if {$best ne $net} {
         $clock_pin disconnect
         $clock_pin connect $best
+        estimate_parasitics -placement
         incr lifted
       }
     }
