@@ -26,7 +26,10 @@ export DIE_SIDE_MARGIN = 10.8
 export COLUMN_GAP = 3.24
 export LOGIC_CHANNEL = 15.12
 export MACRO_HALO = 1.08
-export SCHEDULER_UTILIZATION = 45
+# The strip's depth is sized for its ports at SCHEDULER_UTILIZATION and the die's height rounds up to the
+# 2.16 um row grid: at 45% the die was 235.44 um high, 135,172 um2 against the goal of at most 134,000
+# (run T19f's sign-off), and at 46% it is one grid step lower, 233.28 um and 133,932 um2.
+export SCHEDULER_UTILIZATION = 46
 export COLUMN_UTILIZATION = 50
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
