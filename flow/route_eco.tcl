@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ECO_ROUTE_ITERATIONS ECO_CORNERS} {
+foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -24,6 +24,14 @@ proc mend_hold_endpoints {} {
     incr mended
   }
   puts "Mended $mended hold endpoints with [get_name $cell]"
+}
+
+# Take away every signal wire, keeping the guides
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(ECO_CORNERS)
@@ -89,8 +97,18 @@ if {$changed} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+
+  # Route every signal net again from its guides where ECO_ROUTE is full
+  # The router finds a pin's access points with the other nets' wires in place and keeps them for the
+  # session. Run T19's ECO route stayed at 1,269 violations beside its 1,102 new and resized cells, and
+  # stopped with DRT-1231 on a scan enable pin that it had not touched; destroying every wire after that
+  # first route still left 1,276 after 17 passes. With the wires gone before the first route, the route
+  # starts from free pins, as the stage before it did.
+  set rerouted [expr {$::env(ECO_ROUTE) eq "full"}]
+  if {$rerouted} {
+    destroy_signal_wires
+  }
   global_route -end_incremental
-  set rerouted 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -110,10 +128,7 @@ if {$changed} {
       # ten iterations of about four minutes, and was stopped there).
       if {!$rerouted} {
         puts "The ECO route left [lindex $counts end] violations; routing every signal net again from its guides"
-        foreach net [[ord::get_db_block] getNets] {
-          if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-          odb::dbWire_destroy [$net getWire]
-        }
+        destroy_signal_wires
         set rerouted 1
         continue
       }
