@@ -34,6 +34,27 @@ proc destroy_signal_wires {} {
   }
 }
 
+# Signal nets named by the markers of a router's report
+proc marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "the route's report names $name, which is no net"
+    }
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(ECO_CORNERS)
 set ::clock_tree_built 1
 read_constraints func
@@ -98,21 +119,24 @@ if {$changed} {
   }
   global_connect
 
+  global_route -end_incremental
+
   # Route every signal net again from its guides where ECO_ROUTE is full
   # The router finds a pin's access points with the other nets' wires in place and keeps them for the
   # session. Run T19's ECO route stayed at 1,269 violations beside its 1,102 new and resized cells, and
   # stopped with DRT-1231 on a scan enable pin that it had not touched; destroying every wire after that
   # first route still left 1,276 after 17 passes. With the wires gone before the first route, the route
-  # starts from free pins, as the stage before it did.
+  # starts from free pins, as the stage before it did. The wires go after the incremental global route,
+  # which otherwise routes every net again, on one thread (run T21: stopped after 23 minutes).
   set rerouted [expr {$::env(ECO_ROUTE) eq "full"}]
   if {$rerouted} {
     destroy_signal_wires
   }
-  global_route -end_incremental
+  set cleanups 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      set iterations [expr {$rerouted ? $::env(ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
+      set iterations [expr {$rerouted && !$cleanups ? $::env(ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
       detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
@@ -132,12 +156,23 @@ if {$changed} {
         set rerouted 1
         continue
       }
-      # Keep the routed database as it was when the second route leaves violations too
-      puts "The ECO route left [lindex $counts end] violations, so the routed database is kept without the ECO"
-      # The copy keeps its source's time, which would leave the stage older than its inputs for make
-      file copy -force $::env(BUILD_DIR)/8_route_detail.odb $::env(BUILD_DIR)/9_route_eco.odb
-      file mtime $::env(BUILD_DIR)/9_route_eco.odb [clock seconds]
-      exit
+      # Route the nets at the last markers again, twice at most
+      # Run T21's detailed route kept 3 shorts for 38 passes, where wires to the partitions' M5 pins on
+      # their north edge ran 65 nm past the pin into the abstract's obstruction.
+      if {$cleanups < 2} {
+        set nets [marker_nets $report_dir/eco_drc.rpt]
+        puts "The ECO route left [lindex $counts end] violations; routing their [dict size $nets] nets again"
+        foreach net [dict values $nets] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        incr cleanups
+        continue
+      }
+      # Keep the ECO's route with its markers, which sign-off's routing check then reports
+      puts "The ECO route left [lindex $counts end] violations"
+      break
     }
     # Route the nets of every pin that the router found no access to again from scratch
     # The router stops with DRT-1231 on nets that the ECO did not touch (run P9: the D input of
