@@ -520,7 +520,7 @@ follow the partition.
      - Top
    * - outline
      - 59.3 by 128.3 um, 7,611 um2 (run P10b)
-     - 574.1 by 233.3 um, 2.46:1 (run T8)
+     - 574.1 by 233.3 um, 2.46:1, 133,932 um2 (run T21)
    * - starting utilization
      - 58% of the core (58.0% in run P6)
      - at most 50% of the free column area
@@ -543,7 +543,9 @@ makes the whole block come out near 2.5:1. The top's die is
 partition width plus 10.8 um rounded up to the 0.432 um site grid. Its
 height is the partition, the column (84 um, set by the replay bank and by the
 two response buffers and the tag table stacked) and the scheduler strip, each
-rounded up to the 2.16 um row grid.
+rounded up to the 2.16 um row grid. The strip is sized for its port
+registers at 46% utilization, which puts the die one grid step under the
+outline goal; at 45% it was one step over.
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and
@@ -917,9 +919,8 @@ skew at full throughput.
      - 7,611 um2 at 58% starting utilization (run P10b), 1.8% in hand
    * - top outline
      - 134,000 um2
-     - 131,452 um2 in run T7. The current die, 4.32 um taller, is about
-       133,900 um2, so the die can't grow by another 2.16 um row
-       (1,240 um2)
+     - 133,932 um2 in run T21, so the die can't grow by another 2.16 um
+       row (1,240 um2)
    * - channels between partitions
      - 12 um
      - 10.8 um plus the rounding of the pitch to the 0.432 um site grid,

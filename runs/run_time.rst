@@ -138,3 +138,15 @@ comparable with T7's or T15's.
 The top's sign-off now takes under an hour, its constraint audit included,
 so the long stage of a release run is the top's detailed route and, until it
 converges, its ECO route.
+
+The top's ECO from free pins
+----------------------------
+
+Run T21's ECO stage took 1 h 48 min at 8 threads (00:22 to 02:10 by its
+log times), after a first try that was stopped after 23 minutes in an
+incremental global route that took every net again on one thread. The
+stage is 3 min of repair, the route from free pins, whose first two passes
+took about 11 minutes each, with 54 passes in all, and two short routes of
+the last markers' nets. The same route on T19's database (run T19e) took
+42 min for 16 passes and ended at 1 violation; T21's took 38 passes to
+reach 3.

@@ -406,6 +406,61 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - 9,588
+   * - T19e
+     - llr_top
+     - T19's detailed route, the ECO's repair again, three ways of routing it
+     - ECO route from free pins: 1 violation after 16 passes (record ``top_eco``)
+     - +0.3 by the ECO's own timing
+     - see record
+     - met
+     - +10.0 ps after the ECO's repair (flow's timing)
+     - 0
+     - 1 after 16 passes
+     - not recorded
+   * - P13s
+     - llr_channel
+     - P13's layout (flow of ``822571c``) on the RTL of ``7908326``
+     - full sign-off, SIGNOFF PASS, same figures as P12
+     - +2.6 (sign-off)
+     - 0
+     - met
+     - +6.1 ps (sign-off)
+     - 0
+     - 0
+     - not recorded
+   * - P14
+     - llr_channel
+     - flow of ``2210403`` from an empty build folder, beside T21
+     - views; not signed off; differs from P13 from detailed placement on
+     - -19.2 before the ECO (P13: -21.2)
+     - not recorded
+     - met
+     - -10.5 ps before the ECO (P13: -9.9)
+     - 0
+     - 0 after the ECO's 8 passes
+     - not recorded
+   * - T20
+     - llr_top
+     - RTL of ``7908326``, flow of ``a897e83`` (strip at 46%), views of P13
+     - detailed route, stopped for T21
+     - -9.4 placed, +22.5 after the tree, +2.2 at global route
+     - 0 at global route
+     - met
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+   * - T21, T21s
+     - llr_top
+     - RTL of ``7908326``, flow of ``d76f244`` (lifted gates, strip at 46%, ECO from free pins), views of P13
+     - ECO routed, 2 markers; sign-off's timing, electrical and routing groups (T21s)
+     - +5.0 after the tree, -12.2 at global route on 51, -18.2 (sign-off, 4 endpoints)
+     - -309.7 at global route
+     - met
+     - -2.0 ps at FF, shift -14.8 ps (sign-off)
+     - 0
+     - 1 (sign-off)
+     - 9,658 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -428,3 +483,4 @@ The records below give the cause and fix of each step.
 * Where the release run's time goes (run record ``run_time``).
 * The scan outputs, the scheduler pins and the scheduler strip, T14 and T15 (run record ``top_strip``).
 * The partitions' pin edges in the top's grid, shift hold at the top and the scheduler port's clock gates, P12, P13 and T16 to T19 (run record ``top_edge``).
+* The top's ECO route, its port registers behind lifted clock gates and its outline, T19e, T20, T21, P13s and P14 (run record ``top_eco``).

@@ -14,23 +14,23 @@ hardened channel partition, `llr_channel`.
 with its replay bank, response buffers and tag table in a column to the
 north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
 
-The picture is the top after detailed routing (run T19f, on the current RTL
-and flow, without its ECO), drawn by
-`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: partitions grey,
-SRAM macros dark, replay banks red, read ordering blue, scheduler ports
-green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
+The picture is the top after its ECO (run T21, on the current RTL and
+flow), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
+partitions grey, SRAM macros dark, replay banks red, read ordering blue,
+scheduler ports green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
 **The design is not signed off.** The partition is: run P12, rebuilt by
 `make flow-llr_channel` from an empty build folder, gives SIGNOFF PASS with
-run P11's figures, and run P13 shows that the current flow builds the same
-netlist, DEF, SPEF and views. The top on the current RTL and flow (run T19)
-routes with no violation, but its ECO's route did not converge, so its
-sign-off (run T19f) is of the routed database without the ECO: it misses
-setup, hold, slew, the scheduler port registers' spread, its outline goal
-and its record of figures, and passes the rest, the static drop, the
-constrained check and, after the partition's sign-off was taken again on
-the new RTL (P12b), the check of its levels (record `top_edge`). Every miss is
-listed in `signoff/pending` with its figure and cause. RTL freeze is
+run P11's figures, and P13, the same flow's build that the top reads, signs
+off again with the same figures (P13s). The top on the current RTL and flow
+(run T21) now takes its ECO: its route from free pins converges to one
+short of 1 nm at a partition pin. Sign-off's timing, electrical, routing and
+size groups on it (run T21s) leave setup -18.2 ps on 4 endpoints, hold
+-2.0 ps at FF on 30, shift hold down to -14.8 ps on 356, slew up to
+439.1 ps on 9 pins and that short; its outline is now within its goal. The
+full sign-off of T21 was not run in this session, and its clock check had
+not finished when the records were written. Every miss is listed in
+`signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
@@ -40,10 +40,14 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run T19f is the top on the RTL and flow
-of commit `f042438` and the views of run P12, routed without its ECO; its full sign-off
-(`signoff run signoff/llr_top.toml -j 6`) is the top's last (record
-`top_edge`). Run P12 is run P11 rebuilt from an empty build folder, with the
+Figures come from the runs named. Run T21 is the top on the RTL of commit
+`7908326`, the flow of commit `d76f244` and the views of run P13, with its
+ECO; run T21s is sign-off's parasitics, corners, slack, clocks, electrical
+and routing groups on it (`signoff run signoff/llr_top.toml --only ...
+-j 12`), with size and placement in a run of their own. Run T19f is the top
+on the flow of commit `f042438`, routed without its ECO; its full sign-off
+(`signoff run signoff/llr_top.toml -j 6`) is the top's last full one
+(record `top_edge`). Run P12 is run P11 rebuilt from an empty build folder, with the
 same sign-off figures. Run P11 is the partition on the RTL of commit
 `bcd1e81` (the restart rules) and the flow of commit `b04391c`, ECO
 included; its full sign-off (`signoff run signoff/llr_channel.toml -j 4
@@ -71,15 +75,15 @@ hierarchy.
 | Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
-| core_clk setup, top | met | -69.6 ps at SS on 48 endpoints in the replay banks, without the ECO, whose own timing read +0.3 ps (T7: -53.9 ps on 27 paths from `sched_tx_data`) | T19f, sign-off |
-| Hold, top | met | without the ECO: -10.1 ps at SS on 63 endpoints, -21.5 ps at TT on 168, -29.8 ps at FF on 377, from `sched_tx_data`; shift mode -39.7 ps at SS and -45.6 ps at FF from the same inputs (T7: shift -378.8 ps); the ECO's own timing read +10.0 ps at SS and FF | T19f, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 48.6 ps at SS on 121 of 1,643 scheduler port registers (T7: 65.8 ps on 108) | T19f, sign-off |
+| core_clk setup, top | met | -18.2 ps at SS on 4 endpoints in the replay banks after the ECO, whose own timing read +0.3 ps (T19f without the ECO: -69.6 ps on 48) | T21s, sign-off |
+| Hold, top | met | -2.0 ps at FF on 30 endpoints from `sched_tx_data` after the ECO, SS and TT met; shift mode -4.3 ps at SS on 16 and -14.8 ps at FF on 356 from the same inputs, which the ECO does not time (T19f without the ECO: -29.8 ps at FF, shift -45.6 ps) | T21s, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | T21s's clock check had not finished; T19f: 48.6 ps at SS on 121 of 1,643 scheduler port registers, behind clock gates that the tree stage left unlifted; on T19's placement the tree stage of commit `23e6e44` brings the worst to 22.4 ps by placement estimates (35.5 ps before) | T19f, sign-off; flow's estimate |
 | Clock pin slew at TT, top | 60 ps | passes (T7: 185.0 ps on 267 pins) | T19f, sign-off |
-| Slew, top | 320 ps | 404.6 ps at SS on 64 pins, without the ECO's slew repair (T7: 423.8 ps on 86) | T19f, sign-off |
+| Slew, top | 320 ps | 439.1 ps at SS on 9 pins after the ECO's slew repair (T19f without it: 404.6 ps on 64) | T21s, sign-off |
 | Static IR drop, top | 2.5% per rail | 1.52% on VDD, 1.47% on VSS, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T7: 6.17% and 7.92%) | T19f, sign-off |
 | Power, top | | 396.0 mW in the workload at TT | T19n, sign-off |
 | DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 279 of 1,392 windows, as the command draws them); gate-level 24 of 24 runs | T19f, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow, 0 violations after 21 passes of detailed route; routing passes sign-off; the ECO's route did not converge (1,276 violations) | T19, T19f |
+| Routing, top | no overflow, no violation | 0 overflow; detailed route kept 3 shorts at partition pins, and the ECO's route from free pins 2 in 54 passes; sign-off reads one M5 short of 1 nm at `u_channel_2`'s `errlog_address[92]` pin | T21, T21s |
 | core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 175.1 ps and 550.5 ps at SS on the top's placement estimate after global route, missed on skew (T7's 232.4 and 800.1 ps came from the check's old measurement) | T15 with P10b's partition, flat timing |
 | rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 24.1 ps and 246.8 ps at most, every lane of every partition (T7 on P8, old measurement: 353.6 ps in lane 0) | T15 with P10b's partition, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
@@ -90,7 +94,7 @@ hierarchy.
 | SLVT share | at most 25% per level | 1.9% top, 3.5% partition (P8: 4.4%) | T7, P9, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
 | Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 235.4 um, 2.44:1, 135,172 um2 | T19f, sign-off |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 | T21s, sign-off size and goals |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
 | Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
@@ -197,43 +201,55 @@ Closed:
   fishbone's buffers), which the grid check found on no net (T19n).
 - The top's check of its levels passes (T19f, run alone after P12b): the
   partition signs off on the current RTL and the top reads that run.
+- The top's ECO route converges: routed from free pins after the repair, it
+  went from 23,609 to 2 violations (T21), where T19's stalled at 1,269
+  beside its new cells (record `top_eco`). The ECO takes its setup, hold
+  and slew repair into the database that sign-off reads.
+- The top's outline is within its goal: 133,930 um2 against 134,000 um2,
+  with the scheduler strip sized at 46% (T21s).
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's ECO: on T19 it repaired setup and hold by its own timing (+0.3 ps
-  and +10.0 ps at SS and FF), but its route stood at 1,269 violations after 16
-  passes and at 1,276 after 17 passes from the guides. The cause is not traced
-  yet. So the top's sign-off (T19f) is of the routed database without the
-  ECO: setup -69.6 ps on 48 endpoints, functional hold down to -29.8 ps at FF
-  and shift hold down to -45.6 ps, from `sched_tx_data`, and slew 404.6 ps on
-  64 pins.
-- The scheduler port registers spread 48.6 ps from the `core_clk` mean at SS
-  on 121 of 1,643 (limit 44.4 ps).
-- The top's outline is 135,172 um2 against its goal of 134,000 um2, since
-  the scheduler strip of commit `d190601` made it 6.4 um taller.
-- `runs/signoff.csv` still holds run T7's top figures, which the next full
-  sign-off of the top with `--record` renews; T19f's record check fails on
-  7 of them.
-- T19f's own verdict was SIGNOFF FAIL: besides the misses above, its ir,
-  constrained and levels items passed under pending rows that had to go,
-  and its goals and record items had no row. The rows are now as the
-  misses stand; no full run has read them yet.
+- The top after its ECO (T21s, sign-off's timing, electrical and routing
+  groups only): setup -18.2 ps at SS on 4 replay bank endpoints, which the
+  ECO's own timing read at +0.3 ps; functional hold -2.0 ps at FF on 30
+  `sched_tx_data` endpoints; shift hold -4.3 ps at SS on 16 and -14.8 ps at
+  FF on 356 from the same inputs, since the ECO times the functional mode
+  alone; slew up to 439.1 ps on 9 pins. None of these is traced yet.
+- One M5 short of 1 nm at a partition pin (`errlog_address[92]` at
+  `u_channel_2`), where the route to the pin ends 1 nm past its lower edge
+  inside the partition abstract's obstruction; two more routes of its net
+  alone kept it.
+- The scheduler port registers' spread: T19f read 48.6 ps from the
+  `core_clk` mean at SS on 121 of 1,643 (limit 44.4 ps); T21's tree lifts
+  every clock gate, but T21s's clock check had not finished when the
+  records were written. Lifting the receive gates made the receive-ready
+  inputs miss setup by 12.2 ps at global route, which the ECO repaired by
+  its own timing.
+- The top's full sign-off has not been run on T21, so the grid, drop,
+  constrained, DRC, LVS, equivalence, gate-level and levels checks last
+  passed on T19f, and `runs/signoff.csv` still holds run T7's top figures,
+  which the next full sign-off with `--record` renews.
+- Runs at a pinned thread count do not always repeat: P14, the partition's
+  flow from an empty folder beside T21, differs from P13 from detailed
+  placement on (one instance mirrored differently). The top reads P13.
 - `core_clk` across the hierarchy: by the flat timing check on T15's global
   route (top placement estimate), skew 175.1 ps against 100 ps and insertion
   550.5 ps against 600 ps at SS. The top's column registers arrive before
   the partitions' registers, which the record `top_fishbone` takes apart.
-  The check has not been run on T19.
+  The check has not been run on T19 or T21.
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
   has no `ring_clk` register, so hold repair strung 25 delay cells on
   `ring_rst_n` and flat timing misses setup by 262.6 ps into partition 7
   (T15's global route).
 - The release run, `make -k -j3 signoff` from a clean checkout, has not been
   run, and the hand-off views (`make handoff`) have not been built from one.
-  On this session's machine the partition took 33 min to its views (P12)
-  and 20 min to sign off, and the top 20 to 29 min to global route (T17,
-  T19), 46 min of detailed route and 53 min to sign off (T19n, its
-  constraint audit included), but the top's ECO route did not converge, so
-  the run's length is not known (record `run_time`).
+  On this machine the partition took 33 min to its views (P12) and 20 to
+  25 min to sign off (P12, P13s), and the top about 20 min to global route,
+  about 60 min of detailed route and 1 h 48 min of ECO with its route
+  from free pins (T21, including the tail of markers), and 53 min to sign
+  off (T19n); the top alone comes to about 4 h, so the release
+  run does not yet fit the 4 h 30 min budget (record `run_time`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
