@@ -203,8 +203,10 @@ The setup miss is one that the ECO's own timing read at +0.3 ps, and the
 slew misses are on cells of the ECO's and the earlier repairs; neither was
 traced before the session ended. The shift hold misses are on the inputs
 that the functional hold repair buffers, timed against ``scan_clk``, which
-the ECO does not load. The clock check, the longest of the run, had not
-finished when these records were written, so the port registers' spread on
-T21 is not known. Not run on T21: grid, drop, constrained, DRC, LVS,
+the ECO does not load. The clock check (51 min) passed every item: the port
+registers lie within 41.1 ps of the mean at SS (0 of 1,644 over; T19f:
+48.6 ps on 121), 33.3 ps at TT and 29.1 ps at FF, and clock pin slew at TT
+is 40.0 ps at most. Its only failure was the pending row for the spread,
+which has no miss under it any more and has gone. Not run on T21: grid, drop, constrained, DRC, LVS,
 equivalence, gate-level simulation, levels, record and the project's own
 layout checks.

@@ -27,9 +27,9 @@ off again with the same figures (P13s). The top on the current RTL and flow
 short of 1 nm at a partition pin. Sign-off's timing, electrical, routing and
 size groups on it (run T21s) leave setup -18.2 ps on 4 endpoints, hold
 -2.0 ps at FF on 30, shift hold down to -14.8 ps on 356, slew up to
-439.1 ps on 9 pins and that short; its outline is now within its goal. The
-full sign-off of T21 was not run in this session, and its clock check had
-not finished when the records were written. Every miss is listed in
+439.1 ps on 9 pins and that short; its port registers' spread (41.1 ps)
+and its outline are now within their limits. The full sign-off of T21 was
+not run in this session. Every miss is listed in
 `signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
@@ -77,8 +77,8 @@ hierarchy.
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
 | core_clk setup, top | met | -18.2 ps at SS on 4 endpoints in the replay banks after the ECO, whose own timing read +0.3 ps (T19f without the ECO: -69.6 ps on 48) | T21s, sign-off |
 | Hold, top | met | -2.0 ps at FF on 30 endpoints from `sched_tx_data` after the ECO, SS and TT met; shift mode -4.3 ps at SS on 16 and -14.8 ps at FF on 356 from the same inputs, which the ECO does not time (T19f without the ECO: -29.8 ps at FF, shift -45.6 ps) | T21s, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | T21s's clock check had not finished; T19f: 48.6 ps at SS on 121 of 1,643 scheduler port registers, behind clock gates that the tree stage left unlifted; on T19's placement the tree stage of commit `23e6e44` brings the worst to 22.4 ps by placement estimates (35.5 ps before) | T19f, sign-off; flow's estimate |
-| Clock pin slew at TT, top | 60 ps | passes (T7: 185.0 ps on 267 pins) | T19f, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 41.1 ps at SS, 0 of 1,644 over, with every clock gate lifted (T19f: 48.6 ps on 121 of 1,643) | T21s, sign-off |
+| Clock pin slew at TT, top | 60 ps | 40.0 ps at most (T7: 185.0 ps on 267 pins) | T21s, sign-off |
 | Slew, top | 320 ps | 439.1 ps at SS on 9 pins after the ECO's slew repair (T19f without it: 404.6 ps on 64) | T21s, sign-off |
 | Static IR drop, top | 2.5% per rail | 1.52% on VDD, 1.47% on VSS, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T7: 6.17% and 7.92%) | T19f, sign-off |
 | Power, top | | 396.0 mW in the workload at TT | T19n, sign-off |
@@ -205,6 +205,9 @@ Closed:
   went from 23,609 to 2 violations (T21), where T19's stalled at 1,269
   beside its new cells (record `top_eco`). The ECO takes its setup, hold
   and slew repair into the database that sign-off reads.
+- The scheduler port registers within 44.4 ps of the mean: 41.1 ps at SS
+  (T21s; T19f: 48.6 ps on 121), since the tree stage estimates the wires
+  again after lifting each clock gate and so lifts all 80.
 - The top's outline is within its goal: 133,930 um2 against 134,000 um2,
   with the scheduler strip sized at 46% (T21s).
 
@@ -220,12 +223,6 @@ Open (each with its figure in `signoff/pending`):
   `u_channel_2`), where the route to the pin ends 1 nm past its lower edge
   inside the partition abstract's obstruction; two more routes of its net
   alone kept it.
-- The scheduler port registers' spread: T19f read 48.6 ps from the
-  `core_clk` mean at SS on 121 of 1,643 (limit 44.4 ps); T21's tree lifts
-  every clock gate, but T21s's clock check had not finished when the
-  records were written. Lifting the receive gates made the receive-ready
-  inputs miss setup by 12.2 ps at global route, which the ECO repaired by
-  its own timing.
 - The top's full sign-off has not been run on T21, so the grid, drop,
   constrained, DRC, LVS, equivalence, gate-level and levels checks last
   passed on T19f, and `runs/signoff.csv` still holds run T7's top figures,
