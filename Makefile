@@ -74,13 +74,19 @@ handoff: $(HANDOFF_RESULTS)
 # Run it as 'make -k -j3 signoff', so that one failure leaves the other checks running and the
 # partition's sign-off runs beside the top's flow.
 # The partition's run stays in its default folder, where the top's check of its levels finds it.
+# The partition's sign-off takes 4 cores beside the top's flow at 8 threads, the top's 12 as the last long
+# stage. SIGNOFF_ARGS passes more options to both, such as --record for a release run.
+SIGNOFF_JOBS_llr_channel := 4
+SIGNOFF_JOBS_llr_top := 12
+SIGNOFF_ARGS ?=
+
 signoff: signoff-llr_channel signoff-llr_top own-checks
 
 signoff-llr_channel: flow-llr_channel
-	$(SIGNOFF) run signoff/llr_channel.toml
+	$(SIGNOFF) run signoff/llr_channel.toml -j $(SIGNOFF_JOBS_llr_channel) $(SIGNOFF_ARGS)
 
 signoff-llr_top: flow-llr_top signoff-llr_channel
-	$(SIGNOFF) run signoff/llr_top.toml
+	$(SIGNOFF) run signoff/llr_top.toml -j $(SIGNOFF_JOBS_llr_top) $(SIGNOFF_ARGS)
 
 # The project's own checks on the final netlists and layouts
 own-checks: own-scan-llr_channel own-scan-llr_top own-reset-llr_channel own-reset-llr_top check-turnaround

@@ -17,11 +17,15 @@ file mkdir $view_dir
 open_stage $::env(BUILD_DIR)/$source.odb $corner
 set ::clock_tree_built 1
 set ::timing_view 1
-read_constraints $mode
-set_propagated_clock [all_clocks]
+# The extraction is read ahead of the constraints, so that the port budgets count from the register that
+# sign-off takes as the mean (see the ECO)
 if {$source eq "final"} {
   read_spef $::env(BUILD_DIR)/final.spef
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
 } else {
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
   source $rc_script
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -global_routing

@@ -18,6 +18,7 @@ COMMON := flow/setup.tcl
 SESSION := $(COMMON) flow/openroad.tcl
 # The stages time the functional mode only; the checks read both modes.
 FUNC_SDC := constraints/$(BLOCK).func.sdc
+SHIFT_SDC := $(SDC_DIR)/$(BLOCK).shift.sdc
 
 # Hardened partition views read by the top
 ifneq ($(PARTITION),)
@@ -129,10 +130,11 @@ $(B)/8_route_detail.odb: $(B)/8_route_detail.inputs
 
 # Timing ECO on the extracted routing
 $(B)/9_route_eco.inputs: $(B)/8_route_detail.odb FORCE
-	@flow/input_hash $@ $(call settings,ROUTE_ECO) flow/route_eco.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(B)/8_route_detail.odb $(PARTITION_VIEWS)
+	@flow/input_hash $@ $(call settings,ROUTE_ECO) flow/route_eco.tcl flow/extract.tcl flow/shift_hold.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/8_route_detail.odb $(PARTITION_VIEWS)
 $(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
 	$(call run,9_1_extract,STAGE=8_route_detail $(OPENROAD) flow/extract.tcl)
-	$(call run,9_2_route_eco,$(OPENROAD) flow/route_eco.tcl)
+	$(call run,9_2_eco_shift_hold,SHIFT_HOLD_STAGE=eco $(OPENROAD) flow/shift_hold.tcl)
+	$(call run,9_3_route_eco,$(OPENROAD) flow/route_eco.tcl)
 
 # Extraction, netlist, DEF and GDS
 $(B)/final.inputs: $(B)/9_route_eco.odb FORCE
@@ -145,7 +147,6 @@ $(B)/final.gds: $(B)/final.odb
 
 # Abstract and timing views of the routed block, one session per mode and corner
 # The shift mode is timed at the slow and fast corners only.
-SHIFT_SDC := $(SDC_DIR)/$(BLOCK).shift.sdc
 $(B)/views.inputs: $(B)/final.odb FORCE
 	@flow/input_hash $@ $(call settings,VIEWS) flow/abstract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/final.odb $(B)/final.spef
 $(B)/views/$(BLOCK).lef: $(B)/views.inputs

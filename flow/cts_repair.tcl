@@ -12,7 +12,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-allow_hold_cells
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
@@ -25,6 +24,7 @@ repair_design
 repair_timing -setup -skip_last_gasp -max_utilization $::env(MAX_UTILIZATION)
 # Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
 if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 

@@ -4,9 +4,6 @@ source [file dirname [info script]]/openroad.tcl
 
 open_stage $::env(BUILD_DIR)/9_route_eco.odb
 set ::clock_tree_built 1
-read_constraints func
-source $rc_script
-set_propagated_clock [all_clocks]
 set block_dir $::env(BUILD_DIR)
 set report_dir $block_dir/reports
 
@@ -42,7 +39,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $block_dir/final.spef
 
-# Report the routed timing at the slow corner
+# Report the routed timing at the slow corner, on the parasitics just written
+# Without this, run T21's report read +80.9 ps on core_clk, where a session of its own on the same
+# database and this SPEF read -18.2 ps, as sign-off did.
+# The constraints follow the parasitics, so that the port budgets count from the register that sign-off
+# takes as the mean (see the ECO).
+read_spef $block_dir/final.spef
+read_constraints func
+set_propagated_clock [all_clocks]
 set ::env(TIMING_REPORT) final_timing
 source $flow_dir/report_timing.tcl
 report_clock_skew -digits 1 > $report_dir/final_skew.txt

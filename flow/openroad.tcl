@@ -95,20 +95,90 @@ proc read_constraints {mode {scan_en_free 1}} {
 }
 
 # Hold repair may use the kit's hold buffers named in HOLD_CELLS, which give several buffers' delay in one
-# cell; the platform's dont-use list bars them
+# cell; the platform's dont-use list bars them. A session allows them only for its hold repair, after slew
+# and setup repair: allowed from the start, repair_design took HB1xp67 as a wire repeater 61 times and setup
+# repair 10 times in run T21's top, where one such repeater drove 437.0 ps of slew (wire21411) and two in a
+# row cost 277 ps on the worst setup path (g_column[6].u_replay_bank, -18.2 ps at SS).
 proc allow_hold_cells {} {
   foreach name $::env(HOLD_CELLS) {
     unset_dont_use [get_lib_cells ${name}_ASAP7_75t_*]
   }
 }
 
+# Run a hold repair with the kept (dont_touch) cells free, and keep them again after it
+# The hold repair buffers before the loads on a failing path that it may touch, and stops with RSZ-3009
+# where there are none: in the routed top's shift mode at core_rst_n, whose one load is a shift hold
+# buffer kept from the tree stage, and at a register output whose path runs through another (run T22).
+# The hold repair adds buffers and resizes few cells (one in run T22's shift session); setup repair,
+# which resizes freely, runs with the kept cells kept.
+proc repair_hold_with_kept_cells {body} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  uplevel 1 $body
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "Repaired hold with [llength $kept] kept cells free, and kept them again"
+}
+
+# Keep vias off the hardened partitions' pins from the routing layer above
+# The pins are 84 nm deep, and a via from the layer above lands on such a pin with its enclosure 1 nm past
+# the pin's inner edge, in the abstract's obstruction: run T21's top kept three such shorts at M5 pins on
+# the partitions' north edge through every pass of its routes. Each pin gets an obstruction of its own size
+# on the layer above, so that wires reach it on its own layer. Cells of other orientations than R0 are not
+# handled.
+proc guard_partition_pins {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set made 0
+  # An earlier session's guards are in the database already
+  set guarded {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict set guarded [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} continue
+    if {[$inst getOrient] ne "R0"} {
+      error "guard_partition_pins: [$inst getName] is placed [$inst getOrient], only R0 is handled"
+    }
+    lassign [$inst getLocation] x0 y0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+          if {$above eq "NULL"} continue
+          set rect [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] \
+            [expr {$x0 + [$box xMax]}] [expr {$y0 + [$box yMax]}]]
+          if {[dict exists $guarded [$above getName] $rect]} continue
+          odb::dbObstruction_create $block $above {*}$rect
+          dict set guarded [$above getName] $rect 1
+          incr made
+        }
+      }
+    }
+  }
+  puts "Guarded partition pins with $made obstructions on the layers above them"
+}
+
 # Repair hold in rounds until a round inserts nothing more
 # One call of the repair stops with misses left (RSZ-0064): at the top it put three HB2xp67 on each ring
 # input into the first partition, which needs about 600 ps there, and stopped (run T6, after the tree).
-proc repair_hold_rounds {{setup_margin 0}} {
+proc repair_hold_rounds {{setup_margin 0} {hold_margin {}}} {
+  if {$hold_margin eq ""} {
+    set hold_margin $::env(HOLD_MARGIN_PS)
+  }
   for {set round 1} {$round <= 6} {incr round} {
     set before [llength [[ord::get_db_block] getInsts]]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $setup_margin \
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
       -max_utilization $::env(MAX_UTILIZATION)
     set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     puts "Hold repair round $round added $added cells"

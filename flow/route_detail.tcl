@@ -10,6 +10,7 @@ set report_dir $::env(BUILD_DIR)/reports
 # (run T16 stood at 338 violations after 12 passes, with no marker report until its last).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+guard_partition_pins
 detailed_route \
   -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 

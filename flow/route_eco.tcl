@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS} {
+foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -13,7 +13,7 @@ foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS} {
 proc mend_hold_endpoints {} {
   set cell [lindex [get_lib_cells [lindex $::env(HOLD_CELLS) 0]_ASAP7_75t_R] 0]
   set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN_PS) -group_path_count 50 \
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_PS) -group_path_count 50 \
       -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set db_pin [sta::sta_to_db_pin $pin]
@@ -55,25 +55,26 @@ proc marker_nets {report} {
   return $nets
 }
 
-open_stage $::env(BUILD_DIR)/8_route_detail.odb $::env(ECO_CORNERS)
+# The routed database with the shift mode's hold buffers of the session before
+open_stage $::env(BUILD_DIR)/9_1_eco_shift.odb $::env(ECO_CORNERS)
 set ::clock_tree_built 1
+# Time the routed wires, extracted in a session of their own, read ahead of the constraints
+# The port budgets count from the register whose clock arrival is nearest the mean when the constraints
+# are read, as sign-off's do. With the constraints read first, that register was chosen on cells alone,
+# and run T21's ECO repaired the scheduler inputs to +10.0 ps of hold at FF where sign-off, which reads its
+# extraction first, read -2.0 ps; this session now reads -2.0 ps on T21's layout too.
+read_parasitics $::env(BUILD_DIR)/8_route_detail.spef
 read_constraints func
 source $rc_script
 set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-allow_hold_cells
 set report_dir $::env(BUILD_DIR)/reports
-
-# Time the routed wires, extracted in a session of their own
-read_parasitics $::env(BUILD_DIR)/8_route_detail.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold, on the extracted parasitics
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# The wires of the shift session's buffers have no parasitics yet.
+set before [instance_names]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -83,23 +84,36 @@ global_route -start_incremental
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION)
 }
-# Setup repair keeps every buffer, hold buffers of the shift mode among them (see the global route stage)
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
+# Setup repair keeps every buffer, hold buffers of the shift mode among them (see the global route stage).
+# Both repairs keep a margin for the route that follows: after run T21's ECO, whose route took every
+# signal net again, sign-off read setup 18.5 ps and hold 12.0 ps at FF below what the ECO's repair had
+# reached on the old wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 if {$::env(REPAIR_HOLD)} {
-  repair_hold_rounds
-  mend_hold_endpoints
+  allow_hold_cells
+  repair_hold_with_kept_cells {
+    repair_hold_rounds 0 $::env(ECO_HOLD_MARGIN_PS)
+    mend_hold_endpoints
+  }
 }
 join_regions $before
 
-# Find the new and resized cells
+# Find the cells that are new or resized since the routed database, the shift session's among them
+set routed {}
+set stream [open $::env(BUILD_DIR)/9_1_eco_shift.cells]
+foreach line [split [string trim [read $stream]] \n] {
+  dict set routed {*}[split $line]
+}
+close $stream
 set changed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [[$inst getMaster] getName]} {
     incr changed
   }
 }
-puts "The repair added or resized $changed cells"
+puts "The repairs added or resized $changed cells"
 
 # Legalize only those, so that no routed cell moves, then route the changed nets and fill again
 if {$changed} {
@@ -107,8 +121,8 @@ if {$changed} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} continue
+    if {[dict get $routed $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -120,6 +134,7 @@ if {$changed} {
   global_connect
 
   global_route -end_incremental
+  guard_partition_pins
 
   # Route every signal net again from its guides where ECO_ROUTE is full
   # The router finds a pin's access points with the other nets' wires in place and keeps them for the

@@ -4,12 +4,9 @@ source [file dirname [info script]]/openroad.tcl
 
 open_stage $::env(BUILD_DIR)/6_cts.odb $::env(REPAIR_CORNERS)
 set ::clock_tree_built 1
-read_constraints func
 source $rc_script
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_propagated_clock [all_clocks]
 set_dont_use $repair_dont_use
-allow_hold_cells
 
 # Route with room left on the crowded lower layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -21,9 +18,12 @@ foreach pair $::env(LAYER_ADJUSTMENTS) {
 set report_dir $::env(BUILD_DIR)/reports
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 
-# Repair on the routed parasitics
+# Repair on the routed parasitics, with the constraints read after them, so that the port budgets count
+# from the register whose clock arrival is nearest the mean on these parasitics, as at sign-off (see the ECO)
 set before [instance_names]
 estimate_parasitics -global_routing
+read_constraints func
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 # Slew is repaired with a margin, since the extracted wires come out slower than the global route's: run P8
 # had 3 register inputs at 332.6 ps after routing against the limit of 320.
@@ -33,6 +33,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 # Hold is repaired here unless HOLD_CORNERS names corners for sessions of their own
 if {$::env(REPAIR_HOLD) && $::env(HOLD_CORNERS) eq ""} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(MAX_UTILIZATION)
 }
 join_regions $before
