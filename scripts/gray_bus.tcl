@@ -42,16 +42,24 @@ dict for {bus pins} $buses {
       set to [get_name $to]
       if {$from eq $to} continue
       set points [get_property $path_end points]
-      lappend crossings [list $from $to [get_property [lindex $points 0] pin] [get_property [lindex $points end] arrival]]
+      lappend crossings [list $from $to [get_property [lindex $points 0] pin] [$path_end is_path_delay] \
+        [sta::time_sta_ui [$path_end data_arrival_time]]]
     }
     if {![llength $crossings]} {
       error "[get_full_name $pin] has no timed path from another clock"
     }
 
     # Measure from the launching register's clock pin
+    # Every crossing is bounded by a maximum delay that ignores the clocks' latency (see the flat design's
+    # reading), so its data arrival counts from the launching register's clock pin. The pin's own arrival
+    # property is no measure of that: it is the latest of every clock edge that reaches the pin, and on
+    # run T21's layout it gave the transmit FIFOs' write pointers -31.6 ps at FF.
     set delay ""
     foreach crossing $crossings {
-      lassign $crossing from to start_pin arrival
+      lassign $crossing from to start_pin bounded bit_delay
+      if {!$bounded} {
+        error "[get_full_name $pin] is reached from $from without the crossing's delay bound"
+      }
       set clock_pins {}
       foreach other [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start_pin]] {
         if {[get_property $other is_register_clock]} {
@@ -61,7 +69,6 @@ dict for {bus pins} $buses {
       if {[llength $clock_pins] != 1} {
         error "[get_full_name $pin] is reached from [get_full_name $start_pin], which is no register output"
       }
-      set bit_delay [expr {$arrival - [get_property [lindex $clock_pins 0] arrival_max_rise]}]
       if {$delay eq "" || $bit_delay > $delay} {
         set delay $bit_delay
       }
