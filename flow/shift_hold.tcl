@@ -14,15 +14,17 @@ if {$stage eq "cts"} {
   set target $::env(BUILD_DIR)/6_cts.odb
   set corners $::env(REPAIR_CORNERS)
   set margin $::env(HOLD_MARGIN_PS)
+  set repair $::env(REPAIR_SHIFT_HOLD)
 } elseif {$stage eq "eco"} {
   set source $::env(BUILD_DIR)/8_route_detail.odb
   set target $::env(BUILD_DIR)/9_1_eco_shift.odb
   set corners $::env(ECO_CORNERS)
   set margin $::env(ECO_HOLD_MARGIN_PS)
+  set repair $::env(ECO_SHIFT_HOLD)
 } else {
   error "SHIFT_HOLD_STAGE is $stage, not cts or eco"
 }
-if {!$::env(REPAIR_SHIFT_HOLD) && $stage eq "cts"} {
+if {!$repair && $stage eq "cts"} {
   file copy -force $source $target
   puts "Shift hold is not repaired at this level"
   exit
@@ -66,7 +68,7 @@ if {$stage eq "eco"} {
     puts $stream "[$inst getName] [[$inst getMaster] getName]"
   }
   close $stream
-  if {!$::env(REPAIR_SHIFT_HOLD)} {
+  if {!$repair} {
     save_stage $target
     puts "Shift hold is not repaired at this level"
     exit
