@@ -81,10 +81,13 @@ export LAYER_ADJUSTMENTS = M2=0.3 M3=0.25 M4=0.25 M5=0.25
 export SLEW_MARGIN_PCT = 10
 export ROUTE_ITERATIONS = 64
 export ECO_ROUTE_ITERATIONS = 16
-export ECO_ROUTE = incremental
+# The partition's ECO routes every signal net again from free pins too, as the top's does: the release
+# rehearsal's partition (run R0) stopped with DRT-1231 on a scan enable pin in its incremental route, and
+# the routes after it stalled at 254 violations. A full route of the partition takes about 16 minutes.
+export ECO_ROUTE = full
 # The ECO repairs with both corners loaded.
 export ECO_CORNERS = SS FF
-# The partition's ECO route keeps its routed wires, and its repair keeps the stages' hold margin.
+# The partition's ECO repair keeps the stages' hold margin and no setup margin, as P13's did.
 export ECO_SETUP_MARGIN_PS = 0
 export ECO_HOLD_MARGIN_PS = 10
 # The partition's ECO repairs the functional mode alone. With the shift mode's session ahead of it (run

@@ -105,6 +105,45 @@ proc allow_hold_cells {} {
   }
 }
 
+# Put a hold buffer right at each endpoint within the hold margin, at most count of them a path group,
+# leaving out the endpoints whose names match a pattern in skip; returns the number put in
+# A buffer at its endpoint leaves the wire before it as it was routed and adds a wire of its own of next
+# to no length, so that a session that times the routed extraction sees nearly all of its effect.
+proc buffer_hold_endpoints {margin prefix {skip {}} {count 50}} {
+  set cell [lindex [get_lib_cells [lindex $::env(HOLD_CELLS) 0]_ASAP7_75t_R] 0]
+  # Inserting a buffer retimes the design and frees the paths found, so the endpoints are read first
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count $count \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set matched 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      lappend pins $pin
+    }
+  }
+  set inserted 0
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    lassign [$db_pin getAvgXY] found x y
+    while {[[ord::get_db_block] findInst ${prefix}_$::hold_buffers] ne "NULL"} {
+      incr ::hold_buffers
+    }
+    insert_buffer -net [get_nets [[$db_pin getNet] getName]] -load_pins [list $pin] -buffer_cell $cell \
+      -location [list [micron $x] [micron $y]] -buffer_name ${prefix}_$::hold_buffers
+    incr ::hold_buffers
+    incr inserted
+  }
+  return $inserted
+}
+set ::hold_buffers 0
+
 # Run a hold repair with the kept (dont_touch) cells free, and keep them again after it
 # The hold repair buffers before the loads on a failing path that it may touch, and stops with RSZ-3009
 # where there are none: in the routed top's shift mode at core_rst_n, whose one load is a shift hold

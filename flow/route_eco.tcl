@@ -7,25 +7,6 @@ foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO
   }
 }
 
-# Put a hold buffer right at each endpoint that the repair left within the hold margin
-# The repair stops on a few endpoints in every round (RSZ-0064): run P10b's sign-off read -0.4 ps at FF on
-# the scan input of g_lane[7].u_lane/read_gray[0], one of the three that its ECO left.
-proc mend_hold_endpoints {} {
-  set cell [lindex [get_lib_cells [lindex $::env(HOLD_CELLS) 0]_ASAP7_75t_R] 0]
-  set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_PS) -group_path_count 50 \
-      -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
-    lassign [$db_pin getAvgXY] found x y
-    insert_buffer -net [get_nets [[$db_pin getNet] getName]] -load_pins [list $pin] -buffer_cell $cell \
-      -location [list [micron $x] [micron $y]] -buffer_name hold_mend_$mended
-    incr mended
-  }
-  puts "Mended $mended hold endpoints with [get_name $cell]"
-}
-
 # Take away every signal wire, keeping the guides
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
@@ -94,7 +75,9 @@ if {$::env(REPAIR_HOLD)} {
   allow_hold_cells
   repair_hold_with_kept_cells {
     repair_hold_rounds 0 $::env(ECO_HOLD_MARGIN_PS)
-    mend_hold_endpoints
+    # The repair stops on a few endpoints in every round (RSZ-0064): run P10b's sign-off read -0.4 ps at
+    # FF on the scan input of g_lane[7].u_lane/read_gray[0], one of the three that its ECO left.
+    puts "Mended [buffer_hold_endpoints $::env(ECO_HOLD_MARGIN_PS) hold_mend {} 50] hold endpoints"
   }
 }
 join_regions $before
@@ -133,7 +116,10 @@ if {$changed} {
   }
   global_connect
 
-  global_route -end_incremental
+  # The incremental global route may leave a little congestion around the new cells, which the detailed
+  # route then resolves: run P15b's ECO stopped there with GRT-0116 after 230 hold buffers, where P15's
+  # had routed clean in 6 passes.
+  global_route -end_incremental -allow_congestion
   guard_partition_pins
 
   # Route every signal net again from its guides where ECO_ROUTE is full
@@ -220,7 +206,7 @@ if {$changed} {
   filler_placement $fill
   global_connect
 } else {
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 check_placement -verbose
 

@@ -74,8 +74,22 @@ if {$stage eq "eco"} {
     exit
   }
 }
+# On the routed database each buffer goes right at its endpoint, since the functional session after this one
+# times these buffers' wires without parasitics: in run T22, where the hold repair placed them, one drove
+# 15.8 fF of new wire with 373 ps of slew on a sched_tx_data input, which that session did not see, and the
+# final layout missed setup there by 279.0 ps. The scan enables, which sign-off holds constant in this
+# mode, are left out.
 repair_hold_with_kept_cells {
-  repair_timing -hold -hold_margin $margin -max_utilization $::env(MAX_UTILIZATION)
+  if {$stage eq "cts"} {
+    repair_timing -hold -hold_margin $margin -max_utilization $::env(MAX_UTILIZATION)
+  } else {
+    for {set round 1} {$round <= 8} {incr round} {
+      set inserted [buffer_hold_endpoints $margin shift_hold {*/SE u_channel_*/scan_en} 100000]
+      puts "Shift hold round $round put $inserted buffers at their endpoints"
+      if {!$inserted} break
+    }
+    report_worst_slack -min -digits 1
+  }
 }
 join_regions $before
 
