@@ -16,12 +16,23 @@ proc clock_name {path_end} {
 # Collect the worst slack and the failing endpoints of each capture clock
 # Recovery checks and bounded crossings share path groups across clocks, so every endpoint's own worst
 # path is taken rather than each group's.
+# Paths from an input port or to an output port are left to the top's sign-off, which counts their budgets
+# from the mean clock arrival of the top's registers, as the blocks around it see them. Flat, the budgets
+# count from the mean over the registers of both levels: on run T21's layout that mean was 534.6 ps at SS,
+# the top's about 400 ps, and every one of the 744 setup misses that this check then read was a scheduler
+# input.
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 set failing_pins {}
 foreach {check delay} {setup max hold min} {
   puts "Timing $check at the $corner corner"
   set ends 0
+  set port_ends 0
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port] || [[$path_end pin] is_top_level_port]} {
+      incr port_ends
+      continue
+    }
     incr ends
     set clock [clock_name $path_end]
     set slack [sta::time_sta_ui [$path_end slack]]
@@ -35,7 +46,10 @@ foreach {check delay} {setup max hold min} {
       lappend clock_names $clock
     }
   }
-  puts "Timed $ends $check path ends"
+  puts "Timed $ends $check path ends between registers, and left $port_ends at ports to the top's sign-off"
+  if {!$ends} {
+    error "no $check path ends between registers"
+  }
 }
 foreach clock $clock_names {
   set fields [list slack $mode $corner $clock]
