@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
+foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -137,7 +137,7 @@ if {$changed} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      set iterations [expr {$rerouted && !$cleanups ? $::env(ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
+      set iterations [expr {$rerouted && !$cleanups ? $::env(ECO_FULL_ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
       detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
