@@ -249,35 +249,32 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-and will be brought up to date by the release run.
+after runs T22, T22b and P15d (runs, record ``top_eco``), and will be brought
+up to date by the release run.
 
-* The partition is signed off (run P11, SIGNOFF PASS); the top is not.
-* The top has not been signed off since run T7, and no routed top exists on
-  the current RTL and flow. Run T7's misses stand. Setup missed by 53.9 ps on
-  the ``sched_tx_data`` inputs and by 61.3 ps on the ``sched_rx_data``
-  outputs. Hold missed by 30.9 ps at SS, 63.9 ps at FF and 378.8 ps in scan
-  shift at SS. The scheduler port registers spread up to 65.8 ps from their
-  mean against 44.4 ps, clock pin slew reached 185.0 ps at TT against 60 ps,
-  and signal slew 423.8 ps at SS on 86 pins against 320 ps. Its constrained
-  check found idle partition clock pins. The gated partition clock pins
-  remove the cause of the scan shift hold miss and of the idle pins, and an
-  early sign-off of that netlist passes constrained in both modes.
-* Flat timing across the hierarchy on the top's placement estimate after
-  global route (run T15 with the partition of run P10b): ``core_clk`` skew
-  175.1 ps against 100 ps and insertion 550.5 ps against 600 ps at SS; every
-  ``rx_clk`` and ``tx_clk`` within its limits. The ring ports' budgets sit at
-  the ideal ``ring_clk`` edge, so setup into partition 7 from ``ring_rst_n``
-  misses by 262.6 ps there.
-* The top's check of its levels waits for a top routed on the partition of
-  run P11.
-* Static drop at the top: 6.17% on VDD and 7.92% on VSS against 2.5% (run T7
-  sign-off). The current grid reads 1.53% and 1.45% by the project's drop
-  study (run G2), but sign-off's ir check has not seen it, and its feed
-  points are still those of run T7's grid.
-* The top's detailed route on the current flow (run T15) stood at 654
-  violations after 16 passes, mostly spacing on M5 and M4, and did not
-  converge; its global route meets setup by the flow's own timing.
-* The release run, ``make -k -j3 signoff`` from a clean checkout, has not been
-  made. Its budget is four and a half hours.
-* The top has about 45,000 cells of its own against the 16,000 of the
+* The partition signs off on the current flow (run P15d, SIGNOFF PASS, setup
+  +1.7 ps and hold +5.1 ps); the top does not.
+* The top has no routed database on the current flow from its floorplan:
+  runs T22 and T22b take run T21's detailed route (RTL of commit
+  ``7908326``, the partition of run P13) through the current ECO. Sign-off's timing, electrical and routing groups on T22 leave hold met
+  at every corner in both modes (+5.6 ps) and the routing clean, with setup
+  -279.0 ps at SS on 30 ``sched_tx_data`` inputs and slew up to 444.9 ps
+  on 23 pins, at hold buffers of the ECO's shift session that its
+  functional session timed without parasitics for their new wires. T22b
+  puts those buffers at their endpoints and was stopped in its route before
+  sign-off.
+  The top's last full sign-off is run T19f's, before the ECO.
+* Flat timing across the hierarchy (run T21 with P13's partition):
+  ``core_clk`` skew 186.9 ps against 100 ps at SS, insertion 540.1 ps
+  within its 600 ps; every ``rx_clk`` and ``tx_clk`` tree within its
+  limits. The top's column registers take the clock before the partitions'
+  registers.
+* The release run, ``make -k -j3 signoff`` from a clean checkout, has not
+  been made on the current flow. Its rehearsal R0, on commit ``f6a5a27``,
+  was stopped in the top's global route after its partition missed setup
+  through the ECO's shift session, which the partition no longer runs.
+  Its budget is four and a half hours.
+* Runs at a pinned thread count do not always repeat on this machine when
+  others load it: P14 against P13, and R0's partition ECO against P15's.
+* The top has about 46,600 cells of its own against the 16,000 of the
   original plan, below the locked ceiling of 48,000.

@@ -486,8 +486,11 @@ directly, and the partition's own muxes deselect them in scan mode.
    * - resets
      - as in section Resets
 
-Run T7 on the partition of run P8 measured 288 Gray-bus crossings, with the
-largest delay 404.0 ps and the largest spread between bits 50.3 ps.
+Run T21 on the partition of run P13 measured 288 Gray-bus crossings, with
+the largest delay 403.7 ps and the largest spread between bits 102.2 ps,
+both at ``u_channel_0/g_lane[2].u_lane/u_sync_read_pointer`` at SS
+(``make check-gray-bus``, the check of commit ``ee5bf77``, which measures
+each crossing by its own data arrival from the launching clock pin).
 
 Ring node
 ---------

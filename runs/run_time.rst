@@ -150,3 +150,36 @@ took about 11 minutes each, with 54 passes in all, and two short routes of
 the last markers' nets. The same route on T19's database (run T19e) took
 42 min for 16 passes and ended at 1 violation; T21's took 38 passes to
 reach 3.
+
+The release rehearsal R0
+------------------------
+
+R0 ran ``make -k -j3 signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit ``f6a5a27`` at 04:09, beside runs T22 (6 threads) and P15
+(4 threads), and was stopped at 06:03 in the top's global route (record
+``top_eco``). Its stage times, by its logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - partition, synthesis to global route (4 threads)
+     - 7 min
+   * - partition, detailed route
+     - 21 min
+   * - partition, extraction, shift session and ECO with its route
+     - 53 min, 52 of them in a route that stalled at 254 markers
+   * - partition, final, stream and five views
+     - 3 min
+   * - partition sign-off (``-j 4``, beside the top's flow)
+     - 23 min
+   * - top, synthesis to the grid
+     - 1 min
+   * - top, global placement (8 threads)
+     - 12 min
+   * - top, detailed placement, tree, repair and hold sessions
+     - 16 min
+
+The partition's ECO now routes from free pins; P15d's took 7 passes and
+about 4 minutes.

@@ -461,6 +461,61 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 1 (sign-off)
      - 9,658 (sign-off)
+   * - T22
+     - llr_top
+     - T21's detailed route through the ECO of commit ``f6a5a27`` (shift session first, hold cells barred from slew and setup repair, extraction read before the constraints, pin guards)
+     - ECO routed, 0 markers; sign-off's timing, electrical and routing groups
+     - -4.9 before the ECO's repair, +10.5 after it; -279.0 (sign-off, 30 inputs through shift hold buffers)
+     - -1,369 (sign-off)
+     - met
+     - +5.6 ps, both modes (sign-off)
+     - 0
+     - 0 (sign-off)
+     - not recorded
+   * - P15
+     - llr_channel
+     - flow of ``f6a5a27`` from an empty build folder, beside T22
+     - sign-off: all but setup pass
+     - -30.1 (sign-off, ``errlog_valid``, through a shift session buffer)
+     - -30.1
+     - met
+     - met
+     - 0
+     - 0
+     - not recorded
+   * - R0
+     - both
+     - release rehearsal, ``make -k -j3 signoff`` from a clean checkout of ``f6a5a27``
+     - partition signed off but for setup; stopped in the top's global route
+     - -51.3 (partition sign-off, ``errlog_valid``)
+     - not recorded
+     - met
+     - met
+     - 0
+     - ECO route stalled at 254 markers; sign-off's routing and DRC pass
+     - not recorded
+   * - T22b
+     - llr_top
+     - T21's detailed route through the ECO of commit ``49520e5`` (shift hold buffers at their endpoints)
+     - ECO route stopped after 45 passes at one marker; no sign-off
+     - -4.9 before the ECO's repair, +10.5 after it
+     - not reached
+     - met
+     - +10.0 ps before the functional repair (flow)
+     - 0
+     - 1 marker in the route (stopped)
+     - not recorded
+   * - P15d
+     - llr_channel
+     - P15's detailed route through the ECO without the shift session, routed from free pins (flow of ``49520e5`` but for the mend step's rewrite)
+     - SIGNOFF PASS, ``-j 4``, 24 min
+     - +1.7 (sign-off)
+     - 0
+     - met
+     - +5.1 ps, both modes (sign-off)
+     - 0
+     - 0
+     - 4,672 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -483,4 +538,4 @@ The records below give the cause and fix of each step.
 * Where the release run's time goes (run record ``run_time``).
 * The scan outputs, the scheduler pins and the scheduler strip, T14 and T15 (run record ``top_strip``).
 * The partitions' pin edges in the top's grid, shift hold at the top and the scheduler port's clock gates, P12, P13 and T16 to T19 (run record ``top_edge``).
-* The top's ECO route, its port registers behind lifted clock gates and its outline, T19e, T20, T21, P13s and P14 (run record ``top_eco``).
+* The top's ECO route, its port registers behind lifted clock gates and its outline, T19e, T20, T21, P13s and P14, and the causes of T21s's misses, T22, P15, R0 and P15d (run record ``top_eco``).

@@ -155,7 +155,7 @@ spots, so the cleanup did not help; the ECO keeps its route with the
 markers for sign-off to judge (commit ``d76f244``).
 
 T21s: sign-off's timing, electrical and routing groups
------------------------------------------------------
+------------------------------------------------------
 
 The full sign-off of T21 did not fit the session, so sign-off ran its
 parasitics, corners, slack, clocks, electrical and routing groups
@@ -210,3 +210,225 @@ is 40.0 ps at most. Its only failure was the pending row for the spread,
 which has no miss under it any more and has gone. Not run on T21: grid, drop, constrained, DRC, LVS,
 equivalence, gate-level simulation, levels, record and the project's own
 layout checks.
+
+T21s taken apart: four causes of the misses after the ECO
+---------------------------------------------------------
+
+Each of T21s's misses was traced in T21's final database, with T21's own
+extraction and with sign-off's (``signoff/t21/parasitics``), in OpenROAD
+sessions of the flow's setup.
+
+*Setup, -18.2 ps at SS.* The flow's extraction of the final layout gives
+the same -18.2 ps as sign-off's, so the miss is in the layout, not in the
+extraction. On the worst path two ``HB1xp67`` hold buffers serve as wire
+repeaters and take 277 ps between them:
+
+.. code-block:: text
+
+    143.1  916.8 ^ g_column[6].u_replay_bank/wire21391/Y (HB1xp67_ASAP7_75t_R)
+    134.1 1050.9 ^ g_column[6].u_replay_bank/wire21390/Y (HB1xp67_ASAP7_75t_R)
+    ...
+    -18.2          slack (VIOLATED)
+
+The repair sessions allowed the hold buffers before their slew and setup
+repair, which then took them for buffers: T21 has 61 ``wire`` repeaters and
+10 ``rebuffer`` cells of ``HB1xp67``. The same cell drives the worst slew
+pins: ``wire21411`` (437.0 ps) feeds ``place4972/A`` (439.1 ps).
+
+*Hold at FF, -2.0 ps on 30 scheduler inputs.* The ECO read +10.0 ps on the
+same layout. The input budgets count from the register that
+``at_mean_arrival`` finds nearest the mean clock arrival when the
+constraints are read. Sign-off reads its extraction first; the flow's
+sessions read the constraints first and the extraction after, so their
+reference register was chosen on cells alone. On T21's final layout,
+with sign-off's FF parasitics and both modes held as sign-off holds them,
+a session that reads the constraints first reads +8.7 ps worst hold and
++10.5 ps at ``capture_q[123]``; one that reads the SPEF first reads
+-2.0 ps at both, as sign-off does (reference register
+``g_column[1].u_sched_port/rx_data_q[53]``, 254.1 ps at FF, against
+266.6 ps for the register chosen on cells alone).
+
+*Shift hold at FF, -14.8 ps on 356.* The capture registers of
+``sched_tx_data`` sit behind clock gates. With ``scan_en`` held at 1, as
+the flow's shift session held it, OpenSTA passes no clock through the kit's
+clock gate, so those registers were untimed there ("No paths found" for
+``capture_q[123]/D``); sign-off times them and checks the scan flop's D
+hold in shift too. The shift mode is worse than the functional one on
+these inputs because ``scan_clk`` reaches the clock mux through three
+buffers (``u_clock_mux_core/wire1265``, ``place5497``, ``wire11642``),
+about 100 ps more path between the reference register and the capture
+register with late and early derates and no common-path credit for an
+input's reference.
+
+*Routing, one short of 1 nm.* The wire to ``u_channel_2``'s
+``errlog_address[92]`` pin comes in on M6 along the track at y = 134.672 um
+and drops onto the pin with a VIA56 there; the pin runs from 134.646 to
+134.730 um (84 nm), and the via's M5 enclosure reaches 134.645 um, 1 nm into
+the abstract's obstruction below the pin.
+
+Three more flaws came out on the way. The final stage's timing report read
++80.9 ps on ``core_clk`` for T21, where a session on the same database and
+SPEF reads -18.2 ps: it reported without the extraction's parasitics. The
+Gray-bus check failed on T21 with 136 of 144 crossings a corner: it took
+the launching register's clock pin arrival, the latest clock edge at the pin,
+from the path's end, and gave the transmit FIFOs' write pointers -31.6 ps
+at FF. Flat timing on T21 (``make layout-checks``) misses ``core_clk``
+setup by 81.8 ps on 744 endpoints, every one a scheduler input into an
+``rx_data_q`` or ``capture_q`` register: flat, the input budgets count
+from the mean over every register of both levels (534.6 ps at SS, the
+partitions' registers included), where the top's sign-off counts them from
+the top's own registers (about 400 ps).
+
+Fixes (commits ``f6a5a27``, ``ee5bf77`` and ``c2631fc``):
+
+* A session allows the hold buffers only for its hold repair.
+* The routed sessions (the ECO, the final report, the views) read the
+  extraction before the constraints; global route reads the constraints
+  after its estimate.
+* The ECO starts with a shift-mode hold session on the routed database,
+  with ``scan_en`` free, so that the gated registers are timed; its buffers
+  are kept from the functional session's repair.
+* An M6 obstruction over each of the partitions' M5 pins at the top, before
+  detailed routing and the ECO's route.
+* The final report reads the SPEF that it writes.
+* The Gray-bus check takes each crossing's own data arrival, which its
+  bound counts from the launching clock pin. On T21 it passes: 288
+  crossings, largest delay 403.7 ps and largest spread 102.2 ps, both at
+  ``u_channel_0/g_lane[2].u_lane/u_sync_read_pointer`` at SS.
+* Flat timing leaves the port paths to the top's sign-off and times the
+  paths between registers. On T21 it reads ``core_clk`` setup -18.2 ps at
+  SS on 2 endpoints, the replay bank path that sign-off read, hold met, and
+  the tree's 186.9 ps of skew and 540.1 ps of insertion at SS.
+* Hold repair frees the kept cells while it runs: the ECO's shift session
+  stopped with RSZ-3009 on ``core_rst_n``, whose only load is a kept shift
+  hold buffer of the tree stage, and then on a register output whose path ran
+  through another.
+
+T22: the ECO of commit ``f6a5a27`` on T21's routed database
+------------------------------------------------------------
+
+T22 took T21's detailed route (``8_route_detail``) and its extraction through
+the new ECO at 6 threads, beside other runs. Its shift session first stopped
+with RSZ-3009 twice (the kept cells above); with the kept cells free during
+its repair, it read -14.8 ps of hold at FF before its repair (the figure
+that sign-off had read after T21's ECO) and put in 1,661 hold buffers, with
+``scan_en`` free and so on the scan enable's own paths too. The functional
+session then read setup -4.9 ps and hold +10.0 ps before its repair (T21's
+ECO: -10.6 and -20.3), repaired 173 slew misses without a hold buffer (45
+resized, 63 buffers) and setup to +10.5 ps with 82 cells to a faster
+threshold, and needed no hold buffer. Its route from free pins took 31
+passes to no violation:
+
+.. code-block:: text
+
+   24,119  5,582  5,039  1,318  854  679  562  473  416  375  246  139  118  85  74  70  70  70  44  14
+   8  8  2 (8 passes)  0
+
+Sign-off's parasitics, corners, slack, electrical and routing groups
+(``--only ... -j 6``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.27896 ns, sched_tx_data[1008] to g_column[7].u_sched_port/capture_q[112]$_DFF_P_/D; 30 of 31809 endpoints
+   fail slew/func/SS: 23 pins over; worst input6559/A 0.4449 ns, hold21970/Y 0.4422 ns
+   fail pending/*: nothing fails under the pending row llr_top:routing: remove the row
+   figures: setup_slack_ns=-0.27896 hold_slack_ns=0.005582
+
+Hold is met at every corner in both modes (+5.6 ps), and the short at the
+partition pin is gone. The flow's final report read the same -279.0 ps as
+sign-off. Every setup miss is a ``sched_tx_data`` input into a ``capture_q``
+register of columns 5 to 7, through a buffer of the shift session:
+
+.. code-block:: text
+
+     1   17.9  145.4   71.0  924.9 ^ sched_tx_data[1008] (in)
+     1    3.2   82.3  116.2 1041.1 ^ hold22309/Y (HB2xp67_ASAP7_75t_R)
+     1    3.9   96.4  106.6 1147.7 ^ hold16792/Y (HB2xp67_ASAP7_75t_R)
+     1   15.8  373.0  219.2 1366.9 ^ hold22310/Y (HB2xp67_ASAP7_75t_R)
+     1    1.2   32.1  139.7 1506.6 ^ input6563/Y (BUFx4_ASAP7_75t_R)
+                            -279.0   slack (VIOLATED)
+
+The hold repair put ``hold22310`` far from its load, and the functional
+session, which reads the routed extraction, had no parasitics for the new
+wire (15.8 fF here), so neither its slew nor its setup repair saw it. Half of
+the 23 slew pins are such buffers and their loads; the rest are cells of the
+read ordering and replay banks at 322 to 355 ps, ``g_column[3].u_replay_bank/_2045_/B``
+among them at the same 355 ps as in T21s. Estimating the placement's
+parasitics before reading the extraction gave the new nets no parasitics
+either (a session on T22's database, ``hold23263``'s net).
+
+P15 and the release rehearsal R0: the partition
+-----------------------------------------------
+
+P15 built the partition from an empty folder on the same flow (4 threads,
+beside T22). Its shift session in the ECO buffered 283 endpoints, mostly
+scan enables; sign-off then missed setup by 30.1 ps on one endpoint,
+``errlog_valid`` into ``u_ring/errlog_input_valid``, through an
+``HB4xp67`` of that session (141 ps), where the functional session's repair
+had read +1.0 ps. The flow's final report read the same -30.1 ps. Every other
+group passed.
+
+R0 was the release run, ``make -k -j3 signoff SIGNOFF_ARGS=--record`` from a
+clean checkout of commit ``f6a5a27`` in a folder of its own, started at
+04:09. Its partition's stages equalled P15's up to detailed route, but its
+ECO then differed (setup -23.0 ps before the repair, against P15's -13.4):
+its incremental route stopped with DRT-1231 on a scan enable pin
+(``u_ring/errlog_input_address[9]``), and the routes after it stalled at
+254 markers for 52 minutes. Its sign-off (``-j 4``, 23 minutes) failed on
+setup alone, -51.3 ps at the same ``errlog_valid`` input, and passed
+routing, DRC and LVS. R0 was stopped at 06:03 in the top's global route,
+once T22 and P15 had shown the faults above; it is no release.
+
+Fixes after T22, P15 and R0:
+
+* The partition's ECO has no shift session (``ECO_SHIFT_HOLD = 0``); P13
+  signed off with shift hold met without one.
+* The partition's ECO routes every signal net from free pins, as the top's
+  does (``ECO_ROUTE = full``), instead of an incremental route that can stall.
+* The ECO's incremental global route may end with congestion, which the
+  detailed route resolves: run P15b, the partition without the shift
+  session, stopped there with GRT-0116 after 230 hold buffers.
+* The top's shift session puts each hold buffer right at its endpoint, so
+  that its new wire has next to no length, and leaves the scan enables out.
+
+T22b: the shift session's buffers at their endpoints
+----------------------------------------------------
+
+T22b took T21's detailed route through the ECO of commit ``49520e5`` at 8
+threads. Its shift session, with the scan enables left out, put one
+``HB1xp67`` at each endpoint within the margin in five rounds: 1,209, 781,
+619, 334 and 97 buffers, 3,040 in all (T22's hold repair: 1,661). The
+functional session read as T22's did, setup -4.9 ps and hold +10.0 ps,
+and repaired setup to +10.5 ps; 3,230 cells were new or resized. Its route
+from free pins went:
+
+.. code-block:: text
+
+   24,769  5,861  5,097  1,318  929  857  683  523  451  355  332  289  277  275  256  135  130  307
+   198  60  39  24  19 (5 passes)  13  13  8  8  8  6 (6 passes)  2  1 (6 passes)
+
+It stood at one marker from its 40th pass on, at about four minutes a pass
+on one or two busy threads, and was stopped after 45 passes, so it has no
+final layout and no sign-off figures. The ECO's route now stops after 40
+passes (commit ``77129db``) and routes the last markers' nets again.
+
+P15d: the partition signs off again
+-----------------------------------
+
+P15d took P15b's detailed route (the flow of P15 without the partition's
+shift session) through the ECO with its route from free pins: the repair
+read setup -13.4 ps and hold -10.9 ps, resized 3 cells for setup, put in
+230 hold buffers and 3 more at their endpoints, and the route went 9,109,
+1,430, 1,062, 27, 2, 2, 0 in 7 passes. Its full sign-off
+(``signoff run signoff/llr_channel.toml -j 4``, 24 minutes, outside the
+project's folder, so its lock check could not run):
+
+.. code-block:: text
+
+   SIGNOFF PASS llr_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=4672.3 ... setup_slack_ns=0.001654 hold_slack_ns=0.005112 ...
+   PASS  record       16 of 16 items passed
+
+Its figures agree with ``runs/signoff.csv`` (P11) within the record
+check's tolerances. The mend step of P15d was the earlier procedure, which
+the commit after it rewrote with the same behaviour.

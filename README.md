@@ -19,18 +19,21 @@ flow), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
 partitions grey, SRAM macros dark, replay banks red, read ordering blue,
 scheduler ports green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
-**The design is not signed off.** The partition is: run P12, rebuilt by
-`make flow-llr_channel` from an empty build folder, gives SIGNOFF PASS with
-run P11's figures, and P13, the same flow's build that the top reads, signs
-off again with the same figures (P13s). The top on the current RTL and flow
-(run T21) now takes its ECO: its route from free pins converges to one
-short of 1 nm at a partition pin. Sign-off's timing, electrical, routing and
-size groups on it (run T21s) leave setup -18.2 ps on 4 endpoints, hold
--2.0 ps at FF on 30, shift hold down to -14.8 ps on 356, slew up to
-439.1 ps on 9 pins and that short; its port registers' spread (41.1 ps)
-and its outline are now within their limits. The full sign-off of T21 was
-not run in this session. Every miss is listed in
-`signoff/pending` with its figure and cause. RTL freeze is
+**The design is not signed off.** The partition is: run P15d, the partition
+on the current flow, gives SIGNOFF PASS (setup +1.7 ps, hold +5.1 ps), as
+P11, P12 and P13 did on the flow before it. The top has not yet been built
+on the current flow from its floorplan. Runs T22 and T22b take the
+detailed route of run T21 (the top on the RTL of commit `7908326` and the
+views of P13) through the current ECO, which repairs shift-mode hold first
+and times the routed extraction as sign-off does. Sign-off's timing, electrical and routing groups on T22 leave hold met at
+every corner in both modes and the routing clean, with setup -279.0 ps on
+30 scheduler inputs and slew up to 444.9 ps on 23 pins, at buffers of the
+ECO's shift session whose new wires its functional session timed without
+parasitics. T22b places those buffers at their endpoints; it was stopped in
+its route's tail, at one marker after 45 passes, before sign-off (record
+`top_eco`). Every miss is
+listed in `signoff/pending` with its figure and cause. The release run was
+rehearsed once (R0) and stopped; see section Release 1.0. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
@@ -40,11 +43,17 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run T21 is the top on the RTL of commit
-`7908326`, the flow of commit `d76f244` and the views of run P13, with its
-ECO; run T21s is sign-off's parasitics, corners, slack, clocks, electrical
-and routing groups on it (`signoff run signoff/llr_top.toml --only ...
--j 12`), with size and placement in a run of their own. Run T19f is the top
+Figures come from the runs named. Run T22 is run T21's detailed route
+through the ECO of commit `f6a5a27`, and its sign-off's parasitics,
+corners, slack, electrical and routing groups (`signoff run
+signoff/llr_top.toml --only ... -j 6`). Run P15d is the partition on the
+flow of commit `49520e5`, with its full sign-off (`-j 4`). Run T21 is the
+top on the RTL of commit `7908326`, the flow of commit `d76f244` and the
+views of run P13, with its ECO; run T21s is sign-off's parasitics, corners,
+slack, clocks, electrical and routing groups on it (`signoff run
+signoff/llr_top.toml --only ... -j 12`), with size and placement in a run
+of their own; the project's flat timing, Gray-bus and scan checks ran on
+T21 with the checks of commits `ee5bf77` and `c2631fc`. Run T19f is the top
 on the flow of commit `f042438`, routed without its ECO; its full sign-off
 (`signoff run signoff/llr_top.toml -j 6`) is the top's last full one
 (record `top_edge`). Run P12 is run P11 rebuilt from an empty build folder, with the
@@ -64,29 +73,29 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +2.6 ps at SS (P9: -43.8 ps on 25 paths from `errlog_address`) | P11, sign-off |
+| core_clk setup, partition | met | +1.7 ps at SS (P11: +2.6 ps; P15, with the ECO's shift session: -30.1 ps on one input; P9: -43.8 ps on 25 paths from `errlog_address`) | P15d, sign-off |
 | tx_clk setup, partition | met | met | P11, sign-off |
-| Hold, partition | met | +6.1 ps, both modes (P10b: -0.4 ps at FF on one scan input; P9: shift -58.9 ps at SS) | P11, sign-off |
+| Hold, partition | met | +5.1 ps, both modes (P11: +6.1 ps; P10b: -0.4 ps at FF on one scan input; P9: shift -58.9 ps at SS) | P15d, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
 | Clock pin slew at TT, partition | 60 ps | 28.0 ps at most | P11, sign-off |
 | Slew, partition | 320 ps | passes | P11, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | P11, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass; the ECO's route from free pins took 7 passes | P15d, sign-off |
 | Static IR drop, partition | 0.5% per rail | 0.30% | P11, sign-off |
 | Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
-| core_clk setup, top | met | -18.2 ps at SS on 4 endpoints in the replay banks after the ECO, whose own timing read +0.3 ps (T19f without the ECO: -69.6 ps on 48) | T21s, sign-off |
-| Hold, top | met | -2.0 ps at FF on 30 endpoints from `sched_tx_data` after the ECO, SS and TT met; shift mode -4.3 ps at SS on 16 and -14.8 ps at FF on 356 from the same inputs, which the ECO does not time (T19f without the ECO: -29.8 ps at FF, shift -45.6 ps) | T21s, sign-off |
+| core_clk setup, top | met | -279.0 ps at SS on 30 `sched_tx_data` inputs, through hold buffers of the ECO's shift session that lie away from their loads and whose new wires its functional session timed without parasitics; every other endpoint met (T21s: -18.2 ps on 4, through hold cells taken as repeaters) | T22, sign-off |
+| Hold, top | met | +5.6 ps at every corner in both modes (T21s: -2.0 ps at FF on 30, shift -14.8 ps at FF on 356) | T22, sign-off |
 | Registers on port paths, top | within 44.4 ps of the mean | 41.1 ps at SS, 0 of 1,644 over, with every clock gate lifted (T19f: 48.6 ps on 121 of 1,643) | T21s, sign-off |
 | Clock pin slew at TT, top | 60 ps | 40.0 ps at most (T7: 185.0 ps on 267 pins) | T21s, sign-off |
-| Slew, top | 320 ps | 439.1 ps at SS on 9 pins after the ECO's slew repair (T19f without it: 404.6 ps on 64) | T21s, sign-off |
+| Slew, top | 320 ps | 444.9 ps at SS on 23 pins, about half at the shift session's buffers and their loads, the rest cells of the read ordering and replay banks at 322 to 355 ps (T21s: 439.1 ps on 9) | T22, sign-off |
 | Static IR drop, top | 2.5% per rail | 1.52% on VDD, 1.47% on VSS, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T7: 6.17% and 7.92%) | T19f, sign-off |
 | Power, top | | 396.0 mW in the workload at TT | T19n, sign-off |
 | DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 279 of 1,392 windows, as the command draws them); gate-level 24 of 24 runs | T19f, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow; detailed route kept 3 shorts at partition pins, and the ECO's route from free pins 2 in 54 passes; sign-off reads one M5 short of 1 nm at `u_channel_2`'s `errlog_address[92]` pin | T21, T21s |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 175.1 ps and 550.5 ps at SS on the top's placement estimate after global route, missed on skew (T7's 232.4 and 800.1 ps came from the check's old measurement) | T15 with P10b's partition, flat timing |
-| rx_clk skew and insertion from the partition pin | 80 ps, 350 ps | 24.1 ps and 246.8 ps at most, every lane of every partition (T7 on P8, old measurement: 353.6 ps in lane 0) | T15 with P10b's partition, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 404.0 ps, largest spread 50.3 ps | T7 on P8, `make check-gray-bus` |
+| Routing, top | no overflow, no violation | 0 overflow; the ECO's route from free pins reached no marker in 31 passes, with the partitions' pins guarded on M6, and sign-off's routing check passes (T21s: one 1 nm short at a partition pin) | T22, sign-off |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 186.9 ps and 540.1 ps at SS, 136.5 and 371.1 ps at FF, missed on skew (T15's placement estimate: 175.1 and 550.5 ps) | T21 with P13's partition, flat timing |
+| rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 403.7 ps, largest spread 102.2 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS (commit `ee5bf77`'s check, which takes each crossing's own data arrival; T7 on P8 with the earlier check: 404.0 and 50.3 ps) | T21 on P13, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
@@ -96,7 +105,7 @@ hierarchy.
 | Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
 | Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 | T21s, sign-off size and goals |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops (T7) | `make check-scan-shift` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops, on T21's and P13's final netlists (375 s) | `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P11); top 28/30 and 19/20 (T19f, RTL of commit `7908326`) | signoff mutants |
@@ -210,45 +219,79 @@ Closed:
   again after lifting each clock gate and so lifts all 80.
 - The top's outline is within its goal: 133,930 um2 against 134,000 um2,
   with the scheduler strip sized at 46% (T21s).
+- The flow's timing agrees with sign-off's on the routed layouts: the ECO,
+  the final report and the views read the extraction before the
+  constraints, so that the port budgets count from the register that
+  sign-off takes as the mean (T21's ECO had read +10.0 ps of hold where
+  sign-off read -2.0 ps); the final report now reads its SPEF (T22: -279.0
+  ps, as sign-off; P15: -30.1 ps, as sign-off).
+- Hold at the top in both modes, after the ECO's shift session, which times
+  the gated registers with `scan_en` free: +5.6 ps at every corner (T22;
+  T21s: -2.0 ps at FF, shift -14.8 ps at FF).
+- The 1 nm shorts at the partitions' M5 pins: M6 obstructions over each pin
+  keep the vias off them, and T22's sign-off reads no routing violation.
+- Hold buffers no longer serve as repeaters in slew and setup repair: T21's
+  ECO put in 61 `HB1xp67` repeaters, two of them on the worst setup path,
+  and T22's none (the 10 `HB1xp67` rebuffers of T21's global route stage,
+  which T22 starts after, remain).
+- The partition on the current flow signs off (P15d, SIGNOFF PASS), its ECO
+  routed from free pins in 7 passes, where the incremental route of R0's
+  partition stalled at 254 markers.
+- The Gray-bus check measures each crossing by its own data arrival (it had
+  failed on T21 with negative delays at the transmit FIFOs), and flat timing
+  leaves the port paths to the top's sign-off (on T21 it had read 744 setup
+  misses at the scheduler inputs against the mean of both levels'
+  registers); both still fail on their bad cases.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top after its ECO (T21s, sign-off's timing, electrical and routing
-  groups only): setup -18.2 ps at SS on 4 replay bank endpoints, which the
-  ECO's own timing read at +0.3 ps; functional hold -2.0 ps at FF on 30
-  `sched_tx_data` endpoints; shift hold -4.3 ps at SS on 16 and -14.8 ps at
-  FF on 356 from the same inputs, since the ECO times the functional mode
-  alone; slew up to 439.1 ps on 9 pins. None of these is traced yet.
-- One M5 short of 1 nm at a partition pin (`errlog_address[92]` at
-  `u_channel_2`), where the route to the pin ends 1 nm past its lower edge
-  inside the partition abstract's obstruction; two more routes of its net
-  alone kept it.
-- The top's full sign-off has not been run on T21, so the grid, drop,
+- The top after its ECO (T22, sign-off's timing, electrical and routing
+  groups only): setup -279.0 ps at SS on 30 `sched_tx_data` inputs and slew
+  up to 444.9 ps on 23 pins, at buffers of the ECO's shift session that
+  its functional session timed without parasitics for their new wires;
+  T22b, with those buffers at their endpoints, was stopped in its route
+  before sign-off. About ten slew pins in the read ordering and replay banks
+  (322 to 355 ps) were left by the ECO's slew repair in T21 and T22 alike and
+  are not traced.
+- The top's full sign-off has not been run since T19f, so the grid, drop,
   constrained, DRC, LVS, equivalence, gate-level and levels checks last
-  passed on T19f, and `runs/signoff.csv` still holds run T7's top figures,
+  passed there, and `runs/signoff.csv` still holds run T7's top figures,
   which the next full sign-off with `--record` renews.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
-  placement on (one instance mirrored differently). The top reads P13.
-- `core_clk` across the hierarchy: by the flat timing check on T15's global
-  route (top placement estimate), skew 175.1 ps against 100 ps and insertion
-  550.5 ps against 600 ps at SS. The top's column registers arrive before
-  the partitions' registers, which the record `top_fishbone` takes apart.
-  The check has not been run on T19 or T21.
+  placement on (one instance mirrored differently), and R0's partition ECO
+  differs from P15's on the same flow. The top's runs read P13.
+- `core_clk` across the hierarchy (flat timing on T21 with P13's
+  partition): skew 186.9 ps against 100 ps and insertion 540.1 ps against
+  600 ps at SS. The top's column registers arrive before the partitions'
+  registers, which the record `top_fishbone` takes apart. Between registers
+  flat timing reads setup -18.2 ps on 2 endpoints at SS, the replay bank
+  path of T21s, and hold met.
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
-  has no `ring_clk` register, so hold repair strung 25 delay cells on
-  `ring_rst_n` and flat timing misses setup by 262.6 ps into partition 7
-  (T15's global route).
-- The release run, `make -k -j3 signoff` from a clean checkout, has not been
-  run, and the hand-off views (`make handoff`) have not been built from one.
-  On this machine the partition took 33 min to its views (P12) and 20 to
-  25 min to sign off (P12, P13s), and the top about 20 min to global route,
-  about 60 min of detailed route and 1 h 48 min of ECO with its route
-  from free pins (T21, including the tail of markers), and 53 min to sign
-  off (T19n); the top alone comes to about 4 h, so the release
-  run does not yet fit the 4 h 30 min budget (record `run_time`).
+  has no `ring_clk` register, so hold repair strung delay cells on
+  `ring_rst_n`; flat timing with the port paths in read `ring_clk` setup
+  +1.4 ps at SS on T21, where T15's global route had missed by 262.6 ps.
+- The release run has not been made on the current flow, and the hand-off
+  views (`make handoff`) have not been built from one (section Release
+  1.0). Its rehearsal R0 took 1 h 23 min to the partition's views, 52 min
+  of it in a stalled ECO route that the partition no longer runs, and 29 min
+  from the top's synthesis through its tree; the top's ECO stage took 1 h 51
+  min in T22 beside other runs; its route is now capped at 40 passes
+  (record `run_time`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
+
+## Release 1.0
+
+Not released: there is no `v1.0` tag, and the hand-off views have not been
+built from a release run. The release rehearsal R0, `make -k -j3 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `f6a5a27`, started on
+2026-12-23 at 04:09 UTC and was stopped at 06:03 in the top's global route,
+after its partition had missed setup by 51.3 ps at sign-off through a
+buffer of the ECO's shift session, the fault that runs T22 and P15 beside
+it had shown (runs, records `top_eco` and `run_time`). The flow has changed
+since, and the release run waits for a session that can hold it from start
+to end.
 
 ## Using it
 
