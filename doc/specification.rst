@@ -742,11 +742,16 @@ keeps a setup margin at that corner, 300 ps in the partition and 400 ps at
 the top, which leaves the scheduler inputs to the slow session. The
 partition allows ``HB1xp67`` to ``HB4xp67`` and repairs again in the shift
 mode, with ``scan_en`` held as the mode holds it. The top allows ``HB1xp67``
-and ``HB2xp67``. The ECO repairs hold with both corners in the partition and
-with the slow corner at the top, and puts a hold buffer at each endpoint that
-its repair leaves within the margin. Setup repair after the tree removes no
-buffer, since in run P8 it took out a hold buffer that only the shift mode
-needs.
+and ``HB2xp67``. A session allows the hold buffers only for its hold
+repair, after its slew and setup repair. The ECO times the routed extraction,
+read before the constraints as sign-off reads it, repairs hold with the slow
+and fast corners loaded at both levels, and puts a hold buffer at each
+endpoint that its repair leaves within the margin. At the top the ECO
+first repairs the shift mode's hold in a session of its own, with
+``scan_en`` free so that the registers behind clock gates are timed, one
+``HB1xp67`` at each endpoint a round, and keeps those buffers from the
+functional repair. Setup repair after the tree removes no buffer, since in
+run P8 it took out a hold buffer that only the shift mode needs.
 
 Partition budgets
 -----------------
