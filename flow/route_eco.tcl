@@ -15,6 +15,31 @@ proc destroy_signal_wires {} {
   }
 }
 
+# Signal nets of two pins or more, partition and port pins included, without a global route guide or a wire
+proc routed_pin_count {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+proc nets_without_guides {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [routed_pin_count $net] < 2} continue
+    if {![llength [$net getGuides]] && [llength [$net getITerms]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+proc nets_without_wires {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [routed_pin_count $net] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # Signal nets named by the markers of a router's report
 proc marker_nets {report} {
   set stream [open $report]
@@ -120,6 +145,22 @@ if {$changed} {
   # route then resolves: run P15b's ECO stopped there with GRT-0116 after 230 hold buffers, where P15's
   # had routed clean in 6 passes.
   global_route -end_incremental -allow_congestion
+  # The incremental route takes only the nets that changed in this session, and gives a net inside one
+  # routing cell no guide. The shift session's buffers were made in a session of their own, so a net
+  # between two of them that sit side by side got no guide, and the detailed route left it without a
+  # wire: 107 such nets in release run R1, which sign-off's parasitics, routing and lvs checks failed on.
+  # Taking those nets into the incremental route by reconnecting a pin of each still left all 107 without
+  # a guide, so the whole design is routed globally again, as the stage before the detailed route does.
+  set unguided [nets_without_guides]
+  if {[llength $unguided]} {
+    puts "[llength $unguided] nets have no guide after the incremental global route; routing every net globally"
+    global_route -allow_congestion
+    set unguided [nets_without_guides]
+  }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets have no global route guide after the ECO's global route, the first:\
+      [lmap net [lrange $unguided 0 4] {$net getName}]"
+  }
   guard_partition_pins
 
   # Route every signal net again from its guides where ECO_ROUTE is full
@@ -198,6 +239,12 @@ if {$changed} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  }
+  # Every net with two pins or more has its wire
+  set unrouted [nets_without_wires]
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire after the ECO's route, the first:\
+      [lmap net [lrange $unrouted 0 4] {$net getName}]"
   }
   set fill {}
   foreach tag $vt_tags {
