@@ -249,31 +249,28 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-after runs T22, T22b and P15d (runs, record ``top_eco``), and will be brought
-up to date by the release run.
+after the release run R1 (runs, record ``release_r1``).
 
-* The partition signs off on the current flow (run P15d, SIGNOFF PASS, setup
-  +1.7 ps and hold +5.1 ps); the top does not.
-* The top has no routed database on the current flow from its floorplan:
-  runs T22 and T22b take run T21's detailed route (RTL of commit
-  ``7908326``, the partition of run P13) through the current ECO. Sign-off's timing, electrical and routing groups on T22 leave hold met
-  at every corner in both modes (+5.6 ps) and the routing clean, with setup
-  -279.0 ps at SS on 30 ``sched_tx_data`` inputs and slew up to 444.9 ps
-  on 23 pins, at hold buffers of the ECO's shift session that its
-  functional session timed without parasitics for their new wires. T22b
-  puts those buffers at their endpoints and was stopped in its route before
-  sign-off.
-  The top's last full sign-off is run T19f's, before the ECO.
-* Flat timing across the hierarchy (run T21 with P13's partition):
-  ``core_clk`` skew 186.9 ps against 100 ps at SS, insertion 540.1 ps
-  within its 600 ps; every ``rx_clk`` and ``tx_clk`` tree within its
-  limits. The top's column registers take the clock before the partitions'
-  registers.
-* The release run, ``make -k -j3 signoff`` from a clean checkout, has not
-  been made on the current flow. Its rehearsal R0, on commit ``f6a5a27``,
-  was stopped in the top's global route after its partition missed setup
-  through the ECO's shift session, which the partition no longer runs.
-  Its budget is four and a half hours.
+* The partition signs off on the current flow (R1, SIGNOFF PASS, setup
+  +1.7 ps and hold +5.1 ps, as run P15d); the top does not.
+* The top's layout in R1 has 107 open nets, each between two side-by-side
+  hold buffers of the ECO's shift session that its incremental global route
+  gave no guide, and 3 shorts in column 7's scheduler port. The flow now
+  routes the design globally in full when such nets remain; that change has
+  been run to the global route only. Do not integrate R1's GDS.
+* Setup -43.8 ps at SS on 46 endpoints from ``sched_rx_ready[6]`` and slew
+  up to 378.9 ps on 67 pins, nearly all on one 96-load net in column 6's
+  scheduler port; hold is met at every corner in both modes (+5.3 ps); one
+  scheduler port register is 49.3 ps from the mean against 44.4 ps.
+* Flat timing across the hierarchy could not run on R1. On run T21 with
+  P13's partition: ``core_clk`` skew 186.9 ps against 100 ps at SS,
+  insertion 540.1 ps within its 600 ps; every ``rx_clk`` and ``tx_clk``
+  tree within its limits. The top's column registers take the clock before
+  the partitions' registers. The Gray-bus report has no figure from R1
+  either (T21: largest delay 403.7 ps, spread 102.2 ps).
+* The hand-off views have not been built from a release run: R1's
+  ``make handoff`` stopped for want of the Gray-bus report. R1 took
+  4 h 30 min, within its budget of four and a half hours.
 * Runs at a pinned thread count do not always repeat on this machine when
   others load it: P14 against P13, and R0's partition ECO against P15's.
 * The top has about 46,600 cells of its own against the 16,000 of the

@@ -516,6 +516,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0
      - 4,672 (sign-off)
+   * - R1
+     - both
+     - release run, ``make -k -j3 signoff`` and ``make handoff`` from a clean checkout of ``eafd151``, 4 h 30 min
+     - partition SIGNOFF PASS (as P15d); top SIGNOFF FAIL: 107 open nets, 3 shorts, one port register 49.3 ps from the mean
+     - partition +1.7, top -43.8 on 46 (sign-off)
+     - top -589.2 (flow's final report)
+     - met
+     - partition +5.1, top +5.3 ps, both modes (sign-off)
+     - 0
+     - top: 107 open nets and 3 shorts (sign-off routing and lvs); partition 0
+     - partition 4,672, top 9,715 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -539,3 +550,4 @@ The records below give the cause and fix of each step.
 * The scan outputs, the scheduler pins and the scheduler strip, T14 and T15 (run record ``top_strip``).
 * The partitions' pin edges in the top's grid, shift hold at the top and the scheduler port's clock gates, P12, P13 and T16 to T19 (run record ``top_edge``).
 * The top's ECO route, its port registers behind lifted clock gates and its outline, T19e, T20, T21, P13s and P14, and the causes of T21s's misses, T22, P15, R0 and P15d (run record ``top_eco``).
+* The release run R1: its verdicts, the open nets of the top's ECO and their fix, the setup and slew miss at column 6, the shorts, the tree at CTS and the stage times (run record ``release_r1``).

@@ -1,29 +1,29 @@
 name,figure,value
 llr_channel,bench_line_gbps,127.49
-llr_channel,cell_area_um2,4669.62
+llr_channel,cell_area_um2,4672.29
 llr_channel,core_area_um2,7210.58
 llr_channel,die_area_um2,7611.12
 llr_channel,excepted_endpoints,1196
 llr_channel,exceptions,8
-llr_channel,hold_slack_ns,0.006078
+llr_channel,hold_slack_ns,0.005112
 llr_channel,max_delays_ns,0.7
 llr_channel,period_ns,0.8889
-llr_channel,power_mw,15.7967
-llr_channel,setup_slack_ns,0.002594
+llr_channel,power_mw,15.7965
+llr_channel,setup_slack_ns,0.001654
 llr_channel,synth_cells,22414
 llr_channel,timed_endpoints,29939
-llr_channel,wire_length_um,161251
+llr_channel,wire_length_um,161278
 llr_top,bench_line_gbps,127.49
-llr_top,cell_area_um2,8452.06
-llr_top,core_area_um2,129722
-llr_top,die_area_um2,131452
+llr_top,cell_area_um2,9715.11
+llr_top,core_area_um2,132193
+llr_top,die_area_um2,133933
 llr_top,excepted_endpoints,52
-llr_top,exceptions,7
-llr_top,hold_slack_ns,-0.378812
+llr_top,exceptions,6
+llr_top,hold_slack_ns,0.005296
 llr_top,max_delays_ns,0.7
 llr_top,period_ns,0.8889
-llr_top,power_mw,393.167
-llr_top,setup_slack_ns,-0.061306
-llr_top,synth_cells,44855
-llr_top,timed_endpoints,67420
-llr_top,wire_length_um,675746
+llr_top,power_mw,397.114
+llr_top,setup_slack_ns,-0.043798
+llr_top,synth_cells,46625
+llr_top,timed_endpoints,67396
+llr_top,wire_length_um,639832

@@ -12,28 +12,29 @@ hardened channel partition, `llr_channel`.
 
 ![The block after routing: eight partitions in a row on the south edge, each
 with its replay bank, response buffers and tag table in a column to the
-north, and the scheduler strip along the north edge](runs/llr_top_routed.png)
+north, and the scheduler strip along the north edge](runs/llr_top_r1_routed.png)
 
-The picture is the top after its ECO (run T21, on the current RTL and
-flow), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
+The picture is the top after its ECO in release run R1 (the RTL and flow of
+commit `eafd151`; run T21's is `runs/llr_top_routed.png`), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
 partitions grey, SRAM macros dark, replay banks red, read ordering blue,
 scheduler ports green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
-**The design is not signed off.** The partition is: run P15d, the partition
-on the current flow, gives SIGNOFF PASS (setup +1.7 ps, hold +5.1 ps), as
-P11, P12 and P13 did on the flow before it. The top has not yet been built
-on the current flow from its floorplan. Runs T22 and T22b take the
-detailed route of run T21 (the top on the RTL of commit `7908326` and the
-views of P13) through the current ECO, which repairs shift-mode hold first
-and times the routed extraction as sign-off does. Sign-off's timing, electrical and routing groups on T22 leave hold met at
-every corner in both modes and the routing clean, with setup -279.0 ps on
-30 scheduler inputs and slew up to 444.9 ps on 23 pins, at buffers of the
-ECO's shift session whose new wires its functional session timed without
-parasitics. T22b places those buffers at their endpoints; it was stopped in
-its route's tail, at one marker after 45 passes, before sign-off (record
-`top_eco`). Every miss is
-listed in `signoff/pending` with its figure and cause. The release run was
-rehearsed once (R0) and stopped; see section Release 1.0. RTL freeze is
+**The design is not signed off, and it is not released.** The release run
+R1 (`make -k -j3 signoff` and `make handoff` from a clean checkout of commit
+`eafd151`, 2026-12-23, 4 h 30 min) gives SIGNOFF PASS for the partition
+(setup +1.7 ps, hold +5.1 ps, as run P15d) and SIGNOFF FAIL for the top: its
+ECO left 107 nets between side-by-side shift hold buffers without a global
+route guide and so without a wire, which fails sign-off's parasitics,
+routing and lvs checks, and 3 shorts in column 7's scheduler port; setup
+misses by 43.8 ps at SS on 46 endpoints and slew reaches 378.9 ps on one
+96-load net in column 6's scheduler port, which the ECO resized and then
+timed without parasitics; one scheduler port register is 49.3 ps from the
+mean against 44.4 ps. Hold is met at every corner in both modes (+5.3 ps).
+Commit `3cac58f` routes the whole design globally when the ECO's
+incremental route leaves a net without a guide; on R1's inputs that left no
+net without one, but the route and sign-off after it have not been run
+(record `release_r1`). Every miss is listed in `signoff/pending` with its
+figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
@@ -43,7 +44,11 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run T22 is run T21's detailed route
+Figures come from the runs named. Run R1 is the release run: `make -k -j3
+signoff SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of
+commit `eafd151`, with the full sign-off of both levels (`-j 4` and `-j 12`)
+and the project's own checks; its figures are in `runs/signoff.csv` (record
+`release_r1`). Run T22 is run T21's detailed route
 through the ECO of commit `f6a5a27`, and its sign-off's parasitics,
 corners, slack, electrical and routing groups (`signoff run
 signoff/llr_top.toml --only ... -j 6`). Run P15d is the partition on the
@@ -73,42 +78,42 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +1.7 ps at SS (P11: +2.6 ps; P15, with the ECO's shift session: -30.1 ps on one input; P9: -43.8 ps on 25 paths from `errlog_address`) | P15d, sign-off |
+| core_clk setup, partition | met | +1.7 ps at SS (P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R1, sign-off |
 | tx_clk setup, partition | met | met | P11, sign-off |
-| Hold, partition | met | +5.1 ps, both modes (P11: +6.1 ps; P10b: -0.4 ps at FF on one scan input; P9: shift -58.9 ps at SS) | P15d, sign-off |
+| Hold, partition | met | +5.1 ps, both modes (P11: +6.1 ps; P9: shift -58.9 ps at SS) | R1, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
 | Clock pin slew at TT, partition | 60 ps | 28.0 ps at most | P11, sign-off |
 | Slew, partition | 320 ps | passes | P11, sign-off |
-| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass; the ECO's route from free pins took 7 passes | P15d, sign-off |
-| Static IR drop, partition | 0.5% per rail | 0.30% | P11, sign-off |
+| Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | R1, sign-off |
+| Static IR drop, partition | 0.5% per rail | 0.30% | R1, sign-off |
 | Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
-| core_clk setup, top | met | -279.0 ps at SS on 30 `sched_tx_data` inputs, through hold buffers of the ECO's shift session that lie away from their loads and whose new wires its functional session timed without parasitics; every other endpoint met (T21s: -18.2 ps on 4, through hold cells taken as repeaters) | T22, sign-off |
-| Hold, top | met | +5.6 ps at every corner in both modes (T21s: -2.0 ps at FF on 30, shift -14.8 ps at FF on 356) | T22, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 41.1 ps at SS, 0 of 1,644 over, with every clock gate lifted (T19f: 48.6 ps on 121 of 1,643) | T21s, sign-off |
+| core_clk setup, top | met | -43.8 ps at SS on 46 endpoints, `sched_rx_ready[6]` into `g_column[6].u_sched_port/rx_data_q` through a 96-load net that the ECO resized and then timed without parasitics (T22: -279.0 ps on 30, through shift hold buffers away from their loads) | R1, sign-off |
+| Hold, top | met | +5.3 ps at every corner in both modes (T22: +5.6 ps) | R1, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 49.3 ps at SS on 1 of 1,643 (`g_column[6].u_sched_port/response_taken`, not traced; T21s: 41.1 ps, 0 over) | R1, sign-off |
 | Clock pin slew at TT, top | 60 ps | 40.0 ps at most (T7: 185.0 ps on 267 pins) | T21s, sign-off |
-| Slew, top | 320 ps | 444.9 ps at SS on 23 pins, about half at the shift session's buffers and their loads, the rest cells of the read ordering and replay banks at 322 to 355 ps (T21s: 439.1 ps on 9) | T22, sign-off |
-| Static IR drop, top | 2.5% per rail | 1.52% on VDD, 1.47% on VSS, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T7: 6.17% and 7.92%) | T19f, sign-off |
-| Power, top | | 396.0 mW in the workload at TT | T19n, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | pass (DRC on 279 of 1,392 windows, as the command draws them); gate-level 24 of 24 runs | T19f, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow; the ECO's route from free pins reached no marker in 31 passes, with the partitions' pins guarded on M6, and sign-off's routing check passes (T21s: one 1 nm short at a partition pin) | T22, sign-off |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 186.9 ps and 540.1 ps at SS, 136.5 and 371.1 ps at FF, missed on skew (T15's placement estimate: 175.1 and 550.5 ps) | T21 with P13's partition, flat timing |
+| Slew, top | 320 ps | 378.9 ps at SS on 67 pins, 60 of them on the 96-load net of column 6 that the setup row names, the other 7 in read ordering and replay banks (T22: 444.9 ps on 23) | R1, sign-off |
+| Static IR drop, top | 2.5% per rail | 1.53% at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T19f: 1.52% on VDD, 1.47% on VSS; T7: 6.17% and 7.92%) | R1, sign-off |
+| Power, top | | 397.1 mW in the workload at TT | R1, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC, equivalence and gate-level simulation (24 of 24 runs) pass, DRC on 279 of 1,392 windows as the command draws them; LVS fails on the 107 open nets and the shorts of the routing row | R1, sign-off |
+| Routing, top | no overflow, no violation | 107 nets open (no guide from the ECO's incremental global route; commit `3cac58f` routes globally in full then, tried to the global route only) and 3 shorts at column 7's scheduler port, kept by the ECO route from pass 28 of 40 (T22: clean) | R1, sign-off |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | not measured on R1, whose open nets stop the check; T21: 186.9 ps and 540.1 ps at SS, 136.5 and 371.1 ps at FF, missed on skew (T15's placement estimate: 175.1 and 550.5 ps) | T21 with P13's partition, flat timing |
 | rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 403.7 ps, largest spread 102.2 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS (commit `ee5bf77`'s check, which takes each crossing's own data arrival; T7 on P8 with the earlier check: 404.0 and 50.3 ps) | T21 on P13, `make check-gray-bus` |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | not measured on R1, whose open nets stop the check; T21: 288 crossings, largest delay 403.7 ps, largest spread 102.2 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS (commit `ee5bf77`'s check, which takes each crossing's own data arrival; T7 on P8 with the earlier check: 404.0 and 50.3 ps) | T21 on P13, `make check-gray-bus` |
 | Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
-| SLVT share | at most 25% per level | 1.9% top, 3.5% partition (P8: 4.4%) | T7, P9, `make check-slvt` |
+| SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R1, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um | T7, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 | T21s, sign-off size and goals |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T7, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops (P10b); top: 18 chains, 16 of 3,587 and 2 of 6,740 flops, on T21's and P13's final netlists (375 s) | `make check-scan-shift` |
+| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%) | R1, `make check-utilization` |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 | R1, sign-off size and goals |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R1, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R1's final netlists (348 s) | R1, `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (P11); top 28/30 and 19/20 (T19f, RTL of commit `7908326`) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R1, sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P11); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
 
@@ -243,55 +248,62 @@ Closed:
   misses at the scheduler inputs against the mean of both levels'
   registers); both still fail on their bad cases.
 
+- The release run within four and a half hours: R1's `make -k -j3
+  signoff` took 4 h 29 min 48 s from a clean checkout, the partition's
+  sign-off beside the top's flow and the top's sign-off beside the
+  project's own checks (record `release_r1`).
+
 Open (each with its figure in `signoff/pending`):
 
-- The top after its ECO (T22, sign-off's timing, electrical and routing
-  groups only): setup -279.0 ps at SS on 30 `sched_tx_data` inputs and slew
-  up to 444.9 ps on 23 pins, at buffers of the ECO's shift session that
-  its functional session timed without parasitics for their new wires;
-  T22b, with those buffers at their endpoints, was stopped in its route
-  before sign-off. About ten slew pins in the read ordering and replay banks
-  (322 to 355 ps) were left by the ECO's slew repair in T21 and T22 alike and
-  are not traced.
-- The top's full sign-off has not been run since T19f, so the grid, drop,
-  constrained, DRC, LVS, equivalence, gate-level and levels checks last
-  passed there, and `runs/signoff.csv` still holds run T7's top figures,
-  which the next full sign-off with `--record` renews.
+- The top in release run R1: 107 nets open after its ECO, each between two
+  side-by-side shift hold buffers that the ECO's incremental global route
+  gave no guide (commit `3cac58f` routes the design globally in full then;
+  run on R1's inputs to the global route only), and 3 shorts at column 7's
+  scheduler port that the ECO route kept from its 28th pass; sign-off's
+  parasitics, routing and lvs checks fail on them, and the project's flat
+  timing and Gray-bus checks and the hand-off stop on the open nets.
+- Setup -43.8 ps at SS on 46 endpoints and slew up to 378.9 ps on 67 pins
+  (R1), nearly all on one 96-load net in column 6's scheduler port that the
+  ECO resized and then timed without parasitics (EST-0027); one scheduler
+  port register 49.3 ps from the mean (R1).
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
-  differs from P15's on the same flow. The top's runs read P13.
+  differs from P15's on the same flow. The top's runs before R1 read P13.
+  R1's partition repeated P15d's sign-off figures exactly.
 - `core_clk` across the hierarchy (flat timing on T21 with P13's
   partition): skew 186.9 ps against 100 ps and insertion 540.1 ps against
   600 ps at SS. The top's column registers arrive before the partitions'
   registers, which the record `top_fishbone` takes apart. Between registers
   flat timing reads setup -18.2 ps on 2 endpoints at SS, the replay bank
-  path of T21s, and hold met.
+  path of T21s, and hold met. On R1's tree at CTS, read in a session of
+  its own by the falling edge, the column registers lie at about 440 to
+  505 ps and the partitions' core registers at about 530 to 580 ps at SS
+  (record `release_r1`); the check itself could not run on R1.
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
   has no `ring_clk` register, so hold repair strung delay cells on
   `ring_rst_n`; flat timing with the port paths in read `ring_clk` setup
   +1.4 ps at SS on T21, where T15's global route had missed by 262.6 ps.
-- The release run has not been made on the current flow, and the hand-off
-  views (`make handoff`) have not been built from one (section Release
-  1.0). Its rehearsal R0 took 1 h 23 min to the partition's views, 52 min
-  of it in a stalled ECO route that the partition no longer runs, and 29 min
-  from the top's synthesis through its tree; the top's ECO stage took 1 h 51
-  min in T22 beside other runs; its route is now capped at 40 passes
-  (record `run_time`).
+- The hand-off views have not been built from a release run: R1's `make
+  handoff` stopped for want of the Gray-bus report (section Release 1.0).
+  R1 took 4 h 30 min, 1 h 52 min of it in the top's ECO (record
+  `release_r1`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
 ## Release 1.0
 
-Not released: there is no `v1.0` tag, and the hand-off views have not been
-built from a release run. The release rehearsal R0, `make -k -j3 signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `f6a5a27`, started on
-2026-12-23 at 04:09 UTC and was stopped at 06:03 in the top's global route,
-after its partition had missed setup by 51.3 ps at sign-off through a
-buffer of the ECO's shift session, the fault that runs T22 and P15 beside
-it had shown (runs, records `top_eco` and `run_time`). The flow has changed
-since, and the release run waits for a session that can hold it from start
-to end.
+Not released: there is no `v1.0` tag, since the top is not signed off and
+its misses are faults of the flow that have not had three attempts. The
+release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
+09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
+the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
+pending row now removed; open: slack, electrical), and the hand-off stopped
+for want of the Gray-bus report, which the open nets kept from being made
+(record `release_r1`). The earlier rehearsal R0, on commit `f6a5a27`, was
+stopped in the top's global route. The next release run starts from commit
+`3cac58f` or later.
 
 ## Using it
 
