@@ -61,6 +61,132 @@ proc marker_nets {report} {
   return $nets
 }
 
+# Signal nets with a pin on a cell within margin microns of a marker of a router's report
+proc nets_beside_markers {report margin} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
+      [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
+  }
+  if {[regexp -all {violation type} $text] != [llength $boxes]} {
+    error "$report: [regexp -all {violation type} $text] markers, but [llength $boxes] boxes read"
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return $nets
+}
+
+# Delay the clock of each register on a port path of the clock that arrives earlier than the mean of them
+# all by more than limit picoseconds at a loaded corner, by buffers of the cell named at its clock pin, at
+# most three a register; returns the number of buffers put in. Hardened partitions and SRAMs count as no
+# registers here. The arrival of a rising edge is taken midway between its early and late arrival, at
+# each corner. scan_en and scan_mode are left out of the
+# ports, since the functional mode holds them by case analysis and the flow's sessions leave them free, and
+# so is scan_clk, which the functional mode's clock muxes hold off the registers' clock pins.
+proc clock_pin_arrivals {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner source]} continue
+      if {$source ne $clock} continue
+      dict lappend found $corner [$path arrival]
+    }
+    $paths finish
+  }
+  return [dict map {corner times} $found {
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}
+  }]
+}
+proc port_register_clock_pins {clock} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_full_name $port] ni {scan_en scan_mode scan_clk}} {
+      lappend ports $port
+    }
+  }
+  set instances {}
+  foreach inst [concat [get_fanout -from $ports -endpoints_only -only_cells -flat] \
+      [get_fanin -to $ports -startpoints_only -only_cells -flat]] {
+    dict set instances [get_full_name $inst] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[dict exists $instances [regsub {/[^/]+$} [get_full_name $pin] {}]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc delay_early_port_registers {clock limit cell} {
+  set pins [port_register_clock_pins $clock]
+  if {![llength $pins]} {
+    error "no register of $clock is on a port path"
+  }
+  set buffer_cell [lindex [get_lib_cells */$cell] 0]
+  set inserted 0
+  for {set round 0} {$round < 3} {incr round} {
+    # The search brings the arrivals up to date after the buffers of the round before
+    worst_slack -max
+    set arrivals {}
+    foreach pin $pins {
+      dict set arrivals $pin [clock_pin_arrivals $pin $clock]
+    }
+    set early {}
+    set corners {}
+    dict for {pin times} $arrivals {
+      dict for {corner time} $times {
+        dict lappend corners $corner $time
+      }
+    }
+    if {![dict size $corners]} {
+      error "no clock edge of $clock reaches its port registers"
+    }
+    dict for {corner times} $corners {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "%s at %s: %d port registers, arrivals %.1f to %.1f ps, mean %.1f ps" $clock $corner \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+      dict for {pin times} $arrivals {
+        if {[dict exists $times $corner] && $mean - [dict get $times $corner] > $limit} {
+          puts [format "  %s arrives at %.1f ps" [get_full_name $pin] [dict get $times $corner]]
+          dict set early $pin 1
+        }
+      }
+    }
+    if {![dict size $early]} break
+    foreach pin [dict keys $early] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      set name port_skew_$::port_skew_buffers
+      incr ::port_skew_buffers
+      insert_buffer -net [get_nets [[$db_pin getNet] getName]] -load_pins [list $pin] -buffer_cell $buffer_cell \
+        -location [list [micron $x] [micron $y]] -buffer_name $name
+      incr inserted
+    }
+  }
+  return $inserted
+}
+set ::port_skew_buffers 0
+
 # The routed database with the shift mode's hold buffers of the session before
 open_stage $::env(BUILD_DIR)/9_1_eco_shift.odb $::env(ECO_CORNERS)
 set ::clock_tree_built 1
@@ -84,6 +210,13 @@ set before [instance_names]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+# Delay the port registers whose clock arrives early where ECO_PORT_SKEW_PS is set
+# Release run R1's sign-off read g_column[6].u_sched_port/response_taken at 363.0 ps at SS against a mean
+# of 412.3 ps over 1,643 port registers, 49.3 ps early against sign-off's limit of 44.4 ps.
+if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
+  puts "Put [delay_early_port_registers core_clk $::env(ECO_PORT_SKEW_PS) $::env(ECO_PORT_SKEW_CELL)]\
+    buffers at early port registers' clock pins"
+}
 # Repair slew and capacitance on the extracted wires where ECO_REPAIR_DESIGN is set
 # Run T8's routed top, which had no ECO, missed the slew limit on 81 pins, up to 399.0 ps at SS, where
 # detailed routing detoured from the global route.
@@ -198,12 +331,15 @@ if {$changed} {
         set rerouted 1
         continue
       }
-      # Route the nets at the last markers again, twice at most
+      # Route the nets at the last markers again, and the nets of the cells beside them, twice at most
       # Run T21's detailed route kept 3 shorts for 38 passes, where wires to the partitions' M5 pins on
-      # their north edge ran 65 nm past the pin into the abstract's obstruction.
+      # their north edge ran 65 nm past the pin into the abstract's obstruction. Release run R1's kept 3
+      # shorts at g_column[7].u_sched_port from its 28th pass on, two of them M3 wires 3 nm into the M3
+      # landings of a supply via stack under an M5 strap; taking the markers' own 4 nets again twice left
+      # the same shorts, so the nets of the cells within a micron of each marker are taken with them.
       if {$cleanups < 2} {
-        set nets [marker_nets $report_dir/eco_drc.rpt]
-        puts "The ECO route left [lindex $counts end] violations; routing their [dict size $nets] nets again"
+        set nets [dict merge [marker_nets $report_dir/eco_drc.rpt] [nets_beside_markers $report_dir/eco_drc.rpt 1.0]]
+        puts "The ECO route left [lindex $counts end] violations; routing their nets and those beside them again, [dict size $nets] nets"
         foreach net [dict values $nets] {
           if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
