@@ -696,7 +696,8 @@ the tree with placement estimates, and are not sign-off figures.
        mean 465.3 ps), run T12
    * - scheduler port registers about their mean
      - 40 ps (sign-off holds 44.4 ps, 5% of the period)
-     - up to 52 ps after the tree (run T12), 65.8 ps at sign-off (run T7)
+     - up to 52 ps after the tree (run T12), 65.8 ps at sign-off (run T7),
+       49.3 ps at sign-off on one register (run R1)
    * - every flop of both levels, top pin to flop
      - skew 100 ps, insertion 600 ps
      - about 200 ps and about 600 ps by the flow's estimates (run T12),
@@ -705,6 +706,13 @@ the tree with placement estimates, and are not sign-off figures.
 The fishbone meets its own stages, but the partitions' pins see the clock
 37 to 46 ps late and the top's registers arrive early, so the flat skew is
 open. No flat timing of the fishbone on a routed block has been run yet.
+
+The top's ECO puts a ``BUFx2`` at the clock pin of each register on a
+``core_clk`` port path that arrives more than 35 ps before the mean of them
+all at SS or FF, one a round and three at most, so that sign-off's 44.4 ps
+keeps about 10 ps against the difference between the ECO's set of port
+registers and sign-off's. On run R1's inputs it delayed two registers, and
+the earliest then read 34 ps before the mean (run T23b, before routing).
 
 .. list-table:: Other clocks
    :header-rows: 1

@@ -67,7 +67,15 @@ export PLACE_REPAIR_TIMING = 1
 # A tie cell for each constant input, placed this far from it (um)
 export TIE_SEPARATION = 1.0
 PLACE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_PLACE_REGIONS PLACE_DENSITY CHAINS SCAN_ORDER SCAN_FIRST_PORT
-PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING TIE_SEPARATION
+# Each signal net of more than 32 loads is split, at placement, into groups of loads side by side behind a
+# BUFx4 each. Release run R1's top had 249 such nets, up to 126 loads, nearly all enables in the scheduler
+# ports and replay banks; at sign-off one of them (g_column[6].u_sched_port/net3364, 96 loads) drove
+# 378.9 ps of slew to its far loads and set the worst setup path (-43.8 ps at SS). On R1's global
+# placement (run T25) the split put 592 buffers on those 249 nets, placed timing read +6.6 ps (R1: +4.2)
+# and global-route timing -10.6 ps on 5 endpoints (R1: -8.0 ps on 27), with no overflow. The platform's
+# fanout repair instead strung BUFx2 chains and read -109.8 ps after placement (run T24).
+export SPLIT_FANOUT = 32
+PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING TIE_SEPARATION SPLIT_FANOUT
 
 # Clock trees
 export MIN_CLOCK_LAYER = M4
