@@ -114,6 +114,6 @@ registers through ``place3468`` and a split buffer of 25 loads, with 78.4 ps
 of slew there. That path's capture register's clock arrives 61 ps before
 the reference register of the port budgets (405.5 against 466.6 ps), so the
 scheduler port's clock is part of its miss. The split is kept for the top
-(commit after ``23af35e``); its detailed route ran beside release run R2 and
+(commit ``5c8bfc8``); its detailed route ran beside release run R2 and
 its record follows below if it ended in this session, and no ECO or
 sign-off has been run on it.
