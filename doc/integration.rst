@@ -249,28 +249,25 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-after the release run R1 (runs, record ``release_r1``).
+after the release run R2 (runs, record ``release_r2``).
 
-* The partition signs off on the current flow (R1, SIGNOFF PASS, setup
-  +1.7 ps and hold +5.1 ps, as run P15d); the top does not.
-* The top's layout in R1 has 107 open nets, each between two side-by-side
-  hold buffers of the ECO's shift session that its incremental global route
-  gave no guide, and 3 shorts in column 7's scheduler port. The flow now
-  routes the design globally in full when such nets remain; that change has
-  been run to the global route only. Do not integrate R1's GDS.
-* Setup -43.8 ps at SS on 46 endpoints from ``sched_rx_ready[6]`` and slew
-  up to 378.9 ps on 67 pins, nearly all on one 96-load net in column 6's
-  scheduler port; hold is met at every corner in both modes (+5.3 ps); one
-  scheduler port register is 49.3 ps from the mean against 44.4 ps.
-* Flat timing across the hierarchy could not run on R1. On run T21 with
-  P13's partition: ``core_clk`` skew 186.9 ps against 100 ps at SS,
-  insertion 540.1 ps within its 600 ps; every ``rx_clk`` and ``tx_clk``
-  tree within its limits. The top's column registers take the clock before
-  the partitions' registers. The Gray-bus report has no figure from R1
-  either (T21: largest delay 403.7 ps, spread 102.2 ps).
-* The hand-off views have not been built from a release run: R1's
-  ``make handoff`` stopped for want of the Gray-bus report. R1 took
-  4 h 30 min, within its budget of four and a half hours.
+* The partition signs off on the current flow (R2, SIGNOFF PASS, setup
+  +1.7 ps and hold +5.1 ps, as R1 and run P15d); the top does not.
+* The top's layout in R2 is fully routed with no marker, and its lvs, drc
+  and parasitics checks pass. Setup misses by 38.4 ps at SS on 44 endpoints
+  from ``sched_rx_ready[7]`` through a 76-load enable in column 7's
+  scheduler port, and slew exceeds 320 ps on 13 pins, up to 373.4 ps; hold
+  is met at every corner in both modes. One scheduler port register is 50.2 ps from the mean of the port registers against 44.4 ps.
+* Flat timing on R2: every clock meets setup and hold between registers at
+  both corners in both modes; ``core_clk`` skew is 184.1 ps against 100 ps
+  at SS, insertion 536.2 ps within its 600 ps; every ``tx_clk`` tree is
+  within its limits. The top's column registers take the clock before the
+  partitions' registers.
+* The Gray-bus report of R2 (``runs/gray_bus_r2.txt``): 288 crossings,
+  largest delay 408.4 ps and spread 105.3 ps, within 700 and 150 ps.
+* The hand-off views of R2 were built and checked by ``make handoff``; they
+  come from a top that is not signed off. R2 does not measure the release
+  run's time (R1: 4 h 30 min).
 * Runs at a pinned thread count do not always repeat on this machine when
   others load it: P14 against P13, and R0's partition ECO against P15's.
 * The top has about 46,600 cells of its own against the 16,000 of the

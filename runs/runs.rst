@@ -527,6 +527,39 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - top: 107 open nets and 3 shorts (sign-off routing and lvs); partition 0
      - partition 4,672, top 9,715 (sign-off)
+   * - T23
+     - llr_top
+     - R1's routed layout, a second ECO round on its own extraction with a local route (not kept)
+     - stopped in the ECO route at 435, then 196 markers in the scheduler strip
+     - -43.3 before the round, +11.3 after its repair (flow)
+     - not reached
+     - met
+     - +7.6 ps (flow)
+     - 0
+     - not converged
+     - not recorded
+   * - T25
+     - llr_top
+     - R1's global placement with nets of more than 32 loads split (commit ``5c8bfc8``)
+     - global route; its detailed route was stopped
+     - +6.6 placed, -10.6 at global route on 5 (R1: +4.2, -8.0 on 27)
+     - -18.4 at global route (R1: -43.8)
+     - met
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+   * - R2
+     - both
+     - release run, ``make -k -j3 signoff`` and ``make handoff`` from a clean checkout of ``600d72d``; the top's sign-off run again alone after a memory stop
+     - partition SIGNOFF PASS (as R1); top SIGNOFF FAIL
+     - partition +1.7, top -38.4 on 44 (sign-off)
+     - top -338.8 (sign-off)
+     - met
+     - partition +5.1, top +7.4 ps, both modes (sign-off)
+     - 0
+     - 0, every net routed (sign-off routing and lvs)
+     - partition 4,672, top 9,715 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -551,3 +584,5 @@ The records below give the cause and fix of each step.
 * The partitions' pin edges in the top's grid, shift hold at the top and the scheduler port's clock gates, P12, P13 and T16 to T19 (run record ``top_edge``).
 * The top's ECO route, its port registers behind lifted clock gates and its outline, T19e, T20, T21, P13s and P14, and the causes of T21s's misses, T22, P15, R0 and P15d (run record ``top_eco``).
 * The release run R1: its verdicts, the open nets of the top's ECO and their fix, the setup and slew miss at column 6, the shorts, the tree at CTS and the stage times (run record ``release_r1``).
+* The top after R1: a second ECO round, the early port registers, a fanout limit and the split of large nets, T23 to T25 (run record ``eco_after_r1``).
+* The release run R2: its verdicts, the routed top, flat timing and the Gray-bus report, and the stage times (run record ``release_r2``).

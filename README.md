@@ -15,26 +15,28 @@ with its replay bank, response buffers and tag table in a column to the
 north, and the scheduler strip along the north edge](runs/llr_top_r1_routed.png)
 
 The picture is the top after its ECO in release run R1 (the RTL and flow of
-commit `eafd151`; run T21's is `runs/llr_top_routed.png`), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
+commit `eafd151`; run T21's is `runs/llr_top_routed.png`; R2's layout
+differs only in its routing), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
 partitions grey, SRAM macros dark, replay banks red, read ordering blue,
 scheduler ports green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
 
 **The design is not signed off, and it is not released.** The release run
-R1 (`make -k -j3 signoff` and `make handoff` from a clean checkout of commit
-`eafd151`, 2026-12-23, 4 h 30 min) gives SIGNOFF PASS for the partition
-(setup +1.7 ps, hold +5.1 ps, as run P15d) and SIGNOFF FAIL for the top: its
-ECO left 107 nets between side-by-side shift hold buffers without a global
-route guide and so without a wire, which fails sign-off's parasitics,
-routing and lvs checks, and 3 shorts in column 7's scheduler port; setup
-misses by 43.8 ps at SS on 46 endpoints and slew reaches 378.9 ps on one
-96-load net in column 6's scheduler port, which the ECO resized and then
-timed without parasitics; one scheduler port register is 49.3 ps from the
-mean against 44.4 ps. Hold is met at every corner in both modes (+5.3 ps).
-Commit `3cac58f` routes the whole design globally when the ECO's
-incremental route leaves a net without a guide; on R1's inputs that left no
-net without one, but the route and sign-off after it have not been run
-(record `release_r1`). Every miss is listed in `signoff/pending` with its
-figure and cause. RTL freeze is
+R2 (`make -k -j3 signoff` and `make handoff` from a clean checkout of commit
+`600d72d`, 2026-12-23) gives SIGNOFF PASS for the partition (setup +1.7 ps,
+hold +5.1 ps, as R1 and P15d) and SIGNOFF FAIL for the top. Every net of the top is
+now routed with no marker, and drc and the rest pass; routing, lvs and
+parasitics failed only on the pending rows that had named R1's misses,
+which are now removed. What misses is setup, by 38.4 ps at SS on 44 endpoints, where a scheduler input
+drives a 76-load enable in column 7's scheduler port, slew over 320 ps on
+13 pins, up to 373.4 ps, one scheduler port register 50.2 ps from the mean against 44.4 ps and, in the project's flat timing, the skew of
+`core_clk` across the hierarchy (184.1 ps against 100 ps). Hold is met at
+every corner in both modes. The top's sign-off in R2 was stopped by the
+machine's memory limit while experiments ran beside it, and was run again
+alone on the same build (record `release_r2`). Commits `23af35e` and
+`5c8bfc8`, made after R2 started, delay early port registers in the ECO and
+split nets of more than 32 loads at placement; neither has been through a
+route and sign-off (record `eco_after_r1`). Every miss is listed in
+`signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
@@ -44,10 +46,12 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run R1 is the release run: `make -k -j3
-signoff SIGNOFF_ARGS=--record` and `make handoff` from a clean checkout of
-commit `eafd151`, with the full sign-off of both levels (`-j 4` and `-j 12`)
-and the project's own checks; its figures are in `runs/signoff.csv` (record
+Figures come from the runs named. Run R2 is the latest release run: `make
+-k -j3 signoff SIGNOFF_ARGS=--record` and `make handoff` from a clean
+checkout of commit `600d72d`, with the full sign-off of both levels (`-j 4`
+and `-j 12`, the top's run again alone on the same build) and the project's
+own checks; its figures are in `runs/signoff.csv` (record `release_r2`).
+Run R1 is the release run before it, from commit `eafd151` (record
 `release_r1`). Run T22 is run T21's detailed route
 through the ECO of commit `f6a5a27`, and its sign-off's parasitics,
 corners, slack, electrical and routing groups (`signoff run
@@ -78,9 +82,9 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +1.7 ps at SS (P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R1, sign-off |
+| core_clk setup, partition | met | +1.7 ps at SS (R1 and P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R2, sign-off |
 | tx_clk setup, partition | met | met | P11, sign-off |
-| Hold, partition | met | +5.1 ps, both modes (P11: +6.1 ps; P9: shift -58.9 ps at SS) | R1, sign-off |
+| Hold, partition | met | +5.1 ps, both modes (R1: the same; P11: +6.1 ps; P9: shift -58.9 ps at SS) | R2, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
 | Clock pin slew at TT, partition | 60 ps | 28.0 ps at most | P11, sign-off |
 | Slew, partition | 320 ps | passes | P11, sign-off |
@@ -89,31 +93,31 @@ hierarchy.
 | Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
 | Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
-| core_clk setup, top | met | -43.8 ps at SS on 46 endpoints, `sched_rx_ready[6]` into `g_column[6].u_sched_port/rx_data_q` through a 96-load net that the ECO resized and then timed without parasitics (T22: -279.0 ps on 30, through shift hold buffers away from their loads) | R1, sign-off |
-| Hold, top | met | +5.3 ps at every corner in both modes (T22: +5.6 ps) | R1, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 49.3 ps at SS on 1 of 1,643 (`g_column[6].u_sched_port/response_taken`, not traced; T21s: 41.1 ps, 0 over) | R1, sign-off |
+| core_clk setup, top | met | -38.4 ps at SS on 44 endpoints, `sched_rx_ready[7]` into `g_column[7].u_sched_port/rx_data_q` through a 76-load enable (R1: -43.8 ps on 46, the same path in column 6 through a 96-load net; T22: -279.0 ps on 30) | R2, sign-off |
+| Hold, top | met | +7.4 ps at every corner in both modes (R1: +5.3 ps; T22: +5.6 ps) | R2, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 50.2 ps at SS on 1 of 1,643 (`g_column[6].u_sched_port/response_taken` at 362 ps, mean 412.2 ps; the ECO of commit `23af35e` delays it, not yet run through a route) (R1: 49.3 ps at SS on 1 of 1,643, `g_column[6].u_sched_port/response_taken`; T21s: 41.1 ps, 0 over) | R2, sign-off |
 | Clock pin slew at TT, top | 60 ps | 40.0 ps at most (T7: 185.0 ps on 267 pins) | T21s, sign-off |
-| Slew, top | 320 ps | 378.9 ps at SS on 67 pins, 60 of them on the 96-load net of column 6 that the setup row names, the other 7 in read ordering and replay banks (T22: 444.9 ps on 23) | R1, sign-off |
-| Static IR drop, top | 2.5% per rail | 1.53% at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T19f: 1.52% on VDD, 1.47% on VSS; T7: 6.17% and 7.92%) | R1, sign-off |
-| Power, top | | 397.1 mW in the workload at TT | R1, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC, equivalence and gate-level simulation (24 of 24 runs) pass, DRC on 279 of 1,392 windows as the command draws them; LVS fails on the 107 open nets and the shorts of the routing row | R1, sign-off |
-| Routing, top | no overflow, no violation | 107 nets open (no guide from the ECO's incremental global route; commit `3cac58f` routes globally in full then, tried to the global route only) and 3 shorts at column 7's scheduler port, kept by the ECO route from pass 28 of 40 (T22: clean) | R1, sign-off |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | not measured on R1, whose open nets stop the check; T21: 186.9 ps and 540.1 ps at SS, 136.5 and 371.1 ps at FF, missed on skew (T15's placement estimate: 175.1 and 550.5 ps) | T21 with P13's partition, flat timing |
+| Slew, top | 320 ps | 373.4 ps at SS on 13 pins, at `g_column[7].u_replay_bank/wire21817/A` and 10 cell outputs in read ordering, not traced (R1: 378.9 ps on 67, 60 of them on one 96-load net; T22: 444.9 ps on 23) | R2, sign-off |
+| Static IR drop, top | 2.5% per rail | 1.53% on VDD, 1.47% on VSS at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R1: 1.53%; T7: 6.17% and 7.92%) | R2, sign-off |
+| Power, top | | 397.1 mW in the workload at TT (R1: 397.1 mW) | R2, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's 258 rules; LVS, equivalence and gate-level simulation (24 of 24 runs) pass (R1: LVS failed on 107 open nets and 3 shorts) | R2, sign-off |
+| Routing, top | no overflow, no violation | every net routed, no marker: the ECO's full global route after its incremental one left no net without a guide, and its route from free pins reached 0 markers in its 40th pass (R1: 107 open nets and 3 shorts) | R2, sign-off |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 184.1 ps and 536.2 ps at SS, 137.5 and 366.0 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (T21: 186.9 ps and 540.1 ps) | R2, flat timing |
 | rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | not measured on R1, whose open nets stop the check; T21: 288 crossings, largest delay 403.7 ps, largest spread 102.2 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS (commit `ee5bf77`'s check, which takes each crossing's own data arrival; T7 on P8 with the earlier check: 404.0 and 50.3 ps) | T21 on P13, `make check-gray-bus` |
-| Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | `make check-turnaround` |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 408.4 ps, largest spread 105.3 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS; report in `runs/gray_bus_r2.txt` (T21: 403.7 and 102.2 ps) | R2, `make check-gray-bus` |
+| Replay turnaround | at most 11 core cycles | 7 cycles over 80 replays | R2, `make check-turnaround` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
-| SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R1, `make check-slvt` |
+| SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R2, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%) | R1, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 | R1, sign-off size and goals |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R1, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R1's final netlists (348 s) | R1, `make check-scan-shift` |
+| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%) | R2, `make check-utilization` |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 | R2, sign-off size and goals |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R2, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R2's final netlists (457 s) | R2, `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R1, sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R2, sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P11); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
 
@@ -252,58 +256,73 @@ Closed:
   signoff` took 4 h 29 min 48 s from a clean checkout, the partition's
   sign-off beside the top's flow and the top's sign-off beside the
   project's own checks (record `release_r1`).
+- The top's routing in a release run: R2's ECO routed every net, with no
+  marker, and its sign-off's routing, lvs and parasitics checks fail only on
+  the pending rows that R1 had left (now removed); the project's flat
+  timing and Gray-bus checks ran, and `make handoff` passed (record
+  `release_r2`).
+- The Gray-bus report from a release run: 288 crossings within 700 and
+  150 ps, largest delay 408.4 ps and spread 105.3 ps (R2,
+  `runs/gray_bus_r2.txt`).
 
 Open (each with its figure in `signoff/pending`):
 
-- The top in release run R1: 107 nets open after its ECO, each between two
-  side-by-side shift hold buffers that the ECO's incremental global route
-  gave no guide (commit `3cac58f` routes the design globally in full then;
-  run on R1's inputs to the global route only), and 3 shorts at column 7's
-  scheduler port that the ECO route kept from its 28th pass; sign-off's
-  parasitics, routing and lvs checks fail on them, and the project's flat
-  timing and Gray-bus checks and the hand-off stop on the open nets.
-- Setup -43.8 ps at SS on 46 endpoints and slew up to 378.9 ps on 67 pins
-  (R1), nearly all on one 96-load net in column 6's scheduler port that the
-  ECO resized and then timed without parasitics (EST-0027); one scheduler
-  port register 49.3 ps from the mean (R1).
+- Setup -38.4 ps at SS on 44 endpoints (R2; R1: -43.8 ps on 46): a
+  scheduler input with its 400 ps budget drives a 76-load enable of column
+  7's scheduler port, whose far loads are slow, and the capture registers'
+  clock arrives 52.7 ps before the port budgets' reference register. The
+  ECO repairs on the detailed route's wires and then routes every net from
+  free pins, and times the nets that it changes without parasitics
+  (EST-0027), so it cannot see such a miss. Commit `5c8bfc8` splits nets of
+  more than 32 loads at placement (T25: global route -10.6 ps on 5
+  endpoints, R1 -8.0 ps on 27); not yet routed. A second ECO round that
+  routed only its changes did not converge in the scheduler strip (T23).
+- Slew over 320 ps on 13 pins at SS, up to 373.4 ps (R2), in read ordering
+  and one replay bank; not traced.
+- One scheduler port register, `g_column[6].u_sched_port/response_taken`, 50.2 ps from the mean of the port registers against 44.4 ps at SS (R2; R1: 49.3 ps). The ECO of commit `23af35e` puts a buffer at its clock pin (T23b: 34 ps from the mean before routing); not yet routed.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
   differs from P15's on the same flow. The top's runs before R1 read P13.
   R1's partition repeated P15d's sign-off figures exactly.
-- `core_clk` across the hierarchy (flat timing on T21 with P13's
-  partition): skew 186.9 ps against 100 ps and insertion 540.1 ps against
-  600 ps at SS. The top's column registers arrive before the partitions'
-  registers, which the record `top_fishbone` takes apart. Between registers
-  flat timing reads setup -18.2 ps on 2 endpoints at SS, the replay bank
-  path of T21s, and hold met. On R1's tree at CTS, read in a session of
-  its own by the falling edge, the column registers lie at about 440 to
-  505 ps and the partitions' core registers at about 530 to 580 ps at SS
-  (record `release_r1`); the check itself could not run on R1.
+- `core_clk` across the hierarchy (flat timing on R2): skew 184.1 ps
+  against 100 ps at SS (137.5 ps at FF), insertion 536.2 ps within 600 ps;
+  setup and hold between registers are met at both corners in both modes.
+  The top's column registers arrive before the partitions' registers, which
+  the record `top_fishbone` takes apart; on R1's tree at CTS, read in a
+  session of its own by the falling edge, the column registers lie at about
+  440 to 505 ps and the partitions' core registers at about 530 to 580 ps
+  at SS (record `release_r1`).
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
   has no `ring_clk` register, so hold repair strung delay cells on
   `ring_rst_n`; flat timing with the port paths in read `ring_clk` setup
   +1.4 ps at SS on T21, where T15's global route had missed by 262.6 ps.
-- The hand-off views have not been built from a release run: R1's `make
-  handoff` stopped for want of the Gray-bus report (section Release 1.0).
-  R1 took 4 h 30 min, 1 h 52 min of it in the top's ECO (record
-  `release_r1`).
+- The release run's time is not measured on the current flow: R2 shared
+  the machine with experiments, and its top's sign-off was stopped by the
+  memory limit and run again alone. R1 took 4 h 30 min, 1 h 52 min of it in
+  the top's ECO; R2's ECO took 2 h 0 min (records `release_r1`,
+  `release_r2`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
 ## Release 1.0
 
 Not released: there is no `v1.0` tag, since the top is not signed off and
-its misses are faults of the flow that have not had three attempts. The
-release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+its misses have not had three well-founded attempts. The release run R2,
+`make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make handoff` from a
+clean checkout of commit `600d72d`, ran on 2026-12-23 from 15:53:30 UTC:
+SIGNOFF PASS for the partition, and for the top SIGNOFF FAIL after its
+sign-off, stopped at 20:21:53 by the machine's memory limit, was run again
+alone on the same build from 20:41 UTC; `make handoff` passed, and the
+project's flat timing failed on `core_clk` skew (record `release_r2`). The
+next release run starts from commit `5c8bfc8` or later. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
 pending row now removed; open: slack, electrical), and the hand-off stopped
 for want of the Gray-bus report, which the open nets kept from being made
 (record `release_r1`). The earlier rehearsal R0, on commit `f6a5a27`, was
-stopped in the top's global route. The next release run starts from commit
-`3cac58f` or later.
+stopped in the top's global route.
 
 ## Using it
 
