@@ -759,6 +759,25 @@ first repairs the shift mode's hold in a session of its own, with
 ``scan_en`` free so that the registers behind clock gates are timed, one
 ``HB1xp67`` at each endpoint a round, and keeps those buffers from the
 functional repair. Setup repair after the tree removes no buffer, since in
+
+Threshold-voltage ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO repairs on the detailed route's wires and then routes every signal
+net again from free pins, so the misses that this route makes are not seen
+before sign-off: release run R2's top missed setup by 38.4 ps behind a
+76-load enable and slew on 13 pins, up to 373.4 ps. At the top a stage
+after the ECO therefore extracts the ECO's route and swaps cells to a faster
+flavour of the same cell, whose outline and pins are the same, so that no
+cell moves and no wire changes. The driver of each pin over 290 ps of slew
+at SS goes to SLVT, and each cell on a path within 10 ps of setup goes one
+flavour faster a round (RVT to LVT, LVT to SLVT), four rounds at most. A
+swap is made only while every pin of the cell keeps 20 ps of hold slack at
+SS and FF in the functional mode, and a second session puts back each swap
+within 20 ps of hold in the shift mode. The partition, which signs off
+without it, does not run the stage. On the partition of release run R3, as
+a trial at a 200 ps slew threshold, it swapped 41 cells and took the flow's
+setup from +2.1 to +10.1 ps with hold unchanged.
 run P8 it took out a hold buffer that only the shift mode needs.
 
 Partition budgets

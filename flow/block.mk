@@ -49,7 +49,7 @@ define run
 	@echo "[$(BLOCK)] $(1) done"
 endef
 
-.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco final views views-early check check-floorplan FORCE
+.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco vt_swap final views views-early check check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -62,6 +62,7 @@ cts: $(B)/6_cts.odb
 route_global: $(B)/7_route_global.odb
 route_detail: $(B)/8_route_detail.odb
 route_eco: $(B)/9_route_eco.odb
+vt_swap: $(B)/9_vt_swap.odb
 final: $(B)/final.gds
 views: $(B)/views/$(BLOCK).lef
 views-early: $(B)/views_$(VIEW_SOURCE)/$(BLOCK).lef
@@ -136,9 +137,22 @@ $(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
 	$(call run,9_2_eco_shift_hold,SHIFT_HOLD_STAGE=eco $(OPENROAD) flow/shift_hold.tcl)
 	$(call run,9_3_route_eco,$(OPENROAD) flow/route_eco.tcl)
 
+# Threshold-voltage ECO on the extraction of the ECO's route, where VT_SWAP is 1: faster flavours of the cells
+# on setup paths and slew pins, with no cell moved and no wire changed; otherwise the ECO's database as it is
+$(B)/9_vt_swap.inputs: $(B)/9_route_eco.odb FORCE
+	@flow/input_hash $@ $(call settings,VT_SWAP) flow/vt_swap.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/9_route_eco.odb $(PARTITION_VIEWS)
+$(B)/9_vt_swap.odb: $(B)/9_vt_swap.inputs
+ifeq ($(VT_SWAP),1)
+	$(call run,9_4_extract,STAGE=9_route_eco $(OPENROAD) flow/extract.tcl)
+	$(call run,9_4_vt_swap_func,VT_SWAP_MODE=func $(OPENROAD) flow/vt_swap.tcl)
+	$(call run,9_4_vt_swap_shift,VT_SWAP_MODE=shift $(OPENROAD) flow/vt_swap.tcl)
+else
+	cp $(B)/9_route_eco.odb $@
+endif
+
 # Extraction, netlist, DEF and GDS
-$(B)/final.inputs: $(B)/9_route_eco.odb FORCE
-	@flow/input_hash $@ flow/final.tcl flow/report_timing.tcl flow/stream_gds.sh $(SESSION) $(FUNC_SDC) $(B)/9_route_eco.odb $(PARTITION_VIEWS) $(PARTITION_GDS)
+$(B)/final.inputs: $(B)/9_vt_swap.odb FORCE
+	@flow/input_hash $@ flow/final.tcl flow/report_timing.tcl flow/stream_gds.sh $(SESSION) $(FUNC_SDC) $(B)/9_vt_swap.odb $(PARTITION_VIEWS) $(PARTITION_GDS)
 $(B)/final.odb: $(B)/final.inputs
 	$(call run,9_final,$(OPENROAD) flow/final.tcl)
 	@cat $(B)/reports/final_timing.summary.txt

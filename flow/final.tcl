@@ -2,7 +2,8 @@
 
 source [file dirname [info script]]/openroad.tcl
 
-open_stage $::env(BUILD_DIR)/9_route_eco.odb
+# The ECO's database after the threshold-voltage swaps (a copy of it where the level has none)
+open_stage $::env(BUILD_DIR)/9_vt_swap.odb
 set ::clock_tree_built 1
 set block_dir $::env(BUILD_DIR)
 set report_dir $block_dir/reports

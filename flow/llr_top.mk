@@ -178,6 +178,16 @@ ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOC
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
 ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER ROUTE_ITERATIONS ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD ECO_REPAIR_DESIGN ECO_PORT_SKEW_PS ECO_PORT_SKEW_CELL SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
+# Threshold-voltage ECO after the ECO's route (flow/vt_swap.tcl): release run R2's sign-off missed setup by
+# 38.4 ps and slew on 13 pins up to 373.4 ps, all made by that route, which the ECO's repair on the wires
+# before it could not see. The swaps work to 10 ps of setup margin and a slew of 290 ps against the kit's
+# 320 ps, and keep every swapped cell 20 ps clear of hold at SS and FF in both modes.
+export VT_SWAP = 1
+export VT_SWAP_SETUP_MARGIN_PS = 10
+export VT_SWAP_SLEW_PS = 290
+export VT_SWAP_HOLD_GUARD_PS = 20
+VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS
+
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds
 export STREAM_LEFS = build/llr_channel/views/llr_channel.lef
