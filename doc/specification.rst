@@ -775,9 +775,14 @@ flavour faster a round (RVT to LVT, LVT to SLVT), four rounds at most. A
 swap is made only while every pin of the cell keeps 20 ps of hold slack at
 SS and FF in the functional mode, and a second session puts back each swap
 within 20 ps of hold in the shift mode. The partition, which signs off
-without it, does not run the stage. On the partition of release run R3, as
-a trial at a 200 ps slew threshold, it swapped 41 cells and took the flow's
-setup from +2.1 to +10.1 ps with hold unchanged.
+without it, does not run the stage. Trials of it outside the flow: on the
+partition of release run R3 at a 200 ps slew threshold it swapped 41 cells
+and took the flow's setup from +2.1 to +10.1 ps, hold unchanged; on R3's top
+at global route, with the placement estimate standing in for the extraction,
+it swapped the drivers of 12 slew pins and 48 cells on setup paths, setup
+went from -6.8 to +10.3 ps at SS, no swap came within the hold guard in
+either mode, and the two sessions took 93 and 61 s. It has not yet run on a
+routed top or been through sign-off.
 run P8 it took out a hold buffer that only the shift mode needs.
 
 Partition budgets

@@ -74,7 +74,12 @@ PLACE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_PLACE_REGIONS
 # placement (run T25) the split put 592 buffers on those 249 nets, placed timing read +6.6 ps (R1: +4.2)
 # and global-route timing -10.6 ps on 5 endpoints (R1: -8.0 ps on 27), with no overflow. The platform's
 # fanout repair instead strung BUFx2 chains and read -109.8 ps after placement (run T24).
-export SPLIT_FANOUT = 32
+# The split is off: in release run R3, the first route with it, the detailed route was still running
+# after three and a half hours, where R2's took 49 minutes; it stood at 10 markers from its 50th pass on,
+# at two spots in column 7's scheduler port at the north-east corner of the strip (x 536 to 538 um,
+# y 228 to 230 um). The split was R3's only change before that route. The threshold-voltage ECO after the
+# ECO's route now takes on the slow enables.
+export SPLIT_FANOUT =
 PLACE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_REPAIR_TIMING TIE_SEPARATION SPLIT_FANOUT
 
 # Clock trees

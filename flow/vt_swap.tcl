@@ -50,10 +50,16 @@ proc flavour {master_name} {
   return {}
 }
 
+# Instances go by their database names, whose brackets are escaped, so that get_cells finds them as they
+# are; the timer's full names are not escaped, and the database finds no instance by them.
+proc db_name {sta_cell} {
+  return [[sta::sta_to_db_inst $sta_cell] getName]
+}
+
 # Smallest hold slack at any pin of an instance, over the corners loaded
 proc hold_slack {inst_name} {
   set worst 1e30
-  set pins [get_pins -quiet $inst_name/*]
+  set pins [get_pins -quiet -of_objects [get_cells $inst_name]]
   if {![llength $pins]} {
     error "no pins found for $inst_name"
   }
@@ -105,8 +111,10 @@ if {$mode eq "func"} {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst_name [get_full_name [get_cells -of_objects $driver]]
-      dict set drivers $inst_name 1
+      set cell [get_cells -quiet -of_objects $driver]
+      if {[llength $cell]} {
+        dict set drivers [db_name $cell] 1
+      }
     }
   }
   set slew_swaps 0
@@ -133,7 +141,7 @@ if {$mode eq "func"} {
         set pin [get_property $point pin]
         set cell [get_cells -quiet -of_objects $pin]
         if {![llength $cell]} continue
-        set inst_name [get_full_name $cell]
+        set inst_name [db_name $cell]
         set inst [[ord::get_db_block] findInst $inst_name]
         if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
         set master [$inst getMaster]
