@@ -249,7 +249,9 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-after the release run R2 (runs, record ``release_r2``).
+after the release run R2 (runs, record ``release_r2``). The release run R3
+signed the partition off again with the same figures and was stopped in the
+top's detailed route (runs, record ``release_r3``); its top gave no views.
 
 * The partition signs off on the current flow (R2, SIGNOFF PASS, setup
   +1.7 ps and hold +5.1 ps, as R1 and run P15d); the top does not.

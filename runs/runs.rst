@@ -560,6 +560,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0, every net routed (sign-off routing and lvs)
      - partition 4,672, top 9,715 (sign-off)
+   * - R3
+     - both
+     - release run, ``make -k -j3 signoff`` from a clean checkout of ``a0a3094``; stopped in the top's detailed route
+     - partition SIGNOFF PASS (as R2); top stopped after 3 h 40 min of detailed route at 10 markers in column 7's scheduler port
+     - partition +1.7 (sign-off); top +6.6 placed, -10.6 on 5 at global route
+     - top -18.4 at global route
+     - met
+     - partition +5.1 ps (sign-off)
+     - 0
+     - top: 10 markers, route not finished
+     - partition 4,672 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -586,3 +597,4 @@ The records below give the cause and fix of each step.
 * The release run R1: its verdicts, the open nets of the top's ECO and their fix, the setup and slew miss at column 6, the shorts, the tree at CTS and the stage times (run record ``release_r1``).
 * The top after R1: a second ECO round, the early port registers, a fanout limit and the split of large nets, T23 to T25 (run record ``eco_after_r1``).
 * The release run R2: its verdicts, the routed top, flat timing and the Gray-bus report, and the stage times (run record ``release_r2``).
+* The release run R3: the partition's sign-off, the top's detailed route that the split of large nets stalled, the tree at CTS across both levels, and trials of the threshold-voltage ECO (run record ``release_r3``).

@@ -32,10 +32,16 @@ drives a 76-load enable in column 7's scheduler port, slew over 320 ps on
 `core_clk` across the hierarchy (184.1 ps against 100 ps). Hold is met at
 every corner in both modes. The top's sign-off in R2 was stopped by the
 machine's memory limit while experiments ran beside it, and was run again
-alone on the same build (record `release_r2`). Commits `23af35e` and
-`5c8bfc8`, made after R2 started, delay early port registers in the ECO and
-split nets of more than 32 loads at placement; neither has been through a
-route and sign-off (record `eco_after_r1`). Every miss is listed in
+alone on the same build (record `release_r2`). The release run R3, from
+commit `a0a3094` (2026-12-23), signed the partition off again with the same
+figures, but was stopped in the top's detailed route, which the split of
+nets of more than 32 loads (commit `5c8bfc8`) held at 10 markers in column
+7's scheduler port for over three hours; the split is now off (record
+`release_r3`). Commit `3c18b80` adds a threshold-voltage ECO after the
+top's ECO route: it swaps cells on setup paths and slew pins to faster
+flavours of the same outline, so that no wire changes. It and the ECO's
+buffers at early port registers (commit `23af35e`) have not yet been
+through a route and sign-off. Every miss is listed in
 `signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
@@ -275,10 +281,16 @@ Open (each with its figure in `signoff/pending`):
   free pins, and times the nets that it changes without parasitics
   (EST-0027), so it cannot see such a miss. Commit `5c8bfc8` splits nets of
   more than 32 loads at placement (T25: global route -10.6 ps on 5
-  endpoints, R1 -8.0 ps on 27); not yet routed. A second ECO round that
-  routed only its changes did not converge in the scheduler strip (T23).
+  endpoints, R1 -8.0 ps on 27), but its first route, in R3, stalled at 10
+  markers in column 7's scheduler port for over three hours, and it is off
+  again. A second ECO round that routed only its changes did not converge
+  in the scheduler strip (T23). Commit `3c18b80` swaps the cells on such
+  paths to faster flavours after the ECO's route, with no wire changed
+  (on R3's top at global route: -6.8 to +10.3 ps); not yet routed.
 - Slew over 320 ps on 13 pins at SS, up to 373.4 ps (R2), in read ordering
-  and one replay bank; not traced.
+  and one replay bank; not traced. The threshold-voltage ECO of commit
+  `3c18b80` puts the driver of each pin over 290 ps on SLVT; not yet
+  routed.
 - One scheduler port register, `g_column[6].u_sched_port/response_taken`, 50.2 ps from the mean of the port registers against 44.4 ps at SS (R2; R1: 49.3 ps). The ECO of commit `23af35e` puts a buffer at its clock pin (T23b: 34 ps from the mean before routing); not yet routed.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
@@ -292,16 +304,22 @@ Open (each with its figure in `signoff/pending`):
   the record `top_fishbone` takes apart; on R1's tree at CTS, read in a
   session of its own by the falling edge, the column registers lie at about
   440 to 505 ps and the partitions' core registers at about 530 to 580 ps
-  at SS (record `release_r1`).
+  at SS (record `release_r1`); on R3's, by the flow's placement estimate,
+  at 407 to 489 ps and about 500 to 565 ps, each level spread over 70 to
+  80 ps, so the gap between the levels is most of the skew (record
+  `release_r3`).
 - The ring ports' budgets sit at the ideal `ring_clk` edge, since the top
   has no `ring_clk` register, so hold repair strung delay cells on
   `ring_rst_n`; flat timing with the port paths in read `ring_clk` setup
   +1.4 ps at SS on T21, where T15's global route had missed by 262.6 ps.
 - The release run's time is not measured on the current flow: R2 shared
   the machine with experiments, and its top's sign-off was stopped by the
-  memory limit and run again alone. R1 took 4 h 30 min, 1 h 52 min of it in
-  the top's ECO; R2's ECO took 2 h 0 min (records `release_r1`,
-  `release_r2`).
+  memory limit and run again alone; R3 ran alone but its top's detailed
+  route took over 3 h 40 min with the split of large nets and was stopped.
+  R1 took 4 h 30 min, 1 h 52 min of it in the top's ECO; R2's ECO took
+  2 h 0 min (records `release_r1`, `release_r2`, `release_r3`). The
+  threshold-voltage stage adds an extraction and two sessions of about
+  1.5 minutes each.
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
@@ -315,7 +333,10 @@ SIGNOFF PASS for the partition, and for the top SIGNOFF FAIL after its
 sign-off, stopped at 20:21:53 by the machine's memory limit, was run again
 alone on the same build from 20:41 UTC; `make handoff` passed, and the
 project's flat timing failed on `core_clk` skew (record `release_r2`). The
-next release run starts from commit `5c8bfc8` or later. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+release run R3, from a clean checkout of commit `a0a3094` on 2026-12-23 from
+22:24:25 UTC, gave SIGNOFF PASS for the partition and was stopped in the
+top's detailed route at 03:20 UTC (record `release_r3`). The next release
+run starts from commit `e794731` or later. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
