@@ -99,15 +99,22 @@ if {$mode eq "func"} {
   # The kit's limit is 320 ps; the stage works to a lower one, since sign-off's extraction differs a little.
   set_max_transition $::env(VT_SWAP_SLEW_PS) [current_design]
   set slew_report $report_dir/vt_swap_slew.txt
-  report_check_types -max_slew -violators -digits 1 > $slew_report
+  report_check_types -max_slew -violators -digits 1 -no_line_splits > $slew_report
   set stream [open $slew_report]
   set report [read $stream]
   close $stream
   set drivers {}
   foreach line [split $report \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      error "$slew_report: unparsed line: $line"
+    }
     set pin [get_pins -quiet $pin_name]
-    if {![llength $pin]} continue
+    if {![llength $pin]} {
+      # A port has no pin; its driver is outside the block.
+      if {[llength [get_ports -quiet $pin_name]]} continue
+      error "$slew_report: no pin $pin_name"
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
