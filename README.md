@@ -364,7 +364,8 @@ Verilog, KLayout, and rumur (Debian package `rumur`) for the protocol models.
 
 One level's stages run with `make -f flow/block.mk BLOCK=llr_channel STAGE`,
 where STAGE is one of synth, floorplan, pdn, place_global, place_detail, cts,
-route_global, route_detail, route_eco, final and views.
+route_global, route_detail, route_eco, vt_swap (the top's threshold-voltage
+ECO; the partition copies the ECO's database), final and views.
 
 `build/` holds every result and may be a link to a cache folder. Each flow
 stage is redone only when the content of one of its inputs changes.
