@@ -10,9 +10,9 @@ delays early port registers by a buffer at the clock pin (commit
 ``23af35e``). Threads as in R1 and R2: 4 for the partition, 8 for the top,
 sign-off at ``-j 4`` and ``-j 12``. It ran alone.
 
-R3 did not finish. The top's detailed route was still running at 03:20 UTC
-on 2026-12-24, three hours and forty minutes after it began (R2's took
-49 minutes), and the run was stopped there, since the session had to end;
+R3 did not finish. The top's detailed route was still running at 03:33 UTC
+on 2026-12-24, 3 h 53 min after it began (R2's took 49 minutes), in its
+53rd pass for 51 minutes at 10 markers, and the run was stopped there, since the session had to end;
 the top has no ECO, GDS or sign-off from R3. The ECO's port-register
 buffers of commit ``23af35e`` were therefore not exercised either.
 
@@ -44,7 +44,7 @@ The detailed route's markers by pass:
    23880, 5919, 5074, 1508, 996, 903, 865, 839, 798, 555, 436, 350, 259, 256, 167, 165, 165,
    1332, 403, 291, 166, 156, 155, 154, 95, 183, 152, 94, 92, 58, 57, 39, 39, 39, 28, 28, 21,
    21, 19, 19, 19, 19, 19, 14, 14, 14, 13, 13, 11, 11, 10, 10, 10
-   (53rd pass still running after 25 minutes at 10 markers)
+   (53rd pass still running after 51 minutes at 10 markers, when the run was stopped)
 
 Of the markers written after the 12th pass, 255 of 259 lay in one 20 um
 square at the north-east corner of the scheduler strip, in column 7's
@@ -141,5 +141,5 @@ Stage times
      - 28.4 min
      - 29.7 min
    * - top detailed route
-     - over 3 h 40 min, not finished
+     - 3 h 53 min, stopped in its 53rd pass
      - 49.0 min

@@ -563,7 +563,7 @@ global-route overflow and DRC are not reached before routing.
    * - R3
      - both
      - release run, ``make -k -j3 signoff`` from a clean checkout of ``a0a3094``; stopped in the top's detailed route
-     - partition SIGNOFF PASS (as R2); top stopped after 3 h 40 min of detailed route at 10 markers in column 7's scheduler port
+     - partition SIGNOFF PASS (as R2); top stopped after 3 h 53 min of detailed route at 10 markers in column 7's scheduler port
      - partition +1.7 (sign-off); top +6.6 placed, -10.6 on 5 at global route
      - top -18.4 at global route
      - met

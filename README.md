@@ -34,9 +34,9 @@ every corner in both modes. The top's sign-off in R2 was stopped by the
 machine's memory limit while experiments ran beside it, and was run again
 alone on the same build (record `release_r2`). The release run R3, from
 commit `a0a3094` (2026-12-23), signed the partition off again with the same
-figures, but was stopped in the top's detailed route, which the split of
-nets of more than 32 loads (commit `5c8bfc8`) held at 10 markers in column
-7's scheduler port for over three hours; the split is now off (record
+figures, but was stopped in the top's detailed route after 3 h 53 min at
+10 markers in column 7's scheduler port, a route that the split of nets of
+more than 32 loads (commit `5c8bfc8`) had slowed; the split is now off (record
 `release_r3`). Commit `3c18b80` adds a threshold-voltage ECO after the
 top's ECO route: it swaps cells on setup paths and slew pins to faster
 flavours of the same outline, so that no wire changes. It and the ECO's
@@ -281,8 +281,8 @@ Open (each with its figure in `signoff/pending`):
   free pins, and times the nets that it changes without parasitics
   (EST-0027), so it cannot see such a miss. Commit `5c8bfc8` splits nets of
   more than 32 loads at placement (T25: global route -10.6 ps on 5
-  endpoints, R1 -8.0 ps on 27), but its first route, in R3, stalled at 10
-  markers in column 7's scheduler port for over three hours, and it is off
+  endpoints, R1 -8.0 ps on 27), but its first route, in R3, stood at 10
+  markers in column 7's scheduler port after 3 h 53 min, and it is off
   again. A second ECO round that routed only its changes did not converge
   in the scheduler strip (T23). Commit `3c18b80` swaps the cells on such
   paths to faster flavours after the ECO's route, with no wire changed
@@ -315,7 +315,7 @@ Open (each with its figure in `signoff/pending`):
 - The release run's time is not measured on the current flow: R2 shared
   the machine with experiments, and its top's sign-off was stopped by the
   memory limit and run again alone; R3 ran alone but its top's detailed
-  route took over 3 h 40 min with the split of large nets and was stopped.
+  route ran 3 h 53 min with the split of large nets and was stopped.
   R1 took 4 h 30 min, 1 h 52 min of it in the top's ECO; R2's ECO took
   2 h 0 min (records `release_r1`, `release_r2`, `release_r3`). The
   threshold-voltage stage adds an extraction and two sessions of about
@@ -335,7 +335,7 @@ alone on the same build from 20:41 UTC; `make handoff` passed, and the
 project's flat timing failed on `core_clk` skew (record `release_r2`). The
 release run R3, from a clean checkout of commit `a0a3094` on 2026-12-23 from
 22:24:25 UTC, gave SIGNOFF PASS for the partition and was stopped in the
-top's detailed route at 03:20 UTC (record `release_r3`). The next release
+top's detailed route at 03:33 UTC (record `release_r3`). The next release
 run starts from commit `e794731` or later. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
