@@ -309,7 +309,7 @@ global-route overflow and DRC are not reached before routing.
      - 4,670
    * - T14
      - llr_top
-     - RTL of ``c874218`` (scan outputs gated by ``scan_mode``), scheduler pins four tracks apart, views of P10b
+     - RTL of ``41a7685`` (scan outputs gated by ``scan_mode``), scheduler pins four tracks apart, views of P10b
      - detailed route, stopped after its second pass (6,926 violations)
      - +36.7 placed, -41.9 after the tree, -171.9 at global route (``sched_rx_data[850]``)
      - -792.7 at global route

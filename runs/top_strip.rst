@@ -24,14 +24,14 @@ along the north side of the die to ``scan_out[15]`` on the west edge:
                  -215.6   slack (VIOLATED)   (after the tree; -29.5 after repair)
 
 The port carries nothing in the functional mode, which gives it 100 ps
-outside. Commit ``c874218`` gates the partitions' chain outputs with
+outside. Commit ``41a7685`` gates the partitions' chain outputs with
 ``scan_mode`` at the top, so that ``scan_out[15:0]`` are held low in the
 functional mode and carry no timed path there; the top's own chains end
 beside the west edge and keep their ports. The testbench checks the rule in
 every run (``scan_out[15:0]`` low whenever ``scan_mode`` is low), and fails
 on a copy of the top without the gates in all twelve runs at gate level. The
 flow's sessions leave ``scan_mode`` free, so they no longer repair those
-ports either (commit ``ab61588``): T14's repair after the tree had spent its
+ports either (commit ``41a7685``): T14's repair after the tree had spent its
 passes on ``scan_out[14]`` (-162.6 ps before, -20.7 ps after).
 
 Scheduler pins

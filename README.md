@@ -47,7 +47,7 @@ declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
 the gated partition clock pins (`8c993d6`), the partitions' scan outputs
-held low outside scan shift (`c874218`), and the scheduler port's clock gate
+held low outside scan shift (`41a7685`), and the scheduler port's clock gate
 enables without late inputs (`7908326`).
 
 ## Targets and results
@@ -198,7 +198,7 @@ Closed:
   scheduler strip from the macros' halo to the core's top edge took it from
   35 minutes and a stalled incremental route (T13) to 2 minutes with 3 extra
   passes and setup met by the flow's timing (T15); the partitions' scan
-  outputs are held low in the functional mode (commit `c874218`), which
+  outputs are held low in the functional mode (commit `41a7685`), which
   removes T13's `scan_out[15]` miss, and the testbench checks it.
 - The flat timing check reads the tool's clock latency report; it had read
   arrivals other than the clock's own edge into its tree figures.
