@@ -148,8 +148,9 @@ tag is issued again, so a repeat of a beat that has already left on
 ``sched_rx`` is dropped too. The last two are unexpected,
 so their tag, beat and the address read back from the tag table row go to the
 partition's error log registers. One error can wait for its tag table read,
-and a newer one replaces it until that read is issued. The tag table is not
-reset, so the address logged for a tag never used since power-up is unknown.
+and a newer one replaces it until that read is issued. What the log shows
+for a tag never used since power-up is given in the interface document,
+section Ring registers.
 Frames on ``rxq_`` with an opcode other than read data are dropped.
 
 ``sched_rx`` has no skid register. When the scheduler refuses a beat, the
@@ -263,8 +264,8 @@ rate: once it has written eight frames into the transmit FIFO, no filler or
 idle frame goes out on the line until its last frame has been sent. The top stops sending new frames from the cycle it
 registers a request until the last replayed frame has left. ``txq_data``
 carries zero in bits 31:24 and 15:0, and the sequence in bits 23:16 only on
-replayed frames. ``sched_tx_ready`` falls in the same cycle as
-``sched_link_up``. A replay request
+replayed frames. What ``sched_tx_ready`` does when the link drops is given
+in the interface document, section Handshakes. A replay request
 is only raised while the link is up, and the sequencer abandons a replay one
 cycle after its registered ``link_up`` falls. The read that it issues in that
 cycle is not sent. The partition discards replayed frames that
@@ -414,9 +415,16 @@ the request toggle without acting on it.
 
 ``ring_rst_n`` is the one synchronous reset. The ring master asserts and
 releases it on ``ring_clk`` edges, and the ring side uses it without a
-synchronizer, so that the first packet after the release is taken. It still
-crosses into ``core_clk`` through a synchronizer. ``scan_mode`` holds every
-synchronized reset released, and the ring reset too.
+synchronizer, so that the first packet after the release is taken. A
+synchronizer would drop the first bytes after the release and misframe the
+stream. Into ``core_clk`` the ring reset still crosses through a synchronizer.
+``scan_mode`` holds every synchronized reset released, and the ring reset too.
+
+A core reset does not reach the ring side. The ring stream passes through
+every partition, and a ring side cleared by a core reset in mid-packet
+leaves the stream misframed after the release. The plan had every reset
+assert asynchronously and release through a synchronizer in each domain, the
+ring side's included. These two rules replace it for the ring side.
 
 After a retrain request, or any other entry into the training state, the
 block sends training words without the lock flag until its lanes are aligned
@@ -486,11 +494,11 @@ directly, and the partition's own muxes deselect them in scan mode.
    * - resets
      - as in section Resets
 
-Run T21 on the partition of run P13 measured 288 Gray-bus crossings, with
-the largest delay 403.7 ps and the largest spread between bits 102.2 ps,
-both at ``u_channel_0/g_lane[2].u_lane/u_sync_read_pointer`` at SS
-(``make check-gray-bus``, the check of commit ``ee5bf77``, which measures
-each crossing by its own data arrival from the launching clock pin).
+Release run R2 measured 288 Gray-bus crossings, with the largest delay
+408.4 ps and the largest spread between bits 105.3 ps, both at
+``u_channel_0/g_lane[2].u_lane/u_sync_read_pointer`` at SS
+(``make check-gray-bus``, which measures each crossing by its own data
+arrival from the launching clock pin).
 
 Ring node
 ---------
@@ -547,8 +555,9 @@ partition width plus 10.8 um rounded up to the 0.432 um site grid. Its
 height is the partition, the column (84 um, set by the replay bank and by the
 two response buffers and the tag table stacked) and the scheduler strip, each
 rounded up to the 2.16 um row grid. The strip is sized for its port
-registers at 46% utilization, which puts the die one grid step under the
-outline goal; at 45% it was one step over.
+registers at 46% utilization, which gives a die 233.28 um high and
+133,932 um2, within the goal of 134,000 um2 (run T20). At 45% the die was
+one grid step higher, 135,172 um2 (run T19f's sign-off).
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and
@@ -651,10 +660,11 @@ tree. ``ring_clk`` gets a tree of its own from its port to the eight
 partition pins. The lane and transmit clocks run from their port buffers
 straight to one partition pin each.
 
-A clock gate at the top is clocked about 210 ps ahead of its registers, the
-depth of the subtree behind it, so its enable has that much less of the
-period. The scheduler ports' gates therefore take no port input and no
-signal from the replay bank into their enables (section Change control).
+A clock gate at the top is clocked ahead of its registers by the depth of
+the subtree behind it, about 180 ps for the scheduler port's receive gate in
+run T18's global route, so its enable has that much less of the period. The
+scheduler ports' gates therefore take no port input and no signal from the
+replay bank into their enables (section Change control).
 
 Clock budget
 ~~~~~~~~~~~~
@@ -696,16 +706,18 @@ the tree with placement estimates, and are not sign-off figures.
        mean 465.3 ps), run T12
    * - scheduler port registers about their mean
      - 40 ps (sign-off holds 44.4 ps, 5% of the period)
-     - up to 52 ps after the tree (run T12), 65.8 ps at sign-off (run T7),
-       49.3 ps at sign-off on one register (run R1)
+     - 50.2 ps at sign-off on 1 of 1,643 registers (run R2), 49.3 ps on one
+       register (run R1), 65.8 ps (run T7); up to 52 ps after the tree
+       (run T12)
    * - every flop of both levels, top pin to flop
      - skew 100 ps, insertion 600 ps
-     - about 200 ps and about 600 ps by the flow's estimates (run T12),
-       232.4 ps and 800.1 ps by flat timing on the routed block (run T7)
+     - skew 184.1 ps and insertion 536.2 ps (137.5 ps and 366.0 ps at FF)
+       by flat timing on the routed block (run R2), so skew is missed;
+       232.4 ps and 800.1 ps before the fishbone (run T7)
 
 The fishbone meets its own stages, but the partitions' pins see the clock
-37 to 46 ps late and the top's registers arrive early, so the flat skew is
-open. No flat timing of the fishbone on a routed block has been run yet.
+37 to 46 ps late (run T12) and the top's registers arrive before the
+partitions' registers, so the skew across both levels stays over its limit.
 
 The top's ECO puts a ``BUFx2`` at the clock pin of each register on a
 ``core_clk`` port path that arrives more than 35 ps before the mean of them
@@ -722,13 +734,13 @@ the earliest then read 34 ps before the mean (run T23b, before routing).
      - Measured
    * - ``rx_clk``, each lane, from the partition pin
      - skew 80 ps, insertion 350 ps
-     - latest register 227.8 ps and widest lane spread 27.3 ps after the
-       tree (run P10a), 36.5 ps and 353.6 ps by flat timing on the partition
-       of run P8 (run T7)
+     - skew 23.9 ps and insertion 245.4 ps at most at SS, every lane of
+       every partition, by flat timing (run T21 with the partition of run
+       P13); run T7 read 36.5 ps and 353.6 ps on the partition of run P8,
+       over the 350 ps limit
    * - ``tx_clk``, top pin to any flop
      - skew 100 ps, insertion 600 ps
-     - inside the partition, mean 194.8 ps with 9.1 ps of spread after the
-       tree (run P10a), and from the top pin not yet measured
+     - skew 13.7 ps and insertion 201.3 ps at most by flat timing (run R2)
    * - ``scan_clk`` in scan mode, inside the partition
      -
      - mean 307.0 ps, 203.1 to 395.2 ps after the tree, run P10a
@@ -759,6 +771,7 @@ first repairs the shift mode's hold in a session of its own, with
 ``scan_en`` free so that the registers behind clock gates are timed, one
 ``HB1xp67`` at each endpoint a round, and keeps those buffers from the
 functional repair. Setup repair after the tree removes no buffer, since in
+run P8 it took out a hold buffer that only the shift mode needs.
 
 Threshold-voltage ECO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -783,7 +796,6 @@ it swapped the drivers of 12 slew pins and 48 cells on setup paths, setup
 went from -6.8 to +10.3 ps at SS, no swap came within the hold guard in
 either mode, and the two sessions took 93 and 61 s. It has not yet run on a
 routed top or been through sign-off.
-run P8 it took out a hold buffer that only the shift mode needs.
 
 Partition budgets
 -----------------
@@ -802,8 +814,11 @@ from the scan flop's clock, about 60 ps in the inverter behind its QN output
 and 70 ps in the port buffer, and a register of the bus may be clocked up to
 55 ps after the tree's mean arrival, so the first split of 30% and 70% left
 these outputs 69 ps short once the port buffers were in (run P7, after the
-clock tree). The PHY receive, ring and scan budgets of the partition equal
-the top's, except that its scan ports take the buses' budget.
+clock tree). The partition's scan ports take the buses' budget, since its
+chains start and end on ``core_clk`` flops. Its PHY receive and ring budgets
+have the top's values. The partition's ring budgets count from its mean
+``ring_clk`` arrival, while the top, which has no ``ring_clk`` register,
+times its ring ports at the ideal ``ring_clk`` edge.
 
 The PHY samples ``phy_tx_data`` with ``tx_clk`` as it leaves the PHY, and the
 top has no ``tx_clk`` register of its own, so the top's 400 ps of output delay
@@ -820,11 +835,9 @@ pin, so the receive budget is taken against the pin. The lane's insertion
 delay (at most 350 ps) moves the capture later, which adds to the setup side
 of the window and is taken from its hold side.
 
-In the functional mode the top keeps 100 ps outside for the scan ports. The
-partitions' chains run up to 500 um to the west edge, so ``scan_out[15:0]``
-is gated by ``scan_mode`` (section Scan) and carries no timed path in that
-mode. Run T13 missed the old budget by 29.5 ps at ``scan_out[15]`` after its
-repair at global route.
+In the functional mode the top keeps 100 ps outside for the scan ports.
+``scan_out[15:0]`` carry no timed path in that mode, since the top gates the
+partitions' chain outputs (section Scan).
 
 Power
 -----
@@ -865,7 +878,8 @@ the M6 of their grid. The V6 arrays between M6 and M7 use a cut pitch of
 0.34 by 0.08 um, since the kit's default pitch breaks the V6 spacing rule.
 The chip feeds the top where its M8 straps cross the top's M7 straps, about
 every 20 um. With 95 M7 straps per net, that is 1,140 feed points per net on
-the current die (runs, record ``top_grid``).
+the current die (runs record Top power grid for the static drop, section
+Grid).
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -882,13 +896,11 @@ the current die (runs, record ``top_grid``).
        sign-off
    * - top, current grid
      - 2.5%
-     - 1.53% on VDD and 1.45% on VSS at the same tag table, by the
-       project's drop study on run G2 after the tree with run T7's instance
-       power, an estimate and not a sign-off figure
+     - 1.53% on VDD and 1.47% on VSS, run R2 sign-off (1.52% and 1.47%,
+       run T19f sign-off)
 
-Sign-off has not seen the current grid, and the feed points that its
-configuration holds are still those of run T7's grid. They are written again
-from the routed database by ``make power-sources``.
+The feed points that sign-off reads are written from the routed database by
+``make power-sources``.
 
 Scan
 ----
@@ -916,20 +928,21 @@ out from the west edge and back to it.
      - Length
    * - two in each partition, 16 in all
      - ``scan_in[2c+1:2c]`` to ``scan_out[2c+1:2c]`` for partition ``c``
-     - 3,587 flops each (run P10b)
+     - 3,587 flops each
    * - two at the top
      - ``scan_in[17:16]`` to ``scan_out[17:16]``
-     - 6,740 flops each (run T7)
+     - 6,740 flops each
 
-A full load takes 6,740 ``scan_clk`` cycles, 67.4 us at 100 MHz.
+The lengths are those that ``make check-scan-shift`` shifted through on the
+final netlists of release run R2. A full load takes 6,740 ``scan_clk``
+cycles, 67.4 us at 100 MHz.
 
-In the functional mode (``scan_mode`` low), ``scan_out[15:0]`` of
-``llr_top`` are held low, whatever the partitions' chains hold. In scan shift
-``scan_out[2c+1:2c]`` follows the chains of partition ``c``. The RTL gates the
-partitions' chain outputs with ``scan_mode`` at the top, since partition 7's
-chain output runs 500 um to the west edge. ``scan_out[17:16]`` are tied low
-in the RTL until the flow stitches the top's chains, which end on registers
-beside the west edge, and then follow those chains in both modes.
+The top gates the partitions' chain outputs with ``scan_mode``, since
+partition 7's chain output runs 500 um to the west edge (section Change
+control). What ``scan_out`` shows in each mode is given in the interface
+document, section Scan ports. ``scan_out[17:16]`` are tied low in the RTL
+until the flow stitches the top's chains, which end on registers beside the
+west edge.
 
 Scan capture runs with ``scan_mode`` high and ``scan_en`` low, every flop on
 ``scan_clk``.
@@ -937,16 +950,17 @@ Scan capture runs with ``scan_mode`` high and ``scan_en`` low, every flop on
 Sizes and margins
 -----------------
 
-The plan gave the top 16,000 cells of its own. Every 128-bit bus is
-registered on both sides of the partition boundary and at the scheduler
-pins, and each channel has its bank write buffer and replay queue, so the top
-synthesizes to about 45,000 (44,855 in run T7's sign-off). The locked limit
-of 32,000 is a ceiling on the synthesized count with a tolerance of half
-again, which holds the top to 48,000. The partition is sized by ``EB_DEPTH``:
-17 words came nearest the planned 22,000 cells at the first synthesis
-(22,168), and the partition synthesizes to 22,414 cells in run P10b against a
-ceiling of 44,000. At that depth each elastic buffer absorbs 9 words of lane
-skew at full throughput.
+The plan first gave the top 16,000 cells of its own, and the Levels table at
+the start of this document now gives 45,000. Every 128-bit bus is registered
+on both sides of the partition boundary and at the scheduler pins, and each
+channel has its bank write buffer and replay queue, so the top synthesizes to
+46,625 cells (run T19f's sign-off; 44,855 in run T7's). The locked limit of
+32,000 is a ceiling on the synthesized count with a tolerance of half again,
+which holds the top to 48,000. The partition is sized by ``EB_DEPTH``: 17
+words came nearest the planned 22,000 cells at the first synthesis (22,168),
+and the partition synthesizes to 22,414 cells in run P10b against a ceiling of
+44,000. At that depth each elastic buffer absorbs 9 words of lane skew at full
+throughput.
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +1002,8 @@ skew at full throughput.
      - 40 ps planned on ribs of equal delay
    * - setup uncertainty
      - 3% of the period
-     - 26.7 ps on ``core_clk``, 30 ps on the lane and transmit clocks
+     - set per clock in the constraints (interface document, section Port
+       budgets)
    * - replay turnaround
      - 11 core cycles
      - 7 cycles, 8 when the framer sends a NAK of its own in cycle 4
@@ -999,7 +1014,8 @@ skew at full throughput.
        127.49 Gb/s in the testbench's workload run (run P10b sign-off)
    * - SLVT share
      - 25% at each level
-     - 1.9% at the top (run T7) and 3.5% in the partition (run P9)
+     - 2.1% at the top and 7.7% in the partition (run R2,
+       ``make check-slvt``)
 
 Protocol models
 ---------------
@@ -1040,15 +1056,19 @@ overrun.
      - 160 s
      - no error
 
-Check times are from one run of the verifiers on four threads of a shared
-machine, and other runs took up to 183 s. Generating and compiling the three
-verifiers takes about two more minutes. Copies of the
-models with one rule broken on purpose fail as they should: a replay that
-starts one frame late, a frame one ahead taken as in order, a replay read
-that skips the write buffer search, a framer that numbers in the armed
-cycle, a park credit of five slots, and the link model without its restart
-timeout and without either of the two restart rules of section Restart
-exchange.
+``make model`` prints the states and the check time of each model. The figures
+above are those reported with the last change of the models (commits
+``5801fd1`` and ``a1c84e6``), from runs on four threads of a shared machine,
+and have not been measured again. The models are unchanged since, so the state
+counts stand, while check times vary from run to run. Generating and compiling
+the verifiers comes on top.
+
+Copies of the models with one rule broken on purpose were run once, when the
+models went in (commit ``ed7dc5c``), and each failed: a replay that starts
+one frame late, a frame one ahead taken as in order, a replay read that
+skips the write buffer search, a framer that numbers in the armed cycle, and
+a park credit of five slots. These copies are not kept, and ``make model``
+does not run them.
 
 Both models keep every sequence number as its offset from the oldest
 unacknowledged frame and shift the whole state when the acknowledge moves, so
@@ -1168,10 +1188,7 @@ below. The pipeline model reaches these largest values.
      - limit 11
 
 The turnaround is seven cycles, and eight when the framer sends a NAK in
-cycle 4, since a NAK goes ahead of a replayed frame. A copy of the model that
-issues the first replay read one cycle early, from the partition's request
-register, still passes, because the arm cycle stops the numbering one cycle
-before the request.
+cycle 4, since a NAK goes ahead of a replayed frame.
 
 The link model showed three gaps in the link states and the restart exchange.
 
@@ -1202,8 +1219,9 @@ confirm is corrupted on the line, and on the other four the partner trains
 again while it holds the block in the restart state. The copy of the model
 without the restart timeout reaches rest from every state, so in every case
 that the model covers the two rules bring the link back up without the
-timeout. Without the first rule that copy fails after 48,386 states, and
-without the second after 4,354 states.
+timeout. Without the first rule that copy failed after 48,386 states, and
+without the second after 4,354 states, in runs made once for commit
+``5801fd1`` and not kept.
 
 The model also confirms the note on the duplicate span in section Receive
 path. A frame 128 or more sequences ahead of the expected one falls in the
@@ -1246,14 +1264,20 @@ Change control
 --------------
 
 The RTL is frozen from commit ``0e78572``. From then on, an RTL change names
-in its commit the report, review or failing test that calls for it. The
-first, kept, puts the partitions' ``core_clk`` behind the top's clock mux
-(commit ``13defd8``, for the flat timing of run T4). A second, the
+in its commit the report, review or failing test that calls for it. The first
+change declares ``response_frame_q`` in ``read_order`` ahead of its first use
+(commit ``58f3498``). Its reason is the four-state reset check at the top
+(``make check-reset-x BLOCK=llr_top``), which failed because Icarus cannot
+bind a variable that is used above its declaration. The logic is unchanged,
+and the check then passed.
+
+The second change, kept, puts the partitions' ``core_clk`` behind the top's
+clock mux (commit ``13defd8``, for the flat timing of run T4). A third, the
 partitions' ``scan_clk`` pins on the same net (commit ``670eaa2``, for the
 shift hold of run T7's sign-off), was taken back, since the partition's
 bench then saw ``core_clk`` on its ``scan_clk`` pin.
 
-A third change adds the two restart rules of section Restart exchange to
+A fourth change adds the two restart rules of section Restart exchange to
 ``sequence_tracker`` (commit ``bcd1e81``). Its reason is the run of the link
 model without its restart timeout, whose bounded-progress invariant failed
 in two ways before the change. In the first, a read command is outstanding
@@ -1268,7 +1292,7 @@ and the module ignores its training words. With the change, the same copy
 of the model reaches rest from every state, and the testbench passes at
 both levels.
 
-A fourth change gates each partition's ``core_clk`` and ``scan_clk`` pins
+A fifth change gates each partition's ``core_clk`` and ``scan_clk`` pins
 from the top's clock mux (commit ``8c993d6``, section Clocks and crossings).
 Its reason is run T7's sign-off: shift hold missed by 378.8 ps at SS, since
 the partitions took ``scan_clk`` straight from the port about 900 ps ahead
@@ -1279,21 +1303,21 @@ exactly one of the two pins and the partition's views written per mode, an
 early sign-off of the new netlist passes its constrained check in both
 modes.
 
-A fifth change gates the partitions' chain outputs with ``scan_mode`` at the
+A sixth change gates the partitions' chain outputs with ``scan_mode`` at the
 top, so that ``scan_out[15:0]`` is held low in the functional mode (commit
-``c874218``, section Scan). Its reason is run T13: after its repair at global
+``41a7685``, section Scan). Its reason is run T13: after its repair at global
 route the functional mode missed the 100 ps output budget of ``scan_out[15]``
 by 29.5 ps, on a chain output of partition 7 that runs 500 um to the west
 edge. Gated, the ports carry no timed path in the functional mode.
 
-A sixth change takes the late inputs out of the enables of two clock gates in
-``sched_port`` (commit ``7908326``). ``u_clock_gate_rx`` opens whenever a
+A seventh change takes the late inputs out of the enables of two clock gates
+in ``sched_port`` (commit ``7908326``). ``u_clock_gate_rx`` opens whenever a
 response is offered, and ``rx_accept`` selects the new or the kept beat at its
 registers' inputs; ``u_clock_gate_skid`` opens on every reload with a live
 frame, also when the frame is taken, since a taken capture frame needs an
 empty skid register, which stays empty and is never read. Its reason is the
 top's global route in runs T17 and T18, which missed setup at the receive
 gate's enable by 19.9 and 45.7 ps, and sign-off's timing of run T15, which
-missed it at the skid gate's by 11.5 ps. Each gate is clocked about 180 ps
-ahead of its registers, and ``sched_rx_ready`` carries the hold buffers that
-the registers behind the gate need.
+missed it at the skid gate's by 11.5 ps. Each gate is clocked ahead of its
+registers (section Clock trees), and ``sched_rx_ready`` carries the hold
+buffers that the registers behind the gate need.
