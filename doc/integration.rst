@@ -85,19 +85,27 @@ flow:
        and in each channel lanes 0 to 7 run from west to east with the
        transmit pins beside lane 7
    * - north, M5
-     - ``sched_*`` of channel ``c``
-     - above column ``c``, four tracks apart, spread over 51 of the
-       column's 59 um
+     - ``sched_*`` of channel ``c``, 267 pins
+     - in the span of the edge above partition ``c``, four tracks apart,
+       which spreads them over 51 of the column's 59 um
    * - north, M5
      - ``core_clk``, ``core_rst_n``
      - within 10.8 um of the middle of the edge
    * - west, M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_valid``,
        ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - as the pin placer spreads them
+     - anywhere on the edge
    * - east, M4
      - ``ring_out_data``, ``ring_out_valid``
-     - as the pin placer spreads them
+     - anywhere on the edge
+
+The south pins are placed one by one at the x of their partition pin. Every
+other group is only held to its edge, or to its span of the edge, and has no
+order within it. The pin placer then sets each pin's place in that span from
+the cells that the pin reaches, at least four tracks from the next pin and at
+least 10.8 um from the die's corners. The order of the ring, scan and
+scheduler pins can therefore change from one release to the next, so take
+every location from the top's LEF.
 
 Routing over the block
 ----------------------
@@ -122,16 +130,20 @@ every such crossing, on the strap's centre line, starting 10 um from the
 strap's south end (the configuration of the top's supply sources, written by
 ``make power-sources`` from the routed block).
 
-The static IR-drop limit is 3% per rail from those feed points to any cell.
-It is shared as 2.5% for the top level and 0.5% inside each partition, since
-their drops add. Your own drop down to the feed points is outside that
-budget and must be held by the chip's grid. The block's latest figures are
-0.30% inside the partition (run P10b sign-off) and, at the top, 1.53% on VDD
-and 1.45% on VSS by the project's drop study on the current grid (run G2, an
-estimate that rests on run T7's power and the kit's placeholder SRAM views).
-The block drew 393.2 mW in the testbench's workload at TT, 350.9 mW of it in
-the SRAM views (run T7 sign-off). That figure too rests on the placeholder
-views, which draw about 3 mW per clock pin whatever their size.
+The static IR-drop limit of the specification is 3% per rail. The block's
+limits share it as 2.5% for the top level and 0.5% inside each partition,
+counted from the feed points, since their drops add. Measured, the block drops
+at most 1.53% on VDD and 1.47% on VSS at the top (release run R2's sign-off)
+and 0.30% inside a partition (release run R1's sign-off). Added as a worst
+case, that is 1.83% on VDD and 1.77% on VSS. Your grid can therefore take up
+to 3% - 1.83% = 1.17% on VDD and 3% - 1.77% = 1.23% on VSS down to the feed
+points while the whole path stays within 3%. That share rests on the block's
+measured drop, not on its limits, which take the full 3%.
+
+The block draws 397.1 mW in the testbench's workload at TT (release run
+R2's sign-off). The drop and the power rest on the kit's placeholder SRAM
+views, which draw about 3 mW per clock pin whatever their size, so they are
+estimates.
 
 Timing at the ports
 -------------------
@@ -139,9 +151,12 @@ Timing at the ports
 The port budgets of both modes are listed in the interface document,
 section Port budgets. You read them as follows.
 
-* The scheduler, ring and scan budgets count from the block's mean clock
-  arrival at its own registers, so your side has the stated time from that
-  arrival, not from the clock pin.
+* The scheduler and scan budgets count from the block's mean clock arrival
+  at its own registers, so your side has the stated time from that arrival,
+  not from the clock pin.
+* The ring budgets count from the ideal ``ring_clk`` edge at the pin, since
+  the top has no ``ring_clk`` register of its own. The ring registers sit in
+  the partitions, behind the top's ``ring_clk`` tree.
 * The PHY must launch each lane's word 420 ps after that lane's clock edge
   at the pin, and the block times the window against the pin.
 * ``phy_tx_data`` is timed against ``tx_clk_c`` at the pin, since the block
@@ -170,32 +185,21 @@ Scan
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In scan shift
 both are high and every flop runs on ``scan_clk``, and capture runs with
 ``scan_mode`` high and ``scan_en`` low. The block has 18 chains from
-``scan_in[N]`` to ``scan_out[N]``, and every chain inverts, since the scan
-flops have only an inverted output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Flops per chain
-   * - ``scan_in[2c+1:2c]`` to ``scan_out[2c+1:2c]``, partition ``c``
-     - 3,587 (run P10b)
-   * - ``scan_in[17:16]`` to ``scan_out[17:16]``, the top
-     - 6,740 (run T7)
-
-A full load takes 6,740 ``scan_clk`` cycles, 67.4 us at 100 MHz. In the
-functional mode ``scan_out[15:0]`` are held low, whatever the partitions'
-chains hold, and ``scan_out[17:16]`` follow the last registers of the top's
-own chains.
+``scan_in[N]`` to ``scan_out[N]``. Their lengths are in the specification,
+section Scan, and what ``scan_out`` shows in each mode in the interface
+document, section Scan ports.
 
 Hand-off views
 --------------
 
-Run ``make flow`` first. ``make handoff`` then collects the views of both
-levels from the flow's results into ``build/handoff/llr_channel`` and
-``build/handoff/llr_top``, checks them against the routed databases, and
-never starts the flow itself. You need the top's
-views to place the block, and the partition's only to look inside it.
+Run ``make flow`` first, and then ``make check-gray-bus`` and
+``make check-turnaround``, which ``make -k -j3 signoff`` also runs.
+``make handoff`` then collects the views of both levels from the flow's
+results into ``build/handoff/llr_channel`` and ``build/handoff/llr_top``,
+copies the two reports into ``build/handoff/reports``, checks the views
+against the routed databases, and never starts the flow or a check itself.
+It fails when either report is missing. You need the top's views to place
+the block, and the partition's only to look inside it.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +223,11 @@ views to place the block, and the partition's only to look inside it.
      - ``NAME.spef``, from the routed wires (the kit has one RC set)
    * - constraints
      - ``NAME.func.sdc`` and ``NAME.shift.sdc``
+   * - reports, in ``build/handoff/reports``
+     - ``gray_bus.txt``, the delay and spread of every Gray-bus crossing,
+       and ``turnaround.crc_errors.log``, the log of the testbench run
+       ``crc_errors`` with a monitor in every ``tx_framer``, which gives the
+       turnaround of each replay
 
 The timing views are written one mode and one corner at a time, without
 input drivers, so that they add no driver of their own to your arcs. The
@@ -249,9 +258,10 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-after the release run R2 (runs, record ``release_r2``). The release run R3
+after the release run R2 (runs record Release run R2). The release run R3
 signed the partition off again with the same figures and was stopped in the
-top's detailed route (runs, record ``release_r3``); its top gave no views.
+top's detailed route (runs record Release run R3), so its top gave no
+views.
 
 * The partition signs off on the current flow (R2, SIGNOFF PASS, setup
   +1.7 ps and hold +5.1 ps, as R1 and run P15d); the top does not.
@@ -259,18 +269,28 @@ top's detailed route (runs, record ``release_r3``); its top gave no views.
   and parasitics checks pass. Setup misses by 38.4 ps at SS on 44 endpoints
   from ``sched_rx_ready[7]`` through a 76-load enable in column 7's
   scheduler port, and slew exceeds 320 ps on 13 pins, up to 373.4 ps; hold
-  is met at every corner in both modes. One scheduler port register is 50.2 ps from the mean of the port registers against 44.4 ps.
+  is met at every corner in both modes. One scheduler port register is
+  50.2 ps from the mean of the port registers against 44.4 ps.
 * Flat timing on R2: every clock meets setup and hold between registers at
   both corners in both modes; ``core_clk`` skew is 184.1 ps against 100 ps
   at SS, insertion 536.2 ps within its 600 ps; every ``tx_clk`` tree is
   within its limits. The top's column registers take the clock before the
   partitions' registers.
-* The Gray-bus report of R2 (``runs/gray_bus_r2.txt``): 288 crossings,
-  largest delay 408.4 ps and spread 105.3 ps, within 700 and 150 ps.
-* The hand-off views of R2 were built and checked by ``make handoff``; they
-  come from a top that is not signed off. R2 does not measure the release
-  run's time (R1: 4 h 30 min).
+* The Gray-bus report of R2 (runs record Release run R2, section The
+  project's own checks, with a copy in the file ``runs/gray_bus_r2.txt``):
+  288 crossings, largest delay 408.4 ps and spread 105.3 ps, within 700 and
+  150 ps.
+* The ring port budgets sit at the ideal ``ring_clk`` edge, since the top has
+  no ``ring_clk`` register (section Timing at the ports).
+* The threshold-voltage ECO (commit ``3c18b80``) and the buffer at the clock
+  pin of early port registers (commit ``23af35e``) have not yet been through
+  a route and sign-off.
+* The hand-off views of R2 were built and checked by ``make handoff``, but
+  they come from a top that is not signed off. R2 does not measure the
+  release run's time (R1: 4 h 29 min 48 s).
+* There is no release tag yet.
 * Runs at a pinned thread count do not always repeat on this machine when
   others load it: P14 against P13, and R0's partition ECO against P15's.
-* The top has about 46,600 cells of its own against the 16,000 of the
-  original plan, below the locked ceiling of 48,000.
+* The top has 46,625 synthesized cells of its own (run T19f's sign-off)
+  against the 16,000 of the original plan, below the locked ceiling of
+  48,000.

@@ -350,7 +350,7 @@ In the functional mode (``scan_mode`` low), ``scan_out[15:0]`` of
 shift, ``scan_out[2c+1:2c]`` follows the chains of partition ``c``.
 ``scan_out[17:16]`` follow the top's own two chains in both modes. Each chain inverts, since the
 kit's scan flop has only an inverted output. The chain lengths are in the
-integration notes, section Scan.
+specification, section Scan.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -358,7 +358,9 @@ Port budgets
 The constraints of each mode set these budgets. "Mean arrival" means the
 clock's mean arrival at the block's own registers (``at_mean_arrival`` of the
 sign-off installation), so a budget counts from where the block's registers
-are clocked, not from the pin. Every input is driven by a ``BUFx2`` and every
+are clocked, not from the pin. A clock that has no register at a level, as
+``tx_clk`` and ``ring_clk`` have none at the top, is taken at its ideal edge
+at the pin. Every input is driven by a ``BUFx2`` and every
 output loaded with 5 fF. Setup uncertainty is 26.7 ps on ``core_clk``, 30 ps
 on the lane and transmit clocks, 150 ps on ``ring_clk`` and 300 ps on
 ``scan_clk``, and hold uncertainty is 8 ps on every clock. Timing is derated
@@ -385,10 +387,10 @@ which are typical only.
      - ``tx_clk_c`` at the pin (the top has no ``tx_clk`` register)
      - output 400 ps, 0 ps
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_rst_n``
-     - ``ring_clk``, mean arrival
+     - ``ring_clk`` at the pin (the top has no ``ring_clk`` register)
      - input 2,500 ps, 0 ps
    * - ``ring_out_data``, ``ring_out_valid``
-     - ``ring_clk``, mean arrival
+     - ``ring_clk`` at the pin
      - output 2,500 ps, 0 ps
    * - ``scan_in``, ``scan_out``
      - ``core_clk``, mean arrival
@@ -574,8 +576,9 @@ every frame that can be in flight when it lowers either ready. ``bank_``,
 ``replay_``, ``rxq_``, ``acked_`` and ``errlog_`` have no ready, and the
 receiving side takes every transfer.
 
-The partition's functional budgets differ from the top's only on the buses
-to the top and on the transmit outputs.
+The partition's functional budgets differ from the top's on the buses to the
+top, on the scan ports, on the transmit outputs, and in the reference of the
+ring ports, which the partition takes at its own mean ``ring_clk`` arrival.
 
 .. list-table:: Partition budgets, functional mode
    :header-rows: 1
@@ -592,7 +595,10 @@ to the top and on the transmit outputs.
    * - ``phy_tx_data``
      - ``tx_clk`` at the pin
      - output 450 ps, 0 ps
-   * - ``phy_rx_data``, ring ports, resets
+   * - ring inputs and ``ring_rst_n``, ring outputs
+     - ``ring_clk``, mean arrival
+     - input and output 2,500 ps, 0 ps
+   * - ``phy_rx_data``, resets
      - as at the top
      - as at the top
 
@@ -618,7 +624,7 @@ released, the ring reset included.
      - Minimum pulse
      - Release
    * - ``core_rst_n``
-     - two ``ring_clk`` cycles (10 ns)
+     - one ``core_clk`` cycle (0.89 ns)
      - at any time
    * - ``rx_rst_n_c``, ``tx_rst_n_c``
      - two ``core_clk`` cycles
@@ -626,6 +632,16 @@ released, the ring reset included.
    * - ``ring_rst_n``
      - two ``ring_clk`` cycles
      - on a ``ring_clk`` edge, with the timing of ``ring_in_valid``
+
+``core_rst_n`` goes only to the ``core_clk`` reset synchronizers, one at the
+top and one in each partition. Their two flops clear at once, and the
+synchronized reset stays asserted until the second ``core_clk`` edge after
+the release, so every ``core_clk`` flop takes the reset at two edges at
+least, even when no edge falls inside the pulse. The pulse only has to clear
+those flops, and one ``core_clk`` cycle is enough for that. ``rx_rst_n_c`` and
+``tx_rst_n_c`` are sampled on ``core_clk`` by a two-flop synchronizer
+without an asynchronous clear, so their pulse must span a ``core_clk``
+edge with margin, which two cycles give.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -862,7 +878,7 @@ through a ring reset and takes its reset value in a core reset.
      - 0
      - bits 31:0 of that read's address
    * - 0x08
-     - ERRLOG_ADDRESS_HIGH
+     - ERRLOG_ADDRESS_HIGH (``ADDRESS_ERRLOG_HIGH`` in the RTL)
      - read-only
      - 0
      - 5:0 address bits 37:32
