@@ -1,16 +1,17 @@
 Design review
 =============
 
-The plan was reviewed before design work, a second set of cases was worked
-through it later, and the revisions after the first full pass and the later
-changes were reviewed in the same way. Each finding below gives the failing
-case, its severity, what the design does about it, and the test or run that
-covers it, with the state of that test or run where it is still open. Test
-names are runs of the top-level testbench (``+test=NAME``) or the protocol
-models of the specification (section Protocol models).
+Rows R1 to R7 and N1 to N6 come from the document Design review of the
+plan: its findings on the plan and on the revisions after the first full
+pass. Rows S1 to S5 and L1 to L3 are failing cases that the project added
+itself. Each row gives the failing case, its severity, what the design does
+about it, and the test or run that covers it, with the state of that test or
+run where it is still open. Test names are runs of the top-level testbench
+(``+test=NAME``) or the protocol models of the specification (section
+Protocol models).
 
-First review
-------------
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,9 @@ First review
        parked new frames, and the FIFO has room. The specification counts
        seven cycles stage by stage.
      - the turnaround assertion in ``tx_framer``, fired at line rate by
-       ``crc_errors``, which also times each turnaround on the line; the
-       pipeline model's bound of eleven
+       ``crc_errors``; ``make check-turnaround``, which times each replay
+       of that run (7 core cycles at most over 80 replays against 11,
+       release run R2); the pipeline model's bound of eleven
    * - R4
      - A reset of one channel's lanes or transmit clock alone leaves pointers
        jumping under running synchronizers, stale laps and no retraining.
@@ -67,9 +69,12 @@ First review
      - The locked cell counts are twice the estimate, so the size check
        passes a netlist of 1.5 times that.
      - serious
-     - None: the locked figure is a ceiling. The partition is sized by
-       ``EB_DEPTH`` against 22,000 cells, the top is compared with 16,000,
-       and the floorplan check holds the partition to 58% utilization.
+     - None: the locked figure is a ceiling on the synthesized count. The
+       partition is sized by ``EB_DEPTH`` against the plan's 22,000 cells,
+       and the floorplan check holds it to 58% utilization. The plan's
+       Levels table gave the top 16,000 cells of its own and now gives
+       45,000. The top synthesizes to 46,625 (run T19f), within the locked
+       32,000 and its tolerance of half again, 48,000.
      - the cell counts in the run records and the README, the floorplan
        check in CI
    * - R6
@@ -79,9 +84,10 @@ First review
      - The scheduler registers hang on one north-edge branch of the
        ``core_clk`` tree, within 40 ps of their mean.
      - sign-off's clock check at both levels. It passes in the partition
-       (run P10b). At the top it is open: 65.8 ps on 108 of 1,644 scheduler
-       port registers (run T7 sign-off), and up to 52 ps after the
-       fishbone's tree (run T12, the flow's estimate).
+       (run P10b). At the top it is open: 50.2 ps on 1 of 1,643 port
+       registers (release run R2's sign-off), where run T21s's sign-off read
+       41.1 ps and run T7's 65.8 ps on 108 of 1,644. The ECO buffer at that
+       register's clock pin (commit ``23af35e``) has not yet been routed.
    * - R7
      - Scan flops have no reset pin, so a transfer in the cycle that
        ``core_rst_n`` falls is accepted and lost.
@@ -90,15 +96,15 @@ First review
        reset.
      - the reset runs and the four-state reset simulation
 
-The first review named areas it did not cover: ring access across the eight
-partitions (covered by ``ring``), link training into ``sched_link_up``
-(every run trains, ``skew`` and the reset runs train again), the IR-drop
-share at the partition's M5 pins (specification, section Power), the M7
-tracks over the partitions (floorplan check) and same-address requests in
-the tag table and response buffer (interface, section Requests that meet).
+The review of the plan named areas it did not cover: ring access across the
+eight partitions (covered by ``ring``), link training into ``sched_link_up``
+(every run trains, ``skew`` and the reset runs train again), the IR-drop share
+at the partition's M5 pins (specification, section Power), the M7 tracks over
+the partitions (floorplan check) and same-address requests in the tag table
+and response buffer (interface, section Requests that meet).
 
-Second review
--------------
+Cases added by the project
+--------------------------
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +162,12 @@ Second review
        testbench's partner reacts only to the line.
      - ``core_reset``, ``rx_reset``, ``tx_reset``, ``retrain``, ``restart``
 
-Review of the revisions
------------------------
+Revisions after the first full pass
+-----------------------------------
 
 The plan was revised after the first full pass (partition run P9, top runs
-T7 to T9), and the revisions were worked through against the same misses.
+T7 to T9). Rows N1 to N6 are the findings of the document Design review of
+the plan on those revisions.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +194,9 @@ T7 to T9), and the revisions were worked through against the same misses.
      - flat timing (skew and insertion per clock at SS and FF), sign-off's
        port register check at the top. Open: after the tree of run T12 the
        mux takes 71.0 ps and the ribs lie within 0.7 ps, but the partitions'
-       pins see the clock at 286.9 to 296.0 ps against 250 ps, and the
-       partition's mean is 237.5 ps (run P10b). No flat timing of the
-       fishbone on a routed block has been run.
+       pins see the clock at 286.9 to 296.0 ps against 250 ps. Flat timing
+       of the routed block in release run R2 reads 184.1 ps of skew against
+       100 ps, with insertion 536.2 ps within 600 ps.
    * - N2
      - In shift mode the partitions' ``scan_clk`` pin sat on the west edge
        behind its own gate (75 ps at SS, 36 ps at FF). A path repaired to a
@@ -204,8 +211,8 @@ T7 to T9), and the revisions were worked through against the same misses.
      - sign-off's shift-mode hold at SS and FF at the top, flat timing in
        shift mode, the scan-mode capture cycles that open testbench run
        ``core_reset``. The pins of each partition arrive within 0.4 to 1.9 ps
-       at SS (run T12). The shift-mode sign-off of a routed top on this RTL
-       has not been run.
+       at SS (run T12). Release run R2's sign-off of the top meets hold by
+       +7.4 ps at every corner in both modes.
    * - N3
      - One partition view per corner cannot serve both modes at the top: a
        view of both leaves ``scan_clk`` pins unclocked in the functional mode
@@ -216,9 +223,11 @@ T7 to T9), and the revisions were worked through against the same misses.
      - A view per mode, each corner in its own session, and shift corners of
        the top's own (same Liberty and RC as SS and FF) that read the shift
        view.
-     - sign-off's constrained and slack checks at the top in both modes; an
-       early sign-off of the gated netlist passes constrained (19 of 19) in
-       both modes
+     - sign-off's constrained and slack checks at the top in both modes.
+       Both pass in the shift mode in release run R2's sign-off, and the
+       constrained check in the functional mode too. The functional slack
+       check misses setup on a scheduler input path (runs record Release
+       run R2).
    * - N4
      - The limits held 1.5% of static drop at each level, so a top at 2.4%
        over a partition at 0.27% would fail; gating the SRAM clocks saves
@@ -231,9 +240,8 @@ T7 to T9), and the revisions were worked through against the same misses.
        is more than about 10 um of strap from a feed, and a feed at every
        M7 strap under the chip's M8.
      - sign-off's ir check at both levels: 0.30% in the partition (run
-       P10b). At the top the project's drop study reads 1.53% and 1.45% on
-       the new grid (run G2, an estimate on run T7's power), and sign-off's
-       ir check has not seen that grid.
+       P10b), and at the top 1.52% on VDD and 1.47% on VSS (run T19f) and
+       1.53% and 1.47% (release run R2), on placeholder SRAM views.
    * - N5
      - The run-time budget rested on half the measured times: 2 h 40 min
        for the partition to its views, 3 h 15 min for the top to GDS and
@@ -242,8 +250,10 @@ T7 to T9), and the revisions were worked through against the same misses.
      - serious
      - Four and a half hours for one ``make signoff`` from a clean checkout,
        reached by cutting each long pole at its cause.
-     - the release run's stage times in the run records, once the release
-       run has been made
+     - the release run's time: release run R1 took 4 h 29 min 48 s.
+       Release runs R2 and R3 did not measure it, since R2 shared the
+       machine and R3 was stopped (runs records Release run R2 and Release
+       run R3).
    * - N6
      - A gate in series with an SRAM's clock buffer would add about 36 ps at
        FF on 136 write-data pins a bank, where T7's worst FF hold already
@@ -272,19 +282,44 @@ Later changes
        ``scan_out[15]``, a port that carries nothing in that mode.
      - serious
      - The top gates each partition's chain outputs with ``scan_mode``
-       (commit ``c874218``), so ``scan_out[15:0]`` are held low in the
+       (commit ``41a7685``), so ``scan_out[15:0]`` are held low in the
        functional mode and follow their chains in scan shift. The top's own
        chains end on registers beside the west edge, so ``scan_out[17:16]``
        follow them in both modes.
      - the testbench check that holds ``scan_out[15:0]`` low in every cycle
        of the functional mode, the scan shift check through every chain, and the
        functional-mode timing of the next routed top
+   * - L2
+     - ``ring_rst_n`` released through a synchronizer, as the plan has it,
+       releases the ring side two ``ring_clk`` edges after the pin. The
+       first bytes that the ring master sends after the release are
+       dropped, the packet is lost and the stream is misframed.
+     - serious
+     - ``ring_rst_n`` is synchronous to ``ring_clk``: the ring master asserts
+       and releases it on ``ring_clk`` edges with the timing of
+       ``ring_in_valid``, and the ring side takes it without a synchronizer
+       (specification, section Resets).
+     - ``ring`` (ring reset in the middle of a packet, then a read in the
+       first ``ring_clk`` cycle after the release)
+   * - L3
+     - A core reset that also resets the ring side, as the plan's reset
+       scheme has it, clears a node in mid-packet. The stream that passes
+       through the node loses bytes, and the ring stays misframed after the
+       release.
+     - serious
+     - A core reset does not reach the ring side (specification, section
+       Resets). ``ring_rst_n`` must be asserted once at power-up, with
+       ``core_rst_n``.
+     - ``core_reset`` (ring reads of CONTROL on every partition right after
+       a core reset in mid-traffic)
 
 Surviving mutants
 -----------------
 
-Sign-off draws mutants of the RTL and runs the testbench against each. Five
-that survived the first draws are now caught by checks added to the
+Sign-off draws mutants of the RTL and runs the testbench against each. In
+release run R2's sign-off the testbench catches 29 of 30 mutants in the
+partition (19 of 20 in control logic) and 28 of 30 at the top (19 of 20).
+Five that survived the first draws are now caught by checks added to the
 testbench: a CONTROL read on every partition after a core reset, with the
 ring handshake at rest (``core_reset``), the same link drop delay on every
 channel after ``rx_rst_n`` or ``tx_rst_n`` (``rx_reset``, ``tx_reset``), no
@@ -297,7 +332,8 @@ latency, so a later change of latency could move the boundary out of the
 sweep; the run then fails, since it requires that some but not all trials
 replay the new frame.
 
-Five stay, since no output of the block differs with them in any run:
+Five stay, since no output of the block differs with them in any run. They
+were listed with commit ``0c8aebc``, whose counts R2 repeats:
 
 .. list-table::
    :header-rows: 1
