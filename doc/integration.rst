@@ -130,15 +130,16 @@ every such crossing, on the strap's centre line, starting 10 um from the
 strap's south end (the configuration of the top's supply sources, written by
 ``make power-sources`` from the routed block).
 
-The static IR-drop limit of the specification is 3% per rail. The block's
-limits share it as 2.5% for the top level and 0.5% inside each partition,
-counted from the feed points, since their drops add. Measured, the block drops
-at most 1.53% on VDD and 1.47% on VSS at the top (release run R2's sign-off)
-and 0.30% inside a partition (release run R1's sign-off). Added as a worst
-case, that is 1.83% on VDD and 1.77% on VSS. Your grid can therefore take up
-to 3% - 1.83% = 1.17% on VDD and 3% - 1.77% = 1.23% on VSS down to the feed
-points while the whole path stays within 3%. That share rests on the block's
-measured drop, not on its limits, which take the full 3%.
+The static IR-drop limit of the specification is 3% per rail, counted from
+the feed points above. The block's limits share it as 2.5% for the top level
+and 0.5% inside each partition, since their drops add. Measured, the block
+drops at most 1.53% on VDD and 1.47% on VSS at the top (release run R2's
+sign-off) and 0.30% inside a partition (release run R1's sign-off); added as
+a worst case, 1.83% on VDD and 1.77% on VSS. Your own drop down to the feed
+points is outside the block's 3% and is held by your grid's own budget. If
+your budget counts the whole path from the bumps within 3%, the block's
+measured drop leaves your grid 1.17% on VDD and 1.23% on VSS; its limits
+leave nothing, so that figure holds only for this release's layout.
 
 The block draws 397.1 mW in the testbench's workload at TT (release run
 R2's sign-off). The drop and the power rest on the kit's placeholder SRAM
