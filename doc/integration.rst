@@ -262,7 +262,13 @@ The block is not signed off. This list gives the open items as they stand
 after the release run R2 (runs record Release run R2). The release run R3
 signed the partition off again with the same figures and was stopped in the
 top's detailed route (runs record Release run R3), so its top gave no
-views.
+views. The release run R4 signed the partition off again, took the top to
+GDS with the threshold-voltage ECO, which met setup and left 6 pins up to
+1.2 ps over the slew limit by the flow's own final report, and was stopped
+before the top's sign-off; its ECO route kept 215 routing markers at one
+spot in column 7's scheduler port (runs record Release run R4). R4's top is
+therefore not a layout to integrate; the last hand-off that passed came
+from R2.
 
 * The partition signs off on the current flow (R2, SIGNOFF PASS, setup
   +1.7 ps and hold +5.1 ps, as R1 and run P15d); the top does not.

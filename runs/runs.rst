@@ -571,6 +571,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - top: 10 markers, route not finished
      - partition 4,672 (sign-off)
+   * - R4
+     - both
+     - release run, ``make -k -j3 signoff`` from a clean checkout of ``7d21d0f``; stopped in the top's views, before its sign-off
+     - partition SIGNOFF PASS (as R3); top to GDS with 215 routing markers in column 7's scheduler port after the ECO's route cleanups
+     - partition +1.7 (sign-off); top -8.0 on 27 at global route, +8.3 after the threshold-voltage ECO (flow's final report)
+     - top 0.0 (flow's final report)
+     - met
+     - partition +5.1 ps (sign-off); top +8.6 ps in the functional mode (flow)
+     - 0
+     - top: 215 markers (flow's ECO route)
+     - partition 4,672 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -598,3 +609,4 @@ The records below give the cause and fix of each step.
 * The top after R1: a second ECO round, the early port registers, a fanout limit and the split of large nets, T23 to T25 (run record ``eco_after_r1``).
 * The release run R2: its verdicts, the routed top, flat timing and the Gray-bus report, and the stage times (run record ``release_r2``).
 * The release run R3: the partition's sign-off, the top's detailed route that the split of large nets stalled, the tree at CTS across both levels, and trials of the threshold-voltage ECO (run record ``release_r3``).
+* The release run R4: the partition's sign-off, the top's ECO route at column 7's scheduler port, the threshold-voltage ECO on a routed top, and the stage times (run record ``release_r4``).

@@ -41,7 +41,14 @@ more than 32 loads (commit `5c8bfc8`) had slowed; the split is now off (record
 top's ECO route: it swaps cells on setup paths and slew pins to faster
 flavours of the same outline, so that no wire changes. It and the ECO's
 buffers at early port registers (commit `23af35e`) have not yet been
-through a route and sign-off. Every miss is listed in
+through a route and sign-off. The release run R4, from commit `7d21d0f`
+(2026-12-24), signed the partition off again with the same figures and took
+the top to GDS, where the threshold-voltage ECO took the flow's setup from
+-18.5 to +11.7 ps and left 6 pins 1.2 ps at most over the slew limit, by
+the flow's own final report; but the ECO's route kept 215 markers in one
+spot of column 7's scheduler port, after two cleanups made its last marker
+worse, and the run was stopped before the top's sign-off (record
+`release_r4`). Every miss is listed in
 `signoff/pending` with its figure and cause. RTL freeze is
 declared from commit `0e78572`; the RTL changes kept since each name their
 reason (specification, section Change control): the partitions' clock
@@ -52,7 +59,9 @@ enables without late inputs (`7908326`).
 
 ## Targets and results
 
-Figures come from the runs named. Run R2 is the latest release run: `make
+Figures come from the runs named. Run R2 is the latest release run with a
+sign-off of the top (R4, from commit `7d21d0f`, repeated the partition's
+figures and was stopped before the top's sign-off): `make
 -k -j3 signoff SIGNOFF_ARGS=--record` and `make handoff` from a clean
 checkout of commit `600d72d`, with the full sign-off of both levels (`-j 4`
 and `-j 12`, the top's run again alone on the same build) and the project's
@@ -88,7 +97,7 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +1.7 ps at SS (R1 and P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R2, sign-off |
+| core_clk setup, partition | met | +1.7 ps at SS (R1, R3, R4 and P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R2, sign-off |
 | tx_clk setup, partition | met | met | P11, sign-off |
 | Hold, partition | met | +5.1 ps, both modes (R1: the same; P11: +6.1 ps; P9: shift -58.9 ps at SS) | R2, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
@@ -286,12 +295,16 @@ Open (each with its figure in `signoff/pending`):
   again. A second ECO round that routed only its changes did not converge
   in the scheduler strip (T23). Commit `3c18b80` swaps the cells on such
   paths to faster flavours after the ECO's route, with no wire changed
-  (on R3's top at global route: -6.8 to +10.3 ps); not yet routed.
+  (on R3's top at global route: -6.8 to +10.3 ps). On R4's routed top it
+  took the flow's setup from -18.5 to +11.7 ps with 144 swaps, and the
+  flow's final report read +8.3 ps at SS; sign-off has not timed it.
 - Slew over 320 ps on 13 pins at SS, up to 373.4 ps (R2), in read ordering
   and one replay bank; not traced. The threshold-voltage ECO of commit
-  `3c18b80` puts the driver of each pin over 290 ps on SLVT; not yet
-  routed.
-- One scheduler port register, `g_column[6].u_sched_port/response_taken`, 50.2 ps from the mean of the port registers against 44.4 ps at SS (R2; R1: 49.3 ps). The ECO of commit `23af35e` puts a buffer at its clock pin (T23b: 34 ps from the mean before routing); not yet routed.
+  `3c18b80` puts the driver of each pin over 290 ps on SLVT: on R4's
+  routed top, 79 of 82 such drivers, after which the flow's final report
+  read 6 pins over 320 ps, 321.2 ps at most, in column 6's scheduler port;
+  sign-off has not timed it.
+- One scheduler port register, `g_column[6].u_sched_port/response_taken`, 50.2 ps from the mean of the port registers against 44.4 ps at SS (R2; R1: 49.3 ps). The ECO of commit `23af35e` puts a buffer at its clock pin (T23b: 34 ps from the mean before routing; R4: 33.7 ps for the earliest port register before the ECO's route); sign-off has not timed it.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
@@ -312,7 +325,9 @@ Open (each with its figure in `signoff/pending`):
   has no `ring_clk` register, so hold repair strung delay cells on
   `ring_rst_n`; flat timing with the port paths in read `ring_clk` setup
   +1.4 ps at SS on T21, where T15's global route had missed by 262.6 ps.
-- The release run's time is not measured on the current flow: R2 shared
+- The release run's time: R4 ran alone and reached the top's GDS after
+  5 h 18 min, 2 h 58 min of it in the ECO, whose two cleanups took about
+  55 minutes, so the current flow does not fit four and a half hours. R2 shared
   the machine with experiments, and its top's sign-off was stopped by the
   memory limit and run again alone; R3 ran alone but its top's detailed
   route ran 3 h 53 min with the split of large nets and was stopped.
@@ -320,6 +335,14 @@ Open (each with its figure in `signoff/pending`):
   2 h 0 min (records `release_r1`, `release_r2`, `release_r3`). The
   threshold-voltage stage adds an extraction and two sessions of about
   1.5 minutes each.
+- The top's ECO route at one spot: R4's kept 215 markers in a box of 2.5
+  by 3.8 um in the north-east corner of column 7's scheduler port (x 535.0
+  to 537.6 um, y 225.3 to 229.1 um), where R1 kept 3 shorts against a
+  supply via stack's M3 landings and R3's detailed route stalled. Its first
+  attempt stood at one marker there; the cleanup of commit `23af35e`, run
+  there for the first time, took it to 86 and then 215. The cause is in the
+  place and has not been fixed; the cleanup does not fix it (record
+  `release_r4`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
@@ -335,8 +358,12 @@ alone on the same build from 20:41 UTC; `make handoff` passed, and the
 project's flat timing failed on `core_clk` skew (record `release_r2`). The
 release run R3, from a clean checkout of commit `a0a3094` on 2026-12-23 from
 22:24:25 UTC, gave SIGNOFF PASS for the partition and was stopped in the
-top's detailed route at 03:33 UTC (record `release_r3`). The next release
-run starts from commit `e794731` or later. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+top's detailed route at 03:33 UTC (record `release_r3`). The release run
+R4, from a clean checkout of commit `7d21d0f` on 2026-12-24 from 04:00:46
+UTC, gave SIGNOFF PASS for the partition and took the top to GDS with 215
+routing markers; it was stopped at 09:22:27 UTC before the top's sign-off
+(record `release_r4`). The next release run needs the spot in column 7's
+scheduler port cleared first. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
