@@ -74,8 +74,11 @@ of 2.5 by 3.8 um, x 535.0 to 537.6 um and y 225.3 to 229.1 um, and all
 name nets of column 7's scheduler port. That is the spot where release run
 R1 kept 3 shorts against the M3 landings of a supply via stack under an M5
 strap and where R3's detailed route stalled at 10 markers (runs records
-Release run R1 and Release run R3). The cleanup is therefore no fix for
-it: the cause lies in the place, where the scheduler strip's north-east
+Release run R1 and Release run R3). Read in R4's final database, a VDD M7 strap
+(x 534.55 to 535.10 um) and a VDD M5 strap (x 535.21 to 535.33 um) run
+through that box, crossed by VDD M6 straps at y 224.3, 227.0 and 229.6 um,
+so the grid's via stacks at those crossings stand in it. The cleanup is
+therefore no fix for it: the cause lies in the place, where the scheduler strip's north-east
 corner meets a supply via stack, and it has to be removed there (a
 placement blockage or lower cell density at that via stack, or the stack
 moved) before the next release run. The ECO's attempts took 2 h 55 min
