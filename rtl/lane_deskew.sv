@@ -41,7 +41,18 @@ module lane_deskew #(
     assign lane_count[k]    = head_word[16*k +: 8];
   end
 
-  assign lane_found = head_valid & lane_training;
+  // Take a lane as training on its second marked word in a row, with the
+  // count one past the first. Read data matches the mark in one word of 128,
+  // and the word before the first training word must not end the flush.
+  logic [7:0]      last_marked;
+  logic [7:0][7:0] next_count;
+  logic [7:0]      lane_confirmed;
+
+  for (genvar k = 0; k < 8; k++) begin : g_confirm
+    assign lane_confirmed[k] = lane_training[k] && last_marked[k] && (lane_count[k] == next_count[k]);
+  end
+
+  assign lane_found = head_valid & lane_confirmed;
 
   // Hold the measurement
 
@@ -87,7 +98,7 @@ module lane_deskew #(
   always_comb begin
     case (state)
       FLUSH:   pop = head_valid;
-      FIND:    pop = head_valid & ~lane_training;
+      FIND:    pop = head_valid & ~lane_confirmed;
       default: pop = head_valid & (~stage_valid | stage_leave) & {8{stepped}};
     endcase
   end
@@ -108,7 +119,17 @@ module lane_deskew #(
     for (int k = 0; k < 8; k++) begin
       if (pop[k]) begin
         stage_word[k] <= head_word[16*k +: 16];
+        next_count[k] <= lane_count[k] + 8'd1;
       end
+    end
+  end
+
+  // Remember whether each lane's last word read was marked
+  always_ff @(posedge clk) begin
+    if (reset || search_again) begin
+      last_marked <= '0;
+    end else begin
+      last_marked <= (last_marked & ~pop) | (lane_training & pop);
     end
   end
 
