@@ -63,6 +63,17 @@ module ring_node (
   assign ring_reset_n = ring_rst_n | scan_mode;
   assign ring_reset   = ~ring_reset_n;
 
+  // Copy the core reset into the ring clock. It asserts at once and
+  // releases on ring_clk, after the core side has left its reset.
+  logic core_reset_ring_n;
+
+  reset_sync u_reset_sync_ring_core (
+    .clk        (ring_clock),
+    .reset_in_n (~core_reset),
+    .scan_mode  (scan_mode),
+    .reset_n    (core_reset_ring_n)
+  );
+
   // Register the ring reset before it crosses into the core clock, so that
   // the crossing starts at a ring_clk flop and not at the pin's budget.
   logic ring_reset_registered_n;
@@ -116,14 +127,17 @@ module ring_node (
     end
   end
 
-  // Serve a header with hop count zero and done clear
+  // Serve a header with hop count zero and done clear, unless the core
+  // logic is in reset. An unserved header's hop count wraps from zero to
+  // seven, so no later node serves it and it leaves the block as it came.
   assign header_serve = stage_valid[1] && (byte_index == 3'd0)
-                     && !stage_byte[1][6] && (stage_byte[1][5:3] == 3'd0);
+                     && !stage_byte[1][6] && (stage_byte[1][5:3] == 3'd0)
+                     && core_reset_ring_n;
 
   always_comb begin
     header_out = stage_byte[1];
     if (stage_valid[1] && byte_index == 3'd0 && !stage_byte[1][6]) begin
-      if (stage_byte[1][5:3] == 3'd0) begin
+      if (header_serve) begin
         header_out[6] = 1'b1;
       end else begin
         header_out[5:3] = stage_byte[1][5:3] - 3'd1;
@@ -252,11 +266,14 @@ module ring_node (
     .data_out (request_synced)
   );
 
-  assign handshake_reset = core_reset || !ring_reset_released;
+  assign handshake_reset = !ring_reset_released;
   assign request_new     = (request_synced != request_seen) && !handshake_reset;
 
-  // While either side is in reset the core follows the request toggle
-  // without acting on it, so both toggles agree when the reset ends.
+  // While the ring side is in reset the core follows the request toggle
+  // without acting on it, so both toggles agree when the reset ends. A core
+  // reset does not stop the handshake: a request of a header served before
+  // the reset reached the ring side is answered, and its write is then
+  // cleared by the reset.
   always_ff @(posedge core_clk) begin
     if (handshake_reset) begin
       request_seen    <= request_synced;
@@ -394,9 +411,10 @@ module ring_node (
     end
   end
 
-  // Read a register as it was before this cycle's update. A request served
-  // in reset answers zero, and the data changes only with the answer toggle
-  // because the ring side samples it without a synchronizer.
+  // Read a register as it was before this cycle's update. A request left
+  // from before a ring reset answers zero, and the data changes only with
+  // the answer toggle because the ring side samples it without a
+  // synchronizer.
   always_ff @(posedge core_clk) begin
     if (handshake_reset && request_synced != request_seen) begin
       response_data <= '0;

@@ -16,7 +16,7 @@ sdc = ["constraints/llr_channel.shift.sdc"]
 
 # Port budgets of the partition, derived in the specification (section Partition budgets)
 
-# Buses to and from the top: registered at both pins, 30% of the core period on this side
+# Buses to and from the top: registered at both pins, 35% of the core period (311 ps) on this side
 [[timing.port]]
 name = "txq_*"
 modes = ["func"]
@@ -80,7 +80,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "phy_tx_*"
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
 against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -204,5 +204,5 @@ reason = "ring request and answer, held from the toggle until the other side ans
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "lane_hold", "tx_hold", "u_ring.ring_reset_registered_n"]
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "lane_hold", "tx_hold", "u_ring.ring_reset_registered_n", "u_reset_sync_core.stage2"]
 reason = "asynchronous assertion, released through a reset synchronizer in each domain (specification, section Resets)"
