@@ -59,7 +59,7 @@ module ring_node (
   // Use ring_rst_n as a synchronous reset without a synchronizer. The ring
   // master drives it on ring_clk edges, and a synchronizer would drop the
   // first bytes after the release and misframe the stream. A core reset
-  // leaves this side alone for the same reason.
+  // does not clear this side for the same reason.
   assign ring_reset_n = ring_rst_n | scan_mode;
   assign ring_reset   = ~ring_reset_n;
 
