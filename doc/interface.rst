@@ -87,7 +87,8 @@ is one 128-bit frame. On the line, lane ``k`` of a channel carries bits
      - filler
      - no
      - all other bits zero; sent by the transmit FIFO when it is empty,
-       discarded by the receiver without a CRC check
+       discarded by the receiver without a CRC check. A frame with opcode
+       0xF and any other bit set is handled as a corrupted frame.
 
 Every other opcode is reserved. A received frame with a good CRC and a
 reserved opcode is handled as a corrupted frame.
@@ -337,10 +338,13 @@ Read data leaves on ``sched_rx`` in the order of the read commands, four beats
 per read in beat order. When the scheduler refuses a beat, ``sched_rx_valid``
 and ``sched_rx_data`` hold it until the transfer. The tag of a read is freed
 once its four beats have been transferred and its read command has been
-acknowledged by the module, and ``sched_tag_free`` gives tags back in issue
-order. A response that duplicates one already received, a response for a tag
-that is not outstanding, and a second copy of a beat are dropped. The last two
-are logged in the ERRLOG registers.
+acknowledged by the module. The command counts as acknowledged when its
+sequence no longer lies between the module's acknowledge plus one and the
+last sequence numbered, so after 256 or more newer frames the tag waits for
+the acknowledge of the newer frame with that sequence. ``sched_tag_free``
+gives tags back in issue order. A response that duplicates one already
+received, a response for a tag that is not outstanding, and a second copy of
+a beat are dropped. The last two are logged in the ERRLOG registers.
 
 Scan ports
 ~~~~~~~~~~
@@ -550,8 +554,10 @@ the partition's synchronized core reset, so it drops without a clock edge.
      - 1, 8
      - ``core_clk``
      - 0, not reset
-     - the far end's cumulative acknowledge, whenever it changes; 255 when
-       the reset flag restarts the sequences
+     - the far end's cumulative acknowledge, whenever a frame brings one
+       beyond the last taken, so a value can repeat; 255 for each restart
+       frame received with the reset flag. After a core reset the top's copy
+       starts at 255 from its own reset
    * - ``link_up``
      - out
      - 1
@@ -570,9 +576,10 @@ Every pin not named on another edge is on the north edge. The ``txq_``
 transfer is one frame per cycle with valid high. The top sends a new frame
 only when its registered copy of ``txq_ready`` is high, and a replayed frame
 only when its registered copy of ``txq_replay_ready`` is high. A new frame
-may arrive up to three cycles after ``txq_ready`` and a replayed frame up to
-four cycles after ``txq_replay_ready``, and the partition keeps room for
-every frame that can be in flight when it lowers either ready. ``bank_``,
+arrives exactly three cycles after a cycle in which ``txq_ready`` is high, or
+not at all, and a replayed frame exactly four cycles after
+``txq_replay_ready``. The partition keeps room for every frame that can be in
+flight when it lowers either ready. ``bank_``,
 ``replay_``, ``rxq_``, ``acked_`` and ``errlog_`` have no ready, and the
 receiving side takes every transfer.
 
@@ -678,8 +685,8 @@ edge with margin, which two cycles give.
      - Channel ``c``'s transmit FIFO and ``tx_clk`` logic, and the core side
        of the FIFO. Frames in the FIFO are lost on the line.
      - ``phy_tx_data`` of channel ``c`` sends filler from the first
-       ``tx_clk`` edge that the reset reaches. The link drops as for
-       ``rx_rst_n_c``.
+       ``tx_clk`` edge after the third ``core_clk`` edge that follows the
+       assertion. The link drops as for ``rx_rst_n_c``.
      - As for ``rx_rst_n_c``.
    * - ``ring_rst_n``
      - The ring side of every ``ring_node`` and the ring side of its
@@ -770,11 +777,13 @@ Requests that meet
 Ring
 ----
 
-The ring carries packets of six bytes, one byte per ``ring_clk`` cycle with
-``ring_in_valid`` high, from the west port through ``u_channel_0`` to
-``u_channel_7`` and out of the east port. Packets may follow each other with
-no gap. Each node passes the stream on eight ``ring_clk`` cycles later, so a
-packet leaves the block 64 ``ring_clk`` cycles after it entered.
+The ring carries packets of six bytes from the west port through
+``u_channel_0`` to ``u_channel_7`` and out of the east port. A packet takes
+one byte per ``ring_clk`` cycle with ``ring_in_valid`` high, in six
+consecutive cycles, and an idle cycle inside a packet is not allowed.
+Packets may follow each other with no gap. Each node passes the stream on
+eight ``ring_clk`` cycles later, so a packet leaves the block 64 ``ring_clk``
+cycles after it entered.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -860,7 +869,7 @@ through a ring reset and takes its reset value in a core reset.
      - REPLAYS
      - counter
      - 0
-     - replays started, by a NAK or a timeout
+     - replays requested, by a NAK, a timeout or the link going up
    * - 0x05
      - TIMEOUTS
      - counter

@@ -177,7 +177,8 @@ The timer counts ``core_clk`` cycles while the link is up, no replay is
 armed, requested or in progress, and at least one frame is outstanding. It
 restarts whenever it is not counting, whenever the far end's acknowledge
 advances and whenever a request registers. It expires at the CONTROL
-timeout. The window is full when 255 frames are outstanding.
+timeout. A new timeout applies from the timer's next restart. The window is
+full when 255 frames are outstanding.
 
 A NAK takes one cycle after the checker for its acknowledge check, and then
 arms the request (cycle -1), which stops the numbering. If the range is then
