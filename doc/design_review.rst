@@ -307,7 +307,7 @@ Later changes
        through the node loses bytes, and the ring stays misframed after the
        release.
      - serious
-     - A core reset does not reach the ring side (specification, section
+     - A core reset does not clear the ring side (specification, section
        Resets). ``ring_rst_n`` must be asserted once at power-up, with
        ``core_rst_n``.
      - ``core_reset`` (ring reads of CONTROL on every partition right after

@@ -173,7 +173,7 @@ Resets
 ------
 
 Assert ``core_rst_n`` and ``ring_rst_n`` together at power-up, with the clocks
-running. A core reset does not reach the ring side, so the ring needs its own
+running. A core reset does not clear the ring side, so the ring needs its own
 reset once. After a core reset, or after a lane or transmit reset of one
 channel, the link trains and restarts on its own, and ``sched_link_up`` shows
 when the channel takes frames again. A lane or transmit reset loses no frame.

@@ -660,12 +660,10 @@ edge with margin, which two cycles give.
      - Ports after the release
    * - ``core_rst_n``
      - All ``core_clk`` logic of both levels, every elastic buffer and
-       transmit FIFO from both sides, the ring registers and the core side
-       of the ring handshake.
+       transmit FIFO from both sides, and the ring registers.
      - ``sched_tx_ready``, ``sched_rx_valid``, ``sched_tag_free_valid`` and
        ``sched_link_up`` are low at once. ``phy_tx_data`` sends filler. The
-       ring stream passes on, a read served returns zero and a write is
-       lost.
+       ring stream passes on, and packets are not served (section Ring).
      - The scheduler ports stay low for four ``core_clk`` edges (two in the
        top's synchronizer, two in the column's) and then until the link is
        up. Every link trains and restarts with the reset flag, sequences
@@ -699,7 +697,7 @@ edge with margin, which two cycles give.
        of a packet.
 
 A reset of one channel's lanes or transmit clock leaves the other seven
-channels running. Since a core reset leaves the ring side alone,
+channels running. Since a core reset does not clear the ring side,
 ``ring_rst_n`` must be asserted once at power-up, together with
 ``core_rst_n``. After a lane or transmit reset, ``sched_link_up`` shows when
 the channel takes frames again. The first ``core_clk`` edge at which a ready
@@ -821,9 +819,20 @@ the core side takes three ``core_clk`` cycles of it.
 
 ``ring_rst_n`` is synchronous to ``ring_clk``. The ring master asserts and
 releases it on ``ring_clk`` edges, with the timing of ``ring_in_valid``, and
-the ring side uses it without a synchronizer. A packet served while the
-partition's core logic is in reset returns zero data for a read, and a write
-is lost.
+the ring side uses it without a synchronizer.
+
+Each node's ring side has its own copy of the partition's core reset. The
+copy asserts with ``core_rst_n`` and is released two ``ring_clk`` edges after
+the partition's synchronized core reset, when the core logic has left its
+reset. A packet whose header byte reaches its node while the copy is asserted
+is not served. The node leaves done clear and wraps the hop count from zero
+to seven, so every later node decrements it and none serves it. The packet
+leaves the block with byte 0 as it entered and its data bytes unchanged, and
+no register changes. The ring master sees done clear and can send the packet
+again. A packet whose header was served before the reset reached the ring
+side is still answered by the core side. A read returns the register's value
+when the core side takes the request, which can be its reset value, and a
+write is then cleared by the reset like every other register value.
 
 Ring registers
 ~~~~~~~~~~~~~~

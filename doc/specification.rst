@@ -411,8 +411,9 @@ domain. The held signals stay asserted for eight core cycles after their last
 source drops, so that the far side has cleared its pointers and the
 synchronizers are flushed before the core side runs. A buffer's two sides
 therefore restart together and no running synchronizer sees a pointer jump.
-While either side of the ring handshake is in reset, the core side follows
-the request toggle without acting on it.
+While the ring side of the ring handshake is in reset (``ring_rst_n``), the
+core side follows the request toggle without acting on it. A core reset does
+not stop the handshake.
 
 ``ring_rst_n`` is the one synchronous reset. The ring master asserts and
 releases it on ``ring_clk`` edges, and the ring side uses it without a
@@ -421,11 +422,13 @@ synchronizer would drop the first bytes after the release and misframe the
 stream. Into ``core_clk`` the ring reset still crosses through a synchronizer.
 ``scan_mode`` holds every synchronized reset released, and the ring reset too.
 
-A core reset does not reach the ring side. The ring stream passes through
+A core reset does not clear the ring side. The ring stream passes through
 every partition, and a ring side cleared by a core reset in mid-packet
 leaves the stream misframed after the release. The plan had every reset
 assert asynchronously and release through a synchronizer in each domain, the
-ring side's included. These two rules replace it for the ring side.
+ring side's included. These two rules replace it for the ring side. The ring
+side keeps a copy of the partition's core reset, from a reset synchronizer on
+``ring_clk``, and uses it only to leave headers unserved (section Ring node).
 
 After a retrain request, or any other entry into the training state, the
 block sends training words without the lock flag until its lanes are aligned
@@ -513,6 +516,12 @@ leave. A read request leaves when byte 3 passes the node's second stage, a
 write when byte 5 does. The answer is needed within one ring cycle, and the
 core side takes three core cycles. Otherwise the node decrements the hop
 count, unless done is set.
+
+While the ring side's copy of the partition's core reset is asserted
+(section Resets), the node serves no header. A header with hop count zero and
+done clear is then decremented like any other, so its hop count wraps to
+seven, done stays clear, and no later node serves it. What the ring master
+sees is given in the interface document, section Ring.
 
 Floorplan
 ---------
