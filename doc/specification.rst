@@ -106,7 +106,7 @@ means:
   between the current one and the last sequence numbered. The window check
   uses the acknowledge register one cycle old, so a far end whose acknowledge
   moves backwards inside the window can move it back by one update, which
-  only replays more. Each change is sent to the top on ``acked_``.
+  only replays more. Each update is sent to the top on ``acked_``.
 * A sequenced frame with the expected sequence is accepted: the expected
   sequence advances and a pending NAK is cleared. A read data frame goes to
   the top on ``rxq_`` as received, bits 31:0 included. Other opcodes from the
@@ -322,8 +322,8 @@ sequence 0 and the block discards what was outstanding. A reset flag from the
 module while the block kept its state sets STATUS bit 12. The scheduler must
 then reset the block, since the module has lost its reads. A module that
 sees the reset flag must discard every read that it has not answered, since
-the block no longer has those tags outstanding. When the reset
-flag restarts the sequences, ``acked_`` carries 255.
+the block no longer has those tags outstanding. Each restart frame received
+with the reset flag sends 255 on ``acked_``.
 
 The block honours the reset flag of a restart frame received in the training
 state once its lanes are aligned, in the restart state, and of a restart
