@@ -460,10 +460,13 @@ module tx_framer (
     end
   end
 
+  // Hold the request's share to eight cycles, since a NAK reaches the
+  // request three cycles after the checker. The whole count from the NAK is
+  // checked in llr_channel, which sees the checker.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (turnaround <= 4'd10)
-        else $error("replay turnaround above 11 core cycles");
+      assert (turnaround <= 4'd7)
+        else $error("replay turnaround above 8 core cycles from the request");
       assert (!(park_push && park_count == 3'(PARK_DEPTH) && !park_pop))
         else $error("park queue overflow");
       assert (!(replay_push && replay_queued == 3'(REPLAY_DEPTH) && !replay_pop))

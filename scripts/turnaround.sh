@@ -35,22 +35,26 @@ if [ -z "$REUSE" ] || [ ! -x "$out/obj/bench" ]; then
   echo "turnaround: built in $((SECONDS - started)) s"
 fi
 
-# Run the test at the core clock period
+# Run the test at the core clock period. The error limit lets the run go on
+# past the turnaround assertion, so that every replay is timed.
 echo "turnaround: running +test=$test +seed=$seed"
 log="$out/run.$test.log"
-timeout 1200 "$out/obj/bench" +test="$test" +seed="$seed" +period_ns=0.8889 > "$log" 2>&1
+timeout 1200 "$out/obj/bench" +test="$test" +seed="$seed" +period_ns=0.8889 +verilator+error+limit+100000 > "$log" 2>&1
 status=$?
 grep "^turnaround:" "$log"
 grep -q "BENCH PASS" "$log" || fail "bench $test did not pass (exit $status), see $log"
 
-# Take the largest count over the eight channels
+# Take the largest count from the NAK over the eight channels
 monitors=$(grep -c "^turnaround: .*u_turnaround_monitor" "$log")
 [ "$monitors" -eq 8 ] || fail "$monitors monitors reported, 8 expected"
 replays=$(awk '/^turnaround: .*u_turnaround_monitor/ {sum += $8} END {print sum + 0}' "$log")
 cycles=$(awk '/^turnaround: .*u_turnaround_monitor/ {if ($3 > most) most = $3} END {print most + 0}' "$log")
-requests=$(awk '/^turnaround: .*u_turnaround_monitor/ {sum += $11} END {print sum + 0}' "$log")
+late=$(awk '/^turnaround: .*u_turnaround_monitor/ {sum += $14} END {print sum + 0}' "$log")
+idle=$(awk '/^turnaround: .*u_turnaround_monitor/ {if ($17 > most) most = $17} END {print most + 0}' "$log")
+fired=$(grep -c "Assertion failed.*replay turnaround" "$log")
 echo "FIGURE turnaround_cycles $cycles"
-[ "$requests" -eq "$replays" ] || echo "turnaround: note $((requests - replays)) replay requests restarted or cut before their first write"
+echo "turnaround: $idle cycles at most from NAKs that found the replay logic idle, $late replays over 11, $fired assertion failures"
 [ "$replays" -gt 0 ] || fail "no replay measured"
-[ "$cycles" -le "$limit" ] || fail "$cycles core cycles over $replays replays, limit $limit"
-echo "pass turnaround: $cycles core cycles at most over $replays replays, limit $limit ($((SECONDS - started)) s)"
+[ "$cycles" -le "$limit" ] || fail "$cycles core cycles over $replays NAK replays, limit $limit"
+[ "$fired" -eq 0 ] || fail "$fired turnaround assertions failed, see $log"
+echo "pass turnaround: $cycles core cycles at most over $replays NAK replays, limit $limit ($((SECONDS - started)) s)"
