@@ -198,16 +198,28 @@ acknowledge at that time, if the range is not empty.
 Turnaround
 ~~~~~~~~~~
 
-The replay turnaround runs from the registered request to the first replayed
-frame written into the transmit FIFO. It is seven cycles, or eight when the
-framer sends a NAK of its own in cycle 4, against a limit of eleven. Every stage is a register, and those on the partition boundary sit at
-the pins.
+The replay turnaround runs from the first register that holds a NAK with a
+good CRC (``check_nak`` in ``frame_checker``, cycle -3) to the first replayed
+frame written into the transmit FIFO, both end cycles counted. A NAK that
+finds the replay logic idle takes ten cycles, or eleven when the framer sends
+a NAK of its own in cycle 4, against a limit of eleven. A NAK that arrives
+while a replay is armed, requested or in progress is recorded, and its replay
+starts only once the current one has passed the framer, so it misses the
+limit by the length of that replay (40 cycles at most in ``crc_errors``).
+Every stage is a register, and those on the partition boundary sit at the
+pins.
 
 .. list-table:: Replay turnaround
    :header-rows: 1
 
    * - Cycle
      - Stage
+   * - -3
+     - ``check_nak`` with a good CRC in ``frame_checker``
+   * - -2
+     - ``nak_received`` in ``sequence_tracker``
+   * - -1
+     - ``replay_arm``, which stops the numbering
    * - 0
      - request registered in ``sequence_tracker``, driving the ``replay_`` pins
    * - 1
@@ -229,8 +241,9 @@ the pins.
 The FIFO has room at cycle 7 even at line rate. From cycle 0 no new frame is
 numbered and idle frames go only into a nearly empty FIFO, while the FIFO
 drains one frame every 1.125 core cycles. An assertion in ``llr_channel``
-fails if a replay's first frame is not written into the FIFO within eleven
-cycles of its request.
+fails if a NAK's replay does not write its first frame into the FIFO within
+eleven cycles of the NAK's checker register, and one in ``tx_framer`` fails
+if that write comes more than eight cycles after the request.
 
 Replay bank
 ~~~~~~~~~~~
@@ -1005,9 +1018,10 @@ throughput.
      - set per clock in the constraints (interface document, section Port
        budgets)
    * - replay turnaround
-     - 11 core cycles
-     - 7 cycles, 8 when the framer sends a NAK of its own in cycle 4
-       (section Turnaround, and the pipeline model's largest value)
+     - 11 core cycles from the NAK
+     - 10 cycles, 11 when the framer sends a NAK of its own in cycle 4, for
+       a NAK that finds the replay logic idle. A NAK recorded during a
+       replay waits for it and misses (section Turnaround)
    * - line rate
      - at least 127 Gb/s per channel and direction
      - 128 Gb/s on the line, with 12.5% in hand on the core side, and
@@ -1183,12 +1197,14 @@ below. The pipeline model reaches these largest values.
    * - transmit FIFO entries in use
      - 4
      - 8
-   * - replay turnaround
+   * - replay turnaround from the request
      - 8 cycles
      - limit 11
 
-The turnaround is seven cycles, and eight when the framer sends a NAK in
-cycle 4, since a NAK goes ahead of a replayed frame.
+The model counts the turnaround from the request (cycle 0), not from the NAK,
+and does not time a NAK recorded during a replay. Its eight cycles are seven
+and one more when the framer sends a NAK in cycle 4, since a NAK goes ahead
+of a replayed frame.
 
 The link model showed three gaps in the link states and the restart exchange.
 
