@@ -51,9 +51,10 @@ Review of the plan
      - Boundary registers are the stages themselves, replayed frames pass the
        parked new frames, and the FIFO has room. The specification counts
        seven cycles stage by stage.
-     - the turnaround assertion in ``llr_channel``, counted from the NAK in
-       ``check_nak`` and fired at line rate by ``crc_errors``;
+     - the turnaround assertion in ``tx_framer``, eight cycles from the
+       request, fired at line rate by ``crc_errors``;
        ``make check-turnaround``, which times each NAK replay of that run
+       from ``check_nak``
        (commit ``52537b5``: 10 cycles for a NAK that finds the replay logic
        idle, but 40 at most for a NAK recorded during a replay, a miss); the
        pipeline model's bound of eleven from the request

@@ -240,10 +240,10 @@ pins.
 
 The FIFO has room at cycle 7 even at line rate. From cycle 0 no new frame is
 numbered and idle frames go only into a nearly empty FIFO, while the FIFO
-drains one frame every 1.125 core cycles. An assertion in ``llr_channel``
-fails if a NAK's replay does not write its first frame into the FIFO within
-eleven cycles of the NAK's checker register, and one in ``tx_framer`` fails
-if that write comes more than eight cycles after the request.
+drains one frame every 1.125 core cycles. An assertion in ``tx_framer``
+fails if the first replayed write comes more than eight cycles after the
+request. ``make check-turnaround`` times every NAK of the ``crc_errors`` run
+from its checker register and fails above eleven cycles.
 
 Replay bank
 ~~~~~~~~~~~

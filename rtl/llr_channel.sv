@@ -373,57 +373,6 @@ module llr_channel #(
     .retrain_request   (retrain_request)
   );
 
-`ifndef SYNTHESIS
-  // Time each NAK replay
-
-  // The count starts at the checker register that holds the NAK and ends at
-  // the framer's first replayed FIFO write, and only this level sees both. A
-  // NAK recorded during a replay is timed to the replay that follows it.
-  logic        nak_checked;
-  logic        nak_tracked;
-  logic        replay_armed;
-  logic        replay_first_write;
-  logic [15:0] nak_waiting;
-  logic [15:0] nak_waiting_now;
-  logic [15:0] nak_replaying;
-
-  assign nak_checked        = check_valid && !check_training && !check_filler && check_good && check_nak;
-  assign replay_first_write = fifo_write_valid && u_framer.crc_first;
-  assign nak_waiting_now    = (nak_waiting != 16'd0) ? nak_waiting : (nak_tracked ? 16'd2 : 16'd0);
-
-  always_ff @(posedge core_clock) begin
-    nak_tracked  <= nak_checked;
-    replay_armed <= replay_arm;
-  end
-
-  // Pass the waiting NAKs to an arm, except one that reaches the tracker in
-  // the arm's own cycle, which the tracker records for the next replay
-  always_ff @(posedge core_clock) begin
-    if (core_reset || link_state != llr_pkg::LINK_UP) begin
-      nak_waiting   <= '0;
-      nak_replaying <= '0;
-    end else if (replay_arm) begin
-      nak_waiting   <= nak_tracked ? 16'd3 : 16'd0;
-      nak_replaying <= (nak_waiting != 16'd0) ? nak_waiting + 16'd1 : 16'd0;
-    end else begin
-      nak_waiting <= (nak_waiting_now != 16'd0) ? nak_waiting_now + 16'd1 : 16'd0;
-      if (replay_first_write || (replay_armed && !replay_valid_register)) begin
-        nak_replaying <= '0;
-      end else if (nak_replaying != 16'd0) begin
-        nak_replaying <= nak_replaying + 16'd1;
-      end
-    end
-  end
-
-  // Report each late NAK once, in the cycle its count passes eleven
-  always_ff @(posedge core_clock) begin
-    if (!core_reset) begin
-      assert (nak_waiting != 16'd12 && nak_replaying != 16'd12)
-        else $error("replay turnaround above 11 core cycles from the NAK");
-    end
-  end
-`endif
-
   // Gate valid and ready with the core reset
 
   assign txq_ready        = txq_ready_register & core_reset_n;

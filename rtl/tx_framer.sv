@@ -460,9 +460,10 @@ module tx_framer (
     end
   end
 
-  // Hold the request's share to eight cycles, since a NAK reaches the
-  // request three cycles after the checker. The whole count from the NAK is
-  // checked in llr_channel, which sees the checker.
+  // Hold the request's share to eight cycles, since a NAK that finds the
+  // replay logic idle reaches the request three cycles after the checker.
+  // The count from the NAK needs the checker, which this module cannot see,
+  // so the turnaround check times it in simulation.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (turnaround <= 4'd7)

@@ -1,14 +1,20 @@
 // Replay turnaround monitor
 
 module turnaround_monitor (
-  input logic        clk,
-  input logic        reset,
-  input logic        replay_start,
-  input logic        nak_tracked,
-  input logic [15:0] nak_replaying,
-  input logic        replay_first_write
+  input logic       clk,
+  input logic       reset,
+  input logic       link_up,
+  input logic       nak_checked,
+  input logic       replay_arm,
+  input logic       replay_start,
+  input logic       replay_first_write
 );
 
+  int nak_waiting = 0;
+  int nak_replaying = 0;
+  bit nak_tracked = 0;
+  bit replay_armed = 0;
+  bit recorded_replay = 0;
   int longest = 0;
   int replays = 0;
   int naks = 0;
@@ -16,25 +22,45 @@ module turnaround_monitor (
   int recorded_longest = 0;
   int idle_longest = 0;
   int late = 0;
-  bit recorded_replay = 0;
 
-  // Take the count at each first replayed write, both end cycles included.
-  // A NAK that finds the replay logic idle arms its replay two cycles after
-  // the checker, so a count above 4 at the request marks a recorded NAK.
+  // Count from the checker register that holds the NAK to the framer's first
+  // replayed FIFO write, both end cycles included. A NAK that reaches the
+  // tracker while a replay is armed, requested or in progress is recorded
+  // there, and is timed to the replay that follows.
   always @(posedge clk) begin
-    if (!reset && nak_tracked) naks++;
-    if (!reset && replay_start && nak_replaying != 16'd0) recorded_replay = (nak_replaying > 16'd4);
-    if (!reset && nak_replaying != 16'd0 && replay_first_write) begin
-      replays++;
-      if (int'(nak_replaying) > longest) longest = int'(nak_replaying);
-      if (nak_replaying > 16'd11) late++;
-      if (recorded_replay) begin
-        recorded++;
-        if (int'(nak_replaying) > recorded_longest) recorded_longest = int'(nak_replaying);
-      end else if (int'(nak_replaying) > idle_longest) begin
-        idle_longest = int'(nak_replaying);
+    int waiting_now;
+    waiting_now = (nak_waiting != 0) ? nak_waiting : (nak_tracked ? 2 : 0);
+    if (reset || !link_up) begin
+      nak_waiting = 0;
+      nak_replaying = 0;
+    end else begin
+      if (replay_start && nak_replaying != 0) recorded_replay = (nak_replaying > 4);
+      if (nak_replaying != 0 && replay_first_write) begin
+        replays++;
+        if (nak_replaying > longest) longest = nak_replaying;
+        if (nak_replaying > 11) late++;
+        if (recorded_replay) begin
+          recorded++;
+          if (nak_replaying > recorded_longest) recorded_longest = nak_replaying;
+        end else if (nak_replaying > idle_longest) begin
+          idle_longest = nak_replaying;
+        end
+      end
+      if (replay_arm) begin
+        nak_replaying = (nak_waiting != 0) ? nak_waiting + 1 : 0;
+        nak_waiting = nak_tracked ? 3 : 0;
+      end else begin
+        nak_waiting = (waiting_now != 0) ? waiting_now + 1 : 0;
+        if (replay_first_write || (replay_armed && !replay_start)) begin
+          nak_replaying = 0;
+        end else if (nak_replaying != 0) begin
+          nak_replaying++;
+        end
       end
     end
+    if (!reset && nak_checked) naks++;
+    nak_tracked = nak_checked;
+    replay_armed = replay_arm;
   end
 
   final $display("turnaround: %m %0d cycles at most over %0d NAK replays of %0d NAKs, %0d over 11, %0d at most from NAKs that found the replay logic idle, %0d recorded during a replay (longest %0d)",
@@ -45,8 +71,9 @@ endmodule
 bind llr_channel turnaround_monitor u_turnaround_monitor (
   .clk                (core_clock),
   .reset              (core_reset),
+  .link_up            (link_state == llr_pkg::LINK_UP),
+  .nak_checked        (check_valid && !check_training && !check_filler && check_good && check_nak),
+  .replay_arm         (replay_arm),
   .replay_start       (replay_valid_register),
-  .nak_tracked        (nak_tracked),
-  .nak_replaying      (nak_replaying),
-  .replay_first_write (replay_first_write)
+  .replay_first_write (fifo_write_valid && u_framer.crc_first)
 );
