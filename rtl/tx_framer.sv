@@ -460,10 +460,14 @@ module tx_framer (
     end
   end
 
+  // Hold the request's share to eight cycles, since a NAK that finds the
+  // replay logic idle reaches the request three cycles after the checker.
+  // The count from the NAK needs the checker, which this module cannot see,
+  // so the turnaround check times it in simulation.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (turnaround <= 4'd10)
-        else $error("replay turnaround above 11 core cycles");
+      assert (turnaround <= 4'd7)
+        else $error("replay turnaround above 8 core cycles from the request");
       assert (!(park_push && park_count == 3'(PARK_DEPTH) && !park_pop))
         else $error("park queue overflow");
       assert (!(replay_push && replay_queued == 3'(REPLAY_DEPTH) && !replay_pop))
