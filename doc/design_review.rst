@@ -55,7 +55,7 @@ Review of the plan
        request, fired at line rate by ``crc_errors``;
        ``make check-turnaround``, which times each NAK replay of that run
        from ``check_nak``
-       (commit ``52537b5``: 10 cycles for a NAK that finds the replay logic
+       (commit ``1e3a00f``: 10 cycles for a NAK that finds the replay logic
        idle, but 40 at most for a NAK recorded during a replay, a miss); the
        pipeline model's bound of eleven from the request
    * - R4

@@ -120,7 +120,7 @@ hierarchy.
 | core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 184.1 ps and 536.2 ps at SS, 137.5 and 366.0 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (T21: 186.9 ps and 540.1 ps) | R2, flat timing |
 | rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 408.4 ps, largest spread 105.3 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS; report in `runs/gray_bus_r2.txt` (T21: 403.7 and 102.2 ps) | R2, `make check-gray-bus` |
-| Replay turnaround, from the NAK | at most 11 core cycles | missed: 40 cycles at most over 80 NAK replays, 23 of them over 11, all for NAKs recorded during a replay; 10 cycles for every NAK that found the replay logic idle | `make check-turnaround`, commit `52537b5` |
+| Replay turnaround, from the NAK | at most 11 core cycles | missed: 40 cycles at most over 80 NAK replays, 23 of them over 11, all for NAKs recorded during a replay; 10 cycles for every NAK that found the replay logic idle | `make check-turnaround`, commit `1e3a00f` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
 | Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
