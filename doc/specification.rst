@@ -1347,3 +1347,20 @@ gate's enable by 19.9 and 45.7 ps, and sign-off's timing of run T15, which
 missed it at the skid gate's by 11.5 ps. Each gate is clocked ahead of its
 registers (section Clock trees), and ``sched_rx_ready`` carries the hold
 buffers that the registers behind the gate need.
+
+An eighth change makes ``lane_deskew`` take a lane as training only on two
+marked words in a row with successive counts (commit ``14228fe``, section
+Lane deskew). Its reason is a retrain at a skew of 13 words at EB_DEPTH 17
+with read data on the lanes, where the last data word on the latest lane
+carried the training mark. The search then measured 9, set no skew error and
+brought the link up with every frame failing its CRC.
+
+A ninth change leaves a ring packet unserved while its partition's core
+logic is in reset (commit ``0f8c2cc``, section Ring node). Its reason is a
+write and two reads sent during a core reset, which came back with done set,
+the reads with zero and the write lost.
+
+A tenth change, to an assertion only, holds the part of the replay turnaround
+from the request to eight cycles in ``tx_framer`` (commit ``1e3a00f``,
+section Turnaround), since the requirement counts from the registered NAK,
+three cycles earlier. The synthesized partition is unchanged by it.
