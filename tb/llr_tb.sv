@@ -210,6 +210,7 @@ module llr_tb;
   ring_agent u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .core_rst_n(core_rst_n),
     .in_data(ring_in_data),
     .in_valid(ring_in_valid),
     .out_data(ring_out_data),
@@ -444,6 +445,7 @@ module llr_tb;
     logic [31:0] wanted;
     logic [31:0] mask;
     string what;
+    int tries;
   } check_t;
 
   check_t checks [$];
@@ -457,6 +459,7 @@ module llr_tb;
     check.wanted = wanted;
     check.mask = mask;
     check.what = what;
+    check.tries = 0;
     checks.push_back(check);
   endfunction
 
@@ -490,8 +493,22 @@ module llr_tb;
       bit lost;
       check = checks.pop_front();
       u_ring.wait_for(check.id, value, lost);
+
+      // Read again once when the ring agent let the packet pass unserved,
+      // which it does only next to a core reset
+      if (!lost && !u_ring.served(check.id) && check.tries == 0) begin
+        note($sformatf("channel %0d: ring read of %s came back unserved next to a core reset, read again", check.channel,
+                       check.what));
+        check.id = u_ring.post(0, check.channel, check.address, 32'h0);
+        check.tries++;
+        checks.push_back(check);
+        continue;
+      end
       if (lost)
         fail($sformatf("channel %0d: ring read of %s (address %02h) was lost", check.channel, check.what, check.address));
+      else if (!u_ring.served(check.id))
+        fail($sformatf("channel %0d: ring read of %s (address %02h) came back unserved twice", check.channel, check.what,
+                       check.address));
       else if ((value & check.mask) != (check.wanted & check.mask))
         fail($sformatf("channel %0d: %s (address %02h) reads %08h, expected %08h under mask %08h", check.channel,
                        check.what, check.address, value, check.wanted, check.mask));
@@ -1265,6 +1282,114 @@ module llr_tb;
         fail($sformatf("channel %0d: no reset flag from the block after scan mode", channel));
   endtask
 
+  // Length of the core reset that ring packets meet
+  localparam int RING_RESET_MIN_NS = 650;
+  localparam int RING_RESET_MAX_NS = 750;
+
+  // Ring packets sent while core_rst_n is low must come back unserved, and a
+  // write in the first ring_clk cycle after the release is either served
+  // with its effect or unserved without one
+  task automatic core_reset_ring();
+    longint flags_before [CHANNELS];
+    longint ids [4];
+    int channels [4] = '{6, 4, 7, 0};
+    string names [4] = '{"CONTROL write", "CONTROL read", "STATUS read", "CONTROL write"};
+    logic [31:0] timeout_value;
+    logic [31:0] first_value;
+    logic [31:0] value;
+    longint first_id;
+    longint next_id;
+    longint read_id;
+    bit first_served;
+    bit lost;
+    realtime fell;
+    int hold_ns;
+
+    note("core_reset: ring packets while core_rst_n is low");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      flags_before[channel] = block_reset_flags[channel];
+      reset_window[channel] = 1;
+      garbage_window[channel] = 1;
+    end
+    expect_up = '0;
+    hold_ns = rand_range(RING_RESET_MIN_NS, RING_RESET_MAX_NS);
+    off_edge();
+    core_rst_n = 0;
+    fell = $realtime;
+
+    // Send writes and reads back to back. The reads carry data, which an
+    // unserved packet keeps.
+    #(10.0);
+    timeout_value = 32'h0000_0600 + 32'(rand_range(0, 255));
+    ids[0] = u_ring.post(1, 6, REG_CONTROL, timeout_value);
+    ids[1] = u_ring.post(0, 4, REG_CONTROL, 32'h5EED_0004);
+    ids[2] = u_ring.post(0, 7, REG_STATUS, 32'h5EED_0007);
+    ids[3] = u_ring.post(1, 0, REG_CONTROL, timeout_value ^ 32'h0000_0011);
+    for (int index = 0; index < 4; index++) begin
+      u_ring.wait_for(ids[index], value, lost);
+      if (lost)
+        fail($sformatf("channel %0d: ring %s sent in a core reset was lost", channels[index], names[index]));
+      else if (u_ring.served(ids[index]))
+        fail($sformatf("channel %0d: ring %s sent in a core reset came back with done set (data %08h)", channels[index],
+                       names[index], value));
+      else
+        note($sformatf("core_reset: channel %0d %s came back unserved, data %08h", channels[index], names[index], value));
+    end
+    if ($realtime - fell > hold_ns - 15)
+      fail($sformatf("core_reset: the ring packets took until %0.1f ns into a core reset of %0d ns", $realtime - fell, hold_ns));
+
+    // Release core_rst_n just after the ring_clk falling edge at which the
+    // agent drives a write's first byte, so that the byte is taken at the
+    // first ring_clk rising edge after the release
+    while ($realtime - fell < hold_ns - 10)
+      @(negedge ring_clk);
+    #(1.0);
+    first_value = 32'h0000_0600 + 32'(rand_range(0, 255));
+    first_id = u_ring.post(1, 0, REG_CONTROL, first_value);
+    next_id = u_ring.post(1, 1, REG_CONTROL, first_value ^ 32'h0000_0001);
+    @(negedge ring_clk);
+    #(0.2 * rand_range(1, 9));
+    core_rst_n = 1;
+    if (u_ring.current.id != first_id || u_ring.current_byte != 1)
+      fail("core_reset: the write's first byte was not on the ring as core_rst_n rose");
+    note($sformatf("core_reset: core_rst_n released after %0.1f ns, with a write of CONTROL of channel 0 entering the ring",
+                   $realtime - fell));
+
+    // Read the registers once the links are up again: no register changed in
+    // the reset, and the first write took effect only if it was served. The
+    // ring keeps packet order at each node, so the read of channel 0 follows
+    // the first write there.
+    wait_links('1, 1500.0, "the core reset with ring packets");
+    expect_up = '1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (block_reset_flags[channel] == flags_before[channel])
+        fail($sformatf("channel %0d: no reset flag from the block after a core reset", channel));
+    read_id = u_ring.post(0, 0, REG_CONTROL, 32'h0);
+    queue_check(6, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after a write sent in a core reset");
+    queue_check(1, REG_CONTROL, first_value ^ 32'h0000_0001, '1, "CONTROL after a write six ring_clk cycles after a core reset");
+    queue_check(4, REG_CONTROL, 32'h0000_0400, '1, "CONTROL after a core reset");
+    queue_check(7, REG_STATUS, STATUS_UP, 32'h0000_000F, "STATUS after a core reset");
+    u_ring.wait_for(first_id, value, lost);
+    first_served = !lost && u_ring.served(first_id);
+    note($sformatf("core_reset: the write in the first ring_clk cycle after the release came back %s",
+                   first_served ? "served" : "unserved"));
+
+    // The write right behind it reaches its node well after the release
+    u_ring.wait_for(next_id, value, lost);
+    if (lost || !u_ring.served(next_id))
+      fail("channel 1: ring write six ring_clk cycles after a core reset was not served");
+    u_ring.wait_for(read_id, value, lost);
+    if (lost || !u_ring.served(read_id))
+      fail("channel 0: ring read of CONTROL after a core reset was not served");
+    else if (first_served && value != first_value)
+      fail($sformatf("channel 0: CONTROL reads %08h after a write served in the first ring_clk cycle after a core reset, expected %08h",
+                     value, first_value));
+    else if (!first_served && value != 32'h0000_0400)
+      fail($sformatf("channel 0: CONTROL reads %08h after a write left unserved in the first ring_clk cycle after a core reset, expected 00000400",
+                     value));
+    run_checks();
+  endtask
+
   // Scan capture and its return, a module reset on every channel, then a core
   // reset in mid-traffic
   task automatic test_core_reset();
@@ -1341,6 +1466,8 @@ module llr_tb;
       if (block_reset_flags[channel] == flags_before[channel])
         fail($sformatf("channel %0d: no reset flag from the block after a core reset", channel));
     run_checks();
+    drain('1, 2000.0);
+    core_reset_ring();
     drain('1, 2000.0);
   endtask
 
