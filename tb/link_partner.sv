@@ -251,8 +251,33 @@ module link_partner #(
       block_seen[index] = 0;
   endfunction
 
+  // Put a chosen word on one lane of the last frame sent before training.
+  // Read data carries the training mark in one lane word of 128, and the
+  // lane must lag enough that the word has not left yet.
+  function automatic void mark_last_frame();
+    int lane;
+    longint index;
+    frame_t word;
+    lane = mark_lane[CHANNEL];
+    mark_lane[CHANNEL] = -1;
+    index = line_count - 1;
+    if (lane_count[lane] - 2 - longint'(skew[CHANNEL][lane]) >= index) begin
+      fail($sformatf("channel %0d: lane %0d already sent the last frame before training", CHANNEL, lane));
+      return;
+    end
+    word = history[index % HISTORY];
+    mark_opcode[CHANNEL] = word[OPCODE_MSB:OPCODE_LSB];
+    if (word[OPCODE_MSB:OPCODE_LSB] != OP_READ_DATA)
+      word = read_data_frame(5'd0, 2'd0, '0);
+    word[16*lane +: 16] = mark_word[CHANNEL];
+    history[index % HISTORY] = word;
+    mark_done[CHANNEL] = 1;
+  endfunction
+
   function automatic void enter_train();
     detail($sformatf("channel %0d: partner enters training", CHANNEL));
+    if (state == STATE_UP && mark_lane[CHANNEL] >= 0)
+      mark_last_frame();
     if (state == STATE_UP)
       training_wait = training_delay[CHANNEL];
     state = STATE_TRAIN;

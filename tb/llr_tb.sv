@@ -1038,10 +1038,107 @@ module llr_tb;
     run_checks();
   endtask
 
+  // Retrain of channel 0 with a marked read data word. Lane 4 trails lane 0
+  // by 13 words, beyond the limit of 9 at EB_DEPTH 17.
+  localparam int MARK_LANE = 4;
+  localparam logic [15:0] MARK_WORD = 16'hBC72;
+  localparam real MARK_HOLD_NS = 400.0;
+  localparam real MARK_READ_NS = 150.0;
+  localparam int MARK_FILLERS_EXTRA = 1;
+
+  // Lane reset of channel 0 with lane 4 beyond the skew limit, while the
+  // partner sends read data. Its last read data word on lane 4 before
+  // training carries the training mark, which must not end the search early.
+  task automatic skew_mark_case();
+    int skews [LANES] = '{0, 3, 5, 1, 13, 2, 4, 6};
+    int latest;
+    real pulse_ns;
+    realtime start;
+    bit read_done;
+    read_done = 0;
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (skews[lane] > latest)
+        latest = skews[lane];
+    note($sformatf("skew: channel 0 rx_rst_n pulse with lane %0d %0d words late and read data on the lanes, its last word before training %04h",
+                   MARK_LANE, latest, MARK_WORD));
+    if (latest <= SKEW_LIMIT)
+      fail($sformatf("skew: the marked case needs a skew above %0d words", SKEW_LIMIT));
+
+    // Change the skew while the lanes are in reset. The partner sends a few
+    // fillers between its last read data frame and its first training word,
+    // so that a search taking the marked word for training would hold the
+    // other lanes that many words early and measure a skew within the limit.
+    expect_up[0] = 0;
+    reset_window[0] = 1;
+    mark_word[0] = MARK_WORD;
+    mark_lane[0] = MARK_LANE;
+    training_delay[0] = latest - SKEW_LIMIT + MARK_FILLERS_EXTRA;
+    off_edge();
+    rx_rst_n[0] = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      skew[0][lane] = skews[lane];
+    skew_plan[0] = latest;
+    pulse_ns = rand_range(1800, 3800) / 1000.0;
+    #(pulse_ns);
+    rx_rst_n[0] = 1;
+    start = $realtime;
+    note($sformatf("skew: rx_rst_n_0 released after %0.2f ns", pulse_ns));
+    while (sched_link_up[0] && $realtime - start < 20.0)
+      cycles(1);
+    if (sched_link_up[0])
+      fail("channel 0: sched_link_up still high 20 ns after the rx_rst_n_0 pulse");
+
+    // Hold the link in training while the registers are read. The reads go
+    // out once the search has had time to measure lane 4's training.
+    fork
+      begin
+        while ($realtime - start < MARK_HOLD_NS || !read_done) begin
+          cycles(1);
+          if (sched_link_up[0]) begin
+            fail($sformatf("channel 0: sched_link_up rose %0.1f ns after rx_rst_n_0 with a skew of %0d words", $realtime - start,
+                           latest));
+            break;
+          end
+        end
+      end
+      begin
+        while (!mark_done[0] && $realtime - start < 100.0)
+          cycles(4);
+        if (!mark_done[0])
+          fail("channel 0: the partner did not leave the up state within 100 ns of rx_rst_n_0");
+        else
+          note($sformatf("skew: partner trains, its last frame (opcode %0h) carries %04h on lane %0d, then %0d fillers",
+                         mark_opcode[0], MARK_WORD, MARK_LANE, training_delay[0]));
+        if ($realtime - start < MARK_READ_NS)
+          #(MARK_READ_NS - ($realtime - start));
+        queue_check(0, REG_STATUS, 32'h0000_0008, 32'h0000_000B, "STATUS with lane 4 beyond the skew limit");
+        queue_check(0, REG_SKEW, latest, 32'h0000_001F, "SKEW with lane 4 beyond the skew limit");
+        run_checks();
+        read_done = 1;
+      end
+    join
+    if (partner_state[0] == STATE_UP)
+      fail("channel 0: the partner went up with a skew beyond the limit");
+    else
+      note($sformatf("skew: channel 0 stayed in training for %0.1f ns", $realtime - start));
+
+    // Bring lane 4 back within the limit
+    training_delay[0] = 0;
+    skew[0][MARK_LANE] = skews[7];
+    skew_plan[0] = skews[7];
+    wait_links(8'b0000_0001, 1500.0, "lane 4 came back within the limit");
+    expect_up[0] = 1;
+  endtask
+
   // Skew one beyond the limit keeps the link down; at the limit it runs at full rate
   task automatic test_skew();
     real lowest;
     real share;
+
+    // Put channel 0's lanes on one phase
+    for (int lane = 0; lane < LANES; lane++)
+      lane_phase_ps[lane] = 0;
     plan_skew(0, SKEW_LIMIT + 1);
     for (int channel = 1; channel < CHANNELS; channel++)
       plan_skew(channel, SKEW_LIMIT);
@@ -1076,6 +1173,7 @@ module llr_tb;
     queue_write(0, REG_STATUS, 32'h0);
     queue_check(0, REG_STATUS, STATUS_UP, '1, "STATUS after a write");
     run_checks();
+    skew_mark_case();
     drain('1, 2000.0);
   endtask
 

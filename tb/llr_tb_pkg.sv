@@ -248,6 +248,8 @@ package llr_tb_pkg;
   int pace_first [CHANNELS];
   int pace_second [CHANNELS];
   bit pace_request [CHANNELS];
+  int mark_lane [CHANNELS];
+  logic [15:0] mark_word [CHANNELS];
 
   // Link partner status
   int partner_state [CHANNELS];
@@ -288,6 +290,8 @@ package llr_tb_pkg;
   realtime partner_up_time [CHANNELS];
   realtime train_again_time [CHANNELS];
   realtime training_heard [CHANNELS];
+  bit mark_done [CHANNELS];
+  logic [3:0] mark_opcode [CHANNELS];
 
   // Scheduler controls
   bit traffic [CHANNELS];
@@ -343,6 +347,10 @@ package llr_tb_pkg;
       pace_first[channel] = 0;
       pace_second[channel] = 0;
       pace_request[channel] = 0;
+      mark_lane[channel] = -1;
+      mark_word[channel] = '0;
+      mark_done[channel] = 0;
+      mark_opcode[channel] = '0;
       partner_state[channel] = STATE_TRAIN;
       partner_delivered[channel] = 0;
       partner_new_sent[channel] = 0;
