@@ -101,9 +101,16 @@ ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOC
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
 ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER ROUTE_ITERATIONS ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
-# The partition signs off without the threshold-voltage ECO, so its final stage reads the ECO's database.
-export VT_SWAP = 0
-VT_SWAP_SETTINGS = VT_SWAP
+# Threshold-voltage ECO after the ECO's route, with the top's settings (flow/vt_swap.tcl). Run P16, the
+# partition of the deskew and ring node repairs, missed setup at sign-off by 33.4 ps at SS on
+# errlog_address[21], through an HB4xp67 that the shift mode's hold session had put there and that holds
+# 83.9 ps of functional hold slack at FF, and by up to 6.4 ps on 4 outputs (rxq_data[67]); the ECO's setup
+# repair keeps every hold buffer.
+export VT_SWAP = 1
+export VT_SWAP_SETUP_MARGIN_PS = 10
+export VT_SWAP_SLEW_PS = 290
+export VT_SWAP_HOLD_GUARD_PS = 20
+VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS
 
 # Views
 VIEWS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
