@@ -103,14 +103,16 @@ ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_W
 
 # Threshold-voltage ECO after the ECO's route, with the top's settings (flow/vt_swap.tcl). Run P16, the
 # partition of the deskew and ring node repairs, missed setup at sign-off by 33.4 ps at SS on
-# errlog_address[21], through an HB4xp67 that the shift mode's hold session had put there and that holds
-# 83.9 ps of functional hold slack at FF, and by up to 6.4 ps on 4 outputs (rxq_data[67]); the ECO's setup
-# repair keeps every hold buffer.
+# errlog_address[21], through an HB4xp67 that the shift mode's hold session had put there, and by up to
+# 6.4 ps on 4 outputs (rxq_data[67]). The ECO's setup repair keeps every hold buffer, and that one held
+# 83.9 ps of hold slack at FF and 96.9 ps in the shift mode on the ECO's route.
 export VT_SWAP = 1
 export VT_SWAP_SETUP_MARGIN_PS = 10
 export VT_SWAP_SLEW_PS = 290
 export VT_SWAP_HOLD_GUARD_PS = 20
-VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS
+# The shift mode's hold buffers change flavour too where set
+export VT_SWAP_HOLD_BUFFERS = 1
+VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS
 
 # Views
 VIEWS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER

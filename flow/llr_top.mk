@@ -191,7 +191,9 @@ export VT_SWAP = 1
 export VT_SWAP_SETUP_MARGIN_PS = 10
 export VT_SWAP_SLEW_PS = 290
 export VT_SWAP_HOLD_GUARD_PS = 20
-VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS
+# The shift mode's hold buffers change flavour too where set
+export VT_SWAP_HOLD_BUFFERS = 0
+VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

@@ -13,7 +13,7 @@
 #   cell whose hold slack there is within the guard.
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {VT_SWAP_MODE VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS} {
+foreach name {VT_SWAP_MODE VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -75,7 +75,24 @@ proc hold_slack {inst_name} {
 proc swap_to {inst_name vt} {
   set inst [[ord::get_db_block] findInst $inst_name]
   lassign [flavour [[$inst getMaster] getName]] stem
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   replace_cell [get_cells $inst_name] [lindex [get_lib_cells */${stem}$vt] 0]
+  $inst setDoNotTouch $kept
+}
+
+# Cells that the swaps may take
+# The shift mode's hold buffers are kept from the repairs, which would remove them. Where
+# VT_SWAP_HOLD_BUFFERS is set they may change flavour, since they stay in place and the shift session
+# checks their hold.
+proc swappable {inst} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  if {![$inst isDoNotTouch]} {
+    return 1
+  }
+  return [expr {$::env(VT_SWAP_HOLD_BUFFERS) && [string match HB* [[$inst getMaster] getName]]}]
 }
 
 proc masters {} {
@@ -127,7 +144,7 @@ if {$mode eq "func"} {
   set slew_swaps 0
   foreach inst_name [dict keys $drivers] {
     set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {![swappable $inst]} continue
     set parts [flavour [[$inst getMaster] getName]]
     if {![llength $parts] || [lindex $parts 1] eq "SL"} continue
     if {[hold_slack $inst_name] <= $guard} continue
@@ -150,7 +167,7 @@ if {$mode eq "func"} {
         if {![llength $cell]} continue
         set inst_name [db_name $cell]
         set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {![swappable $inst]} continue
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} continue
         set parts [flavour [$master getName]]
