@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
+foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -40,29 +40,8 @@ proc nets_without_wires {} {
   return $found
 }
 
-# Signal nets named by the markers of a router's report
-proc marker_nets {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "the route's report names $name, which is no net"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-
-# Signal nets with a pin on a cell within margin microns of a marker of a router's report
-proc nets_beside_markers {report margin} {
+# Movable standard cells within margin microns of a marker of a router's report
+proc cells_beside_markers {report margin} {
   set stream [open $report]
   set text [read $stream]
   close $stream
@@ -75,21 +54,57 @@ proc nets_beside_markers {report margin} {
   if {[regexp -all {violation type} $text] != [llength $boxes]} {
     error "$report: [regexp -all {violation type} $text] markers, but [llength $boxes] boxes read"
   }
-  set nets {}
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
     set box [$inst getBBox]
     foreach window $boxes {
       lassign $window x0 y0 x1 y1
       if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
-      }
+      lappend cells $inst
       break
     }
   }
-  return $nets
+  return $cells
+}
+
+# Locations of every placed instance
+proc instance_locations {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [$inst getLocation]
+  }
+  return $found
+}
+
+# Pad the cells beside the markers of a router's report and legalize, which spreads them, then take the
+# wires off the nets of every cell that moved and route those nets globally again; returns those nets
+proc spread_marker_cells {report padding} {
+  set names [lmap inst [cells_beside_markers $report 1.0] {plain_name $inst}]
+  set before [instance_locations]
+  global_route -start_incremental
+  set_placement_padding -instances $names -left $padding -right $padding
+  detailed_placement -max_displacement {10 2}
+  set_placement_padding -instances $names -left 0 -right 0
+  set moved 0
+  set nets {}
+  dict for {name location} [instance_locations] {
+    if {[dict get $before $name] eq $location} continue
+    incr moved
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "Spread [llength $names] cells beside the markers, which moved $moved cells; [dict size $nets] nets to route again"
+  return [dict values $nets]
 }
 
 # Delay the clock of each register on a port path of the clock that arrives earlier than the mean of them
@@ -307,11 +322,11 @@ if {$changed} {
   if {$rerouted} {
     destroy_signal_wires
   }
-  set cleanups 0
+  set spread 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      set iterations [expr {$rerouted && !$cleanups ? $::env(ECO_FULL_ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
+      set iterations [expr {$rerouted && !$spread ? $::env(ECO_FULL_ROUTE_ITERATIONS) : $::env(ECO_ROUTE_ITERATIONS)}]
       detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
@@ -331,21 +346,19 @@ if {$changed} {
         set rerouted 1
         continue
       }
-      # Route the nets at the last markers again, and the nets of the cells beside them, twice at most
-      # Run T21's detailed route kept 3 shorts for 38 passes, where wires to the partitions' M5 pins on
-      # their north edge ran 65 nm past the pin into the abstract's obstruction. Release run R1's kept 3
-      # shorts at g_column[7].u_sched_port from its 28th pass on, two of them M3 wires 3 nm into the M3
-      # landings of a supply via stack under an M5 strap; taking the markers' own 4 nets again twice left
-      # the same shorts, so the nets of the cells within a micron of each marker are taken with them.
-      if {$cleanups < 2} {
-        set nets [dict merge [marker_nets $report_dir/eco_drc.rpt] [nets_beside_markers $report_dir/eco_drc.rpt 1.0]]
-        puts "The ECO route left [lindex $counts end] violations; routing their nets and those beside them again, [dict size $nets] nets"
-        foreach net [dict values $nets] {
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
+      # Spread the cells at the last markers once, and route the nets of every cell that moved again
+      # Release run R4's route from free pins stood at one marker from its 30th pass to its 40th, an M3
+      # spacing to the landing of a supply via stack in column 7's scheduler port, where R1 kept 3 shorts.
+      # Taking the wires of the nets at and beside the marker, with the cells in place, made it 86 markers
+      # and then 215. Padding the cells beside the markers spreads them, so that fewer pins stand by the stack.
+      if {!$spread && [lindex $counts end] <= $::env(ECO_SPREAD_MARKERS)} {
+        puts "The ECO route left [lindex $counts end] violations; spreading the cells beside them"
+        spread_marker_cells $report_dir/eco_drc.rpt $::env(ECO_SPREAD_PADDING)
+        set unguided [nets_without_guides]
+        if {[llength $unguided]} {
+          error "[llength $unguided] nets have no guide after spreading the cells at the markers"
         }
-        incr cleanups
+        set spread 1
         continue
       }
       # Keep the ECO's route with its markers, which sign-off's routing check then reports
