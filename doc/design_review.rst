@@ -3,7 +3,7 @@ Design review
 
 Rows R1 to R7 and N1 to N6 come from the document Design review of the
 plan: its findings on the plan and on the revisions after the first full
-pass. Rows S1 to S5 and L1 to L3 are failing cases that the project added
+pass. Rows S1 to S5 and L1 to L5 are failing cases that the project added
 itself. Each row gives the failing case, its severity, what the design does
 about it, and the test or run that covers it, with the state of that test or
 run where it is still open. Test names are runs of the top-level testbench
@@ -315,6 +315,27 @@ Later changes
        ``core_rst_n``.
      - ``core_reset`` (ring reads of CONTROL on every partition right after
        a core reset in mid-traffic)
+   * - L4
+     - A retrain at a skew of 13 words at ``EB_DEPTH`` 17, with read data on
+       the lanes, where the last data word on the latest lane carries the
+       training mark (0xBC72). The search takes that word for training,
+       measures 9, sets no skew error and brings the link up, and every
+       frame then fails its CRC.
+     - serious
+     - ``lane_deskew`` takes a lane as training only on two marked words in
+       a row with successive counts (commit ``14228fe``, specification,
+       section Lane deskew).
+     - ``skew`` (the marked case on channel 0, which expects the skew error,
+       SKEW 13 and no link up)
+   * - L5
+     - A ring write and two reads sent during a core reset come back with
+       done set, the reads with zero, and the write is lost.
+     - serious
+     - A header that meets the ring side's copy of the core reset is not
+       served and leaves the block with done clear (commit ``0f8c2cc``,
+       interface, section Ring).
+     - ``core_reset`` (packets in a core reset, and a write in the first
+       ``ring_clk`` cycle after the release)
 
 Surviving mutants
 -----------------

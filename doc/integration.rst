@@ -270,8 +270,15 @@ spot in column 7's scheduler port (runs record Release run R4). R4's top is
 therefore not a layout to integrate; the last hand-off that passed came
 from R2.
 
-* The partition signs off on the current flow (R2, SIGNOFF PASS, setup
-  +1.7 ps and hold +5.1 ps, as R1 and run P15d); the top does not.
+The RTL repairs of the lane deskew and the ring node (runs record Deskew
+and ring node repairs) change the partition. Its outline grows to 59.832 by
+129.33 um, the top's die to 577.584 by 235.440 um, and the partition's
+views of R2 no longer match it. There is no routed top on the repaired
+partition yet, so no hand-off of the current RTL exists.
+
+* The partition on the repaired RTL meets setup (+10.3 ps) and hold
+  (+7.5 ps) at sign-off in run P16b; R2's partition signed off with +1.7 ps
+  and +5.1 ps. The top does not sign off.
 * The top's layout in R2 is fully routed with no marker, and its lvs, drc
   and parasitics checks pass. Setup misses by 38.4 ps at SS on 44 endpoints
   from ``sched_rx_ready[7]`` through a 76-load enable in column 7's

@@ -582,6 +582,39 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - top: 215 markers (flow's ECO route)
      - partition 4,672 (sign-off)
+   * - P16
+     - llr_channel
+     - RTL of ``0f8c2cc`` (deskew and ring node repairs), flow of ``7c632b5``
+     - sign-off, failed on slack
+     - -33.4 on 3 from ``errlog_address[21]``, outputs -6.4 on 4 (sign-off)
+     - -48.4 (flow)
+     - met
+     - +7.5 ps (flow)
+     - 0
+     - 0 (sign-off routing)
+     - not recorded
+   * - P16b
+     - llr_channel
+     - P16 from its ECO on, with the threshold-voltage ECO (``6ff0ddc``)
+     - sign-off
+     - +10.3 (sign-off)
+     - 0
+     - met
+     - +7.5 ps, both modes (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - not recorded
+   * - T26
+     - llr_top
+     - ``6ff0ddc`` on P16b's views
+     - global route; the detailed route was stopped with the session
+     - -40.3 on 4 placed, +0.8 after the tree, -31.4 on 12 at global route
+     - -74.7 at global route
+     - met
+     - not reached
+     - 0
+     - not reached
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -610,3 +643,4 @@ The records below give the cause and fix of each step.
 * The release run R2: its verdicts, the routed top, flat timing and the Gray-bus report, and the stage times (run record ``release_r2``).
 * The release run R3: the partition's sign-off, the top's detailed route that the split of large nets stalled, the tree at CTS across both levels, and trials of the threshold-voltage ECO (run record ``release_r3``).
 * The release run R4: the partition's sign-off, the top's ECO route at column 7's scheduler port, the threshold-voltage ECO on a routed top, and the stage times (run record ``release_r4``).
+* The deskew and ring node repairs laid out at the partition, P16 and P16b, and the top on them, T26 (run record ``rtl_repairs``).

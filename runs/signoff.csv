@@ -1,18 +1,18 @@
 name,figure,value
-llr_channel,bench_line_gbps,127.49
-llr_channel,cell_area_um2,4672.29
-llr_channel,core_area_um2,7210.58
-llr_channel,die_area_um2,7611.12
-llr_channel,excepted_endpoints,1196
+llr_channel,bench_line_gbps,127.36
+llr_channel,cell_area_um2,4772.57
+llr_channel,core_area_um2,7334.15
+llr_channel,die_area_um2,7738.07
+llr_channel,excepted_endpoints,1200
 llr_channel,exceptions,8
-llr_channel,hold_slack_ns,0.005112
+llr_channel,hold_slack_ns,0.007462
 llr_channel,max_delays_ns,0.7
 llr_channel,period_ns,0.8889
-llr_channel,power_mw,15.7965
-llr_channel,setup_slack_ns,0.001654
-llr_channel,synth_cells,22414
-llr_channel,timed_endpoints,29939
-llr_channel,wire_length_um,161278
+llr_channel,power_mw,16.1949
+llr_channel,setup_slack_ns,0.010306
+llr_channel,synth_cells,22934
+llr_channel,timed_endpoints,30231
+llr_channel,wire_length_um,166239
 llr_top,bench_line_gbps,127.49
 llr_top,cell_area_um2,9715.11
 llr_top,core_area_um2,132193

@@ -55,7 +55,21 @@ reason (specification, section Change control): the partitions' clock
 behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
 the gated partition clock pins (`8c993d6`), the partitions' scan outputs
 held low outside scan shift (`41a7685`), and the scheduler port's clock gate
-enables without late inputs (`7908326`).
+enables without late inputs (`7908326`), the lane deskew's two-word
+training rule (`14228fe`), the ring node's unserved packets in a core reset
+(`0f8c2cc`) and the turnaround assertion's eight cycles from the request
+(`1e3a00f`).
+
+The two RTL repairs of commits `14228fe` and `0f8c2cc` have been laid out
+at the partition and not yet at the top (record `rtl_repairs`). The
+partition's run P16b, on commit `6ff0ddc`, gives setup +10.3 ps at SS and
+hold +7.5 ps in both modes at sign-off, SIGNOFF PASS. The partition
+grew to 59.832 by 129.33 um, and the top's run T26 on it has a die of
+135,986 um2 against the goal of 134,000 um2 and reads -31.4 ps at global
+route; its detailed route was stopped with the session's runs, so the top
+has no layout or sign-off on the repaired RTL. Replay turnaround counted from the
+registered NAK misses the requirement for a NAK that arrives during a
+replay (40 cycles against 11, `make check-turnaround`).
 
 ## Targets and results
 
@@ -66,7 +80,11 @@ figures and was stopped before the top's sign-off): `make
 checkout of commit `600d72d`, with the full sign-off of both levels (`-j 4`
 and `-j 12`, the top's run again alone on the same build) and the project's
 own checks; its figures are in `runs/signoff.csv` (record `release_r2`).
-Run R1 is the release run before it, from commit `eafd151` (record
+Run P16b is the partition on the repaired RTL, the
+flow of commit `6ff0ddc`, with its full sign-off (`signoff run
+signoff/llr_channel.toml -j 4 --record`), whose figures replace R2's
+partition rows in `runs/signoff.csv`; run T26 is the top on it, through
+global route (record `rtl_repairs`). Run R1 is the release run before it, from commit `eafd151` (record
 `release_r1`). Run T22 is run T21's detailed route
 through the ECO of commit `f6a5a27`, and its sign-off's parasitics,
 corners, slack, electrical and routing groups (`signoff run
@@ -97,17 +115,17 @@ hierarchy.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, partition | met | +1.7 ps at SS (R1, R3, R4 and P15d: the same; P11: +2.6 ps; P9: -43.8 ps on 25 paths from `errlog_address`) | R2, sign-off |
+| core_clk setup, partition | met | +10.3 ps at SS on the repaired RTL (P16, before the threshold-voltage ECO: -33.4 ps on 3 from `errlog_address[21]`); R2: +1.7 ps (R1, R3, R4 and P15d: the same) | P16b, sign-off |
 | tx_clk setup, partition | met | met | P11, sign-off |
-| Hold, partition | met | +5.1 ps, both modes (R1: the same; P11: +6.1 ps; P9: shift -58.9 ps at SS) | R2, sign-off |
+| Hold, partition | met | +7.5 ps at FF, both modes (R2: +5.1 ps; P9: shift -58.9 ps at SS) | P16b, sign-off |
 | core_clk insertion inside the partition | mean at most 280 ps, every register within 45 ps | mean 237.5 ps at SS; every flop within 30.7 ps of the mean but one lockup latch at 45.3 ps after it (P10a's extraction) | P10b sign-off, P10a |
 | Clock pin slew at TT, partition | 60 ps | 28.0 ps at most | P11, sign-off |
 | Slew, partition | 320 ps | passes | P11, sign-off |
 | Routing, partition | no overflow, no violation | 0 overflow, 0 violations; lvs, routing and drc pass | R1, sign-off |
 | Static IR drop, partition | 0.5% per rail | 0.30% | R1, sign-off |
-| Power, partition | | 15.8 mW in the workload at TT | P11, sign-off |
-| Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P11, sign-off |
-| Partition outline | at most 7,750 um2 | 7,611 um2 (59.3 by 128.3 um) | P11, sign-off |
+| Power, partition | | 16.2 mW in the workload at TT (P11: 15.8 mW) | P16b, sign-off |
+| Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P16b, sign-off |
+| Partition outline | at most 7,750 um2 | 7,738 um2 (59.832 by 129.33 um) on the repaired RTL (P11: 7,611 um2) | P16b, floorplan |
 | core_clk setup, top | met | -38.4 ps at SS on 44 endpoints, `sched_rx_ready[7]` into `g_column[7].u_sched_port/rx_data_q` through a 76-load enable (R1: -43.8 ps on 46, the same path in column 6 through a 96-load net; T22: -279.0 ps on 30) | R2, sign-off |
 | Hold, top | met | +7.4 ps at every corner in both modes (R1: +5.3 ps; T22: +5.6 ps) | R2, sign-off |
 | Registers on port paths, top | within 44.4 ps of the mean | 50.2 ps at SS on 1 of 1,643 (`g_column[6].u_sched_port/response_taken` at 362 ps, mean 412.2 ps; the ECO of commit `23af35e` delays it, not yet run through a route) (R1: 49.3 ps at SS on 1 of 1,643, `g_column[6].u_sched_port/response_taken`; T21s: 41.1 ps, 0 over) | R2, sign-off |
@@ -121,17 +139,17 @@ hierarchy.
 | rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 408.4 ps, largest spread 105.3 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS; report in `runs/gray_bus_r2.txt` (T21: 403.7 and 102.2 ps) | R2, `make check-gray-bus` |
 | Replay turnaround, from the NAK | at most 11 core cycles | missed: 40 cycles at most over 80 NAK replays, 23 of them over 11, all for NAKs recorded during a replay; 10 cycles for every NAK that found the replay logic idle | `make check-turnaround`, commit `1e3a00f` |
-| Sustained line rate, every channel and direction | at least 127 Gb/s | 127.49 Gb/s | testbench `workload` |
-| Partition cells | about 22,000 | 22,401 at `EB_DEPTH` 17 | sign-off size |
+| Sustained line rate, every channel and direction | at least 127 Gb/s | 127.36 Gb/s (R2: 127.49 Gb/s) | P16b sign-off, testbench `workload` |
+| Partition cells | about 22,000 | 22,934 synthesized at `EB_DEPTH` 17 (R2: 22,414) | P16b, sign-off size |
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
 | SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R2, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
 | Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%) | R2, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 | R2, sign-off size and goals |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 577.6 by 235.4 um, 2.45:1, 135,986 um2 on P16b's partition, over the goal (R2: 574.1 by 233.3 um, 133,933 um2) | T26, floorplan |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R2, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R2's final netlists (457 s) | R2, `make check-scan-shift` |
-| Control outputs after reset, four-state | none unknown | none, at both levels (RTL) | `make check-reset-x` |
-| Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words | testbench `skew` |
+| Scan chains shift | every chain, exact length | partition on the repaired RTL: 2 chains of 3,623 flops (P16b); R2's partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R2's final netlists (457 s) | R2, `make check-scan-shift` |
+| Control outputs after reset, four-state | none unknown | none, at both levels (RTL of commit `6ff0ddc`) | `make check-reset-x` |
+| Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words; a skew of 13 after read data whose last word on the latest lane carries the training mark sets the skew error and keeps the link in training, with SKEW reading 13 | testbench `skew` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R2, sign-off mutants |
 | Coverage | 90% of lines and branches | partition 99.4% of lines, 98.8% of branches (P11); passes at the top; in CI | signoff coverage |
 | Protocol models | no error, under five minutes each | no error in 115, 108 and 160 s, the copy without the restart timeout included | `make model` |
@@ -279,9 +297,38 @@ Closed:
 - The Gray-bus report from a release run: 288 crossings within 700 and
   150 ps, largest delay 408.4 ps and spread 105.3 ps (R2,
   `runs/gray_bus_r2.txt`).
+- The lane deskew after read data: a lane counts as training only on two
+  marked words in a row with successive counts (commit `14228fe`), and the
+  testbench run `skew` retrains channel 0 at a skew of 13 with the marked
+  word 0xBC72 last on lane 4; it failed on the RTL before the change (SKEW
+  read 9 and the link came up) and passes now.
+- Ring packets in a core reset: a packet whose header meets the ring side's
+  copy of the core reset leaves the block unserved, with done clear and byte
+  0 as it entered (commit `0f8c2cc`); the testbench run `core_reset` sends a
+  write and reads in a core reset and a write in the first `ring_clk` cycle
+  after the release, and failed before the change.
+- The partition on the repaired RTL meets setup and hold at sign-off (P16b),
+  after the threshold-voltage ECO, which the partition now runs too.
 
 Open (each with its figure in `signoff/pending`):
 
+- The top on the repaired RTL: run T26 reads -31.4 ps on 12 endpoints at
+  global route with no overflow (R4: -8.0 ps on 27), worst from column 7's
+  replay bank into its SRAM, and its detailed route was stopped with the
+  session's runs, so the top's layout, sign-off, flat timing and Gray-bus
+  report on P16b's partition are still to be made. Its die is 135,986 um2
+  against the goal of 134,000 um2, since the partition grew by 127 um2 with
+  the deskew's 72 flops (record `rtl_repairs`).
+- Replay turnaround from the registered NAK: 10 cycles, or 11 when the
+  framer sends its own NAK, for a NAK that finds the replay logic idle, but
+  up to 40 for a NAK that arrives while a replay is armed, requested or in
+  progress, which waits for that replay to pass the framer (`make
+  check-turnaround`, 23 of 80 NAK replays over 11). The assertion in
+  `tx_framer` cannot see the checker, so it holds the part from the request
+  to eight cycles, and the count from the NAK is made by the check's
+  monitor.
+- The testbench's twelve runs take about 40 s together on a loaded
+  machine, at the limit that the sign-off command notes.
 - Setup -38.4 ps at SS on 44 endpoints (R2; R1: -43.8 ps on 46): a
   scheduler input with its 400 ps budget drives a 76-load enable of column
   7's scheduler port, whose far loads are slow, and the capture registers'
@@ -342,7 +389,9 @@ Open (each with its figure in `signoff/pending`):
   attempt stood at one marker there; the cleanup of commit `23af35e`, run
   there for the first time, took it to 86 and then 215. The cause is in the
   place and has not been fixed; the cleanup does not fix it (record
-  `release_r4`).
+  `release_r4`). Commit `cd7326d` replaces the cleanup: the cells beside the
+  last markers are padded and legalized once, and only the nets of the cells
+  that moved are routed again. No route with markers has run it yet.
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
@@ -391,8 +440,8 @@ Verilog, KLayout, and rumur (Debian package `rumur`) for the protocol models.
 
 One level's stages run with `make -f flow/block.mk BLOCK=llr_channel STAGE`,
 where STAGE is one of synth, floorplan, pdn, place_global, place_detail, cts,
-route_global, route_detail, route_eco, vt_swap (the top's threshold-voltage
-ECO; the partition copies the ECO's database), final and views.
+route_global, route_detail, route_eco, vt_swap (the threshold-voltage
+ECO), final and views.
 
 `build/` holds every result and may be a link to a cache folder. Each flow
 stage is redone only when the content of one of its inputs changes.
