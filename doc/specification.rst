@@ -563,24 +563,27 @@ follow the partition.
      -
    * - placement pitch
      -
-     - 70.416 um, which leaves 11.07 um channels between partitions (run T7)
+     - 70.416 um, which leaves 10.584 um channels between partitions (run T27)
    * - margins
      - 1.08 um core margin
-     - 10.8 um at the west and east edges, partitions 6.48 um above the
-       south edge, 3.24 um between the partitions and the columns and
-       between the columns and the scheduler strip
+     - 10.584 um at the west and east edges, partitions 4.32 um above the
+       south edge, at least 3.24 um between the partitions and the columns
+       and between the columns and the scheduler strip
 
 The partition's core is sized from its measured cell area after the scan
 flops are swapped in. Its core is 2.2 times as tall as it is wide, which
 makes the whole block come out near 2.5:1. The top's die is
-``2 x 10.8 + 7 x pitch + partition width`` wide, with the pitch the
-partition width plus 10.8 um rounded up to the 0.432 um site grid. Its
+``2 x 10.584 + 7 x pitch + partition width`` wide, with the pitch the
+partition width plus 10.584 um rounded up to the 0.432 um site grid. Its
 height is the partition, the column (84 um, set by the replay bank and by the
 two response buffers and the tag table stacked) and the scheduler strip, each
 rounded up to the 2.16 um row grid. The strip is sized for its port
-registers at 46% utilization, which gives a die 233.28 um high and
-133,932 um2, within the goal of 134,000 um2 (run T20). At 45% the die was
-one grid step higher, 135,172 um2 (run T19f's sign-off).
+registers at 46% utilization. With the partition of the repaired lane
+deskew (59.832 by 129.33 um) the die is 574.128 by 233.280 um, 133,933 um2,
+within the goal of 134,000 um2 (run T27). With margins of 10.8 um and the
+partitions 6.48 um above the south edge it was 577.584 by 235.440 um,
+135,986 um2 (run T26), and at a strip utilization of 45% on the smaller
+partition one grid step higher than at 46% (run T19f's sign-off).
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and
@@ -600,12 +603,13 @@ west and east edges and on M5 on the north and south edges.
 In each top column the replay bank is mirrored so that its pins face a
 15.12 um logic channel, and the two response buffer macros and the tag table
 stand stacked on the other side of it, pins facing the channel. Every macro
-and partition has a 1.08 um halo. The partitions stand 6.48 um above the
-die's south edge, which leaves 16 rows under their halo for the buffers of
+and partition has a 1.08 um halo. The partitions stand 4.32 um above the
+die's south edge, which leaves 8 rows under their halo for the buffers of
 the 2,080 PHY, lane clock and reset ports that run to a partition pin: every
 port has a buffer of its own at the top. In a strip of about 1 um those
-buffers overflowed global routing (run T5). In the strip of 16 rows the top
-routed globally with no overflow (run T8).
+buffers overflowed global routing (run T5). In a strip of 16 rows the top
+routed globally with no overflow (run T8), and in the strip of 8 rows too
+(run T27).
 
 The top's pins are placed by the data flow:
 
@@ -993,16 +997,17 @@ throughput.
      - Derivation and margin
    * - partition outline
      - 7,750 um2
-     - 7,611 um2 at 58% starting utilization (run P10b), 1.8% in hand
+     - 7,738 um2 at 58% starting utilization on the repaired lane deskew
+       (run P16b), 0.2% in hand
    * - top outline
      - 134,000 um2
-     - 133,932 um2 in run T21, so the die can't grow by another 2.16 um
+     - 133,933 um2 in run T27, so the die can't grow by another 2.16 um
        row (1,240 um2)
    * - channels between partitions
      - 12 um
-     - 10.8 um plus the rounding of the pitch to the 0.432 um site grid,
-       so between 10.8 and 11.23 um whatever the partition's width (11.07 um
-       in run T7)
+     - 10.584 um plus the rounding of the pitch to the 0.432 um site grid,
+       so between 10.584 and 11.016 um whatever the partition's width
+       (10.584 um in run T27)
    * - M7 tracks left to the chip fabric
      - one third
      - stripes of 10 um every 30 um, 33.75% with the partial stripe at the

@@ -18,11 +18,20 @@ SYNTH_SETTINGS = DESIGN SYNTH_KEEP SYNTH_BLACKBOX ABC_PERIOD_PS
 # The chip fabric takes one third of the M7 tracks, in vertical stripes.
 export FABRIC_PERIOD = 30.0
 export FABRIC_WIDTH = 10.0
-export PARTITION_GAP = 10.8
-# The partitions stand 6.48 um above the die's south edge, leaving 16 rows under their halo for the
-# buffers of the 2,080 PHY, clock and reset ports that run straight to a partition pin.
-export PARTITION_SOUTH_MARGIN = 6.48
-export DIE_SIDE_MARGIN = 10.8
+# The die must stay within the goal of 134,000 um2. The partition on the repaired lane deskew is 59.832 by
+# 129.33 um (run P16b), and with a gap and side margin of 10.8 um and the partitions 6.48 um above the south
+# edge the die came out 577.584 by 235.440 um, 135,986 um2 (run T26): 0.486 um more partition width made
+# each pitch one site wider, and 1.08 um more partition height pushed the columns up one 2.16 um row step.
+# A gap and side margin of 10.584 um and a south margin of 4.32 um take it back to 574.128 by 233.280 um,
+# 133,933 um2 (run T27), with 10.584 um channels between the partitions.
+export PARTITION_GAP = 10.584
+# The partitions stand 4.32 um above the die's south edge, leaving 8 rows under their halo for the
+# buffers of the 2,080 PHY, clock and reset ports that run straight to a partition pin. Run T27 placed
+# them there and routed globally with no overflow, as the 16 rows of 6.48 um had (runs T8 to T26).
+# A column gap of 2.16 um instead left one row between the partitions' and the columns' halos, which the
+# power grid could not reach (PDN-0179 in a trial of run T27's floorplan).
+export PARTITION_SOUTH_MARGIN = 4.32
+export DIE_SIDE_MARGIN = 10.584
 export COLUMN_GAP = 3.24
 export LOGIC_CHANNEL = 15.12
 export MACRO_HALO = 1.08
