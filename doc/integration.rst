@@ -272,9 +272,10 @@ from R2.
 
 The RTL repairs of the lane deskew and the ring node (runs record Deskew
 and ring node repairs) change the partition. Its outline grows to 59.832 by
-129.33 um, the top's die to 577.584 by 235.440 um, and the partition's
-views of R2 no longer match it. There is no routed top on the repaired
-partition yet, so no hand-off of the current RTL exists.
+129.33 um, the top's die to 574.128 by 233.280 um with the floorplan's
+margins of commit ``cdef136`` (577.584 by 235.440 um before it), and the
+partition's views of R2 no longer match it. There is no routed top on the
+repaired partition yet, so no hand-off of the current RTL exists.
 
 * The partition on the repaired RTL meets setup (+10.3 ps) and hold
   (+7.5 ps) at sign-off in run P16b; R2's partition signed off with +1.7 ps

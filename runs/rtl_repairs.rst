@@ -119,15 +119,52 @@ The worst path is ``g_column[7].u_replay_bank/entry_pick_q[3]`` into the
 column's SRAM, and the next ones run from ``sched_rx_ready[7]`` (-9.6 and
 -5.8 ps). R4 read -8.0 ps on 27 endpoints here, and the stopped run on the
 smaller partition -0.5 ps on 1, so the larger die costs the replay bank's
-path to its SRAM about 30 ps at global route. There was no overflow. The
-detailed route started at 21:45 and was stopped at 22:13, still in its
-first pass, to leave the machine to the partition's sign-off and the
-checks before landing. There is no routed top, ECO or sign-off on this
-partition.
+path to its SRAM about 30 ps at global route. Hold read -29.4 ps at FF on
+the global route's estimates. There was no overflow. The detailed route
+started at 21:45 and was stopped at 22:13, still in its first pass.
+
+On 2026-12-25 the detailed route ran again from the saved global route, at
+8 threads, from 23:18 to 01:55 UTC, beside run T27 (runs record Top die
+within its goal) at 6 threads. Its passes went:
+
+.. code-block:: text
+
+   23933, 5269, 4700, 1557, 1006, 835, 643, 570, 492, 385, 209, 96, 85, 66, 22, 22,
+   3, 3, 3, 3, 3
+
+The first two passes took 21 and 24 minutes, against about 57 minutes for
+all 17 passes of release run R4's route. The route was stopped by its
+process group after its 21st pass, 2 h 37 min in: at about 4 minutes a pass
+its limit of 64 passes lay three hours away, and the ECO takes every signal
+wire away and routes again in any case. Its marker report after the 16th
+pass read:
+
+.. code-block:: text
+
+   Short            g_column[7].u_sched_port/_0289_ and VDD on M3 at (538.827, 228.673) um
+   Metal Spacing    g_column[7].u_sched_port/capture_q[51] and VDD on M3 at (538.917, 229.753) um
+   Lef58EolKeepOut  g_column[6].response_data[33] and g_column[6].u_read_order/buffer_read_low[31] on M4 at (467.857, 144.888) um
+
+The first two lie in column 7's scheduler port against the M3 landings of
+the supply grid's via stacks, the spot where release run R3's detailed
+route and R4's ECO route stalled (runs records Release run R3 and Release
+run R4). Read in T26's global route, the 4 by 4 um around them hold 137
+cells, most of them column 7's port (``skid_q`` registers, their AO21 and
+NOR2 logic, three leaf buffers of its ``skid_clock`` tree) with two
+``BUFx12f`` slew buffers and hold buffers, and fillers only in gaps of one
+to four sites. Over the strip, counted in bins of 4 by 2.16 um (each cell
+counted whole in the bin of its centre, by ``scripts/strip_density.tcl``),
+105 of the 338 bins that hold cells are 90% full or more, and every
+column's port has a bin at 101 to 110%, while the strip as a whole is 28%
+filled. So the
+markers follow from the strip's packing under its pins, and column 7's
+port is where that packing meets the via stacks worst. Run T28 (runs record
+Top die within its goal) pads the strip's cells against it.
 
 What was not run
 ----------------
 
-The top's detailed route, ECO, threshold-voltage ECO, GDS and sign-off, and
-flat timing, the Gray-bus check and the hand-off on the new partition, did
-not run before the session's end. No release run was made.
+The top's ECO, threshold-voltage ECO, GDS and sign-off, and flat timing,
+the Gray-bus check and the hand-off on the new partition, did not run on
+T26, whose floorplan misses the die goal and is replaced by T27's. No
+release run was made.

@@ -607,11 +607,22 @@ global-route overflow and DRC are not reached before routing.
    * - T26
      - llr_top
      - ``6ff0ddc`` on P16b's views
-     - global route; the detailed route was stopped with the session
+     - detailed route, stopped after 21 passes at 3 markers, 2 of them in column 7's scheduler port
      - -40.3 on 4 placed, +0.8 after the tree, -31.4 on 12 at global route
      - -74.7 at global route
      - met
-     - not reached
+     - -29.4 at FF at global route
+     - 0
+     - 3 markers when stopped
+     - not recorded
+   * - T27
+     - llr_top
+     - ``cdef136`` (die 574.128 by 233.280 um) on P16b's views
+     - detailed route, running when recorded
+     - -25.4 on 1 placed, +14.1 after the tree, +2.0 at global route
+     - 0 at global route
+     - met
+     - -13.1 at FF at global route
      - 0
      - not reached
      - not recorded
@@ -644,3 +655,4 @@ The records below give the cause and fix of each step.
 * The release run R3: the partition's sign-off, the top's detailed route that the split of large nets stalled, the tree at CTS across both levels, and trials of the threshold-voltage ECO (run record ``release_r3``).
 * The release run R4: the partition's sign-off, the top's ECO route at column 7's scheduler port, the threshold-voltage ECO on a routed top, and the stage times (run record ``release_r4``).
 * The deskew and ring node repairs laid out at the partition, P16 and P16b, and the top on them, T26 (run record ``rtl_repairs``).
+* The top's die back within its goal on the larger partition, T27 (run record ``top_die_goal``).

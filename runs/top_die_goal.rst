@@ -1,0 +1,86 @@
+Top die within its goal: runs T27 and T28
+=========================================
+
+The partition on the repaired lane deskew is 59.832 by 129.33 um (run P16b,
+runs record Deskew and ring node repairs), and on it the top's floorplan of
+run T26 made a die of 577.584 by 235.440 um, 135,986 um2, over the goal of
+at most 134,000 um2. The partition's extra 0.486 um of width made each
+partition pitch one 0.432 um site wider (70.848 against 70.416 um), and its
+extra 1.08 um of height pushed the columns, and with them the strip, up by
+one 2.16 um row step. These runs were made on 2026-12-24 and 25 in their own
+build folders, on the RTL of ``0f8c2cc`` and P16b's views, at 6 threads,
+beside T26's detailed route at 8.
+
+Run T27: the margins
+--------------------
+
+T27 is the flow of ``438da4e`` with three floorplan settings changed (commit
+``cdef136``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - T26
+     - T27
+   * - ``PARTITION_GAP``
+     - 10.8 um
+     - 10.584 um
+   * - ``DIE_SIDE_MARGIN``
+     - 10.8 um
+     - 10.584 um
+   * - ``PARTITION_SOUTH_MARGIN``
+     - 6.48 um
+     - 4.32 um
+
+A first trial kept the south margin and set ``COLUMN_GAP`` to 2.16 um and
+the strip's utilization to 40%. Its power grid stopped:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (502.8120, 136.8820) - (524.5320, 137.0880) on M5 for nets: VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The gap between a partition's top edge (135.81 um) and its column's macros
+(138.24 um) then left one row between the partition's and the macros'
+halos, which no M5 strap reaches, in each of the eight columns. Lowering the
+partitions instead keeps that gap at 4.59 um and brings the columns down to
+138.24 um, where R2's stood, and leaves 8 rows under the partitions' halo
+for the port buffers (16 before). The floorplan then read:
+
+.. code-block:: text
+
+   Die 574.128 x 233.280 um (2.46:1), partition pitch 70.416 um, channel 10.584 um
+   Each column holds 817.3 um2 of logic in 2957.5 um2 beside its macros (27.6%)
+   Scheduler strip 8.640 um deep from y 223.560, 28% filled by its ports
+
+The die is 133,933 um2, within the goal. The stages to global route took
+1 h 2 min (23:26:53 to 00:29:07 UTC), global placement 18 minutes of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T26
+     - T27
+   * - placed, setup at SS
+     - -40.3 ps on 4
+     - -25.4 ps on 1 (``g_column[6].u_replay_bank/entry_pick_q[3]`` into its SRAM)
+   * - after the tree, setup at SS
+     - +0.8 ps
+     - +14.1 ps
+   * - global route, setup at SS
+     - -31.4 ps on 12, TNS -74.7 ps
+     - +2.0 ps (``g_column[2].u_read_order/committed_beat[0]`` into its response buffer), TNS 0
+   * - global route, hold at FF (estimates)
+     - -29.4 ps
+     - -13.1 ps (``sched_tx_data[187]`` into ``g_column[1].u_sched_port/capture_q[59]``)
+   * - overflow
+     - 0
+     - 0
+
+The 8 rows under the partitions took the port buffers with no overflow. In
+the strip, 107 of the 344 bins of 4 by 2.16 um that hold cells are 90%
+full or more, and each column's port has a bin at 101 to 108%
+(``scripts/strip_density.tcl`` on the global route), as in T26. T27's
+detailed route started at 00:45 UTC at 6 threads (see below).

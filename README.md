@@ -66,8 +66,14 @@ partition's run P16b, on commit `6ff0ddc`, gives setup +10.3 ps at SS and
 hold +7.5 ps in both modes at sign-off, SIGNOFF PASS. The partition
 grew to 59.832 by 129.33 um, and the top's run T26 on it has a die of
 135,986 um2 against the goal of 134,000 um2 and reads -31.4 ps at global
-route; its detailed route was stopped with the session's runs, so the top
-has no layout or sign-off on the repaired RTL. Replay turnaround counted from the
+route; its detailed route was stopped after 21 passes at 3 markers, two of
+them at the spot in column 7's scheduler port where R3's and R4's routes
+stalled. Commit `cdef136` narrows the channels and side margins to
+10.584 um and lowers the partitions to 4.32 um above the south edge: run
+T27 then has a die of 574.128 by 233.280 um, 133,933 um2, within the goal,
+and reads +2.0 ps at global route with no overflow (record
+`top_die_goal`). The top has no routed layout or sign-off on the repaired
+RTL. Replay turnaround counted from the
 registered NAK misses the requirement for a NAK that arrives during a
 replay (40 cycles against 11, `make check-turnaround`).
 
@@ -84,7 +90,9 @@ Run P16b is the partition on the repaired RTL, the
 flow of commit `6ff0ddc`, with its full sign-off (`signoff run
 signoff/llr_channel.toml -j 4 --record`), whose figures replace R2's
 partition rows in `runs/signoff.csv`; run T26 is the top on it, through
-global route (record `rtl_repairs`). Run R1 is the release run before it, from commit `eafd151` (record
+global route and a detailed route stopped at 3 markers (record
+`rtl_repairs`), and run T27 the top on the floorplan of commit `cdef136`
+(record `top_die_goal`). Run R1 is the release run before it, from commit `eafd151` (record
 `release_r1`). Run T22 is run T21's detailed route
 through the ECO of commit `f6a5a27`, and its sign-off's parasitics,
 corners, slack, electrical and routing groups (`signoff run
@@ -144,8 +152,8 @@ hierarchy.
 | Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
 | SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R2, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%) | R2, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 577.6 by 235.4 um, 2.45:1, 135,986 um2 on P16b's partition, over the goal (R2: 574.1 by 233.3 um, 133,933 um2) | T26, floorplan |
+| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%); 10.584 um on the floorplan of commit `cdef136` (T27's floorplan log) | R2, `make check-utilization` |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 on P16b's partition (T26, before commit `cdef136`: 577.6 by 235.4 um, 135,986 um2, over the goal; R2: 133,933 um2) | T27, floorplan; not through sign-off |
 | M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R2, `make check-m7` |
 | Scan chains shift | every chain, exact length | partition on the repaired RTL: 2 chains of 3,623 flops (P16b); R2's partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R2's final netlists (457 s) | R2, `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL of commit `6ff0ddc`) | `make check-reset-x` |
@@ -190,7 +198,8 @@ Closed:
   10% slew margin at global route; its `txq_valid` setup miss, by hold
   repaired in one session per corner.
 - Every top port has a buffer of its own, the 2,080 that run straight to a
-  partition pin too, in a strip of 16 rows under the partitions; the top
+  partition pin too, in a strip of 16 rows under the partitions (8 rows
+  since commit `cdef136`, run T27, also with no overflow); the top
   still routes globally with no overflow, and sign-off's port buffer check
   passes (run T8, a trial, signed off on slack, electrical and layout
   groups; its detailed route stopped at 6 violations).
@@ -260,7 +269,9 @@ Closed:
   (T21s; T19f: 48.6 ps on 121), since the tree stage estimates the wires
   again after lifting each clock gate and so lifts all 80.
 - The top's outline is within its goal: 133,930 um2 against 134,000 um2,
-  with the scheduler strip sized at 46% (T21s).
+  with the scheduler strip sized at 46% (T21s). On the larger partition of
+  the repaired RTL it is 133,933 um2 with the margins of commit `cdef136`
+  (T27's floorplan; T26: 135,986 um2); sign-off has not read it there.
 - The flow's timing agrees with sign-off's on the routed layouts: the ECO,
   the final report and the views read the extraction before the
   constraints, so that the port budgets count from the register that
@@ -312,13 +323,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top on the repaired RTL: run T26 reads -31.4 ps on 12 endpoints at
-  global route with no overflow (R4: -8.0 ps on 27), worst from column 7's
-  replay bank into its SRAM, and its detailed route was stopped with the
-  session's runs, so the top's layout, sign-off, flat timing and Gray-bus
-  report on P16b's partition are still to be made. Its die is 135,986 um2
-  against the goal of 134,000 um2, since the partition grew by 127 um2 with
-  the deskew's 72 flops (record `rtl_repairs`).
+- The top on the repaired RTL: the top's layout, ECO, sign-off, flat
+  timing and Gray-bus report on P16b's partition are still to be made.
+  Run T26 read -31.4 ps on 12 endpoints at global route (R4: -8.0 ps on
+  27), and its die, 135,986 um2, missed the goal of 134,000 um2, since the
+  partition grew by 127 um2 with the deskew's 72 flops; its detailed route
+  was stopped after 21 passes at 3 markers (record `rtl_repairs`). Run T27,
+  on the margins of commit `cdef136`, meets the die goal at 133,933 um2 and
+  reads +2.0 ps at global route, hold -13.1 ps at FF before the ECO, with
+  no overflow (record `top_die_goal`).
 - Replay turnaround from the registered NAK: 10 cycles, or 11 when the
   framer sends its own NAK, for a NAK that finds the replay logic idle, but
   up to 40 for a NAK that arrives while a replay is armed, requested or in
@@ -392,6 +405,11 @@ Open (each with its figure in `signoff/pending`):
   `release_r4`). Commit `cd7326d` replaces the cleanup: the cells beside the
   last markers are padded and legalized once, and only the nets of the cells
   that moved are routed again. No route with markers has run it yet.
+  T26's detailed route stalled at the same spot (2 of its last 3 markers,
+  M3 against VDD at x 538.8 um, y 228.7 to 229.8 um). Read in T26's
+  global route, the ports' cells stand at 100% and more in bins of 4 by
+  2.16 um under each column's pins while the strip averages 28% (record
+  `rtl_repairs`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
