@@ -159,7 +159,8 @@ column's port has a bin at 101 to 110%, while the strip as a whole is 28%
 filled. So the
 markers follow from the strip's packing under its pins, and column 7's
 port is where that packing meets the via stacks worst. Run T28 (runs record
-Top die within its goal) pads the strip's cells against it.
+Top die within its goal) padded the strip's cells against it, which cost
+77 ps of setup at global route, and is not kept.
 
 What was not run
 ----------------

@@ -626,6 +626,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - not reached
      - not recorded
+   * - T28
+     - llr_top
+     - T27 with one site of padding on each side of the scheduler strip's cells, not committed
+     - global route; not kept
+     - -34.4 on 1 placed, -14.7 on 2 after the tree, -74.6 on 14 at global route
+     - -192.0 at global route
+     - met
+     - -17.5 at FF at global route
+     - 0
+     - not reached
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -655,4 +666,4 @@ The records below give the cause and fix of each step.
 * The release run R3: the partition's sign-off, the top's detailed route that the split of large nets stalled, the tree at CTS across both levels, and trials of the threshold-voltage ECO (run record ``release_r3``).
 * The release run R4: the partition's sign-off, the top's ECO route at column 7's scheduler port, the threshold-voltage ECO on a routed top, and the stage times (run record ``release_r4``).
 * The deskew and ring node repairs laid out at the partition, P16 and P16b, and the top on them, T26 (run record ``rtl_repairs``).
-* The top's die back within its goal on the larger partition, T27 (run record ``top_die_goal``).
+* The top's die back within its goal on the larger partition, T27, and padding in the scheduler strip, T28 (run record ``top_die_goal``).

@@ -84,3 +84,56 @@ the strip, 107 of the 344 bins of 4 by 2.16 um that hold cells are 90%
 full or more, and each column's port has a bin at 101 to 108%
 (``scripts/strip_density.tcl`` on the global route), as in T26. T27's
 detailed route started at 00:45 UTC at 6 threads (see below).
+
+Run T28: padding in the scheduler strip (not kept)
+--------------------------------------------------
+
+Release runs R3 and R4 and run T26 stalled their routes at one spot in
+column 7's scheduler port, where the ports' cells stand at 100% in bins of
+4 by 2.16 um while the strip averages 28% (runs record Deskew and ring node
+repairs). T28 is T27 with one change, tried in a build folder of its own
+and not committed to the main line: the flow's legalization of the fences
+gave each member of the scheduler strip one site of padding on each side
+(``set_placement_padding`` around the strip's own legalization, in every
+stage that legalizes). Since the change was in the flow's common script,
+every stage ran again from the floorplan, 01:56 to 03:01 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T27
+     - T28
+   * - strip bins 90% full or more, detailed placement
+     - 77 of 334
+     - 23 of 344
+   * - strip bins 90% full or more, global route
+     - 107 of 344
+     - 26 of 358
+   * - placed, setup at SS
+     - -25.4 ps on 1
+     - -34.4 ps on 1 (the same replay bank path)
+   * - after the tree, setup at SS
+     - +14.1 ps
+     - -14.7 ps on 2 (``sched_rx_ready[5]`` into ``g_column[5].u_sched_port/rx_data_q[56]``)
+   * - global route, setup at SS
+     - +2.0 ps
+     - -74.6 ps on 14, TNS -192.0 ps
+   * - global route, hold at FF (estimates)
+     - -13.1 ps
+     - -17.5 ps
+   * - overflow
+     - 0
+     - 0
+
+T28's worst paths at global route run through the strip's port registers:
+``g_column[7].u_sched_port/rx_data_q[73]`` to the output
+``sched_rx_data[969]`` (-74.6 ps), ``sched_rx_ready[6]`` into
+``g_column[6].u_sched_port/rx_data_q[81]`` (-47.1 ps), and
+``g_column[7].u_sched_port/rx_data_q[75]`` to ``sched_rx_data[971]``
+(-28.2 ps). The padding spreads the registers away from their pins, and
+the ports' 400 ps budgets do not hold that distance. The fullest bins stay
+in the strip's lowest row (y 223.56 um), where the cells enter the strip
+from the columns below, at 93 to 105%. So the padding lowers the strip's
+fill but costs 77 ps at global route, and it is not kept. T28's detailed
+route was not run, so whether it clears the spot in column 7 is not known.

@@ -409,7 +409,11 @@ Open (each with its figure in `signoff/pending`):
   M3 against VDD at x 538.8 um, y 228.7 to 229.8 um). Read in T26's
   global route, the ports' cells stand at 100% and more in bins of 4 by
   2.16 um under each column's pins while the strip averages 28% (record
-  `rtl_repairs`).
+  `rtl_repairs`). One site of padding on each side of the strip's cells
+  (run T28, not committed) took the bins 90% full or more from 107 to 26
+  but global-route setup from +2.0 to -74.6 ps, on the ports' registers
+  moved from their pins, so it is not kept and the spot is not fixed
+  (record `top_die_goal`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
