@@ -82,8 +82,12 @@ The die is 133,933 um2, within the goal. The stages to global route took
 The 8 rows under the partitions took the port buffers with no overflow. In
 the strip, 107 of the 344 bins of 4 by 2.16 um that hold cells are 90%
 full or more, and each column's port has a bin at 101 to 108%
-(``scripts/strip_density.tcl`` on the global route), as in T26. T27's
-detailed route started at 00:45 UTC at 6 threads (see below).
+(``scripts/strip_density.tcl`` on the global route), as in T26.
+``runs/llr_top_t27_placed.png`` is T27's global route, drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``:
+partitions grey, SRAM macros dark, replay banks red, read ordering blue,
+scheduler ports green, each port gathered in the strip under its column's
+pins. T27's detailed route started at 00:45 UTC at 6 threads (see below).
 
 Run T28: padding in the scheduler strip (not kept)
 --------------------------------------------------
