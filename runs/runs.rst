@@ -618,13 +618,13 @@ global-route overflow and DRC are not reached before routing.
    * - T27
      - llr_top
      - ``cdef136`` (die 574.128 by 233.280 um) on P16b's views
-     - detailed route, running when recorded
+     - detailed route, stopped after 23 passes at 65 markers, most in the scheduler ports of columns 5 to 7
      - -25.4 on 1 placed, +14.1 after the tree, +2.0 at global route
      - 0 at global route
      - met
      - -13.1 at FF at global route
      - 0
-     - not reached
+     - 65 markers when stopped
      - not recorded
    * - T28
      - llr_top

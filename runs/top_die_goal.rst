@@ -141,3 +141,28 @@ in the strip's lowest row (y 223.56 um), where the cells enter the strip
 from the columns below, at 93 to 105%. So the padding lowers the strip's
 fill but costs 77 ps at global route, and it is not kept. T28's detailed
 route was not run, so whether it clears the spot in column 7 is not known.
+
+T27's detailed route (stopped)
+------------------------------
+
+T27's detailed route ran from 00:45 to 04:27 UTC at 6 threads, beside
+T26's route and T28's stages, and went:
+
+.. code-block:: text
+
+   23861, 6117, 5858, 2085, 1456, 1180, 955, 847, 696, 671, 514, 454, 356, 315, 307,
+   193, 180, 183, 122, 112, 85, 70, 65
+
+Its later passes took about 13 minutes each, and it was stopped by its
+process group after its 23rd pass, so that the work could be recorded
+before the session's end; its database was not written. The marker report
+after the 20th pass holds 85 markers: 45 in column 5's scheduler port, 16
+in column 7's, 14 in column 6's, and 10 in column 5's frame data and
+replay bank, column 6's read ordering and one scheduler input. 11 of them
+are M3 shorts or spacings against the supply at three spots, about 32 um
+east of each column's west edge, in the strip's lower rows (y 225.7 to
+228.1 um): x 394.7 to 398.3 um in column 5, 466.7 to 466.9 um in column 6
+and 535.2 to 535.3 um in column 7. So the packing against the supply via
+stacks that stalled R3, R4 and T26 in column 7 stands in T27 too, in three
+columns, and the floorplan of commit ``cdef136`` does not remove it. There
+is no ECO, sign-off or GDS of T27.

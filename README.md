@@ -71,8 +71,9 @@ them at the spot in column 7's scheduler port where R3's and R4's routes
 stalled. Commit `cdef136` narrows the channels and side margins to
 10.584 um and lowers the partitions to 4.32 um above the south edge: run
 T27 then has a die of 574.128 by 233.280 um, 133,933 um2, within the goal,
-and reads +2.0 ps at global route with no overflow (record
-`top_die_goal`). The top has no routed layout or sign-off on the repaired
+and reads +2.0 ps at global route with no overflow, but its detailed route
+was stopped at 65 markers, 11 of them against the supply's via stacks in
+the scheduler ports of columns 5 to 7 (record `top_die_goal`). The top has no routed layout or sign-off on the repaired
 RTL. Replay turnaround counted from the
 registered NAK misses the requirement for a NAK that arrives during a
 replay (40 cycles against 11, `make check-turnaround`).
@@ -331,7 +332,9 @@ Open (each with its figure in `signoff/pending`):
   was stopped after 21 passes at 3 markers (record `rtl_repairs`). Run T27,
   on the margins of commit `cdef136`, meets the die goal at 133,933 um2 and
   reads +2.0 ps at global route, hold -13.1 ps at FF before the ECO, with
-  no overflow (record `top_die_goal`).
+  no overflow; its detailed route was stopped after 23 passes at 65
+  markers, most of them in the scheduler ports of columns 5 to 7 (record
+  `top_die_goal`).
 - Replay turnaround from the registered NAK: 10 cycles, or 11 when the
   framer sends its own NAK, for a NAK that finds the replay logic idle, but
   up to 40 for a NAK that arrives while a replay is armed, requested or in
@@ -413,7 +416,8 @@ Open (each with its figure in `signoff/pending`):
   (run T28, not committed) took the bins 90% full or more from 107 to 26
   but global-route setup from +2.0 to -74.6 ps, on the ports' registers
   moved from their pins, so it is not kept and the spot is not fixed
-  (record `top_die_goal`).
+  (record `top_die_goal`). T27's detailed route met the same M3 conflicts
+  with the supply in columns 5, 6 and 7, about 32 um into each column.
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
