@@ -541,8 +541,8 @@ Floorplan
 
 The block is about 2.5 times as wide as it is tall, with the eight
 partitions in one row along the south edge and each channel's top logic and
-macros in a column directly north of its partition. The scheduler port
-registers fill a strip along the north edge. The floorplan scripts size the
+macros in a column directly north of its partition. The scheduler ports
+lie along the north edge, under their pins. The floorplan scripts size the
 die from the partition's view and the macros' views, so the figures below
 follow the partition.
 
@@ -584,6 +584,16 @@ within the goal of 134,000 um2 (run T27). With margins of 10.8 um and the
 partitions 6.48 um above the south edge it was 577.584 by 235.440 um,
 135,986 um2 (run T26), and at a strip utilization of 45% on the smaller
 partition one grid step higher than at 46% (run T19f's sign-off).
+
+The strip has no fence. The global placer places the scheduler ports'
+cells between their pins and their columns, in the strip's rows and the
+tops of the logic channels below them. Fenced, the ports' cells were
+clamped into the strip after a placement that did not see it, and packed
+its lowest rows to 90% or more in 107 bins of 4 by 2.16 um while the strip
+as a whole was 28% filled; the detailed routes of runs T26 and T27 stalled
+there against the supply's via stacks. Without the fence, 25 bins stand
+that full at global route, all in the row under the pins, and setup reads
++4.0 ps at global route against +2.0 ps fenced (runs T29 and T27).
 
 Inside the partition the eight lane regions are fenced, 5.4 um wide, in one
 row against the south edge in lane order, each with its ``rx_clk`` and

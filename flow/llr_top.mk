@@ -40,13 +40,21 @@ export MACRO_HALO = 1.08
 # (run T19f's sign-off), and at 46% it is one grid step lower, 233.28 um and 133,932 um2.
 export SCHEDULER_UTILIZATION = 46
 export COLUMN_UTILIZATION = 50
+# The scheduler strip has no fence. Fenced (run T27), its ports' cells were placed without it and then
+# clamped into the strip: 107 of its 344 bins of 4 by 2.16 um stood 90% full or more at global route,
+# most in its lowest rows where the cells entered, while the strip as a whole was 28% filled, and the
+# detailed routes of runs T26 and T27 stalled there against the supply's via stacks. Unfenced, the global
+# placer spreads the ports' cells between their pins and their columns: in run T29 25 bins of the strip's
+# rows are 90% full or more at global route, all in the row under the pins, and setup reads +73.6 ps
+# placed (T27: -25.4 ps), +28.7 ps after the tree (+14.1) and +4.0 ps at global route (+2.0).
+export SCHEDULER_FENCE = 0
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 export PIN_SPACING_TRACKS = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 FLOORPLAN_SETTINGS = PARTITION_GAP PARTITION_SOUTH_MARGIN DIE_SIDE_MARGIN COLUMN_GAP LOGIC_CHANNEL MACRO_HALO \
-  SCHEDULER_UTILIZATION COLUMN_UTILIZATION PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPACING_TRACKS FABRIC_PERIOD FABRIC_WIDTH
+  SCHEDULER_UTILIZATION COLUMN_UTILIZATION SCHEDULER_FENCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SPACING_TRACKS FABRIC_PERIOD FABRIC_WIDTH
 
 # Power grid
 export SUPPLY_PIN_LAYER = M7

@@ -1,9 +1,10 @@
 # Local fill of a fenced region, in bins, and the cells in one box
-# Usage: ODB=build/llr_top/7_route_global.odb [REGION=scheduler] [BIN="4.0 2.16"] [BOX="x0 y0 x1 y1"]
+# Usage: ODB=build/llr_top/7_route_global.odb [REGION=scheduler | ROWS="y0 y1"] [BIN="4.0 2.16"] [BOX="x0 y0 x1 y1"]
 #        openroad -exit -no_init -threads 1 scripts/strip_density.tcl
 # Each placed cell other than a filler or decap counts whole in the bin of its centre, so a full bin can
 # read a little over 100%. Prints the fullest bin of each column's cells, the count of bins 90% full or
-# more, and with BOX the number of such cells that touch the box (um).
+# more, and with BOX the number of such cells that touch the box (um). ROWS takes the rows from y0 to y1
+# (um) in place of a region, for a floorplan without the strip's fence.
 
 foreach name {ODB} {
   if {![info exists ::env($name)]} {
@@ -19,13 +20,18 @@ if {$block eq "NULL"} {
   error "no design in $::env(ODB)"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set region [$block findRegion $region_name]
-if {$region eq "NULL"} {
-  error "no region $region_name in $::env(ODB)"
+if {[info exists ::env(ROWS)]} {
+  set region_name "rows $::env(ROWS)"
+  lassign [lmap value $::env(ROWS) {expr {round($value * $dbu)}}] y_low y_high
+} else {
+  set region [$block findRegion $region_name]
+  if {$region eq "NULL"} {
+    error "no region $region_name in $::env(ODB)"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
 }
-set box [lindex [$region getBoundaries] 0]
-set y_low [$box yMin]
-set y_high [$box yMax]
 set width [expr {round($bin_width * $dbu)}]
 set height [expr {round($bin_height * $dbu)}]
 

@@ -126,18 +126,20 @@ foreach inst $macros {
 }
 
 # Scheduler ports in a strip along the north edge
-# The strip is a region without a placement group: the placers don't see it, and the flow's own
-# legalization keeps its members in and every other cell out. The die is sized for the strip at
-# SCHEDULER_UTILIZATION, but the strip takes every row from the macros' halo to the core's top edge:
-# at 4.86 um deep, legalization pushed its cells up to 26 um along it, and run T14 missed setup by
-# 171.9 ps on a port register whose output inverter landed that far away.
-set region [odb::dbRegion_create $block scheduler]
-$region setRegionType EXCLUSIVE
+# The die is sized for the strip at SCHEDULER_UTILIZATION, and the strip takes every row from the macros'
+# halo to the core's top edge: at 4.86 um deep, legalization pushed its cells up to 26 um along it, and
+# run T14 missed setup by 171.9 ps on a port register whose output inverter landed that far away.
+# With SCHEDULER_FENCE set, the strip is a region without a placement group: the placers don't see it,
+# and the flow's own legalization keeps its members in and every other cell out.
 set strip_bottom [expr {[up [expr {$column_bottom + $column_height + $halo - $margin}] 0.27] + $margin}]
 set strip_top [expr {$die_height - $margin}]
-odb::dbBox_create $region [dbu $side] [dbu $strip_bottom] [dbu [expr {$die_width - $side}]] [dbu $strip_top]
-foreach inst $scheduler_insts {
-  $region addInst $inst
+if {$::env(SCHEDULER_FENCE)} {
+  set region [odb::dbRegion_create $block scheduler]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $side] [dbu $strip_bottom] [dbu [expr {$die_width - $side}]] [dbu $strip_top]
+  foreach inst $scheduler_insts {
+    $region addInst $inst
+  }
 }
 puts [format "Scheduler strip %.3f um deep from y %.3f, %.0f%% filled by its ports" [expr {$strip_top - $strip_bottom}] \
   $strip_bottom [expr {100.0 * $scheduler_area / ($strip_top - $strip_bottom) / ($die_width - 2 * $side)}]]
