@@ -637,6 +637,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - not reached
      - not recorded
+   * - T29
+     - llr_top
+     - ``f3c1f51`` (no fence for the scheduler strip) on P16b's views
+     - detailed route, 3 markers after 64 passes, none in the scheduler ports
+     - +73.6 placed, +28.7 after the tree, +4.0 at global route
+     - 0 at global route
+     - met
+     - not recorded
+     - 0
+     - 3 markers after the detailed route
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -667,3 +678,4 @@ The records below give the cause and fix of each step.
 * The release run R4: the partition's sign-off, the top's ECO route at column 7's scheduler port, the threshold-voltage ECO on a routed top, and the stage times (run record ``release_r4``).
 * The deskew and ring node repairs laid out at the partition, P16 and P16b, and the top on them, T26 (run record ``rtl_repairs``).
 * The top's die back within its goal on the larger partition, T27, and padding in the scheduler strip, T28 (run record ``top_die_goal``).
+* The scheduler strip without its fence, T29 (run record ``top_strip_fence``).
