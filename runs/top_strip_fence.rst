@@ -74,3 +74,14 @@ registers is the judge of their clock arrival.
 
 ``runs/llr_top_t29_placed.png`` is T29's global route: the scheduler ports
 (green) now reach down into the logic channels.
+
+The partition's ECO again
+-------------------------
+
+P16b's ECO had run on the route script before commit ``cd7326d``, which
+changes only what the ECO does when its route leaves markers. So the main
+build ran the partition's ECO again on the current flow (05:20 to 06:06 UTC,
+4 threads). Its route went 8808, 1821, 1304, 145, 23, 2, 2, 0, and its
+database is byte for byte P16b's (``cmp``), so the threshold-voltage ECO,
+the final database and the views did not run again, and P16b's sign-off
+stands for the partition of the current flow.
