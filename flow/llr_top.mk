@@ -165,7 +165,11 @@ CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LA
 # between columns 3 and 4, with M3 at 21% over the die.
 export LAYER_ADJUSTMENTS = M2=0.5 M3=0.3 M4=0.3 M5=0.15 M6=0.1 M7=0.1
 export SLEW_MARGIN_PCT = 10
-export ROUTE_ITERATIONS = 64
+# The detailed route stops after 16 passes. Its wires serve only the extraction that the ECO's repair
+# reads, since the ECO then routes every signal net again from free pins (ECO_ROUTE = full). Run T29's
+# route stood at 4 markers from its 12th pass to its 37th and at 3, all at partition pins, from its 38th
+# to its 64th: 53 of its 65 passes, in a route of 80 minutes.
+export ROUTE_ITERATIONS = 16
 export ECO_ROUTE_ITERATIONS = 16
 # The ECO's route from free pins stops after 40 passes: run T22's
 # reached no marker in 31 passes, while T21's stood at 3 and 2 markers for 38 passes, and T22b's at one
