@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
+foreach name {PARTITION_EDGE_VIA_BAND ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -66,6 +66,40 @@ proc cells_beside_markers {report margin} {
     }
   }
   return $cells
+}
+
+# Obstruct the cut layer above each hardened partition's highest obstructed layer in a band of depth
+# microns inside its north and south edges, where its pins stand on every track. A via there lands in the
+# abstract's obstruction beside a pin, so it is never legal; run T30's detailed route kept three such
+# M5 shorts from its fourth pass to its last, each an M6 wire run in under the partition's edge and a V5
+# down onto an M5 stub below the pin. The top's supply vias over the partitions lie more than a micron
+# inside the edges. Returns the number of obstructions made.
+proc guard_partition_edges {depth} {
+  set block [ord::get_db_block]
+  set margin [dbu $depth]
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} continue
+    set top NULL
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {[$layer getType] ne "ROUTING"} continue
+      if {$top eq "NULL" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+        set top $layer
+      }
+    }
+    if {$top eq "NULL"} {
+      error "guard_partition_edges: [$inst getName] has no routing obstruction"
+    }
+    set cut [$top getUpperLayer]
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $cut [$box xMin] [expr {[$box yMax] - $margin}] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $cut [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $margin}]
+    incr made 2
+  }
+  puts "Guarded the partitions' pin edges with $made obstructions, $depth um deep"
+  return $made
 }
 
 # Locations of every placed instance
@@ -310,6 +344,9 @@ if {$changed} {
       [lmap net [lrange $unguided 0 4] {$net getName}]"
   }
   guard_partition_pins
+  if {$::env(PARTITION_EDGE_VIA_BAND) > 0} {
+    guard_partition_edges $::env(PARTITION_EDGE_VIA_BAND)
+  }
 
   # Route every signal net again from its guides where ECO_ROUTE is full
   # The router finds a pin's access points with the other nets' wires in place and keeps them for the
