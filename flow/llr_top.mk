@@ -168,7 +168,7 @@ export SLEW_MARGIN_PCT = 10
 # The detailed route stops after 16 passes. Its wires serve only the extraction that the ECO's repair
 # reads, since the ECO then routes every signal net again from free pins (ECO_ROUTE = full). Run T29's
 # route stood at 4 markers from its 12th pass to its 37th and at 3, all at partition pins, from its 38th
-# to its 64th: 53 of its 65 passes, in a route of 80 minutes.
+# to its 64th: 53 of its 65 passes. In run T30 pin access and the first four passes took 27 of 30 minutes.
 export ROUTE_ITERATIONS = 16
 export ECO_ROUTE_ITERATIONS = 16
 # The ECO's route from free pins stops after 40 passes: run T22's
