@@ -49,7 +49,7 @@ define run
 	@echo "[$(BLOCK)] $(1) done"
 endef
 
-.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco vt_swap final views views-early check check-floorplan FORCE
+.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco route_fix vt_swap final views views-early check check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -62,6 +62,7 @@ cts: $(B)/6_cts.odb
 route_global: $(B)/7_route_global.odb
 route_detail: $(B)/8_route_detail.odb
 route_eco: $(B)/9_route_eco.odb
+route_fix: $(B)/9_route_fix.odb
 vt_swap: $(B)/9_vt_swap.odb
 final: $(B)/final.gds
 views: $(B)/views/$(BLOCK).lef
@@ -137,17 +138,28 @@ $(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
 	$(call run,9_2_eco_shift_hold,SHIFT_HOLD_STAGE=eco $(OPENROAD) flow/shift_hold.tcl)
 	$(call run,9_3_route_eco,$(OPENROAD) flow/route_eco.tcl)
 
-# Threshold-voltage ECO on the extraction of the ECO's route, where VT_SWAP is 1: faster flavours of the cells
-# on setup paths and slew pins, with no cell moved and no wire changed; otherwise the ECO's database as it is
-$(B)/9_vt_swap.inputs: $(B)/9_route_eco.odb FORCE
-	@flow/input_hash $@ $(call settings,VT_SWAP) flow/vt_swap.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/9_route_eco.odb $(PARTITION_VIEWS)
+# Routing fix where ROUTE_FIX_ROUNDS is above 0: the nets around the ECO route's last markers routed again,
+# in rounds; otherwise the ECO's database as it is
+$(B)/9_route_fix.inputs: $(B)/9_route_eco.odb FORCE
+	@flow/input_hash $@ $(call settings,ROUTE_FIX) flow/route_fix.tcl $(SESSION) $(B)/9_route_eco.odb $(PARTITION_VIEWS)
+$(B)/9_route_fix.odb: $(B)/9_route_fix.inputs
+ifneq ($(ROUTE_FIX_ROUNDS),0)
+	$(call run,9_3_route_fix,$(OPENROAD) flow/route_fix.tcl)
+else
+	cp $(B)/9_route_eco.odb $@
+endif
+
+# Threshold-voltage ECO on the extraction of the routed database, where VT_SWAP is 1: faster flavours of the
+# cells on setup paths and slew pins, with no cell moved and no wire changed; otherwise the database as it is
+$(B)/9_vt_swap.inputs: $(B)/9_route_fix.odb FORCE
+	@flow/input_hash $@ $(call settings,VT_SWAP) flow/vt_swap.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(SHIFT_SDC) $(B)/9_route_fix.odb $(PARTITION_VIEWS)
 $(B)/9_vt_swap.odb: $(B)/9_vt_swap.inputs
 ifeq ($(VT_SWAP),1)
-	$(call run,9_4_extract,STAGE=9_route_eco $(OPENROAD) flow/extract.tcl)
+	$(call run,9_4_extract,STAGE=9_route_fix $(OPENROAD) flow/extract.tcl)
 	$(call run,9_4_vt_swap_func,VT_SWAP_MODE=func $(OPENROAD) flow/vt_swap.tcl)
 	$(call run,9_4_vt_swap_shift,VT_SWAP_MODE=shift $(OPENROAD) flow/vt_swap.tcl)
 else
-	cp $(B)/9_route_eco.odb $@
+	cp $(B)/9_route_fix.odb $@
 endif
 
 # Extraction, netlist, DEF and GDS

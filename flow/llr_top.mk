@@ -214,6 +214,17 @@ ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOC
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
 ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER ROUTE_ITERATIONS PARTITION_EDGE_VIA_BAND ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD ECO_REPAIR_DESIGN ECO_PORT_SKEW_PS ECO_PORT_SKEW_CELL SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
+# Routing fix after the ECO (flow/route_fix.tcl): up to ROUTE_FIX_ROUNDS rounds, each routing again every
+# signal net with a wire point within a window around each marker left, the window ROUTE_FIX_HALF_WIDTH um
+# either side of the marker and ROUTE_FIX_RISE um above and below it, times the round's number. Run T30's
+# ECO route kept four M5 shorts at partition pins and one end-of-line keep-out; a trial of one such round
+# (its window reaching 2 um north of the markers) took them from 9 markers to 4 in 18 passes.
+export ROUTE_FIX_ROUNDS = 3
+export ROUTE_FIX_HALF_WIDTH = 0.3
+export ROUTE_FIX_RISE = 2.0
+export ROUTE_FIX_ITERATIONS = 20
+ROUTE_FIX_SETTINGS = ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+
 # Threshold-voltage ECO after the ECO's route (flow/vt_swap.tcl): release run R2's sign-off missed setup by
 # 38.4 ps and slew on 13 pins up to 373.4 ps, all made by that route, which the ECO's repair on the wires
 # before it could not see. The swaps work to 10 ps of setup margin and a slew of 290 ps against the kit's

@@ -28,14 +28,14 @@ if {$mode eq "shift"} {
   set source $block_dir/9_4_vt_swap_func.odb
   set output $block_dir/9_vt_swap.odb
 } else {
-  set source $block_dir/9_route_eco.odb
+  set source $block_dir/9_route_fix.odb
   set output $block_dir/9_4_vt_swap_func.odb
 }
 
 open_stage $source {SS FF}
 set ::clock_tree_built 1
 # The extraction comes first, as in the ECO, so that the port budgets count from sign-off's register.
-read_parasitics $block_dir/9_route_eco.spef
+read_parasitics $block_dir/9_route_fix.spef
 read_constraints $mode
 # The resizer wants the layers' resistance even where every wire is extracted
 source $rc_script
