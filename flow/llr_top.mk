@@ -180,10 +180,11 @@ export ECO_FULL_ROUTE_ITERATIONS = 40
 # again for ECO_ROUTE_ITERATIONS passes, once.
 export ECO_SPREAD_MARKERS = 20
 export ECO_SPREAD_PADDING = 4
-# The ECO's route keeps its vias out of a band this deep (um) inside each partition's north and south
-# edges, where a via from M6 can only land on the partition's M5 obstruction (see the ECO script). The top's
-# supply vias over the partitions stand 1.07 um and more inside the edges (run T30). The detailed route
-# before the ECO has no such band, since the ECO routes every signal net again.
+# The ECO obstructs V5 in a band this deep (um) inside each partition's north and south edges, where a via
+# from M6 can only land on the partition's M5 obstruction (see the ECO script). The top's supply vias over
+# the partitions stand 1.07 um and more inside the edges. In run T30 the router still put its four V5 cuts
+# there, each then reported a second time as a cut short with the band, so the band does not mend those
+# shorts; the layout of T30 was made with it. The detailed route before the ECO has no band.
 export PARTITION_EDGE_VIA_BAND = 1.0
 # Route every signal net again after the ECO, from free pins
 export ECO_ROUTE = full
@@ -216,10 +217,12 @@ ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_W
 
 # Routing fix after the ECO (flow/route_fix.tcl): up to ROUTE_FIX_ROUNDS rounds, each routing again every
 # signal net with a wire point within a window around each marker left, the window ROUTE_FIX_HALF_WIDTH um
-# either side of the marker and ROUTE_FIX_RISE um above and below it, times the round's number. Run T30's
-# ECO route kept four M5 shorts at partition pins and one end-of-line keep-out; a trial of one such round
-# (its window reaching 2 um north of the markers) took them from 9 markers to 4 in 18 passes.
-export ROUTE_FIX_ROUNDS = 3
+# either side of the marker and ROUTE_FIX_RISE um above and below it, times the round's number. On run
+# T30's ECO route (9 markers: the four M5 shorts at partition pins, each also a V5 cut short with the edge
+# band, and one end-of-line keep-out at a register file pin) a first round routed 151 nets again and left
+# 8, the keep-out cleared; a second round, 267 nets in a window twice as large, left 16. So the stage runs
+# one round. The shorts at the partitions' pins need a change to the pins or to the grid above them.
+export ROUTE_FIX_ROUNDS = 1
 export ROUTE_FIX_HALF_WIDTH = 0.3
 export ROUTE_FIX_RISE = 2.0
 export ROUTE_FIX_ITERATIONS = 20
