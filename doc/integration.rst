@@ -259,53 +259,35 @@ Open items
 ----------
 
 The block is not signed off. This list gives the open items as they stand
-after the release run R2 (runs record Release run R2). The release run R3
-signed the partition off again with the same figures and was stopped in the
-top's detailed route (runs record Release run R3), so its top gave no
-views. The release run R4 signed the partition off again, took the top to
-GDS with the threshold-voltage ECO, which met setup and left 6 pins up to
-1.2 ps over the slew limit by the flow's own final report, and was stopped
-before the top's sign-off; its ECO route kept 215 routing markers at one
-spot in column 7's scheduler port (runs record Release run R4). R4's top is
-therefore not a layout to integrate; the last hand-off that passed came
-from R2.
+after runs P17 and T30, both levels on the current RTL from an empty build
+folder (runs record Both levels on the repaired RTL). The last release run
+that signed the top off in full was R2, on the RTL before the lane deskew
+and ring node repairs (runs record Release run R2); its views no longer
+match the partition, which grew to 59.832 by 129.33 um with the repairs.
 
-The RTL repairs of the lane deskew and the ring node (runs record Deskew
-and ring node repairs) change the partition. Its outline grows to 59.832 by
-129.33 um, the top's die to 574.128 by 233.280 um with the floorplan's
-margins of commit ``cdef136`` (577.584 by 235.440 um before it), and the
-partition's views of R2 no longer match it. There is no routed top on the
-repaired partition yet, so no hand-off of the current RTL exists.
-
-* The partition on the repaired RTL meets setup (+10.3 ps) and hold
-  (+7.5 ps) at sign-off in run P16b; R2's partition signed off with +1.7 ps
-  and +5.1 ps. The top does not sign off.
-* The top's layout in R2 is fully routed with no marker, and its lvs, drc
-  and parasitics checks pass. Setup misses by 38.4 ps at SS on 44 endpoints
-  from ``sched_rx_ready[7]`` through a 76-load enable in column 7's
-  scheduler port, and slew exceeds 320 ps on 13 pins, up to 373.4 ps; hold
-  is met at every corner in both modes. One scheduler port register is
-  50.2 ps from the mean of the port registers against 44.4 ps.
-* Flat timing on R2: every clock meets setup and hold between registers at
-  both corners in both modes; ``core_clk`` skew is 184.1 ps against 100 ps
-  at SS, insertion 536.2 ps within its 600 ps; every ``tx_clk`` tree is
-  within its limits. The top's column registers take the clock before the
-  partitions' registers.
-* The Gray-bus report of R2 (runs record Release run R2, section The
-  project's own checks, with a copy in the file ``runs/gray_bus_r2.txt``):
-  288 crossings, largest delay 408.4 ps and spread 105.3 ps, within 700 and
+* The partition meets setup (+10.3 ps at SS) and hold (+7.5 ps in both
+  modes) at sign-off, SIGNOFF PASS.
+* The top meets setup and hold at sign-off in both modes. Its layout fails
+  sign-off's routing check on four M5 shorts at partition pins, where the
+  router brought a pin's net in under the partition's north edge, and one
+  end-of-line keep-out at a register file pin; LVS and DRC of the merged
+  layout pass. Slew exceeds 320 ps on one pin at SS and 19 at FF, up to
+  352.6 ps. The scheduler port registers lie within 23.3 ps of their mean
+  at SS, against 44.4 ps, and the die is 133,930 um2, within its goal.
+* Flat timing on T30: every clock meets setup and hold between registers
+  at both corners in both modes; ``core_clk`` skew is 193.1 ps against
+  100 ps at SS, insertion 531.9 ps within its 600 ps. The top's column
+  registers take the clock before the partitions' registers.
+* The Gray-bus report of T30 (a copy in the file ``runs/gray_bus_t30.txt``):
+  288 crossings, largest delay 413.6 ps and spread 105.1 ps, within 700 and
   150 ps.
 * The ring port budgets sit at the ideal ``ring_clk`` edge, since the top has
   no ``ring_clk`` register (section Timing at the ports).
-* The threshold-voltage ECO (commit ``3c18b80``) and the buffer at the clock
-  pin of early port registers (commit ``23af35e``) have not yet been through
-  a route and sign-off.
-* The hand-off views of R2 were built and checked by ``make handoff``, but
-  they come from a top that is not signed off. R2 does not measure the
-  release run's time (R1: 4 h 29 min 48 s).
-* There is no release tag yet.
+* The hand-off views of T30 come from a top that is not signed off, and no
+  release run has been made on the current RTL. There is no release tag.
 * Runs at a pinned thread count do not always repeat on this machine when
   others load it: P14 against P13, and R0's partition ECO against P15's.
+  P17 repeated P16b's sign-off figures.
 * The top has 46,625 synthesized cells of its own (run T19f's sign-off)
   against the 16,000 of the original plan, below the locked ceiling of
   48,000.

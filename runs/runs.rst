@@ -648,6 +648,28 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 3 markers after the detailed route
      - not recorded
+   * - P17
+     - llr_channel
+     - ``b0b2430``, from an empty build folder
+     - sign-off
+     - +10.3 (sign-off)
+     - 0
+     - met
+     - +7.5 ps, both modes (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 4,772.6 (sign-off)
+   * - T30
+     - llr_top
+     - ``c9ad8c6`` to the detailed route, ``aa6556a`` from the ECO (edge band), on P17's views
+     - sign-off; routing fix of ``c6e654a`` tried after it
+     - +73.6 placed, +4.0 at global route, +16.7 (sign-off)
+     - 0 (sign-off)
+     - met
+     - +6.8 ps at FF, +6.2 ps in shift (sign-off)
+     - 0
+     - 4 M5 shorts at partition pins, each also a V5 cut short, and 1 end-of-line keep-out (sign-off routing)
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -679,3 +701,4 @@ The records below give the cause and fix of each step.
 * The deskew and ring node repairs laid out at the partition, P16 and P16b, and the top on them, T26 (run record ``rtl_repairs``).
 * The top's die back within its goal on the larger partition, T27, and padding in the scheduler strip, T28 (run record ``top_die_goal``).
 * The scheduler strip without its fence, T29 (run record ``top_strip_fence``).
+* Both levels on the repaired RTL from an empty build folder, P17 and T30, the edge band and the routing fix (run record ``repaired_layout``).

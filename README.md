@@ -12,75 +12,57 @@ hardened channel partition, `llr_channel`.
 
 ![The block after routing: eight partitions in a row on the south edge, each
 with its replay bank, response buffers and tag table in a column to the
-north, and the scheduler strip along the north edge](runs/llr_top_r1_routed.png)
+north, and the scheduler ports along the north edge](runs/llr_top_t30_routed.png)
 
-The picture is the top after its ECO in release run R1 (the RTL and flow of
-commit `eafd151`; run T21's is `runs/llr_top_routed.png`; R2's layout
-differs only in its routing), drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`:
-partitions grey, SRAM macros dark, replay banks red, read ordering blue,
-scheduler ports green. `runs/llr_channel_routed.png` shows one routed partition (run P11).
+The picture is the top of run T30 (the RTL of commit `0f8c2cc`, on the
+partition of run P17), drawn by `scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py`: partitions grey, SRAM macros dark, replay banks
+red, read ordering blue, scheduler ports green. `runs/llr_channel_routed.png`
+shows one routed partition (run P11).
 
-**The design is not signed off, and it is not released.** The release run
-R2 (`make -k -j3 signoff` and `make handoff` from a clean checkout of commit
-`600d72d`, 2026-12-23) gives SIGNOFF PASS for the partition (setup +1.7 ps,
-hold +5.1 ps, as R1 and P15d) and SIGNOFF FAIL for the top. Every net of the top is
-now routed with no marker, and drc and the rest pass; routing, lvs and
-parasitics failed only on the pending rows that had named R1's misses,
-which are now removed. What misses is setup, by 38.4 ps at SS on 44 endpoints, where a scheduler input
-drives a 76-load enable in column 7's scheduler port, slew over 320 ps on
-13 pins, up to 373.4 ps, one scheduler port register 50.2 ps from the mean against 44.4 ps and, in the project's flat timing, the skew of
-`core_clk` across the hierarchy (184.1 ps against 100 ps). Hold is met at
-every corner in both modes. The top's sign-off in R2 was stopped by the
-machine's memory limit while experiments ran beside it, and was run again
-alone on the same build (record `release_r2`). The release run R3, from
-commit `a0a3094` (2026-12-23), signed the partition off again with the same
-figures, but was stopped in the top's detailed route after 3 h 53 min at
-10 markers in column 7's scheduler port, a route that the split of nets of
-more than 32 loads (commit `5c8bfc8`) had slowed; the split is now off (record
-`release_r3`). Commit `3c18b80` adds a threshold-voltage ECO after the
-top's ECO route: it swaps cells on setup paths and slew pins to faster
-flavours of the same outline, so that no wire changes. It and the ECO's
-buffers at early port registers (commit `23af35e`) have not yet been
-through a route and sign-off. The release run R4, from commit `7d21d0f`
-(2026-12-24), signed the partition off again with the same figures and took
-the top to GDS, where the threshold-voltage ECO took the flow's setup from
--18.5 to +11.7 ps and left 6 pins 1.2 ps at most over the slew limit, by
-the flow's own final report; but the ECO's route kept 215 markers in one
-spot of column 7's scheduler port, after two cleanups made its last marker
-worse, and the run was stopped before the top's sign-off (record
-`release_r4`). Every miss is listed in
-`signoff/pending` with its figure and cause. RTL freeze is
-declared from commit `0e78572`; the RTL changes kept since each name their
-reason (specification, section Change control): the partitions' clock
-behind the top's mux (`13defd8`), the two restart-state rules (`bcd1e81`),
-the gated partition clock pins (`8c993d6`), the partitions' scan outputs
-held low outside scan shift (`41a7685`), and the scheduler port's clock gate
-enables without late inputs (`7908326`), the lane deskew's two-word
-training rule (`14228fe`), the ring node's unserved packets in a core reset
-(`0f8c2cc`) and the turnaround assertion's eight cycles from the request
-(`1e3a00f`).
+**The design is not signed off, and it is not released.** Runs P17 and T30 (2026-12-25, record `repaired_layout`) took both
+levels from an empty build folder on the repaired RTL. The partition (P17,
+commit `b0b2430`) gives SIGNOFF PASS at sign-off with P16b's figures, setup
++10.3 ps at SS and hold +7.5 ps in both modes. The top (T30, the flow of
+commit `aa6556a`, the same files as `18845c7`) gives SIGNOFF FAIL. Its
+routing keeps four M5 shorts at partition pins and one end-of-line
+keep-out, and slew exceeds 320 ps on one pin at SS and 19 at FF, up to
+352.6 ps (open under its pending row). Setup (+16.7 ps at SS), hold
+(+6.8 ps at FF, +6.2 ps in scan shift), the scheduler port registers
+(within 23.3 ps of their mean against 44.4 ps), the die goal (133,930 um2),
+DRC, LVS, equivalence, gate-level simulation, power and drop pass; the
+slack, clocks and goals groups failed only on their pending rows, which
+named R2's misses and are now removed, and the record check on figures
+that moved from R2's (rewritten since by a run of the size, routing, slack
+and power groups with `--record`). The project's flat timing misses
+`core_clk` skew (193.1 ps against 100 ps). The routing fix stage of commit `c6e654a`, one round at the top
+since `33a4771`, cleared the keep-out in a trial but not the shorts, and
+has not run to a sign-off. No release run has been made on the repaired
+RTL; the last, R4 (record `release_r4`), was on the RTL before it, and R2
+(record `release_r2`) is the last release run whose top went through
+sign-off.
 
-The two RTL repairs of commits `14228fe` and `0f8c2cc` have been laid out
-at the partition and not yet at the top (record `rtl_repairs`). The
-partition's run P16b, on commit `6ff0ddc`, gives setup +10.3 ps at SS and
-hold +7.5 ps in both modes at sign-off, SIGNOFF PASS. The partition
-grew to 59.832 by 129.33 um, and the top's run T26 on it has a die of
-135,986 um2 against the goal of 134,000 um2 and reads -31.4 ps at global
-route; its detailed route was stopped after 21 passes at 3 markers, two of
-them at the spot in column 7's scheduler port where R3's and R4's routes
-stalled. Commit `cdef136` narrows the channels and side margins to
-10.584 um and lowers the partitions to 4.32 um above the south edge: run
-T27 then has a die of 574.128 by 233.280 um, 133,933 um2, within the goal,
-and reads +2.0 ps at global route with no overflow, but its detailed route
-was stopped at 65 markers, 11 of them against the supply's via stacks in
-the scheduler ports of columns 5 to 7 (record `top_die_goal`). The top has no routed layout or sign-off on the repaired
-RTL. Replay turnaround counted from the
-registered NAK misses the requirement for a NAK that arrives during a
+RTL freeze is declared from commit `0e78572`; the RTL changes kept since
+each name their reason (specification, section Change control): the
+partitions' clock behind the top's mux (`13defd8`), the two restart-state
+rules (`bcd1e81`), the gated partition clock pins (`8c993d6`), the
+partitions' scan outputs held low outside scan shift (`41a7685`), the
+scheduler port's clock gate enables without late inputs (`7908326`), the
+lane deskew's two-word training rule (`14228fe`), the ring node's unserved
+packets in a core reset (`0f8c2cc`) and the turnaround assertion's eight
+cycles from the request (`1e3a00f`). Every miss is listed in
+`signoff/pending` with its figure and cause. Replay turnaround counted from
+the registered NAK misses the requirement for a NAK that arrives during a
 replay (40 cycles against 11, `make check-turnaround`).
 
 ## Targets and results
 
-Figures come from the runs named. Run R2 is the latest release run with a
+Figures come from the runs named. Runs P17 and T30 are both levels on the
+repaired RTL from an empty build folder, the partition from commit
+`b0b2430` and the top from the flow of commit `aa6556a`, with the full
+sign-off of both (`signoff run signoff/llr_channel.toml -j 4 --record`,
+`signoff run signoff/llr_top.toml -j 8`) and the project's own checks on
+their final netlists and layouts (record `repaired_layout`). Run R2 is the latest release run with a
 sign-off of the top (R4, from commit `7d21d0f`, repeated the partition's
 figures and was stopped before the top's sign-off): `make
 -k -j3 signoff SIGNOFF_ARGS=--record` and `make handoff` from a clean
@@ -135,28 +117,28 @@ hierarchy.
 | Power, partition | | 16.2 mW in the workload at TT (P11: 15.8 mW) | P16b, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P16b, sign-off |
 | Partition outline | at most 7,750 um2 | 7,738 um2 (59.832 by 129.33 um) on the repaired RTL (P11: 7,611 um2) | P16b, floorplan |
-| core_clk setup, top | met | -38.4 ps at SS on 44 endpoints, `sched_rx_ready[7]` into `g_column[7].u_sched_port/rx_data_q` through a 76-load enable (R1: -43.8 ps on 46, the same path in column 6 through a 96-load net; T22: -279.0 ps on 30) | R2, sign-off |
-| Hold, top | met | +7.4 ps at every corner in both modes (R1: +5.3 ps; T22: +5.6 ps) | R2, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 50.2 ps at SS on 1 of 1,643 (`g_column[6].u_sched_port/response_taken` at 362 ps, mean 412.2 ps; the ECO of commit `23af35e` delays it, not yet run through a route) (R1: 49.3 ps at SS on 1 of 1,643, `g_column[6].u_sched_port/response_taken`; T21s: 41.1 ps, 0 over) | R2, sign-off |
-| Clock pin slew at TT, top | 60 ps | 40.0 ps at most (T7: 185.0 ps on 267 pins) | T21s, sign-off |
-| Slew, top | 320 ps | 373.4 ps at SS on 13 pins, at `g_column[7].u_replay_bank/wire21817/A` and 10 cell outputs in read ordering, not traced (R1: 378.9 ps on 67, 60 of them on one 96-load net; T22: 444.9 ps on 23) | R2, sign-off |
-| Static IR drop, top | 2.5% per rail | 1.53% on VDD, 1.47% on VSS at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R1: 1.53%; T7: 6.17% and 7.92%) | R2, sign-off |
-| Power, top | | 397.1 mW in the workload at TT (R1: 397.1 mW) | R2, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's 258 rules; LVS, equivalence and gate-level simulation (24 of 24 runs) pass (R1: LVS failed on 107 open nets and 3 shorts) | R2, sign-off |
-| Routing, top | no overflow, no violation | every net routed, no marker: the ECO's full global route after its incremental one left no net without a guide, and its route from free pins reached 0 markers in its 40th pass (R1: 107 open nets and 3 shorts) | R2, sign-off |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 184.1 ps and 536.2 ps at SS, 137.5 and 366.0 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (T21: 186.9 ps and 540.1 ps) | R2, flat timing |
-| rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 23.9 ps and 245.4 ps at most at SS, every lane of every partition (T15: 24.1 and 246.8 ps) | T21 with P13's partition, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 408.4 ps, largest spread 105.3 ps, both at `u_channel_0/g_lane[2].u_lane/u_sync_read_pointer` at SS; report in `runs/gray_bus_r2.txt` (T21: 403.7 and 102.2 ps) | R2, `make check-gray-bus` |
+| core_clk setup, top | met | +16.7 ps at SS, `sched_rx_ready[2]` into `g_column[2].u_sched_port/rx_data_q[99]` (R2: -38.4 ps on 44 endpoints) | T30, sign-off |
+| Hold, top | met | +6.8 ps at FF in the functional mode, into the write data of column 5's replay bank SRAM; +6.2 ps at FF in scan shift (R2: +7.4 ps) | T30, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 23.3 ps at SS at most, 0 of 1,643 over (`g_column[0].u_replay_bank/bank_data_q[90]` at 387.8 ps, mean 411.1 ps); 19.3 ps at TT and FF (R2: 50.2 ps at SS on 1) | T30, sign-off |
+| Clock pin slew at TT, top | 60 ps | 39.0 ps at most (T21s: 40.0 ps; T7: 185.0 ps on 267 pins) | T30, sign-off |
+| Slew, top | 320 ps | 352.6 ps at SS on 1 pin, `clkbuf_0_ring_clk/A`, in both modes; 327.8 ps at FF on 19, up to `g_column[7].u_replay_bank/_1807_/C1` (R2: 373.4 ps at SS on 13) | T30, sign-off |
+| Static IR drop, top | 2.5% per rail | 1.54% on VDD, 1.49% on VSS at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R2: 1.53% and 1.47%; T7: 6.17% and 7.92%) | T30, sign-off |
+| Power, top | | 399.3 mW in the workload at TT (R2: 397.1 mW) | T30, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's rules, on the layout with the partitions merged; LVS, equivalence and gate-level simulation (24 of 24 runs) pass | T30, sign-off |
+| Routing, top | no overflow, no violation | 0 overflow; 4 M5 shorts of top nets against partitions at their north-edge pins, each also a V5 cut short with the ECO's edge band, and 1 end-of-line keep-out at a register file pin in column 5 (R2: no marker) | T30, sign-off |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 193.1 ps and 531.9 ps at SS, 129.5 and 353.3 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (R2: 184.1 ps and 536.2 ps) | T30, flat timing |
+| rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 26.4 ps and 247.6 ps at most at SS, every lane of every partition (T21: 23.9 and 245.4 ps) | T30, flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 413.6 ps at `u_channel_0/g_lane[1].u_lane/u_sync_read_pointer`, largest spread 105.1 ps at `u_channel_0/g_lane[6].u_lane/u_sync_read_pointer`, both at SS; report in `runs/gray_bus_t30.txt` (R2: 408.4 and 105.3 ps) | T30, `make check-gray-bus` |
 | Replay turnaround, from the NAK | at most 11 core cycles | missed: 40 cycles at most over 80 NAK replays, 23 of them over 11, all for NAKs recorded during a replay; 10 cycles for every NAK that found the replay logic idle | `make check-turnaround`, commit `1e3a00f` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.36 Gb/s (R2: 127.49 Gb/s) | P16b sign-off, testbench `workload` |
 | Partition cells | about 22,000 | 22,934 synthesized at `EB_DEPTH` 17 (R2: 22,414) | P16b, sign-off size |
-| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T19f, sign-off size |
-| SLVT share | at most 25% per level | 2.1% top, 7.7% partition | R2, `make check-slvt` |
+| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T30, sign-off size |
+| SLVT share | at most 25% per level | 2.0% top, 7.7% partition | T30 and P17, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 11.07 um (starting utilization of the partition 57.89%); 10.584 um on the floorplan of commit `cdef136` (T27's floorplan log) | R2, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,933 um2 on P16b's partition (T26, before commit `cdef136`: 577.6 by 235.4 um, 135,986 um2, over the goal; R2: 133,933 um2) | T27, floorplan; not through sign-off |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | R2, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition on the repaired RTL: 2 chains of 3,623 flops (P16b); R2's partition: 2 chains of 3,587 flops; top: 18 chains of 3,587 and 6,740 flops, 7,252 cycles, on R2's final netlists (457 s) | R2, `make check-scan-shift` |
+| Channels between partitions | at most 12 um | 10.584 um (starting utilization of the partition 57.92%; R2: 11.07 um) | T30, `make check-utilization` |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 at sign-off on the repaired partition (T26, before commit `cdef136`: 577.6 by 235.4 um, 135,986 um2, over the goal) | T30, sign-off goals |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T30, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,623 flops (P16b); top: 18 chains of 3,623 and 6,740 flops, 7,252 cycles, on T30's and P17's final netlists (502 s) | T30, `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL of commit `6ff0ddc`) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words; a skew of 13 after read data whose last word on the latest lane carries the training mark sets the skew error and keeps the link in training, with SKEW reading 13 | testbench `skew` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R2, sign-off mutants |
@@ -322,19 +304,40 @@ Closed:
 - The partition on the repaired RTL meets setup and hold at sign-off (P16b),
   after the threshold-voltage ECO, which the partition now runs too.
 
+- Both levels on the repaired RTL from an empty build folder (runs P17 and
+  T30, record `repaired_layout`): the partition repeats P16b's sign-off,
+  SIGNOFF PASS, and the top is laid out, streamed and through sign-off,
+  which it fails on routing markers and slew (below).
+- Setup and hold at the top at sign-off, on the repaired RTL: +16.7 ps of
+  setup at SS (`sched_rx_ready[2]` into column 2's scheduler port) and
+  +6.8 ps of hold at FF, +6.2 ps in scan shift (T30; R2 missed setup by
+  38.4 ps). The threshold-voltage ECO has now run through a top's sign-off.
+- The scheduler ports no longer stall the top's route: without the strip's
+  fence (commit `f3c1f51`), the detailed routes of T29 and T30 and T30's
+  ECO route left no marker in the scheduler ports, where R1, R3, R4, T26
+  and T27 had stalled (record `top_strip_fence`).
+- The top's die within its goal on the repaired partition: 574.128 by
+  233.280 um, 133,930 um2 at sign-off against 134,000 um2 (T30).
+- The scheduler port registers within 44.4 ps of their mean at sign-off:
+  23.3 ps at SS at most (T30; R2: 50.2 ps on one), after the ECO's buffer
+  at the clock pin of the one register that lay more than 35 ps early
+  (commit `23af35e`).
+
 Open (each with its figure in `signoff/pending`):
 
-- The top on the repaired RTL: the top's layout, ECO, sign-off, flat
-  timing and Gray-bus report on P16b's partition are still to be made.
-  Run T26 read -31.4 ps on 12 endpoints at global route (R4: -8.0 ps on
-  27), and its die, 135,986 um2, missed the goal of 134,000 um2, since the
-  partition grew by 127 um2 with the deskew's 72 flops; its detailed route
-  was stopped after 21 passes at 3 markers (record `rtl_repairs`). Run T27,
-  on the margins of commit `cdef136`, meets the die goal at 133,933 um2 and
-  reads +2.0 ps at global route, hold -13.1 ps at FF before the ECO, with
-  no overflow; its detailed route was stopped after 23 passes at 65
-  markers, most of them in the scheduler ports of columns 5 to 7 (record
-  `top_die_goal`).
+- Routing at the top (run T30's sign-off): four M5 shorts where the
+  nets of four partition pins (`txq_data[366]` and `txq_data[367]` at
+  `u_channel_2`, `txq_data[757]` at `u_channel_5`, `errlog_address[247]`
+  at `u_channel_6`) come in under the partition's north edge on M6 and up
+  to the pin through a V5 and an M5 stub in the partition's obstruction,
+  each also a V5 cut short with the edge band of commit `aa6556a`, and one
+  end-of-line keep-out at a register file pin in column 5. The partition's
+  pins take every M5 track of its north edge, and each net must turn onto
+  its track within the micron or so below the top's M6 supply pair along
+  the edge. The routing fix of commit `c6e654a` cleared the keep-out in its
+  first round but not the shorts (record `repaired_layout`); they need a
+  change to the partition's pin spacing or to the top's grid along the
+  partitions' edges. LVS and DRC pass on the merged layout.
 - Replay turnaround from the registered NAK: 10 cycles, or 11 when the
   framer sends its own NAK, for a NAK that finds the replay logic idle, but
   up to 40 for a NAK that arrives while a replay is armed, requested or in
@@ -345,38 +348,22 @@ Open (each with its figure in `signoff/pending`):
   monitor.
 - The testbench's twelve runs take about 40 s together on a loaded
   machine, at the limit that the sign-off command notes.
-- Setup -38.4 ps at SS on 44 endpoints (R2; R1: -43.8 ps on 46): a
-  scheduler input with its 400 ps budget drives a 76-load enable of column
-  7's scheduler port, whose far loads are slow, and the capture registers'
-  clock arrives 52.7 ps before the port budgets' reference register. The
-  ECO repairs on the detailed route's wires and then routes every net from
-  free pins, and times the nets that it changes without parasitics
-  (EST-0027), so it cannot see such a miss. Commit `5c8bfc8` splits nets of
-  more than 32 loads at placement (T25: global route -10.6 ps on 5
-  endpoints, R1 -8.0 ps on 27), but its first route, in R3, stood at 10
-  markers in column 7's scheduler port after 3 h 53 min, and it is off
-  again. A second ECO round that routed only its changes did not converge
-  in the scheduler strip (T23). Commit `3c18b80` swaps the cells on such
-  paths to faster flavours after the ECO's route, with no wire changed
-  (on R3's top at global route: -6.8 to +10.3 ps). On R4's routed top it
-  took the flow's setup from -18.5 to +11.7 ps with 144 swaps, and the
-  flow's final report read +8.3 ps at SS; sign-off has not timed it.
-- Slew over 320 ps on 13 pins at SS, up to 373.4 ps (R2), in read ordering
-  and one replay bank; not traced. The threshold-voltage ECO of commit
-  `3c18b80` puts the driver of each pin over 290 ps on SLVT: on R4's
-  routed top, 79 of 82 such drivers, after which the flow's final report
-  read 6 pins over 320 ps, 321.2 ps at most, in column 6's scheduler port;
-  sign-off has not timed it.
-- One scheduler port register, `g_column[6].u_sched_port/response_taken`, 50.2 ps from the mean of the port registers against 44.4 ps at SS (R2; R1: 49.3 ps). The ECO of commit `23af35e` puts a buffer at its clock pin (T23b: 34 ps from the mean before routing; R4: 33.7 ps for the earliest port register before the ECO's route); sign-off has not timed it.
+- Slew over 320 ps (T30's sign-off): one pin at SS in both modes,
+  `clkbuf_0_ring_clk/A` at 352.6 ps, the root buffer of `ring_clk` behind
+  its port, and 19 pins at FF, up to 327.8 ps at
+  `g_column[7].u_replay_bank/_1807_/C1`; not traced (R2: 13 pins at SS, up
+  to 373.4 ps). T30's threshold-voltage ECO had put the drivers of the
+  55 pins that its own timing read over 290 ps on SLVT.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
   differs from P15's on the same flow. The top's runs before R1 read P13.
   R1's partition repeated P15d's sign-off figures exactly.
-- `core_clk` across the hierarchy (flat timing on R2): skew 184.1 ps
-  against 100 ps at SS (137.5 ps at FF), insertion 536.2 ps within 600 ps;
-  setup and hold between registers are met at both corners in both modes.
-  The top's column registers arrive before the partitions' registers, which
+- `core_clk` across the hierarchy (flat timing on T30): skew 193.1 ps
+  against 100 ps at SS (129.5 ps at FF), insertion 531.9 ps within 600 ps
+  (R2: 184.1 ps and 536.2 ps); setup and hold between registers are met at
+  both corners in both modes, +11.2 ps of setup at SS and +6.8 ps of hold
+  at FF. The top's column registers arrive before the partitions' registers, which
   the record `top_fishbone` takes apart; on R1's tree at CTS, read in a
   session of its own by the falling edge, the column registers lie at about
   440 to 505 ps and the partitions' core registers at about 530 to 580 ps
@@ -398,26 +385,12 @@ Open (each with its figure in `signoff/pending`):
   2 h 0 min (records `release_r1`, `release_r2`, `release_r3`). The
   threshold-voltage stage adds an extraction and two sessions of about
   1.5 minutes each.
-- The top's ECO route at one spot: R4's kept 215 markers in a box of 2.5
-  by 3.8 um in the north-east corner of column 7's scheduler port (x 535.0
-  to 537.6 um, y 225.3 to 229.1 um), where R1 kept 3 shorts against a
-  supply via stack's M3 landings and R3's detailed route stalled. Its first
-  attempt stood at one marker there; the cleanup of commit `23af35e`, run
-  there for the first time, took it to 86 and then 215. The cause is in the
-  place and has not been fixed; the cleanup does not fix it (record
-  `release_r4`). Commit `cd7326d` replaces the cleanup: the cells beside the
-  last markers are padded and legalized once, and only the nets of the cells
-  that moved are routed again. No route with markers has run it yet.
-  T26's detailed route stalled at the same spot (2 of its last 3 markers,
-  M3 against VDD at x 538.8 um, y 228.7 to 229.8 um). Read in T26's
-  global route, the ports' cells stand at 100% and more in bins of 4 by
-  2.16 um under each column's pins while the strip averages 28% (record
-  `rtl_repairs`). One site of padding on each side of the strip's cells
-  (run T28, not committed) took the bins 90% full or more from 107 to 26
-  but global-route setup from +2.0 to -74.6 ps, on the ports' registers
-  moved from their pins, so it is not kept and the spot is not fixed
-  (record `top_die_goal`). T27's detailed route met the same M3 conflicts
-  with the supply in columns 5, 6 and 7, about 32 um into each column.
+- The spread of the cells beside the ECO route's last markers (commit
+  `cd7326d`) found no cell within a micron of T30's markers, which lie at
+  the partitions' and a register file's halos, so it moved nothing. The
+  passes after it counted 18 violations where the route had left 9, the
+  same 9 markers each counted twice, and 10 where a route without the edge
+  band had left 5 (stopped after four passes; record `repaired_layout`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
@@ -437,8 +410,10 @@ top's detailed route at 03:33 UTC (record `release_r3`). The release run
 R4, from a clean checkout of commit `7d21d0f` on 2026-12-24 from 04:00:46
 UTC, gave SIGNOFF PASS for the partition and took the top to GDS with 215
 routing markers; it was stopped at 09:22:27 UTC before the top's sign-off
-(record `release_r4`). The next release run needs the spot in column 7's
-scheduler port cleared first. The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+(record `release_r4`). The spot in column 7's scheduler port
+is gone since the strip lost its fence (T29, T30); the next release run
+needs the shorts at the partitions' pins cleared first (record
+`repaired_layout`). The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
@@ -466,7 +441,8 @@ Verilog, KLayout, and rumur (Debian package `rumur`) for the protocol models.
 
 One level's stages run with `make -f flow/block.mk BLOCK=llr_channel STAGE`,
 where STAGE is one of synth, floorplan, pdn, place_global, place_detail, cts,
-route_global, route_detail, route_eco, vt_swap (the threshold-voltage
+route_global, route_detail, route_eco, route_fix (the nets around the
+ECO route's last markers routed again), vt_swap (the threshold-voltage
 ECO), final and views.
 
 `build/` holds every result and may be a link to a cache folder. Each flow
