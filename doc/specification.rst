@@ -816,23 +816,28 @@ Threshold-voltage ECO
 The ECO repairs on the detailed route's wires and then routes every signal
 net again from free pins, so the misses that this route makes are not seen
 before sign-off: release run R2's top missed setup by 38.4 ps behind a
-76-load enable and slew on 13 pins, up to 373.4 ps. At the top a stage
-after the ECO therefore extracts the ECO's route and swaps cells to a faster
-flavour of the same cell, whose outline and pins are the same, so that no
-cell moves and no wire changes. The driver of each pin over 290 ps of slew
-at SS goes to SLVT, and each cell on a path within 10 ps of setup goes one
-flavour faster a round (RVT to LVT, LVT to SLVT), four rounds at most. A
-swap is made only while every pin of the cell keeps 20 ps of hold slack at
-SS and FF in the functional mode, and a second session puts back each swap
-within 20 ps of hold in the shift mode. The partition, which signs off
-without it, does not run the stage. Trials of it outside the flow: on the
-partition of release run R3 at a 200 ps slew threshold it swapped 41 cells
-and took the flow's setup from +2.1 to +10.1 ps, hold unchanged; on R3's top
-at global route, with the placement estimate standing in for the extraction,
-it swapped the drivers of 12 slew pins and 48 cells on setup paths, setup
-went from -6.8 to +10.3 ps at SS, no swap came within the hold guard in
-either mode, and the two sessions took 93 and 61 s. It has not yet run on a
-routed top or been through sign-off.
+76-load enable and slew on 13 pins, up to 373.4 ps. At both levels a stage
+after the ECO therefore extracts the routed database and swaps cells to a
+faster flavour of the same cell, whose outline and pins are the same, so
+that no cell moves and no wire changes. The driver of each pin over 290 ps
+of slew goes to SLVT, and each cell on a path within 10 ps of setup goes
+one flavour faster a round (RVT to LVT, LVT to SLVT), four rounds at most.
+A swap is made only while every pin of the cell keeps 20 ps of hold slack
+at SS and FF in the functional mode, and a second session puts back each
+swap within 20 ps of hold in the shift mode. On run T30's top it swapped 64
+cells and the top met setup at sign-off (+16.7 ps at SS).
+
+Routing fix
+~~~~~~~~~~~
+
+Between the ECO and the threshold-voltage stage, where the ECO's route
+leaves markers, the top routes the signal nets around each marker again
+with every other wire in place: one round, over the nets with a wire within
+0.3 um either side of a marker and 2 um above and below it. In a trial on
+run T30's ECO route it cleared an end-of-line keep-out at a register file
+pin and left the shorts at the partitions' north-edge pins, whose cause is
+in the pins' spacing and the top's grid along the partitions' edges. The partition's ECO route
+leaves no marker, so its database passes through.
 
 Partition budgets
 -----------------
