@@ -222,3 +222,9 @@ The project's own checks on T30's and P17's final netlists and layouts
    reset, 4-state  the top's 6 control outputs known after reset (RTL): pass
    turnaround      40 core cycles over 80 NAK replays, limit 11: FAIL (the listed miss)
    make handoff    54 checks on both levels: pass
+
+The slew miss at SS is at the input of ``clkbuf_0_ring_clk``, the root
+buffer of ``ring_clk``, which the tree builder placed at (283.1, 69.4) um,
+while the ``ring_clk`` pin is on the west edge at y 69.6 um; so the port's
+driver sees 283 um of wire. The misses at FF, in column 7's replay bank,
+were not traced.

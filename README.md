@@ -349,9 +349,10 @@ Open (each with its figure in `signoff/pending`):
 - The testbench's twelve runs take about 40 s together on a loaded
   machine, at the limit that the sign-off command notes.
 - Slew over 320 ps (T30's sign-off): one pin at SS in both modes,
-  `clkbuf_0_ring_clk/A` at 352.6 ps, the root buffer of `ring_clk` behind
-  its port, and 19 pins at FF, up to 327.8 ps at
-  `g_column[7].u_replay_bank/_1807_/C1`; not traced (R2: 13 pins at SS, up
+  `clkbuf_0_ring_clk/A` at 352.6 ps, the root buffer of `ring_clk`, which
+  the tree builder put at x 283.1 um while the pin is on the west edge, so
+  the port drives 283 um of wire; and 19 pins at FF, up to 327.8 ps at
+  `g_column[7].u_replay_bank/_1807_/C1`, not traced (R2: 13 pins at SS, up
   to 373.4 ps). T30's threshold-voltage ECO had put the drivers of the
   55 pins that its own timing read over 290 ps on SLVT.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
