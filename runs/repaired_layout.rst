@@ -228,3 +228,15 @@ buffer of ``ring_clk``, which the tree builder placed at (283.1, 69.4) um,
 while the ``ring_clk`` pin is on the west edge at y 69.6 um; so the port's
 driver sees 283 um of wire. The misses at FF, in column 7's replay bank,
 were not traced.
+
+After the sign-off
+------------------
+
+The pending rows for slack, clocks and goals named R2's misses, and
+nothing failed under them, so they are removed; a routing row now names
+T30's markers. ``signoff run signoff/llr_top.toml --only
+size,routing,slack,power --record -j 12`` on the same build (13:35 to
+13:45 UTC) gave SIGNOFF PARTIAL with routing open under that row, and
+wrote T30's hold slack (6.18 ps), power (399.32 mW), setup slack
+(16.727 ps) and wire length (575,326 um) into ``runs/signoff.csv`` in
+place of R2's; the top's other figures there were within 2% of T30's.

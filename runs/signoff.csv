@@ -19,11 +19,11 @@ llr_top,core_area_um2,132193
 llr_top,die_area_um2,133933
 llr_top,excepted_endpoints,52
 llr_top,exceptions,6
-llr_top,hold_slack_ns,0.007361
+llr_top,hold_slack_ns,0.00618
 llr_top,max_delays_ns,0.7
 llr_top,period_ns,0.8889
-llr_top,power_mw,397.126
-llr_top,setup_slack_ns,-0.03842
+llr_top,power_mw,399.32
+llr_top,setup_slack_ns,0.016727
 llr_top,synth_cells,46625
 llr_top,timed_endpoints,67396
-llr_top,wire_length_um,640318
+llr_top,wire_length_um,575326
