@@ -385,7 +385,16 @@ Open (each with its figure in `signoff/pending`):
   R1 took 4 h 30 min, 1 h 52 min of it in the top's ECO; R2's ECO took
   2 h 0 min (records `release_r1`, `release_r2`, `release_r3`). The
   threshold-voltage stage adds an extraction and two sessions of about
-  1.5 minutes each.
+  1.5 minutes each. On this session's machine the stages of P17 and T30,
+  run one after another but not as one `make signoff`, add up to 4 h 11
+  min: the partition 46 min, the top to its detailed route 56 min, the
+  ECO 60 min, the threshold-voltage stage to the views 14 min and the top's
+  sign-off 75 min at `-j 8` beside other runs (record `repaired_layout`),
+  with the routing fix, about 20 minutes a round beside other runs, not
+  counted.
+- The flow at the current commit has not run to a sign-off: T30's layout
+  was made by the flow of commit `aa6556a`, and the routing fix stage
+  (commit `c6e654a`, one round since `33a4771`) now follows the ECO.
 - The spread of the cells beside the ECO route's last markers (commit
   `cd7326d`) found no cell within a micron of T30's markers, which lie at
   the partitions' and a register file's halos, so it moved nothing. The
