@@ -161,7 +161,7 @@ need a change to the partition's pin spacing or to the top's grid along
 the partitions' edges, and a new run of both levels.
 
 The layout that sign-off read below is T30 without the routing fix: the
-flow of commit ``aa6556a`` (the same files as ``18845c7``) through its
+flow of commit ``aa6556a`` (``18845c7`` changes only a comment) through its
 threshold-voltage ECO, final database, GDS and views, in the main build.
 
 The top's final database, views and sign-off

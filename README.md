@@ -24,7 +24,7 @@ shows one routed partition (run P11).
 levels from an empty build folder on the repaired RTL. The partition (P17,
 commit `b0b2430`) gives SIGNOFF PASS at sign-off with P16b's figures, setup
 +10.3 ps at SS and hold +7.5 ps in both modes. The top (T30, the flow of
-commit `aa6556a`, the same files as `18845c7`) gives SIGNOFF FAIL. Its
+commit `aa6556a`; `18845c7` changes only a comment) gives SIGNOFF FAIL. Its
 routing keeps four M5 shorts at partition pins and one end-of-line
 keep-out, and slew exceeds 320 ps on one pin at SS and 19 at FF, up to
 352.6 ps (open under its pending row). Setup (+16.7 ps at SS), hold
