@@ -54,8 +54,8 @@ passes 4 to 15 took about 2 minutes. It went as T29's first 16 passes:
    19261, 2721, 1826, 60, 10, 6, 6, 5, 5, 5, 5, 4, 4, 4, 4, 4
 
 Its report after the fourth pass already holds the three M5 shorts that
-T29 kept to its 64th pass; the fourth marker is an M4 end-of-line keep-out
-in column 5's read ordering.
+T29 kept to its 64th pass, and its last report holds those three and an M4
+end-of-line keep-out at a pin of column 5's register file.
 
 The shorts at the partitions' pins
 ----------------------------------
