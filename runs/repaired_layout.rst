@@ -17,7 +17,9 @@ P17 repeats P16b. Its sign-off (``signoff run signoff/llr_channel.toml -j 4
 with 27 checks passed and the same figures: setup +10.306 ps, hold
 +7.462 ps, 22,934 synthesized cells, 4,772.6 um2 of cells, 16.195 mW. The
 figures it wrote to ``runs/signoff.csv`` are P16b's, so the file did not
-change.
+change. After commit ``aa6556a`` changed the ECO script, the partition's ECO
+ran again in the main build (11:37 to 12:01 UTC) and wrote a database byte
+for byte P17's (``cmp``), so nothing after it ran again.
 
 .. list-table:: Stage times, run P17 (4 threads), by its logs
    :header-rows: 1
