@@ -242,3 +242,13 @@ size,routing,slack,power --record -j 12`` on the same build (13:35 to
 wrote T30's hold slack (6.18 ps), power (399.32 mW), setup slack
 (16.727 ps) and wire length (575,326 um) into ``runs/signoff.csv`` in
 place of R2's; the top's other figures there were within 2% of T30's.
+
+Toward the shorts: a trial of the partition's pin spacing
+----------------------------------------------------------
+
+The partition's floorplan was run once more outside the main build with
+the pin placer's minimum distance at two tracks instead of one (not
+committed). It stopped with PPL-0111: the transmit span of the south edge
+holds 131 pins in 92 slots at that spacing. The north edge would have
+room, about 623 slots of two M5 tracks for its 467 pins, so a wider
+spacing has to be set for the north pins alone.
