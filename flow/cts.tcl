@@ -141,6 +141,15 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buff
   {*}$insertion_delay {*}$tree_roots
 attach_macro_clocks $macro_clocks
 
+# Buffer the wire from a clock port to its tree's root where CLOCK_PORT_REPAIR is 1
+# The builder places a tree's root buffer among its sinks and leaves the wire from the port to it unbuffered.
+# In run T30 ring_clk's root buffer stood 283 um from its pin on the west edge, and sign-off read 352.6 ps
+# of slew at its input at SS (limit 320 ps); on T30's tree the placement estimate read 534.1 ps there, and
+# 45.8 ps once repair_clock_nets had put 4 buffers on the two long port wires.
+if {[info exists ::env(CLOCK_PORT_REPAIR)] && $::env(CLOCK_PORT_REPAIR)} {
+  repair_clock_nets
+}
+
 # Take the tree builder's delay buffers off the clocks named in CLOCK_UNPADDED
 # The builder pads the registers' branch against its estimate of the gated branches. On core_clk that was
 # one buffer after the gates and muxes were strengthened, and without it the registers spread over

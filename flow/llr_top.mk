@@ -65,13 +65,22 @@ export M5_STRAP_PITCH = 3.6
 # through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
 export M6_STRAP_PITCH = 2.7
 export MACRO_M5_PITCH = 1.08
-# The core straps stop this far from the partitions' north and south edges, clear of their bus pins, where
-# runs T15 and T17 stopped their detailed routes at 654 and 360 violations against the straps. It stays
-# below the M6 straps' clearance from the edges, so that the M6 straps either side of an edge are whole.
+# The core straps stop this far from the partitions' south edges, clear of their bus pins, where runs T15
+# and T17 stopped their detailed routes at 654 and 360 violations against the straps at the north and south
+# edges. It stays below the M6 straps' clearance from the edge, so that the M6 straps below it are whole.
 export PARTITION_PIN_EDGE_HALO = 1.0
+# North of the partitions the straps stop further away. There every M5 track carries a bus pin, and with the
+# halo of 1.0 um the pins under each core M5 strap pair had to leave their track within 1.0 um, below the
+# M6 pair that stood 1.0 to 1.7 um from the edge: run T30's ECO route ended on four M5 shorts where the
+# router made that turn on M6 over the partition and dropped a V5 cut onto the partition's M5 obstruction
+# (txq_data[366] and [367] of u_channel_2, errlog_address[247] of u_channel_6). At 2.0 um the core M5
+# straps start 2.0 um from the edge and the M6 pair below that is left out over each partition's width,
+# which gives those pins 2.0 um of free M6 to turn in. The rows in that band are fed along M1 and M2 from
+# the channels' straps and from the straps above.
+export PARTITION_NORTH_PIN_EDGE_HALO = 2.0
 export M7_PAIRS_PER_SPAN = 5
 export M7_STRIPE_MARGIN = 0.4
-PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH PARTITION_PIN_EDGE_HALO M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
+PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH PARTITION_PIN_EDGE_HALO PARTITION_NORTH_PIN_EDGE_HALO M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
   FABRIC_PERIOD FABRIC_WIDTH
 
 # Placement
@@ -108,6 +117,9 @@ export CLOCK_CLUSTER_SIZE = 20
 export CLOCK_CLUSTER_DIAMETER = 30
 # The tree builder counts the trees behind the clock gates into the branches above them.
 export CLOCK_INSERTION_DELAY = 1
+# Buffer the long wires from clock ports to their trees' roots (see the tree script): ring_clk's port on the
+# west edge feeds a root buffer among the partitions' ring_clk pins, 283 um away in run T30.
+export CLOCK_PORT_REPAIR = 1
 # core_clk runs as a fishbone built by script: the clock mux under the scheduler strip below the port, a
 # trunk down to a spine along the partitions' north edge, taps of equal length to a rib above each
 # partition, and one tap for every two ribs. Each rib feeds the clock gates of its partition's core_clk and
@@ -153,7 +165,7 @@ export REPAIR_CORNERS = SS FF
 export REPAIR_SHIFT_HOLD = 1
 export MAX_UTILIZATION = 70
 CTS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_VT CLOCK_BUFFER_DRIVES \
-  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
+  CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_INSERTION_DELAY CLOCK_PORT_REPAIR FISHBONE_MUX FISHBONE_PORT FISHBONE_PARTITION_PINS \
   FISHBONE_BUFFER FISHBONE_GATE FISHBONE_SPINE_OFFSET FISHBONE_MUX_DROP FISHBONE_GATE_TOLERANCE_PS CLOCK_SPLIT_BUFFER \
   REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
@@ -180,12 +192,11 @@ export ECO_FULL_ROUTE_ITERATIONS = 40
 # again for ECO_ROUTE_ITERATIONS passes, once.
 export ECO_SPREAD_MARKERS = 20
 export ECO_SPREAD_PADDING = 4
-# The ECO obstructs V5 in a band this deep (um) inside each partition's north and south edges, where a via
-# from M6 can only land on the partition's M5 obstruction (see the ECO script). The top's supply vias over
-# the partitions stand 1.07 um and more inside the edges. In run T30 the router still put its four V5 cuts
-# there, each then reported a second time as a cut short with the band, so the band does not mend those
-# shorts; the layout of T30 was made with it. The detailed route before the ECO has no band.
-export PARTITION_EDGE_VIA_BAND = 1.0
+# The ECO can obstruct V5 in a band this deep (um) inside each partition's north and south edges, where a
+# via from M6 can only land on the partition's M5 obstruction (see the ECO script). Run T30's ECO had a band
+# of 1.0 um, and the router still put its four V5 cuts there, each then reported a second time as a cut
+# short with the band, so it is off; the north halo of the power grid (above) gives those turns room instead.
+export PARTITION_EDGE_VIA_BAND = 0
 # Route every signal net again after the ECO, from free pins
 export ECO_ROUTE = full
 # The ECO repairs slew, then setup and hold with the slow and the fast corner loaded, as the partition's
@@ -193,6 +204,12 @@ export ECO_ROUTE = full
 # by 20.1 ps at FF on 293 scheduler input endpoints and by 8.4 ps at TT on 33.
 export ECO_CORNERS = SS FF
 export ECO_REPAIR_DESIGN = 1
+# The ECO repairs slew to 25% below the limit of 320 ps. At 10% (288 ps), run T30's ECO left no slew miss on
+# the old wires, but after its route the threshold-voltage ECO found 55 drivers of pins over 290 ps at SS,
+# and sign-off read 327.8 ps at FF on the far loads of g_column[7].u_replay_bank/net4232 (96 loads, a
+# BUFx10): a slew set by the wire, which a BUFx16f would only have taken to 321.2 ps. 25% leaves room for a
+# rise of 14% from 240 ps.
+export ECO_SLEW_MARGIN_PCT = 25
 # The ECO delays, by a buffer at the clock pin, each register on a port path of core_clk whose clock
 # arrives more than 35 ps before the mean of them all at SS or FF; sign-off allows 44.4 ps, and R1 read
 # 49.3 ps at SS on g_column[6].u_sched_port/response_taken. On R1's routed layout the ECO counts 1,645
@@ -213,7 +230,7 @@ export ECO_SHIFT_HOLD = 1
 ROUTE_GLOBAL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER LAYER_ADJUSTMENTS SLEW_MARGIN_PCT \
   REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 ROUTE_DETAIL_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS
-ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER ROUTE_ITERATIONS PARTITION_EDGE_VIA_BAND ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD ECO_REPAIR_DESIGN ECO_PORT_SKEW_PS ECO_PORT_SKEW_CELL SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
+ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER ROUTE_ITERATIONS PARTITION_EDGE_VIA_BAND ECO_ROUTE ECO_ROUTE_ITERATIONS ECO_FULL_ROUTE_ITERATIONS ECO_SPREAD_MARKERS ECO_SPREAD_PADDING ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD ECO_REPAIR_DESIGN ECO_SLEW_MARGIN_PCT ECO_PORT_SKEW_PS ECO_PORT_SKEW_CELL SLEW_MARGIN_PCT REPAIR_HOLD HOLD_CELLS HOLD_CORNERS HOLD_SETUP_MARGIN_PS HOLD_SETUP_MARGIN_SS_PS HOLD_MARGIN_PS REPAIR_CORNERS REPAIR_SHIFT_HOLD MAX_UTILIZATION
 
 # Routing fix after the ECO (flow/route_fix.tcl): up to ROUTE_FIX_ROUNDS rounds, each routing again every
 # signal net with a wire point within a window around each marker left, the window ROUTE_FIX_HALF_WIDTH um

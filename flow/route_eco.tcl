@@ -269,8 +269,9 @@ if {[info exists ::env(ECO_PORT_SKEW_PS)]} {
 # Repair slew and capacitance on the extracted wires where ECO_REPAIR_DESIGN is set
 # Run T8's routed top, which had no ECO, missed the slew limit on 81 pins, up to 399.0 ps at SS, where
 # detailed routing detoured from the global route.
+# Its margin, ECO_SLEW_MARGIN_PCT, allows for the route that follows, which takes every signal net again.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION)
 }
 # Setup repair keeps every buffer, hold buffers of the shift mode among them (see the global route stage).
 # Both repairs keep a margin for the route that follows: after run T21's ECO, whose route took every
