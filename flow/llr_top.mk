@@ -238,12 +238,18 @@ ROUTE_ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_W
 # T30's ECO route (9 markers: the four M5 shorts at partition pins, each also a V5 cut short with the edge
 # band, and one end-of-line keep-out at a register file pin) a first round routed 151 nets again and left
 # 8, the keep-out cleared; a second round, 267 nets in a window twice as large, left 16. So the stage runs
-# one round. The shorts at the partitions' pins need a change to the pins or to the grid above them.
+# one round.
 export ROUTE_FIX_ROUNDS = 1
 export ROUTE_FIX_HALF_WIDTH = 0.3
 export ROUTE_FIX_RISE = 2.0
 export ROUTE_FIX_ITERATIONS = 20
-ROUTE_FIX_SETTINGS = ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+# The routing fix closes M6 in a band this deep (um) inside each partition's north edge while it routes, and
+# routes again every net with M6 wire there, so that no pin's net can come in under the edge on M6 and drop
+# to its pin through the partition's M5 obstruction. The larger north halo of the grid (above) did not stop
+# that: run T31's detailed route left three such M5 shorts (txq_data[676] and [757] at u_channel_5,
+# errlog_address[234] at u_channel_6), and 16 more pin nets ran on M6 under the edge.
+export ROUTE_FIX_EDGE_BAND = 1.0
+ROUTE_FIX_SETTINGS = ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS ROUTE_FIX_EDGE_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # Threshold-voltage ECO after the ECO's route (flow/vt_swap.tcl): release run R2's sign-off missed setup by
 # 38.4 ps and slew on 13 pins up to 373.4 ps, all made by that route, which the ECO's repair on the wires

@@ -5,11 +5,13 @@
 # track and the router brought a pin's net in under the partition's edge, and one end-of-line keep-out at
 # a register file pin. Each round takes the wires off every signal net with a wire point within a window
 # around each marker, and off the nets that the markers name, and routes those nets again with every
-# other wire in place. The window grows with each round. Clock nets keep their wires. A database whose
-# ECO route left no marker passes through unchanged.
+# other wire in place. The window grows with each round. Clock nets keep their wires. Where
+# ROUTE_FIX_EDGE_BAND is above 0, the first open layer over the partitions is closed in a band inside their
+# north edges while the fix routes, and the nets with wire there are routed again in the first round too.
+# A database whose ECO route left no marker passes through unchanged.
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS} {
+foreach name {ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS ROUTE_FIX_EDGE_BAND} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -80,9 +82,102 @@ proc wire_in_windows {wire windows} {
   }
 }
 
+# The layers that a partition's abstract leaves open above its obstructions
+proc partition_open_layer {inst} {
+  set top NULL
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    if {$top eq "NULL" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+      set top $layer
+    }
+  }
+  if {$top eq "NULL"} {
+    error "[$inst getName] has no routing obstruction"
+  }
+  return [[$top getUpperLayer] getUpperLayer]
+}
+
+# Obstruct the lowest open layer in a band this deep inside each partition's north edge, for the routing
+# fix only, and take the wires off every signal net that has a segment on that layer in the band
+# In run T31's detailed route, three nets of partition pins ran in under the north edge on M6 and dropped
+# to the pin through a V5 and an M5 stub in the partition's M5 obstruction (M5 shorts), as four had in
+# run T30's ECO route; with M6 closed there, a pin's net can only leave it along M5. The obstructions are
+# removed again before the database is saved, so the layout has no shape of them.
+proc close_partition_edges {depth} {
+  set block [ord::get_db_block]
+  set band [dbu $depth]
+  set obstructions {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} continue
+    set layer [partition_open_layer $inst]
+    set box [$inst getBBox]
+    lappend obstructions [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMax] - $band}] \
+      [$box xMax] [$box yMax]]
+    lappend boxes [list [$layer getName] [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]]
+  }
+  if {![llength $obstructions]} {
+    error "no partition to close the edges of"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach box $boxes {
+      lassign $box layer_name x0 y0 x1 y1
+      if {[wire_on_layer_in_window $wire $layer_name [list $x0 $y0 $x1 $y1]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  puts "Closed [lindex $boxes 0 0] in a band of $depth um inside the north edges of [llength $obstructions]\
+    partitions; [llength $nets] nets have wires there"
+  return [list $obstructions $nets]
+}
+
+# Whether a segment of a net's wire on one layer lies in a window
+proc wire_on_layer_in_window {wire layer_name window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    set at [$decoder getLayer]
+    if {$at ne "NULL"} {
+      set layer [$at getName]
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last {}
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {$last ne {} && $layer eq $layer_name} {
+      lassign $last lx ly
+      if {max($x, $lx) > $wx0 && min($x, $lx) < $wx1 && max($y, $ly) > $wy0 && min($y, $ly) < $wy1} {
+        return 1
+      }
+    }
+    set last [list $x $y]
+  }
+}
+
 set markers [read_markers $report_dir/eco_drc.rpt]
 puts "The ECO's route left [llength $markers] markers"
 set block [ord::get_db_block]
+set closed {{} {}}
+if {[llength $markers] && $::env(ROUTE_FIX_EDGE_BAND) > 0} {
+  set closed [close_partition_edges $::env(ROUTE_FIX_EDGE_BAND)]
+}
 for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {incr round} {
   set half [dbu [expr {$::env(ROUTE_FIX_HALF_WIDTH) * $round}]]
   set rise [dbu [expr {$::env(ROUTE_FIX_RISE) * $round}]]
@@ -101,7 +196,7 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     if {[dict exists $names [$net getName]] || [dict exists $names [string map {\\ {}} [$net getName]]] ||
-        [wire_in_windows $wire $windows]} {
+        ($round == 1 && $net in [lindex $closed 1]) || [wire_in_windows $wire $windows]} {
       lappend taken $net
     }
   }
@@ -124,6 +219,9 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
   set markers [read_markers $report]
 }
 puts "The routing fix left [llength $markers] markers"
+foreach obstruction [lindex $closed 0] {
+  odb::dbObstruction_destroy $obstruction
+}
 file copy -force [expr {$round > 1 ? $report : "$report_dir/eco_drc.rpt"}] $report_dir/route_fix.rpt
 
 save_stage $::env(BUILD_DIR)/9_route_fix.odb
