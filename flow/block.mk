@@ -49,7 +49,7 @@ define run
 	@echo "[$(BLOCK)] $(1) done"
 endef
 
-.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco route_fix vt_swap final views views-early check check-floorplan FORCE
+.PHONY: synth floorplan pdn place_global place_detail place cts route_global route_detail route_eco route_fix vt_swap slew_fix final views views-early check check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -64,6 +64,7 @@ route_detail: $(B)/8_route_detail.odb
 route_eco: $(B)/9_route_eco.odb
 route_fix: $(B)/9_route_fix.odb
 vt_swap: $(B)/9_vt_swap.odb
+slew_fix: $(B)/9_slew_fix.odb
 final: $(B)/final.gds
 views: $(B)/views/$(BLOCK).lef
 views-early: $(B)/views_$(VIEW_SOURCE)/$(BLOCK).lef
@@ -162,9 +163,21 @@ else
 	cp $(B)/9_route_fix.odb $@
 endif
 
+# Slew repair on the extraction of the swapped database where SLEW_FIX is 1: the new and resized cells'
+# nets routed again; otherwise the database as it is
+$(B)/9_slew_fix.inputs: $(B)/9_vt_swap.odb FORCE
+	@flow/input_hash $@ $(call settings,SLEW_FIX) flow/slew_fix.tcl flow/extract.tcl $(SESSION) $(FUNC_SDC) $(B)/9_vt_swap.odb $(PARTITION_VIEWS)
+$(B)/9_slew_fix.odb: $(B)/9_slew_fix.inputs
+ifeq ($(SLEW_FIX),1)
+	$(call run,9_5_extract,STAGE=9_vt_swap $(OPENROAD) flow/extract.tcl)
+	$(call run,9_5_slew_fix,$(OPENROAD) flow/slew_fix.tcl)
+else
+	cp $(B)/9_vt_swap.odb $@
+endif
+
 # Extraction, netlist, DEF and GDS
-$(B)/final.inputs: $(B)/9_vt_swap.odb FORCE
-	@flow/input_hash $@ flow/final.tcl flow/report_timing.tcl flow/stream_gds.sh $(SESSION) $(FUNC_SDC) $(B)/9_vt_swap.odb $(PARTITION_VIEWS) $(PARTITION_GDS)
+$(B)/final.inputs: $(B)/9_slew_fix.odb FORCE
+	@flow/input_hash $@ flow/final.tcl flow/report_timing.tcl flow/stream_gds.sh $(SESSION) $(FUNC_SDC) $(B)/9_slew_fix.odb $(PARTITION_VIEWS) $(PARTITION_GDS)
 $(B)/final.odb: $(B)/final.inputs
 	$(call run,9_final,$(OPENROAD) flow/final.tcl)
 	@cat $(B)/reports/final_timing.summary.txt

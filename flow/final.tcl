@@ -3,7 +3,7 @@
 source [file dirname [info script]]/openroad.tcl
 
 # The ECO's database after the threshold-voltage swaps (a copy of it where the level has none)
-open_stage $::env(BUILD_DIR)/9_vt_swap.odb
+open_stage $::env(BUILD_DIR)/9_slew_fix.odb
 set ::clock_tree_built 1
 set block_dir $::env(BUILD_DIR)
 set report_dir $block_dir/reports

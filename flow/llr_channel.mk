@@ -123,6 +123,9 @@ export VT_SWAP_HOLD_GUARD_PS = 20
 # The shift mode's hold buffers change flavour too where set
 export VT_SWAP_HOLD_BUFFERS = 1
 VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS
+# No slew repair after the swaps: the partition's sign-off passes its slew limit.
+export SLEW_FIX = 0
+SLEW_FIX_SETTINGS = SLEW_FIX
 
 # Views
 VIEWS_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER

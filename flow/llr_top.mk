@@ -263,6 +263,14 @@ export VT_SWAP_HOLD_GUARD_PS = 20
 export VT_SWAP_HOLD_BUFFERS = 0
 VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS
 
+# Slew repair on the routed and swapped database (flow/slew_fix.tcl), to 10% below the limit. Run T31's
+# ECO repaired slew to 25% below the limit on the wires of the detailed route, and its route from free
+# pins still left g_column[7].u_replay_bank/net4232 (96 loads) at 336.6 ps at SS by the final report.
+export SLEW_FIX = 1
+export SLEW_FIX_MARGIN_PCT = 10
+export SLEW_FIX_ROUTE_ITERATIONS = 20
+SLEW_FIX_SETTINGS = SLEW_FIX SLEW_FIX_MARGIN_PCT SLEW_FIX_ROUTE_ITERATIONS MAX_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds
 export STREAM_LEFS = build/llr_channel/views/llr_channel.lef
