@@ -263,13 +263,18 @@ export VT_SWAP_HOLD_GUARD_PS = 20
 export VT_SWAP_HOLD_BUFFERS = 0
 VT_SWAP_SETTINGS = VT_SWAP VT_SWAP_SETUP_MARGIN_PS VT_SWAP_SLEW_PS VT_SWAP_HOLD_GUARD_PS VT_SWAP_HOLD_BUFFERS
 
-# Slew repair on the routed and swapped database (flow/slew_fix.tcl), to 10% below the limit. Run T31's
-# ECO repaired slew to 25% below the limit on the wires of the detailed route, and its route from free
-# pins still left g_column[7].u_replay_bank/net4232 (96 loads) at 336.6 ps at SS by the final report.
+# Slew repair on the routed and swapped database (flow/slew_fix.tcl). Run T31's ECO repaired slew to 25%
+# below the limit on the wires of the detailed route, and its route from free pins still left
+# g_column[7].u_replay_bank/net4232 (96 loads) at 336.6 ps at SS by the final report. A net with a pin over
+# the limit and more than SLEW_FIX_GROUP loads is split into groups behind a SLEW_FIX_BUFFER each;
+# repair_design, which judges a net by its driver's slew, then takes the rest to 10% below the limit. On
+# T31, repair_design alone buffered two other nets and left net4232 as it was.
 export SLEW_FIX = 1
+export SLEW_FIX_GROUP = 32
+export SLEW_FIX_BUFFER = BUFx4_ASAP7_75t_L
 export SLEW_FIX_MARGIN_PCT = 10
 export SLEW_FIX_ROUTE_ITERATIONS = 20
-SLEW_FIX_SETTINGS = SLEW_FIX SLEW_FIX_MARGIN_PCT SLEW_FIX_ROUTE_ITERATIONS MAX_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+SLEW_FIX_SETTINGS = SLEW_FIX SLEW_FIX_GROUP SLEW_FIX_BUFFER SLEW_FIX_MARGIN_PCT SLEW_FIX_ROUTE_ITERATIONS MAX_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # Streaming merges the routed partition
 export PARTITION_GDS = build/llr_channel/final.gds

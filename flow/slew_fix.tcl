@@ -4,13 +4,14 @@
 # new wires can take a load's slew past the limit. In run T31 the ECO repaired slew to 240 ps on the old
 # wires, and after its route the flow's final report read 336.6 ps at SS on the far loads of
 # g_column[7].u_replay_bank/net4232, a BUFx10 on 96 loads (T30's sign-off: 327.8 ps at FF), a slew set by
-# the wire. This session reads the extraction of the routed database, repairs slew with repair_design at
-# SLEW_FIX_MARGIN_PCT below the limit, legalizes the new and resized cells with every other cell held,
+# the wire. This session reads the extraction of the routed database, splits each net with a pin over the
+# slew limit and more than SLEW_FIX_GROUP loads into groups of loads behind a SLEW_FIX_BUFFER each, repairs
+# slew with repair_design at SLEW_FIX_MARGIN_PCT below the limit, legalizes the new and resized cells with every other cell held,
 # takes the wires off the nets of every cell that changed and routes those nets again with every other
 # wire in place.
 
 source [file dirname [info script]]/openroad.tcl
-foreach name {SLEW_FIX_MARGIN_PCT SLEW_FIX_ROUTE_ITERATIONS MAX_UTILIZATION} {
+foreach name {SLEW_FIX_MARGIN_PCT SLEW_FIX_GROUP SLEW_FIX_BUFFER SLEW_FIX_ROUTE_ITERATIONS MAX_UTILIZATION} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -49,12 +50,78 @@ puts "Before the repair: [regexp -all {VIOLATED} [read [open $report_dir/slew_fi
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The nets that drive a pin of the slew report
+proc nets_over_slew {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$report names $name, which is no pin on a net"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $nets
+}
+
+# Split a net's loads into groups along its longer side, each behind a buffer at the group's middle
+# The repair below sizes and buffers by the driver's slew: on T31's net4232 the BUFx10 drove 14.7 ps at its
+# output while the wire took its far loads to 336.6 ps, and repair_design left it as it was.
+proc split_loads {net group_size buffer_cell index} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set made 0
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [micron [expr {$sum_x / [llength $group]}]]
+    set y [micron [expr {$sum_y / [llength $group]}]]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name slew_fix_${index}_$made
+    incr made
+  }
+  puts "Split the [llength $loads] loads of [$net getName] into $made groups, each behind a $buffer_cell"
+  return $made
+}
+
 # Repair slew on the extracted wires
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+set index 0
+dict for {name net} [nets_over_slew $report_dir/slew_fix_before.txt] {
+  if {[llength [$net getITerms]] > $::env(SLEW_FIX_GROUP)} {
+    split_loads $net $::env(SLEW_FIX_GROUP) $::env(SLEW_FIX_BUFFER) $index
+    incr index
+  }
+}
 repair_design -slew_margin $::env(SLEW_FIX_MARGIN_PCT) -max_utilization $::env(MAX_UTILIZATION)
 join_regions $before
 set changed {}
