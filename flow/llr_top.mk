@@ -65,22 +65,16 @@ export M5_STRAP_PITCH = 3.6
 # through the V5 cuts above them, and both scale with the M6 and macro M5 pitches.
 export M6_STRAP_PITCH = 2.7
 export MACRO_M5_PITCH = 1.08
-# The core straps stop this far from the partitions' south edges, clear of their bus pins, where runs T15
-# and T17 stopped their detailed routes at 654 and 360 violations against the straps at the north and south
-# edges. It stays below the M6 straps' clearance from the edge, so that the M6 straps below it are whole.
+# The core straps stop this far from the partitions' north and south edges, clear of their bus pins, where
+# runs T15 and T17 stopped their detailed routes at 654 and 360 violations against the straps. It stays
+# below the M6 straps' clearance from the edges, so that the M6 straps either side of an edge are whole.
+# Run T31 (commit 6e3af1f) kept the core straps 2.0 um from the north edges and cut the M6 pair there over
+# each partition: its routes kept the shorts at the north pins all the same, and sign-off's drop check read
+# 5.2% on VDD and 4.8% on VSS in the rows of that band, which only the M1 and M2 rails from the channels fed.
 export PARTITION_PIN_EDGE_HALO = 1.0
-# North of the partitions the straps stop further away. There every M5 track carries a bus pin, and with the
-# halo of 1.0 um the pins under each core M5 strap pair had to leave their track within 1.0 um, below the
-# M6 pair that stood 1.0 to 1.7 um from the edge: run T30's ECO route ended on four M5 shorts where the
-# router made that turn on M6 over the partition and dropped a V5 cut onto the partition's M5 obstruction
-# (txq_data[366] and [367] of u_channel_2, errlog_address[247] of u_channel_6). At 2.0 um the core M5
-# straps start 2.0 um from the edge and the M6 pair below that is left out over each partition's width,
-# which gives those pins 2.0 um of free M6 to turn in. The rows in that band are fed along M1 and M2 from
-# the channels' straps and from the straps above.
-export PARTITION_NORTH_PIN_EDGE_HALO = 2.0
 export M7_PAIRS_PER_SPAN = 5
 export M7_STRIPE_MARGIN = 0.4
-PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH PARTITION_PIN_EDGE_HALO PARTITION_NORTH_PIN_EDGE_HALO M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
+PDN_SETTINGS = SUPPLY_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH MACRO_M5_PITCH PARTITION_PIN_EDGE_HALO M7_PAIRS_PER_SPAN M7_STRIPE_MARGIN \
   FABRIC_PERIOD FABRIC_WIDTH
 
 # Placement
@@ -195,7 +189,7 @@ export ECO_SPREAD_PADDING = 4
 # The ECO can obstruct V5 in a band this deep (um) inside each partition's north and south edges, where a
 # via from M6 can only land on the partition's M5 obstruction (see the ECO script). Run T30's ECO had a band
 # of 1.0 um, and the router still put its four V5 cuts there, each then reported a second time as a cut
-# short with the band, so it is off; the north halo of the power grid (above) gives those turns room instead.
+# short with the band, so it is off; the routing fix closes M6 over that band instead (below).
 export PARTITION_EDGE_VIA_BAND = 0
 # Route every signal net again after the ECO, from free pins
 export ECO_ROUTE = full
@@ -245,8 +239,8 @@ export ROUTE_FIX_RISE = 2.0
 export ROUTE_FIX_ITERATIONS = 20
 # The routing fix closes M6 in a band this deep (um) inside each partition's north edge while it routes, and
 # routes again every net with M6 wire there, so that no pin's net can come in under the edge on M6 and drop
-# to its pin through the partition's M5 obstruction. The larger north halo of the grid (above) did not stop
-# that: run T31's detailed route left three such M5 shorts (txq_data[676] and [757] at u_channel_5,
+# to its pin through the partition's M5 obstruction. A north halo of 2.0 um in the grid (run T31, commit
+# 6e3af1f) did not stop that: T31's detailed route left three such M5 shorts (txq_data[676] and [757] at u_channel_5,
 # errlog_address[234] at u_channel_6), and 16 more pin nets ran on M6 under the edge.
 export ROUTE_FIX_EDGE_BAND = 1.0
 ROUTE_FIX_SETTINGS = ROUTE_FIX_ROUNDS ROUTE_FIX_HALF_WIDTH ROUTE_FIX_RISE ROUTE_FIX_ITERATIONS ROUTE_FIX_EDGE_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER

@@ -68,9 +68,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions: the top's M6 straps land on their M5 supply pins
-# The halo is given as left, bottom, right and top.
 define_pdn_grid -name partitions -macro -cells $::env(PARTITION) -voltage_domains CORE \
-  -halo [list 0 $::env(PARTITION_PIN_EDGE_HALO) 0 $::env(PARTITION_NORTH_PIN_EDGE_HALO)]
+  -halo [list 0 $::env(PARTITION_PIN_EDGE_HALO) 0 $::env(PARTITION_PIN_EDGE_HALO)]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs and register files: M5 straps over their M4 supply pins
@@ -81,81 +80,5 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
-
-# Leave the core M6 straps out over each partition's width within its north halo
-# The macro grid's halo trims only the layers that the partition's abstract obstructs, so the M6 pair that
-# runs 1.0 to 1.7 um above the north edge stays whole, and with it the V6 cuts to the M7 straps above it.
-# The pair's pieces in the channels between the partitions stay, with their cuts.
-set north_halo [dbu $::env(PARTITION_NORTH_PIN_EDGE_HALO)]
-set spans {}
-set north_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
-    set box [$inst getBBox]
-    lappend spans [list [$box xMin] [$box xMax] [$box yMax] [expr {[$box yMax] + $north_halo}]]
-  }
-}
-set m6 [[ord::get_db_tech] findLayer M6]
-set cut_wires 0
-set cut_vias 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      set inside 0
-      foreach span $spans {
-        lassign $span left right bottom top
-        if {[$wire yMin] >= $bottom && [$wire yMax] <= $top && [$wire xMin] < $right && [$wire xMax] > $left} {
-          set inside 1
-        }
-      }
-      if {!$inside} continue
-      if {[$wire isVia]} {
-        # A cut to or from M6 wholly inside a span lands on the strap that goes
-        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
-        if {[$via getBottomLayer] ne $m6 && [$via getTopLayer] ne $m6} continue
-        foreach span $spans {
-          lassign $span left right bottom top
-          if {[$wire xMin] >= $left && [$wire xMax] <= $right && [$wire yMin] >= $bottom && [$wire yMax] <= $top} {
-            odb::dbSBox_destroy $wire
-            incr cut_vias
-            break
-          }
-        }
-        continue
-      }
-      if {[$wire getTechLayer] ne $m6} continue
-      # Keep the pieces outside every span
-      set pieces [list [list [$wire xMin] [$wire xMax]]]
-      foreach span [lsort -integer -index 0 $spans] {
-        lassign $span left right bottom top
-        if {[$wire yMin] < $bottom || [$wire yMax] > $top} continue
-        set kept {}
-        foreach piece $pieces {
-          lassign $piece x0 x1
-          if {$x1 <= $left || $x0 >= $right} {
-            lappend kept $piece
-            continue
-          }
-          if {$x0 < $left} { lappend kept [list $x0 $left] }
-          if {$x1 > $right} { lappend kept [list $right $x1] }
-        }
-        set pieces $kept
-      }
-      set y0 [$wire yMin]
-      set y1 [$wire yMax]
-      set shape [$wire getWireShapeType]
-      odb::dbSBox_destroy $wire
-      foreach piece $pieces {
-        lassign $piece x0 x1
-        odb::dbSBox_create $swire $m6 $x0 $y0 $x1 $y1 $shape
-      }
-      incr cut_wires
-    }
-  }
-}
-puts "Cut $cut_wires core M6 straps over the partitions' north halos, with $cut_vias cuts on them"
-if {$cut_wires == 0} {
-  error "no core M6 strap within $::env(PARTITION_NORTH_PIN_EDGE_HALO) um above a partition's north edge"
-}
 
 save_stage $::env(BUILD_DIR)/3_pdn.odb
