@@ -670,6 +670,39 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 4 M5 shorts at partition pins, each also a V5 cut short, and 1 end-of-line keep-out (sign-off routing)
      - not recorded
+   * - P17 again
+     - llr_channel
+     - ``6e3af1f``, stages from the tree on, in a build folder of its own
+     - sign-off; databases byte for byte P17's
+     - +10.3 (sign-off)
+     - 0
+     - met
+     - +7.5 ps, both modes (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 4,772.6 (sign-off)
+   * - T31
+     - llr_top
+     - ``6e3af1f`` to the ECO (north halo of 2.0 um, port wire repair, ECO slew margin 25%), ``7f9ffef`` from the routing fix (M6 band), on P17's views
+     - sign-off
+     - +73.6 placed, +0.4 at global route, +14.3 (sign-off)
+     - 0 (sign-off)
+     - met
+     - +6.9 ps at FF, both modes (sign-off)
+     - 0
+     - 0 (sign-off routing); drop 5.20% on VDD, slew 336.6 ps at SS on 19 pins (sign-off)
+     - 9,620.1 (sign-off)
+   * - T31b
+     - llr_top
+     - ``ec4cf20``: the slew repair stage on T31's database
+     - views; not signed off
+     - +14.3 (final report)
+     - 0
+     - met
+     - not recorded
+     - 0
+     - 0 markers after the stage's route; no slew pin over at SS (final report)
+     - not recorded
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the
@@ -702,3 +735,4 @@ The records below give the cause and fix of each step.
 * The top's die back within its goal on the larger partition, T27, and padding in the scheduler strip, T28 (run record ``top_die_goal``).
 * The scheduler strip without its fence, T29 (run record ``top_strip_fence``).
 * Both levels on the repaired RTL from an empty build folder, P17 and T30, the edge band and the routing fix (run record ``repaired_layout``).
+* The partitions' north pins, ring_clk's port wire and the last slew miss, T31, T31b and T32 (run record ``north_pins_and_slew``).

@@ -20,27 +20,30 @@ partition of run P17), drawn by `scripts/layout_boxes.tcl` and
 red, read ordering blue, scheduler ports green. `runs/llr_channel_routed.png`
 shows one routed partition (run P11).
 
-**The design is not signed off, and it is not released.** Runs P17 and T30 (2026-12-25, record `repaired_layout`) took both
-levels from an empty build folder on the repaired RTL. The partition (P17,
-commit `b0b2430`) gives SIGNOFF PASS at sign-off with P16b's figures, setup
-+10.3 ps at SS and hold +7.5 ps in both modes. The top (T30, the flow of
-commit `aa6556a`; `18845c7` changes only a comment) gives SIGNOFF FAIL. Its
-routing keeps four M5 shorts at partition pins and one end-of-line
-keep-out, and slew exceeds 320 ps on one pin at SS and 19 at FF, up to
-352.6 ps (open under its pending row). Setup (+16.7 ps at SS), hold
-(+6.8 ps at FF, +6.2 ps in scan shift), the scheduler port registers
-(within 23.3 ps of their mean against 44.4 ps), the die goal (133,930 um2),
-DRC, LVS, equivalence, gate-level simulation, power and drop pass; the
-slack, clocks and goals groups failed only on their pending rows, which
-named R2's misses and are now removed, and the record check on figures
-that moved from R2's (rewritten since by a run of the size, routing, slack
-and power groups with `--record`). The project's flat timing misses
-`core_clk` skew (193.1 ps against 100 ps). The routing fix stage of commit `c6e654a`, one round at the top
-since `33a4771`, cleared the keep-out in a trial but not the shorts, and
-has not run to a sign-off. No release run has been made on the repaired
-RTL; the last, R4 (record `release_r4`), was on the RTL before it, and R2
-(record `release_r2`) is the last release run whose top went through
-sign-off.
+**The design is not signed off, and it is not released.** The partition
+gives SIGNOFF PASS on the flow of commit `6e3af1f` (its stages from the
+tree on ran again and wrote P17's databases byte for byte; sign-off 28
+passed, setup +10.3 ps at SS, hold +7.5 ps in both modes). The top's last
+sign-off, run T31 (the flow of commit `6e3af1f` to its ECO and `7f9ffef`
+from its routing fix, record `north_pins_and_slew`), gives SIGNOFF FAIL:
+its routing passes with no marker, where T30 kept four shorts at partition
+pins and one keep-out, and `ring_clk`'s root buffer is off the slew list,
+but the static drop reads 5.2% on VDD and 4.8% on VSS against 2.5% in the
+rows just north of the partitions, where T31's grid had moved the core
+straps away (the grid is T30's again since commit `e929189`; T30 read
+1.54%), and slew exceeds 320 ps on the 19 far loads of one 96-load net in
+column 7's replay bank, up to 336.6 ps at SS and 363.3 ps at FF (open
+under its pending row). The slew repair stage of commit `ec4cf20` cleared
+that net on T31's layout (run T31b, by the flow's own final report; not
+signed off). Setup (+14.3 ps at SS), hold (+6.9 ps at FF, in both modes),
+the scheduler port registers (within 27.6 ps of their mean against
+44.4 ps), clocks, DRC, LVS, equivalence, gate-level simulation, power
+(399.3 mW) and the die goal pass. Run T32, the top on the current flow from
+its grid stage, was running when these figures were written. The project's
+flat timing misses `core_clk` skew (193.1 ps against 100 ps, T30). No
+release run has been made on the repaired RTL; the last, R4 (record
+`release_r4`), was on the RTL before it, and R2 (record `release_r2`) is
+the last release run whose top went through sign-off.
 
 RTL freeze is declared from commit `0e78572`; the RTL changes kept since
 each name their reason (specification, section Change control): the
@@ -57,7 +60,11 @@ replay (40 cycles against 11, `make check-turnaround`).
 
 ## Targets and results
 
-Figures come from the runs named. Runs P17 and T30 are both levels on the
+Figures come from the runs named. Run T31 is the top on P17's views from
+its grid stage, on the flow of commit `6e3af1f` to its ECO and of
+`7f9ffef` from its routing fix, with the full sign-off (`signoff run
+signoff/llr_top.toml -j 8 --record`), and T31b the slew repair stage of
+commit `ec4cf20` on its layout (record `north_pins_and_slew`). Runs P17 and T30 are both levels on the
 repaired RTL from an empty build folder, the partition from commit
 `b0b2430` and the top from the flow of commit `aa6556a`, with the full
 sign-off of both (`signoff run signoff/llr_channel.toml -j 4 --record`,
@@ -117,15 +124,15 @@ hierarchy.
 | Power, partition | | 16.2 mW in the workload at TT (P11: 15.8 mW) | P16b, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P16b, sign-off |
 | Partition outline | at most 7,750 um2 | 7,738 um2 (59.832 by 129.33 um) on the repaired RTL (P11: 7,611 um2) | P16b, floorplan |
-| core_clk setup, top | met | +16.7 ps at SS, `sched_rx_ready[2]` into `g_column[2].u_sched_port/rx_data_q[99]` (R2: -38.4 ps on 44 endpoints) | T30, sign-off |
-| Hold, top | met | +6.8 ps at FF in the functional mode, into the write data of column 5's replay bank SRAM; +6.2 ps at FF in scan shift (R2: +7.4 ps) | T30, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 23.3 ps at SS at most, 0 of 1,643 over (`g_column[0].u_replay_bank/bank_data_q[90]` at 387.8 ps, mean 411.1 ps); 19.3 ps at TT and FF (R2: 50.2 ps at SS on 1) | T30, sign-off |
-| Clock pin slew at TT, top | 60 ps | 39.0 ps at most (T21s: 40.0 ps; T7: 185.0 ps on 267 pins) | T30, sign-off |
-| Slew, top | 320 ps | 352.6 ps at SS on 1 pin, `clkbuf_0_ring_clk/A`, in both modes; 327.8 ps at FF on 19, up to `g_column[7].u_replay_bank/_1807_/C1` (R2: 373.4 ps at SS on 13) | T30, sign-off |
-| Static IR drop, top | 2.5% per rail | 1.54% on VDD, 1.49% on VSS at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R2: 1.53% and 1.47%; T7: 6.17% and 7.92%) | T30, sign-off |
-| Power, top | | 399.3 mW in the workload at TT (R2: 397.1 mW) | T30, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's rules, on the layout with the partitions merged; LVS, equivalence and gate-level simulation (24 of 24 runs) pass | T30, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow; 4 M5 shorts of top nets against partitions at their north-edge pins, each also a V5 cut short with the ECO's edge band, and 1 end-of-line keep-out at a register file pin in column 5 (R2: no marker) | T30, sign-off |
+| core_clk setup, top | met | +14.3 ps at SS, `sched_rx_ready[0]` into `g_column[0].u_sched_port/rx_data_q[84]` (T30: +16.7 ps; R2: -38.4 ps on 44 endpoints) | T31, sign-off |
+| Hold, top | met | +6.9 ps at FF in both modes, into the write data of column 1's upper response buffer (T30: +6.8 ps, shift +6.2 ps; R2: +7.4 ps) | T31, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 27.6 ps at SS at most, 0 of 1,643 over (`g_column[0].u_replay_bank/bank_data_q[90]` at 386.1 ps, mean 413.7 ps); 20.9 ps at TT, 17.3 ps at FF (T30: 23.3 ps; R2: 50.2 ps at SS on 1) | T31, sign-off |
+| Clock pin slew at TT, top | 60 ps | 39.8 ps at most (T30: 39.0 ps; T7: 185.0 ps on 267 pins) | T31, sign-off |
+| Slew, top | 320 ps | 336.6 ps at SS on 19 pins, the far loads of `g_column[7].u_replay_bank/net4232` (96 loads), 342.8 ps at TT on 29, 363.3 ps at FF on 38, in both modes; `ring_clk`'s root buffer is no longer over (T30: 352.6 ps there at SS); on T31's layout the slew repair stage left no pin over by the flow's final report at SS (T31b, not signed off) | T31, sign-off |
+| Static IR drop, top | 2.5% per rail | missed on T31's grid: 5.20% on VDD, 4.76% on VSS, in the rows 1.6 to 1.9 um above the partitions' north edges; on T30's grid, which the flow has again since commit `e929189`, 1.54% and 1.49%, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R2: 1.53% and 1.47%; T7: 6.17% and 7.92%) | T31 and T30, sign-off |
+| Power, top | | 399.3 mW in the workload at TT (T30: 399.3 mW; R2: 397.1 mW) | T31, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's rules, on the layout with the partitions merged; LVS, equivalence and gate-level simulation (24 of 24 runs) pass | T31, sign-off |
+| Routing, top | no overflow, no violation | 0 overflow, no marker, after the routing fix with M6 closed inside the partitions' north edges (T30: 4 M5 shorts at north-edge pins and 1 end-of-line keep-out) | T31, sign-off |
 | core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 193.1 ps and 531.9 ps at SS, 129.5 and 353.3 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (R2: 184.1 ps and 536.2 ps) | T30, flat timing |
 | rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 26.4 ps and 247.6 ps at most at SS, every lane of every partition (T21: 23.9 and 245.4 ps) | T30, flat timing |
 | Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 413.6 ps at `u_channel_0/g_lane[1].u_lane/u_sync_read_pointer`, largest spread 105.1 ps at `u_channel_0/g_lane[6].u_lane/u_sync_read_pointer`, both at SS; report in `runs/gray_bus_t30.txt` (R2: 408.4 and 105.3 ps) | T30, `make check-gray-bus` |
@@ -323,21 +330,31 @@ Closed:
   at the clock pin of the one register that lay more than 35 ps early
   (commit `23af35e`).
 
+- Routing at the top's partition pins: the routing fix (commit `7f9ffef`)
+  closes M6 in a band 1 um deep inside each partition's north edge while it
+  routes, so that no pin's net comes in under the edge and drops to its pin
+  through the partition's M5 obstruction. T31's sign-off reads no routing
+  marker, where T30 kept four M5 shorts there and an end-of-line keep-out
+  at a register file pin (record `north_pins_and_slew`). The ECO's V5 band
+  (commit `aa6556a`, run T30) and T31's grid with the core straps 2.0 um
+  from the north edges (commit `6e3af1f`) did not keep the router out; the
+  band is off, and the grid is T30's again, but their code stays in the
+  ECO script and in the history at those commits.
+- `ring_clk`'s port wire: the tree stage buffers the wire from each clock
+  port to its tree's root (`repair_clock_nets`, commit `6e3af1f`), and
+  T31's sign-off no longer finds `clkbuf_0_ring_clk/A` over the slew limit
+  (T30: 352.6 ps at SS).
+- The partition on the current flow: its stages from the tree on ran again
+  on commit `6e3af1f` and wrote P17's databases byte for byte, and its
+  sign-off gives SIGNOFF PASS (28 passed).
+
 Open (each with its figure in `signoff/pending`):
 
-- Routing at the top (run T30's sign-off): four M5 shorts where the
-  nets of four partition pins (`txq_data[366]` and `txq_data[367]` at
-  `u_channel_2`, `txq_data[757]` at `u_channel_5`, `errlog_address[247]`
-  at `u_channel_6`) come in under the partition's north edge on M6 and up
-  to the pin through a V5 and an M5 stub in the partition's obstruction,
-  each also a V5 cut short with the edge band of commit `aa6556a`, and one
-  end-of-line keep-out at a register file pin in column 5. The partition's
-  pins take every M5 track of its north edge, and each net must turn onto
-  its track within the micron or so below the top's M6 supply pair along
-  the edge. The routing fix of commit `c6e654a` cleared the keep-out in its
-  first round but not the shorts (record `repaired_layout`); they need a
-  change to the partition's pin spacing or to the top's grid along the
-  partitions' edges. LVS and DRC pass on the merged layout.
+- The top's static drop on T31's grid (5.20% on VDD, 4.76% on VSS, against
+  2.5%), in the rows between the partitions' north edges and the core M5
+  straps that T31's grid started 2.0 um above them. The grid is T30's
+  again since commit `e929189` (T30: 1.54% and 1.49%); run T32 is the
+  first top on it with the rest of the current flow.
 - Replay turnaround from the registered NAK: 10 cycles, or 11 when the
   framer sends its own NAK, for a NAK that finds the replay logic idle, but
   up to 40 for a NAK that arrives while a replay is armed, requested or in
@@ -348,13 +365,16 @@ Open (each with its figure in `signoff/pending`):
   monitor.
 - The testbench's twelve runs take about 40 s together on a loaded
   machine, at the limit that the sign-off command notes.
-- Slew over 320 ps (T30's sign-off): one pin at SS in both modes,
-  `clkbuf_0_ring_clk/A` at 352.6 ps, the root buffer of `ring_clk`, which
-  the tree builder put at x 283.1 um while the pin is on the west edge, so
-  the port drives 283 um of wire; and 19 pins at FF, up to 327.8 ps at
-  `g_column[7].u_replay_bank/_1807_/C1`, not traced (R2: 13 pins at SS, up
-  to 373.4 ps). T30's threshold-voltage ECO had put the drivers of the
-  55 pins that its own timing read over 290 ps on SLVT.
+- Slew over 320 ps (T31's sign-off) on the 19 far loads of
+  `g_column[7].u_replay_bank/net4232`, a `BUFx10` on 96 `C1` pins, up to
+  336.6 ps at SS, 342.8 ps at TT and 363.3 ps at FF in both modes (T30:
+  327.8 ps at FF): a slew set by the wire, which neither the ECO's slew
+  repair at 25% below the limit nor a larger driver mends, since
+  `repair_design` judges a net by its driver's slew. The slew repair stage
+  (commit `ec4cf20`) splits such a net into groups behind a buffer each
+  and routes the changed nets again; on T31's layout (T31b) it left no
+  pin over by the flow's final report at SS, and has not been through a
+  sign-off.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
@@ -392,15 +412,14 @@ Open (each with its figure in `signoff/pending`):
   sign-off 75 min at `-j 8` beside other runs (record `repaired_layout`),
   with the routing fix, about 20 minutes a round beside other runs, not
   counted.
-- The flow at the current commit has not run to a sign-off: T30's layout
-  was made by the flow of commit `aa6556a`, and the routing fix stage
-  (commit `c6e654a`, one round since `33a4771`) now follows the ECO.
+- The flow at the current commit has not run to a sign-off at the top:
+  T31 had the grid of commit `6e3af1f`, and the slew repair stage ran on
+  its layout only in T31b.
 - The spread of the cells beside the ECO route's last markers (commit
-  `cd7326d`) found no cell within a micron of T30's markers, which lie at
-  the partitions' and a register file's halos, so it moved nothing. The
-  passes after it counted 18 violations where the route had left 9, the
-  same 9 markers each counted twice, and 10 where a route without the edge
-  band had left 5 (stopped after four passes; record `repaired_layout`).
+  `cd7326d`) found no cell within a micron of the markers of T30 or T31,
+  which lie at the partitions' and a register file's halos, so it moved
+  nothing, and the passes after it count each marker twice (records
+  `repaired_layout` and `north_pins_and_slew`).
 - The top has 46,625 cells of its own against the 16,000 of the plan, below
   the locked ceiling of 48,000.
 
@@ -421,9 +440,10 @@ R4, from a clean checkout of commit `7d21d0f` on 2026-12-24 from 04:00:46
 UTC, gave SIGNOFF PASS for the partition and took the top to GDS with 215
 routing markers; it was stopped at 09:22:27 UTC before the top's sign-off
 (record `release_r4`). The spot in column 7's scheduler port
-is gone since the strip lost its fence (T29, T30); the next release run
-needs the shorts at the partitions' pins cleared first (record
-`repaired_layout`). The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+is gone since the strip lost its fence (T29, T30), and the shorts at the
+partitions' pins since the routing fix's M6 band (T31); the next release
+run needs a top sign-off on the current flow first (record
+`north_pins_and_slew`). The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
@@ -453,7 +473,8 @@ One level's stages run with `make -f flow/block.mk BLOCK=llr_channel STAGE`,
 where STAGE is one of synth, floorplan, pdn, place_global, place_detail, cts,
 route_global, route_detail, route_eco, route_fix (the nets around the
 ECO route's last markers routed again), vt_swap (the threshold-voltage
-ECO), final and views.
+ECO), slew_fix (nets over the slew limit split and routed again, at the
+top), final and views.
 
 `build/` holds every result and may be a link to a cache folder. Each flow
 stage is redone only when the content of one of its inputs changes.
