@@ -206,9 +206,38 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
   puts "Round $round: [llength $markers] markers, windows of [micron $half] by [micron $rise] um,\
     [llength $taken] nets to route again"
   set report $report_dir/route_fix_$round.rpt
-  utl::teeStringBegin
-  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1
-  set log [utl::teeStringEnd]
+  # The router can stop with DRT-1231 on a pin of a net that the round did not take (run T32: the scan
+  # enable of g_column[2].u_sched_port/capture_q[113], 4 minutes into the first pass), whose old wire blocks
+  # the pin; that net's wire goes too and the round is routed again, as the ECO does.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is on no net: $message"
+      }
+      puts "Round $round: routing [[$iterm getNet] getName] again from scratch, for $pin_name"
+      dict set blocked [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {$attempt >= 5 || ![dict size $blocked]} {
+      error $message
+    }
+    foreach net [dict values $blocked] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend taken $net
+    }
+  }
   set counts [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $log] {set count}]
   puts "Round $round, violations by iteration: [join $counts {, }]"
   foreach net $taken {

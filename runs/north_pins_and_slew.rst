@@ -24,7 +24,12 @@ UTC) gives SIGNOFF PASS, 28 checks passed, with P17's figures: setup
 +10.306 ps, hold +7.462 ps, 16.195 mW. The later commits
 (``51482a2`` and after) add the slew repair stage, which copies the
 database at the partition (``SLEW_FIX = 0``), and change the final stage
-to read that copy; the partition has not run them.
+to read that copy. The partition's final stage and views ran again on
+commit ``ec4cf20`` in the same build folder (17:48 to 17:51 UTC): the
+final database, DEF and netlist are P17's byte for byte; the SPEF differs
+in its date line, the GDS in 726 bytes of its structures' dates, and the
+slow, typical and fast views hold the same lines in another order (the
+same file once sorted).
 
 Run T31
 -------
