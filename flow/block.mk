@@ -140,12 +140,23 @@ $(B)/9_route_eco.odb: $(B)/9_route_eco.inputs
 	$(call run,9_3_route_eco,$(OPENROAD) flow/route_eco.tcl)
 
 # Routing fix where ROUTE_FIX_ROUNDS is above 0: the nets around the ECO route's last markers routed again,
-# in rounds; otherwise the ECO's database as it is
+# in rounds; otherwise the ECO's database as it is. A session that finds a net blocking a pin lists it and
+# stops, and the stage starts again from the ECO's database, up to three times.
 $(B)/9_route_fix.inputs: $(B)/9_route_eco.odb FORCE
 	@flow/input_hash $@ $(call settings,ROUTE_FIX) flow/route_fix.tcl $(SESSION) $(B)/9_route_eco.odb $(PARTITION_VIEWS)
 $(B)/9_route_fix.odb: $(B)/9_route_fix.inputs
 ifneq ($(ROUTE_FIX_ROUNDS),0)
-	$(call run,9_3_route_fix,$(OPENROAD) flow/route_fix.tcl)
+	@mkdir -p $(LOG) $(B)/reports
+	@rm -f $(B)/9_route_fix.blocked
+	@for start in 1 2 3; do \
+	  echo "[$(BLOCK)] 9_3_route_fix started ($$start)"; \
+	  if $(OPENROAD) flow/route_fix.tcl > $(LOG)/9_3_route_fix.log 2>&1; then \
+	    echo "[$(BLOCK)] 9_3_route_fix done"; exit 0; \
+	  fi; \
+	  cp $(LOG)/9_3_route_fix.log $(LOG)/9_3_route_fix_$$start.log; \
+	  grep -q "ROUTE_FIX_BLOCKED" $(LOG)/9_3_route_fix.log || break; \
+	done; \
+	tail -30 $(LOG)/9_3_route_fix.log; echo "[$(BLOCK)] 9_3_route_fix failed, log $(LOG)/9_3_route_fix.log"; exit 1
 else
 	cp $(B)/9_route_eco.odb $@
 endif

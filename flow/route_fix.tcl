@@ -174,6 +174,19 @@ proc wire_on_layer_in_window {wire layer_name window} {
 set markers [read_markers $report_dir/eco_drc.rpt]
 puts "The ECO's route left [llength $markers] markers"
 set block [ord::get_db_block]
+# Nets that an earlier start of the stage found blocking a pin (see the round below)
+set blocked_list $::env(BUILD_DIR)/9_route_fix.blocked
+set blocked_names {}
+if {[file exists $blocked_list]} {
+  set stream [open $blocked_list]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name ne ""} {
+      dict set blocked_names $name 1
+    }
+  }
+  close $stream
+  puts "Taking [dict size $blocked_names] nets that blocked a pin in an earlier start: [dict keys $blocked_names]"
+}
 set closed {{} {}}
 if {[llength $markers] && $::env(ROUTE_FIX_EDGE_BAND) > 0} {
   set closed [close_partition_edges $::env(ROUTE_FIX_EDGE_BAND)]
@@ -196,7 +209,8 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     if {[dict exists $names [$net getName]] || [dict exists $names [string map {\\ {}} [$net getName]]] ||
-        ($round == 1 && $net in [lindex $closed 1]) || [wire_in_windows $wire $windows]} {
+        ($round == 1 && ($net in [lindex $closed 1] || [dict exists $blocked_names [$net getName]])) ||
+        [wire_in_windows $wire $windows]} {
       lappend taken $net
     }
   }
@@ -208,15 +222,18 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
   set report $report_dir/route_fix_$round.rpt
   # The router can stop with DRT-1231 on a pin of a net that the round did not take (run T32: the scan
   # enable of g_column[2].u_sched_port/capture_q[113], 4 minutes into the first pass), whose old wire blocks
-  # the pin; that net's wire goes too and the round is routed again, as the ECO does.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked {}
+  # the pin. Routed again in the same session with that net's wire gone too, as the ECO does, T32's round
+  # stood at the 175 violations that the stopped pass had left, from the 8 markers it began with. So the
+  # session adds the net's name to the stage's list (9_route_fix.blocked) and stops, and the stage starts
+  # again from the ECO's database with that net's wire taken off in the first round as well.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set found 0
+    set stream [open $blocked_list a]
     foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
       set iterm [$block findITerm $pin_name]
       if {$iterm eq "NULL"} {
@@ -225,18 +242,15 @@ for {set round 1} {[llength $markers] && $round <= $::env(ROUTE_FIX_ROUNDS)} {in
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $pin_name, which is on no net: $message"
       }
-      puts "Round $round: routing [[$iterm getNet] getName] again from scratch, for $pin_name"
-      dict set blocked [[$iterm getNet] getName] [$iterm getNet]
+      puts $stream [[$iterm getNet] getName]
+      puts "Round $round: [[$iterm getNet] getName] has no access at $pin_name; written to $blocked_list"
+      incr found
     }
-    if {$attempt >= 5 || ![dict size $blocked]} {
-      error $message
+    close $stream
+    if {$found} {
+      error "ROUTE_FIX_BLOCKED: $found nets to take in the first round when the stage starts again"
     }
-    foreach net [dict values $blocked] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend taken $net
-    }
+    error $message
   }
   set counts [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $log] {set count}]
   puts "Round $round, violations by iteration: [join $counts {, }]"
