@@ -833,11 +833,32 @@ Routing fix
 Between the ECO and the threshold-voltage stage, where the ECO's route
 leaves markers, the top routes the signal nets around each marker again
 with every other wire in place: one round, over the nets with a wire within
-0.3 um either side of a marker and 2 um above and below it. In a trial on
-run T30's ECO route it cleared an end-of-line keep-out at a register file
-pin and left the shorts at the partitions' north-edge pins, whose cause is
-in the pins' spacing and the top's grid along the partitions' edges. The partition's ECO route
-leaves no marker, so its database passes through.
+0.3 um either side of a marker and 2 um above and below it. The
+partition's abstract leaves M6 open over its outline, and the router
+brought some nets of the north-edge pins in under the edge on M6 and down
+to the pin through a V5 and an M5 stub in the partition's M5 obstruction,
+each an M5 short. So while the fix routes, M6 is obstructed in a band
+1 um deep inside each partition's north edge, every net with M6 wire there
+is routed again in the round too, and the obstructions are removed before
+the database is saved. A session that the router stops on a pin without
+access (DRT-1231) lists the net that blocks it, and the stage starts again
+from the ECO's database with that net taken as well. On run T32 it cleared
+the ECO's three shorts and an end-of-line keep-out at a register file pin.
+The partition's ECO route leaves no marker, so its database passes through.
+
+Slew repair
+~~~~~~~~~~~
+
+After the threshold-voltage stage the top extracts the routed database
+again and repairs slew: a net with a pin over the limit and more than 32
+loads is split along its longer side into groups behind a
+``BUFx4_ASAP7_75t_L`` each, and ``repair_design`` then buffers to 10%
+below the limit; the new cells are legalized with every other cell held
+and their nets routed again with every other wire in place. The far loads
+of a long net take their slew from the wire rather than from the driver,
+which ``repair_design`` judges: in run T31 a ``BUFx10`` drove 96 loads of
+column 7's replay bank with 14.7 ps at its output and 336.6 ps at its far
+loads. The partition copies its database through this stage.
 
 Partition budgets
 -----------------

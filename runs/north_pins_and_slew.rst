@@ -182,7 +182,102 @@ Stage times
 Run T32
 -------
 
-T32 is the top from the grid stage on commit ``e929189``: T30's grid, the
-port wire repair in the tree stage, the ECO at 25%, the routing fix with
-its band and the slew repair stage, in the main build folder at 8 threads
-from 17:06 UTC.
+T32 is the top on P17's views in the main build folder at 8 threads, from
+its grid stage on commit ``e929189`` (17:06 UTC): T30's grid, the port
+wire repair in the tree stage, the ECO at 25%, the routing fix with its
+band and the slew repair stage. Up to its global route it repeats T30:
++73.6 ps placed, +28.7 ps after the tree, +4.0 ps at global route, no
+overflow; the tree stage put 4 buffers on the two long clock port wires.
+Its detailed route's 16 passes ended at 5 markers; the ECO found 247 slew
+violations at 25%, resized 139 cells and put 26 buffers on 108 nets,
+repaired 42 setup endpoints and made 2,644 cells new or resized; its
+route from free pins stood at 4 markers from pass 8 to 34 (T30's three M5
+shorts at ``txq_data[366]``, ``txq_data[367]`` and ``txq_data[757]`` and
+the keep-out at column 5's register file), and the spread, which moved no
+cell, left 8, each counted twice.
+
+The routing fix then stopped twice. On commit ``7f9ffef`` its first pass
+ended 4 minutes in with DRT-1231 on the scan enable pin of
+``g_column[2].u_sched_port/capture_q[113]`` (net ``net477``), a net that
+the round had not taken. Commit ``c3d73e8`` took that net's wire off and
+routed again in the same session, as the ECO does, and the round stood at
+175 violations for 20 passes, the count at which the stopped pass had
+ended (482, 181, 177, 176, then 175): the 8 markers had become 175, most
+of them shorts and end-of-line keep-outs around the partitions' north
+edges. Commit ``615153f`` makes the session list such a net and stop, and
+the stage start again from the ECO's database with that net taken too.
+Its first start (19:13 UTC) stopped on ``net477`` again after 9 minutes;
+the second took 139 nets in its round, 21 of them from the band, and left
+no marker (307, 6, 2, 1, 1, 1, 1, 0; 14 minutes).
+
+The threshold-voltage ECO put 10 slew drivers over 290 ps on SLVT
+(setup +15.0 ps, hold +7.9 ps by its timing). The slew repair stage found
+no pin over the limit by the extraction (net4232's far loads stayed under
+it in this route), and ``repair_design`` put one buffer on one net, routed
+with violations by pass 48, 0. The final report read setup +18.9 ps at SS
+and no slew, capacitance or fanout violation.
+
+.. list-table:: Stage times, run T32 (8 threads), by its logs
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - grid
+     - 11 s
+   * - global placement
+     - 7 min 40 s
+   * - detailed placement
+     - 56 s
+   * - tree, repair and hold sessions
+     - 10 min 23 s
+   * - global route
+     - 3 min 42 s
+   * - detailed route, 16 passes
+     - 24 min 32 s
+   * - extraction, shift session and ECO with its route
+     - 43 min 42 s
+   * - routing fix, two starts on commit ``615153f``
+     - 22 min 50 s (and 23 min in the two stopped attempts before it)
+   * - threshold-voltage ECO
+     - 3 min 16 s
+   * - slew repair stage, with its extraction
+     - 14 min 0 s
+   * - final and stream
+     - 1 min 46 s
+   * - five views
+     - about 5 min
+
+T32's sign-off
+--------------
+
+``signoff run signoff/llr_top.toml -j 8 --record`` on T32 (19:55 to 20:48
+UTC, beside the project's own checks), with the pending rows for
+electrical and drop removed: **SIGNOFF PASS**, 29 passed, not applicable
+frozen, antenna, rebuilt, faults and record (written, not compared).
+
+.. code-block:: text
+
+   slack       setup +18.9 ps at SS, sched_rx_ready[4] into g_column[4].u_sched_port/rx_data_q[101];
+               hold +7.9 ps at FF in both modes, into g_column[4].u_replay_bank/g_entry[1].data_q[43] (scan input)
+   clocks      port registers within 22.9 ps of their mean at SS (0 of 1,643 over 44.4 ps);
+               clock pin slew 39.0 ps at TT
+   electrical  0 pins over 320 ps: 285.9 ps at SS, 214.6 ps at TT, 220.8 ps at FF at most
+   ir          1.54% on VDD, 1.49% on VSS
+   routing     no marker, no open, no short
+   power       399.4 mW in the workload at TT
+   goals       133,930 um2
+
+DRC, LVS, equivalence, gate-level simulation (24 of 24), mutants, coverage,
+crossings and the constraint checks pass. ``runs/signoff.csv`` holds T32's
+figures. The layout picture is ``runs/llr_top_t32_routed.png``.
+
+The project's own checks on T32's final netlists and layouts, beside the
+sign-off (``make -k -j3 layout-checks``, then ``make check-scan-shift
+BLOCK=llr_top``, 19:58 to 20:14 UTC): flat timing meets setup and hold at
+both corners in both modes (+11.2 ps setup at SS, +7.5 ps hold at FF) and
+misses ``core_clk`` skew, 193.5 ps at SS (insertion 524.4 ps) and 129.8 ps
+at FF against 100 ps, as T30 did; ``rx_clk`` within 26.4 ps and 247.7 ps at
+SS; the Gray-bus check passes, 288 crossings, largest delay 413.6 ps and
+spread 105.1 ps at SS (``runs/gray_bus_t32.txt``); SLVT 2.0% at the top and
+7.7% in the partition; utilization 57.92% with 10.584 um channels; M7
+reserve 33.75%; the top's 18 scan chains shift (412 s).

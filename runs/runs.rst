@@ -703,6 +703,17 @@ global-route overflow and DRC are not reached before routing.
      - 0
      - 0 markers after the stage's route; no slew pin over at SS (final report)
      - not recorded
+   * - T32
+     - llr_top
+     - ``e929189`` (T30's grid, port wire repair, ECO at 25%), ``615153f`` from the routing fix (M6 band, restart on DRT-1231), slew repair stage, on P17's views
+     - sign-off: SIGNOFF PASS
+     - +73.6 placed, +4.0 at global route, +18.9 (sign-off)
+     - 0 (sign-off)
+     - met
+     - +7.9 ps at FF, both modes (sign-off)
+     - 0
+     - 0 (sign-off routing, drc)
+     - 9,627.9 (sign-off)
 
 From P6 on, the clocks are propagated through the built trees and the
 parasitics are the flow's estimates or extraction, as the stage allows; the

@@ -14,16 +14,16 @@ llr_channel,synth_cells,22934
 llr_channel,timed_endpoints,30231
 llr_channel,wire_length_um,166239
 llr_top,bench_line_gbps,127.36
-llr_top,cell_area_um2,9620.07
+llr_top,cell_area_um2,9627.9
 llr_top,core_area_um2,132193
 llr_top,die_area_um2,133933
 llr_top,excepted_endpoints,52
 llr_top,exceptions,6
-llr_top,hold_slack_ns,0.00686
+llr_top,hold_slack_ns,0.007862
 llr_top,max_delays_ns,0.7
 llr_top,period_ns,0.8889
-llr_top,power_mw,399.325
-llr_top,setup_slack_ns,0.014252
+llr_top,power_mw,399.376
+llr_top,setup_slack_ns,0.018877
 llr_top,synth_cells,46625
 llr_top,timed_endpoints,67396
-llr_top,wire_length_um,575520
+llr_top,wire_length_um,575796

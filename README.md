@@ -12,38 +12,38 @@ hardened channel partition, `llr_channel`.
 
 ![The block after routing: eight partitions in a row on the south edge, each
 with its replay bank, response buffers and tag table in a column to the
-north, and the scheduler ports along the north edge](runs/llr_top_t30_routed.png)
+north, and the scheduler ports along the north edge](runs/llr_top_t32_routed.png)
 
-The picture is the top of run T30 (the RTL of commit `0f8c2cc`, on the
+The picture is the top of run T32 (the RTL of commit `0f8c2cc`, on the
 partition of run P17), drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`: partitions grey, SRAM macros dark, replay banks
 red, read ordering blue, scheduler ports green. `runs/llr_channel_routed.png`
 shows one routed partition (run P11).
 
-**The design is not signed off, and it is not released.** The partition
-gives SIGNOFF PASS on the flow of commit `6e3af1f` (its stages from the
-tree on ran again and wrote P17's databases byte for byte; sign-off 28
-passed, setup +10.3 ps at SS, hold +7.5 ps in both modes). The top's last
-sign-off, run T31 (the flow of commit `6e3af1f` to its ECO and `7f9ffef`
-from its routing fix, record `north_pins_and_slew`), gives SIGNOFF FAIL:
-its routing passes with no marker, where T30 kept four shorts at partition
-pins and one keep-out, and `ring_clk`'s root buffer is off the slew list,
-but the static drop reads 5.2% on VDD and 4.8% on VSS against 2.5% in the
-rows just north of the partitions, where T31's grid had moved the core
-straps away (the grid is T30's again since commit `e929189`; T30 read
-1.54%), and slew exceeds 320 ps on the 19 far loads of one 96-load net in
-column 7's replay bank, up to 336.6 ps at SS and 363.3 ps at FF (open
-under its pending row). The slew repair stage of commit `ec4cf20` cleared
-that net on T31's layout (run T31b, by the flow's own final report; not
-signed off). Setup (+14.3 ps at SS), hold (+6.9 ps at FF, in both modes),
-the scheduler port registers (within 27.6 ps of their mean against
-44.4 ps), clocks, DRC, LVS, equivalence, gate-level simulation, power
-(399.3 mW) and the die goal pass. Run T32, the top on the current flow from
-its grid stage, was running when these figures were written. The project's
-flat timing misses `core_clk` skew (193.1 ps against 100 ps, T30). No
-release run has been made on the repaired RTL; the last, R4 (record
-`release_r4`), was on the RTL before it, and R2 (record `release_r2`) is
-the last release run whose top went through sign-off.
+**Both levels are signed off on the repaired RTL; the design is not
+released.** The partition gives SIGNOFF PASS on the flow of commit
+`6e3af1f` (its stages from the tree on ran again and wrote P17's databases
+byte for byte; 28 passed, setup +10.3 ps at SS, hold +7.5 ps in both
+modes), and its final stage and views on commit `ec4cf20` reproduce P17's
+up to the dates in the SPEF and GDS and the order of the views' lines. The
+top, run T32 (the flow of commit `615153f`; the later commits change
+documents and records only), gives SIGNOFF PASS with 29 checks passed
+(`signoff run signoff/llr_top.toml -j 8 --record`, record
+`north_pins_and_slew`): setup +18.9 ps at SS, hold +7.9 ps at FF in both
+modes, slew within 320 ps everywhere, the scheduler port registers within
+22.9 ps of their mean against 44.4 ps, static drop 1.54%, no routing
+marker, DRC, LVS, equivalence and gate-level simulation. What cleared
+T30's misses: the routing fix closes M6 inside the partitions' north edges
+while it routes (commit `7f9ffef`), the tree stage buffers `ring_clk`'s
+port wire (`6e3af1f`), and a slew repair stage after the
+threshold-voltage ECO splits nets whose far loads the wire takes over the
+limit (`ec4cf20`). Not signed off by the sign-off command, and open: the
+project's flat timing misses `core_clk` skew (193.5 ps against 100 ps), and
+replay turnaround from the registered NAK misses 11 cycles for a NAK that
+arrives during a replay (below). No release run has been made on the
+repaired RTL; the last, R4 (record `release_r4`), was on the RTL before
+it, and R2 (record `release_r2`) is the last release run whose top went
+through sign-off.
 
 RTL freeze is declared from commit `0e78572`; the RTL changes kept since
 each name their reason (specification, section Change control): the
@@ -60,7 +60,12 @@ replay (40 cycles against 11, `make check-turnaround`).
 
 ## Targets and results
 
-Figures come from the runs named. Run T31 is the top on P17's views from
+Figures come from the runs named. Run T32 is the top on P17's views from
+its grid stage on the flow of commit `615153f` (started on `e929189` and
+taken up at the routing fix on `c3d73e8` and `615153f`), with the full
+sign-off (`signoff run signoff/llr_top.toml -j 8 --record`, SIGNOFF PASS)
+and the project's own checks on its final netlists and layouts; its
+figures are in `runs/signoff.csv` (record `north_pins_and_slew`). Run T31 is the top on P17's views from
 its grid stage, on the flow of commit `6e3af1f` to its ECO and of
 `7f9ffef` from its routing fix, with the full sign-off (`signoff run
 signoff/llr_top.toml -j 8 --record`), and T31b the slew repair stage of
@@ -124,28 +129,28 @@ hierarchy.
 | Power, partition | | 16.2 mW in the workload at TT (P11: 15.8 mW) | P16b, sign-off |
 | Gate-level simulation, partition | every run passes | 24 of 24 runs, synthesized and final netlists | P16b, sign-off |
 | Partition outline | at most 7,750 um2 | 7,738 um2 (59.832 by 129.33 um) on the repaired RTL (P11: 7,611 um2) | P16b, floorplan |
-| core_clk setup, top | met | +14.3 ps at SS, `sched_rx_ready[0]` into `g_column[0].u_sched_port/rx_data_q[84]` (T30: +16.7 ps; R2: -38.4 ps on 44 endpoints) | T31, sign-off |
-| Hold, top | met | +6.9 ps at FF in both modes, into the write data of column 1's upper response buffer (T30: +6.8 ps, shift +6.2 ps; R2: +7.4 ps) | T31, sign-off |
-| Registers on port paths, top | within 44.4 ps of the mean | 27.6 ps at SS at most, 0 of 1,643 over (`g_column[0].u_replay_bank/bank_data_q[90]` at 386.1 ps, mean 413.7 ps); 20.9 ps at TT, 17.3 ps at FF (T30: 23.3 ps; R2: 50.2 ps at SS on 1) | T31, sign-off |
-| Clock pin slew at TT, top | 60 ps | 39.8 ps at most (T30: 39.0 ps; T7: 185.0 ps on 267 pins) | T31, sign-off |
-| Slew, top | 320 ps | 336.6 ps at SS on 19 pins, the far loads of `g_column[7].u_replay_bank/net4232` (96 loads), 342.8 ps at TT on 29, 363.3 ps at FF on 38, in both modes; `ring_clk`'s root buffer is no longer over (T30: 352.6 ps there at SS); on T31's layout the slew repair stage left no pin over by the flow's final report at SS (T31b, not signed off) | T31, sign-off |
-| Static IR drop, top | 2.5% per rail | missed on T31's grid: 5.20% on VDD, 4.76% on VSS, in the rows 1.6 to 1.9 um above the partitions' north edges; on T30's grid, which the flow has again since commit `e929189`, 1.54% and 1.49%, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (R2: 1.53% and 1.47%; T7: 6.17% and 7.92%) | T31 and T30, sign-off |
-| Power, top | | 399.3 mW in the workload at TT (T30: 399.3 mW; R2: 397.1 mW) | T31, sign-off |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's rules, on the layout with the partitions merged; LVS, equivalence and gate-level simulation (24 of 24 runs) pass | T31, sign-off |
-| Routing, top | no overflow, no violation | 0 overflow, no marker, after the routing fix with M6 closed inside the partitions' north edges (T30: 4 M5 shorts at north-edge pins and 1 end-of-line keep-out) | T31, sign-off |
-| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 193.1 ps and 531.9 ps at SS, 129.5 and 353.3 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes (R2: 184.1 ps and 536.2 ps) | T30, flat timing |
-| rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 26.4 ps and 247.6 ps at most at SS, every lane of every partition (T21: 23.9 and 245.4 ps) | T30, flat timing |
-| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 413.6 ps at `u_channel_0/g_lane[1].u_lane/u_sync_read_pointer`, largest spread 105.1 ps at `u_channel_0/g_lane[6].u_lane/u_sync_read_pointer`, both at SS; report in `runs/gray_bus_t30.txt` (R2: 408.4 and 105.3 ps) | T30, `make check-gray-bus` |
+| core_clk setup, top | met | +18.9 ps at SS, `sched_rx_ready[4]` into `g_column[4].u_sched_port/rx_data_q[101]` (T31: +14.3 ps; T30: +16.7 ps; R2: -38.4 ps on 44 endpoints) | T32, sign-off |
+| Hold, top | met | +7.9 ps at FF in both modes, into the scan input of `g_column[4].u_replay_bank/g_entry[1].data_q[43]` (T31: +6.9 ps; T30: +6.8 ps, shift +6.2 ps; R2: +7.4 ps) | T32, sign-off |
+| Registers on port paths, top | within 44.4 ps of the mean | 22.9 ps at SS at most, 0 of 1,643 over (`g_column[0].u_replay_bank/bank_data_q[90]` at 380.0 ps, mean 402.9 ps); 20.1 ps at TT, 19.4 ps at FF (T31: 27.6 ps; R2: 50.2 ps at SS on 1) | T32, sign-off |
+| Clock pin slew at TT, top | 60 ps | 39.0 ps at most (T31: 39.8 ps; T7: 185.0 ps on 267 pins) | T32, sign-off |
+| Slew, top | 320 ps | no pin over in either mode: 285.9 ps at SS, 214.6 ps at TT, 220.8 ps at FF at most (T31: 336.6 ps at SS on the 19 far loads of `g_column[7].u_replay_bank/net4232`; T30: 352.6 ps at `ring_clk`'s root buffer) | T32, sign-off |
+| Static IR drop, top | 2.5% per rail | 1.54% on VDD, 1.49% on VSS at most, fed at the 1,140 crossings of the chip's M8 straps with the M7 straps (T31's grid, core straps 2.0 um from the partitions' north edges: 5.20% and 4.76%; R2: 1.53% and 1.47%; T7: 6.17% and 7.92%) | T32, sign-off |
+| Power, top | | 399.4 mW in the workload at TT (T31 and T30: 399.3 mW; R2: 397.1 mW) | T32, sign-off |
+| DRC, LVS, equivalence, gate-level simulation, top | pass | DRC passes on the command's rules, on the layout with the partitions merged; LVS, equivalence and gate-level simulation (24 of 24 runs) pass | T32, sign-off |
+| Routing, top | no overflow, no violation | 0 overflow, no marker, no open, no short, after the routing fix with M6 closed inside the partitions' north edges (T30: 4 M5 shorts at north-edge pins and 1 end-of-line keep-out) | T32, sign-off |
+| core_clk skew and insertion, top pin to any flop | 100 ps, 600 ps | 193.5 ps and 524.4 ps at SS, 129.8 and 346.8 ps at FF, missed on skew; setup and hold between registers met at both corners in both modes, +11.2 ps setup at SS, +7.5 ps hold at FF (T30: 193.1 ps and 531.9 ps; R2: 184.1 ps and 536.2 ps) | T32, flat timing |
+| rx_clk skew and insertion from the clock pin | 80 ps, 350 ps | 26.4 ps and 247.7 ps at most at SS, every lane of every partition (T30: 26.4 and 247.6 ps) | T32, flat timing |
+| Gray-bus delay and spread per crossing | 700 ps, 150 ps | 288 crossings, largest delay 413.6 ps at `u_channel_0/g_lane[1].u_lane/u_sync_read_pointer`, largest spread 105.1 ps at `u_channel_0/g_lane[6].u_lane/u_sync_read_pointer`, both at SS; report in `runs/gray_bus_t32.txt` (T30 the same; R2: 408.4 and 105.3 ps) | T32, `make check-gray-bus` |
 | Replay turnaround, from the NAK | at most 11 core cycles | missed: 40 cycles at most over 80 NAK replays, 23 of them over 11, all for NAKs recorded during a replay; 10 cycles for every NAK that found the replay logic idle | `make check-turnaround`, commit `1e3a00f` |
 | Sustained line rate, every channel and direction | at least 127 Gb/s | 127.36 Gb/s (R2: 127.49 Gb/s) | P16b sign-off, testbench `workload` |
 | Partition cells | about 22,000 | 22,934 synthesized at `EB_DEPTH` 17 (R2: 22,414) | P16b, sign-off size |
-| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T30, sign-off size |
-| SLVT share | at most 25% per level | 2.0% top, 7.7% partition | T30 and P17, `make check-slvt` |
+| Top cells of its own | 16,000 planned, 48,000 locked ceiling | 46,625 synthesized (T7: 44,855) | T32, sign-off size |
+| SLVT share | at most 25% per level | 2.0% top, 7.7% partition | T32 and P17, `make check-slvt` |
 | Partition starting utilization | 58% | 58.0% | P6, `make check-utilization` |
-| Channels between partitions | at most 12 um | 10.584 um (starting utilization of the partition 57.92%; R2: 11.07 um) | T30, `make check-utilization` |
-| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 at sign-off on the repaired partition (T26, before commit `cdef136`: 577.6 by 235.4 um, 135,986 um2, over the goal) | T30, sign-off goals |
-| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T30, `make check-m7` |
-| Scan chains shift | every chain, exact length | partition: 2 chains of 3,623 flops (P16b); top: 18 chains of 3,623 and 6,740 flops, 7,252 cycles, on T30's and P17's final netlists (502 s) | T30, `make check-scan-shift` |
+| Channels between partitions | at most 12 um | 10.584 um (starting utilization of the partition 57.92%; R2: 11.07 um) | T32, `make check-utilization` |
+| Outline | about 2.5:1; die goal at most 134,000 um2 | 574.1 by 233.3 um, 2.46:1, 133,930 um2 at sign-off on the repaired partition (T26, before commit `cdef136`: 577.6 by 235.4 um, 135,986 um2, over the goal) | T32, sign-off goals |
+| M7 tracks left to the chip fabric | one third | 33.75% in 20 stripes, no shape of the block in them | T32, `make check-m7` |
+| Scan chains shift | every chain, exact length | partition: 2 chains of 3,623 flops (P16b); top: 18 chains of 3,623 and 6,740 flops, 7,252 cycles, on T32's and P17's final netlists (412 s) | T32, `make check-scan-shift` |
 | Control outputs after reset, four-state | none unknown | none, at both levels (RTL of commit `6ff0ddc`) | `make check-reset-x` |
 | Lane skew absorbed at full rate | `EB_DEPTH` - 8 words | 9 words; a skew of 13 after read data whose last word on the latest lane carries the training mark sets the skew error and keeps the link in training, with SKEW reading 13 | testbench `skew` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20; top 28/30 and 19/20 | R2, sign-off mutants |
@@ -334,8 +339,11 @@ Closed:
   closes M6 in a band 1 um deep inside each partition's north edge while it
   routes, so that no pin's net comes in under the edge and drops to its pin
   through the partition's M5 obstruction. T31's sign-off reads no routing
-  marker, where T30 kept four M5 shorts there and an end-of-line keep-out
-  at a register file pin (record `north_pins_and_slew`). The ECO's V5 band
+  marker, nor does T32's, where T30 kept four M5 shorts there and an
+  end-of-line keep-out at a register file pin (record
+  `north_pins_and_slew`). A session that the router stops with DRT-1231
+  lists the blocking net, and the stage starts again from the ECO's
+  database with it (commit `615153f`; T32's second start). The ECO's V5 band
   (commit `aa6556a`, run T30) and T31's grid with the core straps 2.0 um
   from the north edges (commit `6e3af1f`) did not keep the router out; the
   band is off, and the grid is T30's again, but their code stays in the
@@ -347,14 +355,20 @@ Closed:
 - The partition on the current flow: its stages from the tree on ran again
   on commit `6e3af1f` and wrote P17's databases byte for byte, and its
   sign-off gives SIGNOFF PASS (28 passed).
+- Slew at the top: the slew repair stage after the threshold-voltage ECO
+  (commit `ec4cf20`) splits a net with a pin over the limit and more than
+  32 loads into groups behind a buffer each, and buffers the rest with
+  `repair_design`; it cleared T31's 19 far loads of
+  `g_column[7].u_replay_bank/net4232` (336.6 ps at SS, a slew set by the
+  wire, which `repair_design` had not mended since it judges a net by its
+  driver's slew). T32's sign-off finds no pin over 320 ps (285.9 ps at SS
+  at most).
+- The top's sign-off on the repaired RTL: run T32 gives SIGNOFF PASS, 29
+  checks passed, with the static drop at 1.54% on T30's grid (T31's grid
+  had read 5.20%) (record `north_pins_and_slew`).
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's static drop on T31's grid (5.20% on VDD, 4.76% on VSS, against
-  2.5%), in the rows between the partitions' north edges and the core M5
-  straps that T31's grid started 2.0 um above them. The grid is T30's
-  again since commit `e929189` (T30: 1.54% and 1.49%); run T32 is the
-  first top on it with the rest of the current flow.
 - Replay turnaround from the registered NAK: 10 cycles, or 11 when the
   framer sends its own NAK, for a NAK that finds the replay logic idle, but
   up to 40 for a NAK that arrives while a replay is armed, requested or in
@@ -365,26 +379,16 @@ Open (each with its figure in `signoff/pending`):
   monitor.
 - The testbench's twelve runs take about 40 s together on a loaded
   machine, at the limit that the sign-off command notes.
-- Slew over 320 ps (T31's sign-off) on the 19 far loads of
-  `g_column[7].u_replay_bank/net4232`, a `BUFx10` on 96 `C1` pins, up to
-  336.6 ps at SS, 342.8 ps at TT and 363.3 ps at FF in both modes (T30:
-  327.8 ps at FF): a slew set by the wire, which neither the ECO's slew
-  repair at 25% below the limit nor a larger driver mends, since
-  `repair_design` judges a net by its driver's slew. The slew repair stage
-  (commit `ec4cf20`) splits such a net into groups behind a buffer each
-  and routes the changed nets again; on T31's layout (T31b) it left no
-  pin over by the flow's final report at SS, and has not been through a
-  sign-off.
 - Runs at a pinned thread count do not always repeat: P14, the partition's
   flow from an empty folder beside T21, differs from P13 from detailed
   placement on (one instance mirrored differently), and R0's partition ECO
   differs from P15's on the same flow. The top's runs before R1 read P13.
   R1's partition repeated P15d's sign-off figures exactly.
-- `core_clk` across the hierarchy (flat timing on T30): skew 193.1 ps
-  against 100 ps at SS (129.5 ps at FF), insertion 531.9 ps within 600 ps
-  (R2: 184.1 ps and 536.2 ps); setup and hold between registers are met at
-  both corners in both modes, +11.2 ps of setup at SS and +6.8 ps of hold
-  at FF. The top's column registers arrive before the partitions' registers, which
+- `core_clk` across the hierarchy (flat timing on T32): skew 193.5 ps
+  against 100 ps at SS (129.8 ps at FF), insertion 524.4 ps within 600 ps
+  (T30: 193.1 ps; R2: 184.1 ps and 536.2 ps); setup and hold between
+  registers are met at both corners in both modes, +11.2 ps of setup at SS
+  and +7.5 ps of hold at FF. The top's column registers arrive before the partitions' registers, which
   the record `top_fishbone` takes apart; on R1's tree at CTS, read in a
   session of its own by the falling edge, the column registers lie at about
   440 to 505 ps and the partitions' core registers at about 530 to 580 ps
@@ -411,10 +415,12 @@ Open (each with its figure in `signoff/pending`):
   ECO 60 min, the threshold-voltage stage to the views 14 min and the top's
   sign-off 75 min at `-j 8` beside other runs (record `repaired_layout`),
   with the routing fix, about 20 minutes a round beside other runs, not
-  counted.
-- The flow at the current commit has not run to a sign-off at the top:
-  T31 had the grid of commit `6e3af1f`, and the slew repair stage ran on
-  its layout only in T31b.
+  counted. T32's stages on the current flow (the grid to the views) took
+  about 2 h 18 min at 8 threads, the routing fix's two starts and the slew
+  repair stage included and its two stopped attempts not, and its sign-off
+  53 min at `-j 8` (record `north_pins_and_slew`); with the partition's
+  46 min (P17) that is about 3 h 57 min, without a `make signoff` run to
+  show it.
 - The spread of the cells beside the ECO route's last markers (commit
   `cd7326d`) found no cell within a micron of the markers of T30 or T31,
   which lie at the partitions' and a register file's halos, so it moved
@@ -441,9 +447,9 @@ UTC, gave SIGNOFF PASS for the partition and took the top to GDS with 215
 routing markers; it was stopped at 09:22:27 UTC before the top's sign-off
 (record `release_r4`). The spot in column 7's scheduler port
 is gone since the strip lost its fence (T29, T30), and the shorts at the
-partitions' pins since the routing fix's M6 band (T31); the next release
-run needs a top sign-off on the current flow first (record
-`north_pins_and_slew`). The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
+partitions' pins since the routing fix's M6 band (T31, T32); T32 signs
+off the top on the current flow, and the next step is a release run from a
+clean checkout (record `north_pins_and_slew`). The release run R1, `make -k -j3 signoff SIGNOFF_ARGS=--record` and then `make
 handoff` from a clean checkout of commit `eafd151`, ran on 2026-12-23 from
 09:52:55 to 14:22:50 UTC: SIGNOFF PASS for the partition, SIGNOFF FAIL for
 the top (failed: routing, lvs, parasitics, clocks, and record, on the stale
