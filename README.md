@@ -346,8 +346,10 @@ Closed:
   database with it (commit `615153f`; T32's second start). The ECO's V5 band
   (commit `aa6556a`, run T30) and T31's grid with the core straps 2.0 um
   from the north edges (commit `6e3af1f`) did not keep the router out; the
-  band is off, and the grid is T30's again, but their code stays in the
-  ECO script and in the history at those commits.
+  band is off (its code stays in the ECO script, as run at `aa6556a`), and
+  the grid is T30's again; the grid's M6 cut stays in
+  `scripts/retired/top_grid_north_halo.tcl`, outside the build and CI, as
+  run at `6e3af1f`.
 - `ring_clk`'s port wire: the tree stage buffers the wire from each clock
   port to its tree's root (`repair_clock_nets`, commit `6e3af1f`), and
   T31's sign-off no longer finds `clkbuf_0_ring_clk/A` over the slew limit
